@@ -1,0 +1,33 @@
+// Single-port 64x64 SRAM, read or whole-word write in one cycle.
+module tfp_sram_1p64x64 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write_enable,
+    input  logic [5:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    // A_DLY is tied high as the macro's datasheet asks, and the bit mask is
+    // tied high because every write is a whole word.
+    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write_enable),
+        .A_REN       (enable & ~write_enable),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (6'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
