@@ -142,9 +142,13 @@ Reads ignore it.
 * a *core* access is made while the core domain is in reset, as seen through
   the APB domain's synchronizer, or the core domain enters reset during the
   access,
-* a loader write (``LOAD_DATA3``) targets a partition that is not idle or has
-  a channel enabled, in which case nothing is written, or
-* ``APPLY`` is written while an earlier apply is still running.
+* a loader write (``LOAD_WRITE``) targets a partition that is not idle or has
+  a channel enabled, in which case nothing is written.
+
+The core domain is seen from the APB domain through a synchronizer, so a core
+access in the first 3 ``clk_apb`` cycles after ``rst_core_n`` rises can still
+end with ``apb_pslverr``. ``APPLY`` holds ``apb_pready`` low until its commit,
+so two applies never overlap. Reads of write-only registers return 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -299,7 +303,8 @@ The register file is the image. It takes effect only on ``APPLY``: the bridge
 captures the whole image in one ``clk_core`` cycle, writes every partition's
 shadow registers, and commits them, so every channel of the block switches on
 one sample edge within each partition. The per-channel gain, offsets and walk
-coefficient take effect in the core domain in the cycle after the capture.
+coefficient take effect in the core domain 5 core cycles after the capture,
+once the capture has been held for 4 cycles without an APB reset.
 The reset image in the core domain and in the partitions has every channel
 disabled.
 

@@ -1,0 +1,36 @@
+# CLOCKS
+# In shift the top passes clk_core to both clock pins, so one test clock has two sources.
+create_clock -name clk_scan -period 40.0 [get_ports {clk_core clk_smp}]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# MODE
+# Shift mode holds scan_en high, which selects the scan input of every flop and opens
+# every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds the reset pins high for the whole shift, and in test mode the top
+# passes them to this block unsynchronized.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_smp_n]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core clk_smp}]
+}
+set_load 0.02 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival clk_scan]
+
+set scan_inputs [get_ports {adc_data* cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready scan_in*}]
+set_input_delay {*}$scan_outside -max 16.0 $scan_inputs
+set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+
+set_output_delay {*}$scan_outside -max 16.0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
