@@ -186,7 +186,7 @@ Addresses are byte addresses. Reset values are in hexadecimal.
    * - 0x010
      - ``STATUS``
      - RO, core
-     - 0
+     - F
      - bits 3:0 partition idle, bits 12:4 FIFO fill (0 to 256), bit 16 core
        image applied since reset
    * - 0x014

@@ -198,11 +198,11 @@ N-bit signed value. ``clamp(x, lo, hi)`` clamps to ``[lo, hi]``.
      - 16-bit unsigned, 16 to 65535
      - 1 LSB = 0.25 ADC LSB
    * - Time offset (tau)
-     - 10-bit unsigned
+     - 11-bit unsigned, 0 to 2047
      - 1/1024 sample, the pulse's offset from the template's origin
    * - Phase (p)
      - 5-bit unsigned
-     - ``tau[9:5]``
+     - ``tau[10:6]``
    * - Reciprocal (R)
      - 23-bit unsigned
      - ``floor(2^26 / A)``
@@ -224,8 +224,10 @@ N-bit signed value. ``clamp(x, lo, hi)`` clamps to ``[lo, hi]``.
 
 Template memory
   The 512x64 template SRAM holds 32 phases of 16 words. Phase p holds the
-  pulse shape delayed by p/32 sample, ``t_p[k] = s(k - p/32)``, and its
-  derivative by the delay, for k = 0 to 31. The shape, its origin and the
+  pulse shape delayed by p/16 sample, ``t_p[k] = s(k - p/16)``, and its
+  derivative by the delay, for k = 0 to 31. The phases span two samples
+  because the window starts on a pair boundary of the ring, so a pulse can lie
+  up to one sample later in its window than the pretrigger alone gives. The shape, its origin and the
   scaling of the matrix are chosen by software. Word ``{p, j}``
   (address ``p*16 + j``) holds ``t_p[2j]`` in bits 15:0, ``d_p[2j]`` in bits
   31:16, ``t_p[2j+1]`` in bits 47:32 and ``d_p[2j+1]`` in bits 63:48. So one
@@ -353,10 +355,10 @@ Overlap subtraction
 
 Initial estimate
   ``A = clamp(4 * max(y[k]), 16, 65535)`` over the window after overlap
-  subtraction, and ``tau = 512``.
+  subtraction, and ``tau = 1024``.
 
 Iteration (three times)
-  With ``p = tau[9:5]``, for every k::
+  With ``p = tau[10:6]``, for every k::
 
       r[k]  = y[k] - ((A * t_p[k]) >>> 16)          (18-bit signed)
       g0    = sum of r[k] * t_p[k]                  (40-bit signed)
@@ -368,7 +370,7 @@ Iteration (three times)
       R     = floor(2^26 / A)                       (A of this iteration)
       dtau  = sat_16((u * R) >>> 14)
       A     = clamp(A + dA, 16, 65535)
-      tau   = clamp(tau + dtau, 0, 1023)
+      tau   = clamp(tau + dtau, 0, 2047)
 
   The reciprocal R is computed while the products run, from the amplitude at
   the start of the iteration, so it is off the loop. The matrix words of phase
@@ -494,6 +496,8 @@ Timestamp and time origin
   trigger count lies before that point is stamped against the previous origin.
   An event's timestamp is its trigger count, extended to 48 bits against the
   counter, less the origin in force at that count.
+  Only one previous origin is kept, so strobes must be at least 32,768
+  samples (546 us) apart, the age beyond which the merge drops a result.
 
 Merge
   ``tfp_merge`` collects results from the four partitions and emits them in

@@ -1,0 +1,347 @@
+Wakarusa-TFP verification
+=========================
+
+The block is verified at ``tfp_top`` by one self-checking testbench
+(``tfp_tb``), a bit-accurate reference model in Python, and a set of test
+cases that the model generates. The bench and the model are written from
+:doc:`specification` and :doc:`interface`, not from the RTL. The partition is
+tested where it stands, inside the top.
+
+Reference model
+---------------
+
+``model/tfp_model.py`` holds the arithmetic of the specification exactly:
+
+* the capture (baseline, threshold, re-arm run, enables, ``dist``),
+* the window start, the overlap offset ``D`` and the overlap subtraction,
+* the initial estimate, the three Gauss-Newton iterations and the final
+  reciprocal, with every shift, saturation and clamp as specified,
+* the correction, the event word and the stream order (trigger count, then
+  partition, then channel, which is the global channel order).
+
+The fit of one trigger depends on the fit of the previous trigger of its
+channel whenever ``D < 32``. Which earlier triggers are fitted depends on drops
+that the model cannot time, so we give every trigger a list of variants:
+variant *v* is the result when the *v* triggers before it on that channel were
+fitted and the one before those was dropped (or there was none). The bench
+picks the variant from the events that it has actually seen.
+
+``model/tfp_script.py`` holds the register map and the script opcodes, and
+``model/generate_cases.py`` writes every case. ``python3
+model/generate_cases.py`` regenerates ``tests/cases`` exactly, with fixed
+seeds, in about half a minute.
+
+Pulse shape and tables
+~~~~~~~~~~~~~~~~~~~~~~
+
+We use a CR-RC2 pulse with a shaping time of 2.5 samples, peak 1.0 at 5
+samples after its origin. Its slope stays below 0.35 per sample, well inside
+the 16-bit derivative format. The template and derivative tables hold
+``t_p[k] = s(k - p/32)`` and ``d_p[k] = -s'(k - p/32)``. The matrix of each
+phase is the inverse of the normal matrix of ``t`` and ``d`` over the window,
+scaled to 1.0 = 65536. With this scaling the iteration is a plain
+Gauss-Newton step (a clean pulse at any sub-sample offset within the fit range
+converges to its amplitude within 1 LSB). The unused bits of the matrix words
+hold a fixed pattern, because the engine must ignore them.
+
+ADC stimulus
+~~~~~~~~~~~~
+
+We keep pulse lists in the cases, not samples. The bench builds every ADC
+word with the integer formula that the model uses:
+
+* ``x = 32 * rel - start`` for a pulse of height ``h`` that starts at
+  ``start`` (1/32 sample units), and the pulse adds
+  ``(h * shape[x] + 8192) >> 14`` for ``0 <= x < 1024``, where ``shape`` is
+  the template read at 1/32 sample steps,
+* a pedestal per channel and noise from a 32-bit hash of channel, sample and
+  seed, uniform in ``[-a, a]`` with ``a`` from 2 to 4 LSB,
+* the sum clamped to 0 to 4095.
+
+``rel`` is the sample count less the case's base count. The bench launches the
+sample of count ``m + 1`` after the *m*-th rising edge of ``adc_clk`` since
+``rst_core_n`` was released, between 1.2 and 7.5 ns after the edge. The offset
+of one follows from the ring-margin arithmetic of the specification (a sample
+overwritten when the count reaches ``first + 256 + 2``, and the newest window
+word written 33 samples after the trigger). The interface note does not state
+it in words, and it is the first thing to check if every timestamp is off by
+one.
+
+Case files
+~~~~~~~~~~
+
+Each run has a folder ``tests/cases/RUN`` with four files, all read by
+``$readmemh``. The first data line of each holds its number of entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+   * - ``script.hex``
+     - opcode (16 bits), flags (16), argument (32), data (64)
+   * - ``pulses.hex``
+     - channel (bits 63:60), height (47:32), start in 1/32 sample (31:0)
+   * - ``triggers.hex``
+     - channel (127:124), number of variants (119:112), first variant
+       (95:64), relative count (63:32), energy (31:16) and fine time (11:0)
+       of variant 0 under the run's first image
+   * - ``variants.hex``
+     - amplitude (63:48), ``ft`` (47:32), reciprocal (22:0)
+
+``tests/cases/template.hex`` and ``matrix.hex`` hold the 512 and 64 words that
+every run loads. The cases take about 0.7 MB.
+
+Testbench
+---------
+
+``tb/tfp_tb.sv`` instantiates ``tfp_top`` once as ``dut`` and drives it only
+through its ports. ``tb/tfp_bench_pkg.sv`` holds the register map and the
+reference correction. The bench interprets the run's script (wait for a count,
+APB accesses, APPLY, loads, resets, sync strobes, readout patterns, drains)
+and checks the outputs as they come.
+
+Clocks run at 8.333 ns (``clk_core``, from ``+period_ns``), 40 ns
+(``clk_apb``) and 10 ns (``clk_ro``), with phases of ``clk_apb`` and
+``clk_ro`` drawn from the run's seed. Every run starts with all three resets low
+for 400 ns.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+Events
+  Every event read on the readout port is looked up by channel and timestamp
+  among the expected triggers, from the last one matched onwards. Energy and
+  fine time must match the variant that the events seen so far select, under
+  an allowed correction image. An event found further on means that the ones
+  between were lost. In a strict case that is an error at once, otherwise each
+  loss is accounted for at the drain. An event not found is an error, which
+  covers wrong order, duplicates and spurious triggers.
+
+Timestamps
+  The timestamp is the 48-bit count less the origin in force at that count.
+  The bench learns each origin by reading ``ORIGIN_LOW`` and ``ORIGIN_HIGH``
+  after it pulses ``sync_in``, requires it to lie within 3 samples of the
+  count at the strobe, and applies it to every trigger of that count or later.
+
+Correction images
+  Each APPLY adds an image of gain, offsets and walk. An image becomes
+  definite when its APPLY ends without error. An event must use the image in
+  force before it or a later one, never an earlier one than the last image seen,
+  and every event triggered after a definite image uses that image or a later
+  one. This catches a half-applied image across channels.
+
+Drain and counters
+  At a drain the bench waits for every expected event, or for 900 quiet
+  samples with ``STATUS`` idle and the FIFO empty. Then, relative to the start
+  of the case, the number of missing events must equal the increase of
+  ``DROPS + STALE + CORE_LOST + RO_LOST``, ``TRIGGERS`` must rise by the
+  number of triggers less ``DROPS``, and ``STATUS`` must read idle, empty and
+  applied.
+
+Readout port
+  ``ro_valid`` changes only on a ``clk_ro`` rising edge (except when
+  ``rst_ro_n`` asserts), ``ro_data`` holds while ``ro_valid`` is high and
+  ``ro_ready`` low, ``ro_valid`` never falls without a transfer except in a
+  flush after ``rst_core_n``, it is low during ``rst_ro_n`` and the 3
+  ``clk_ro`` cycles after it, and it falls within 4 ``clk_ro`` edges of
+  ``rst_core_n`` asserting.
+
+APB port
+  Registers held in the APB domain answer in the first access cycle. Core
+  accesses answer within 80 ``clk_apb`` cycles (200 for APPLY). Every read of a
+  read-write register is compared with the bench's own copy of the register
+  file, which follows the byte strobes and field masks and returns to the
+  defaults on ``rst_apb_n``. ``ID``, ``ORIGIN_*``, ``TIME_*`` and the unused
+  bits of ``STATUS`` are checked wherever they are read.
+
+Sample clock
+  ``adc_clk`` rises every second ``clk_core`` edge and never while
+  ``rst_core_n`` is low.
+
+Every run starts with a check of the reset values, programs the registers,
+checks them again, loads the template and matrix through the loader
+(``LOAD_WRITE`` to all four partitions) and reads a few words back from each
+partition. To keep runs short, only the phases that the run's fits read are
+loaded. Runs whose purpose is not the fit use a large pretrigger, so that most
+fits clamp ``tau`` and touch only a few phases.
+
+The bench prints ``BENCH PASS`` as its last line only when no check failed
+and at least one event was checked, and ``BENCH FAIL`` with the reason, the
+time and the script step otherwise. ``+keep_going`` lists every failure of a
+run instead of stopping at the first, and ``+verbose`` traces the script and
+every event. A watchdog per run ends a hung run with ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (plusargs)
+     - What it does and checks
+     - Covers
+   * - ``+test=workload``
+     - All 16 channels at about 1.5 times the fit rate of each partition for
+       12,000 samples, with overlapping pulses, saturated ADC words, a
+       baseline above the pedestal and pulses just above a threshold of 6
+       (fits that clamp the amplitude at 16).
+       Every event bit-exact, drops accounted. Prints ``FIGURE fit_cycles``.
+     - throughput goal, R3, M1, M3
+   * - ``+test=order``
+     - Groups of simultaneous and near-simultaneous triggers across
+       channels and partitions, reversed staircases, one partition idle while
+       others work, time offsets up to 4,000/1024 sample and walk up to
+       30,000, two channels whose time offset saturates the fine time, and a
+       channel with threshold 0xFFF and baseline 0. No event may be missing.
+     - R1, order rules of the interface
+   * - ``+test=sync``
+     - Four ``sync_in`` strobes (1, 40, 1 and 200 cycles) during dense traffic,
+       each with triggers on consecutive counts across the strobe and
+       overlapping pulse pairs on two channels. Every timestamp against the
+       origin read back.
+     - R2, sync collision rule
+   * - ``+test=cluster``
+     - Eight clusters of 16 triggers: partition 1 at count T, partitions 0
+       and 2 at T+1, partition 3 at T+2. A checkpoint requires no drop and no
+       stale result. Then bursts that overflow the queue of partition 0 and
+       trains of overlapping pulses in partition 2, where an event whose
+       predecessor was dropped must carry no overlap subtraction.
+     - R4, queue full and stale drops, ``prev_lost``
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone for 320 ns in mid-traffic with a core access
+       during it (``apb_pslverr``) and an APB-domain access (kept values).
+       A core access and ``ro_ready`` in the first cycle after release. A core
+       reset with 127 events waiting in the FIFO, which must all be counted
+       in ``RO_LOST``. A core reset while a core read waits for its answer.
+       Each case is restarted and checked bit-exact.
+     - R6, FIFO reset rules
+   * - ``+test=reset_ro``
+     - ``rst_ro_n`` alone in mid-traffic and with the FIFO holding a whole
+       case. Events lost must equal the rise of ``CORE_LOST``, none is
+       duplicated, ``RO_LOST`` returns to 0, ``ro_valid`` stays low 3 cycles.
+     - R6
+   * - ``+test=reset_apb``
+     - ``rst_apb_n`` alone in mid-traffic: defaults, events already triggered
+       still arrive, and no event is triggered after the core has seen the
+       reset. Then eight APPLY transfers with new correction values, each cut
+       by ``rst_apb_n`` at a later point (37 to 527 ns), with events in
+       flight under the image rule.
+     - R7
+   * - ``+test=resets +seed=8``
+     - Random start state (Verilator random initial values), all resets
+       together, each alone in mid-traffic, the start of a 320 ns reset swept
+       over 14 ``clk_apb`` cycles of a core read (``rst_core_n``) and of an
+       APPLY (``rst_apb_n``), and over 30 ns of a draining FIFO
+       (``rst_core_n`` and ``rst_ro_n`` in turn, with exact loss counts). A
+       normal case at the end.
+     - requirements on resets, R6, R7
+   * - ``+test=loader``
+     - Timed ``LOAD_READ`` under full load in every partition (at most 7
+       ``clk_apb`` cycles more than when idle). Loader writes refused while
+       channels are enabled or a partition is busy, with nothing written.
+       Partition 1 disabled by APPLY, written once idle and read back against
+       the other partitions, matrix address bits 8:6 ignored, partition 4
+       read as partition 0, walking-one addresses in both memories. The
+       disabled channels must not trigger.
+     - R8, M2, loader rules
+   * - ``+test=fifo``
+     - ``ro_ready`` low for 5,800 samples under load: ``STATUS`` must show 256
+       words, the merge stalls, the engines drop, and after the drain every
+       event is in order and every loss counted. APB errors for twelve
+       unmapped addresses and writes to every read-only register, byte
+       strobes, and APPLY twice in a row. Overlap subtraction disabled, re-arm
+       counts 0 and 255.
+     - FIFO full, APB error rules
+   * - ``+test=wrap``
+     - A channel whose next trigger comes 65,546 samples after a fitted one
+       (no overlap subtraction), the FIFO full for over 2^15 samples so that
+       held results are dropped as stale, and traffic across the 16-bit wrap
+       with tied counts in several partitions while partition 3 is idle.
+     - M4, wide gaps, ``STALE``
+   * - ``+test=commit``
+     - Eight APPLY commits under traffic. Channels 0 to 7 switch between
+       baseline 600, threshold 40 and baseline 400, threshold 250, on an ADC
+       level of 600, where a mixed setting fires on every sample. Gains,
+       offsets and walk change for every channel, and channels 2 and 3 are
+       disabled and enabled again. No event may be missing or spurious.
+     - M5, commit rule
+
+Every run ends with a ``TIME_HIGH:TIME_LOW`` read against the bench's count and
+a register check. The cases that the generator marks as free of drops are
+checked against a schedule of 128 cycles per fit (121 in the clusters), so
+that a slower engine shows as missing events rather than as a failure of the
+case.
+
+Throughput
+~~~~~~~~~~
+
+We measure throughput from outside the design. The workload keeps every
+partition's trigger rate above its fit rate, so each engine runs back to
+back. Between samples 2,500 and 11,500 of the case the
+bench records the arrival time of every event. For each partition the figure
+is the time between its first and last event in that window, in ``clk_core``
+periods, divided by the number of events less one. The worst partition,
+rounded up, is printed as ``FIGURE fit_cycles``. It also sets the activity for
+the power analysis.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench with the RTL files of
+``designs/tfp_top.json`` and the kit's cell and SRAM models into
+``build/bench``, runs all twelve runs, prints each verdict and exits non-zero
+on a failure. Arguments replace the list of runs, for example
+``tb/run_bench.sh "+test=sync"``. The twelve runs take about 25 s together on
+a loaded machine, of which the wrap run takes 5 s.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, we took the following reading. Each of
+these is a place to look first when a whole run fails.
+
+* The count of a sample is one more than the number of ``adc_clk`` rises
+  before its launch (see above).
+* A strobe's origin applies to triggers of a count equal to or later than the
+  origin value. Only one earlier origin is kept by the design, so strobes are
+  kept at least 2,000 samples apart.
+* ``STATUS`` after a core reset reads idle in all four partitions (0xF), not 0
+  as the reset column of the register map suggests.
+* The FIFO fill counts the words in the FIFO, so it reads 256 when the FIFO
+  is full, whatever the readout stage holds.
+* ``RO_LOST`` is cleared by ``rst_ro_n``, and the events that a readout reset
+  loses, including those in the output stage, are all counted in
+  ``CORE_LOST``.
+* A core access in the first ``clk_apb`` cycle after ``rst_apb_n`` rises must
+  complete without error. After ``rst_core_n`` it may end with
+  ``apb_pslverr``.
+
+Weaknesses
+----------
+
+* The bench reads the design only at its ports, so shadow registers, the
+  per-partition drop counter and ``sts_trigger`` are checked only through their
+  effects and the sums in the register file.
+* Variants are exact only while the bench knows why an event is missing. In
+  the wrap and reset runs a lost event may have been fitted or not, and the
+  bench then accepts any variant at least as long as the chain it has seen.
+* ``APPLY`` while an earlier apply still runs cannot be produced from the
+  ports, because an APPLY holds ``apb_pready`` low until it ends. The reset
+  sweeps reach it only by chance, and accept either answer.
+* Settings changes are placed away from pulses, with 64 samples of margin
+  around a window of 180 samples after each APPLY, so the bench does not
+  check the exact sample edge on which a commit takes effect, only that no
+  mixed setting fires.
+* Unloaded template phases hold whatever the memory model starts with. A fault
+  that reads an unused phase shows only through the fits that read it.
+* The upper 16 bits of the counter and of the origin stay 0 in every run, and
+  ``scan_out`` is not checked, because the netlist drives it from the chains.
+* A trigger dropped because it is too old and one dropped for a full queue
+  look the same from the ports.
+* In the runs that use a large pretrigger most fits clamp ``tau`` to 1023, so
+  the fit arithmetic is exercised mainly by the workload, order and commit
+  runs.
+* About half of all pulses lie outside the fit's time range, because the
+  window start moves in steps of two samples and ``tau`` covers one. This is
+  a property of the specified fit, not of the bench, and the model follows it.
