@@ -37,7 +37,14 @@ Pulse shape and tables
 We use a CR-RC2 pulse with a shaping time of 2.5 samples, peak 1.0 at 5
 samples after its origin. Its slope stays below 0.35 per sample, well inside
 the 16-bit derivative format. The template and derivative tables hold
-``t_p[k] = s(k - p/32)`` and ``d_p[k] = -s'(k - p/32)``. The matrix of each
+``t_p[k] = s(k - p/16 - 0.75)`` and ``d_p[k] = -s'(k - p/16 - 0.75)``, so the
+32 phases cover two samples in steps of 1/16.
+
+The shape starts 0.75 sample after the template's origin. The specification
+leaves the origin to software, and we place it so that a pulse which crosses
+the threshold early in its rise, seen through a pretrigger of 2, lands near
+the middle of the fit range (``tau`` near 1024). The fit runs all use that
+pretrigger. The matrix of each
 phase is the inverse of the normal matrix of ``t`` and ``d`` over the window,
 scaled to 1.0 = 65536. With this scaling the iteration is a plain
 Gauss-Newton step (a clean pulse at any sub-sample offset within the fit range
@@ -50,10 +57,11 @@ ADC stimulus
 We keep pulse lists in the cases, not samples. The bench builds every ADC
 word with the integer formula that the model uses:
 
-* ``x = 32 * rel - start`` for a pulse of height ``h`` that starts at
-  ``start`` (1/32 sample units), and the pulse adds
-  ``(h * shape[x] + 8192) >> 14`` for ``0 <= x < 1024``, where ``shape`` is
-  the template read at 1/32 sample steps,
+* ``x = 16 * rel - start`` for a pulse of height ``h`` whose template origin
+  lies at ``start`` (1/16 sample units), and the pulse adds
+  ``(h * shape[x] + 8192) >> 14`` for ``0 <= x < 512``, where ``shape[x]`` is
+  the template word ``t_p[k]`` with ``k = (x + 15) >> 4`` and ``p = 16k - x``
+  (zero for ``k = 32``), which is the template at 1/16 sample steps,
 * a pedestal per channel and noise from a 32-bit hash of channel, sample and
   seed, uniform in ``[-a, a]`` with ``a`` from 2 to 4 LSB,
 * the sum clamped to 0 to 4095.
@@ -81,7 +89,8 @@ Each run has a folder ``tests/cases/RUN`` with four files, all read by
    * - ``script.hex``
      - opcode (16 bits), flags (16), argument (32), data (64)
    * - ``pulses.hex``
-     - channel (bits 63:60), height (47:32), start in 1/32 sample (31:0)
+     - channel (bits 63:60), height (47:32), template origin in 1/16 sample
+       (31:0)
    * - ``triggers.hex``
      - channel (127:124), number of variants (119:112), first variant
        (95:64), relative count (63:32), energy (31:16) and fine time (11:0)
@@ -163,8 +172,8 @@ Every run starts with a check of the reset values, programs the registers,
 checks them again, loads the template and matrix through the loader
 (``LOAD_WRITE`` to all four partitions) and reads a few words back from each
 partition. To keep runs short, only the phases that the run's fits read are
-loaded. Runs whose purpose is not the fit use a large pretrigger, so that most
-fits clamp ``tau`` and touch only a few phases.
+loaded. Runs whose purpose is not the fit use a large pretrigger (6, 7 or
+12), so that most fits clamp ``tau`` at 2047 and touch only a few phases.
 
 The bench prints ``BENCH PASS`` as its last line only when no check failed
 and at least one event was checked, and ``BENCH FAIL`` with the reason, the
@@ -196,10 +205,11 @@ Runs
        channel with threshold 0xFFF and baseline 0. No event may be missing.
      - R1, order rules of the interface
    * - ``+test=sync``
-     - Four ``sync_in`` strobes (1, 40, 1 and 200 cycles) during dense traffic,
-       each with triggers on consecutive counts across the strobe and
-       overlapping pulse pairs on two channels. Every timestamp against the
-       origin read back.
+     - Four ``sync_in`` strobes (1, 40, 1 and 200 cycles), 33,000 samples
+       apart because strobes must be at least 32,768 samples apart. Each
+       strobe falls in 2,900 samples of dense traffic, with triggers on
+       consecutive counts across the strobe and overlapping pulse pairs on
+       two channels. Every timestamp against the origin read back.
      - R2, sync collision rule
    * - ``+test=cluster``
      - Eight clusters of 16 triggers: partition 1 at count T, partitions 0
@@ -292,8 +302,8 @@ Running
 ``designs/tfp_top.json`` and the kit's cell and SRAM models into
 ``build/bench``, runs all twelve runs, prints each verdict and exits non-zero
 on a failure. Arguments replace the list of runs, for example
-``tb/run_bench.sh "+test=sync"``. The twelve runs take about 25 s together on
-a loaded machine, of which the wrap run takes 5 s.
+``tb/run_bench.sh "+test=sync"``. The sync run, which spans 102,000 samples
+for its strobe spacing, is the longest at about 9 s on a loaded machine.
 
 Readings of the specification
 -----------------------------
@@ -304,8 +314,7 @@ these is a place to look first when a whole run fails.
 * The count of a sample is one more than the number of ``adc_clk`` rises
   before its launch (see above).
 * A strobe's origin applies to triggers of a count equal to or later than the
-  origin value. Only one earlier origin is kept by the design, so strobes are
-  kept at least 2,000 samples apart.
+  origin value.
 * ``STATUS`` after a core reset reads idle in all four partitions (0xF), not 0
   as the reset column of the register map suggests.
 * The FIFO fill counts the words in the FIFO, so it reads 256 when the FIFO
@@ -339,9 +348,15 @@ Weaknesses
   ``scan_out`` is not checked, because the netlist drives it from the chains.
 * A trigger dropped because it is too old and one dropped for a full queue
   look the same from the ports.
-* In the runs that use a large pretrigger most fits clamp ``tau`` to 1023, so
+* In the runs that use a large pretrigger most fits clamp ``tau`` to 2047, so
   the fit arithmetic is exercised mainly by the workload, order and commit
   runs.
-* About half of all pulses lie outside the fit's time range, because the
-  window start moves in steps of two samples and ``tau`` covers one. This is
-  a property of the specified fit, not of the bench, and the model follows it.
+* The pair rounding of the window start and the sample grid each spread a
+  pulse's position in its window by one sample, which already fills the
+  two-sample range of ``tau``. A pulse that crosses the threshold late in its
+  rise therefore still ends at ``tau = 0``. We draw the random heights of the
+  fit runs from 300 ADC LSB up for this reason, and the final ``tau`` is
+  still clamped in 18% of the workload's fits, 8% of the order run's and 10%
+  of the commit run's. About two fifths of the workload's clamps come from
+  pulses that pile up within one window. This is a property of the specified
+  fit, not of the bench, and the model follows it.

@@ -2,6 +2,8 @@ import numpy as np
 
 WINDOW = 32
 PHASES = 32
+PHASE_STEPS = 16            # phases per sample
+TAU_MAX = 2047
 TEMPLATE_ONE = 16384
 MATRIX_ONE = 65536
 RING_DELAY = 40
@@ -27,6 +29,7 @@ def to_unsigned(value, bits):
 # PULSE SHAPE AND TABLES
 
 SHAPING_TIME = 2.5
+TEMPLATE_DELAY = 0.75       # shape origin after the template origin, in samples
 
 
 def shape(x):
@@ -43,11 +46,11 @@ def shape_slope(x):
 
 
 def build_template():
-    """Template t_p[k] = s(k - p/32) and its derivative by the delay, d_p[k] = -s'(k - p/32)."""
+    """Template t_p[k] = s(k - p/16 - delay) and its derivative by the delay, d_p[k] = -s'(k - p/16 - delay)."""
     template = []
     derivative = []
     for phase in range(PHASES):
-        x = np.arange(WINDOW) - phase / PHASES
+        x = np.arange(WINDOW) - phase / PHASE_STEPS - TEMPLATE_DELAY
         template.append([int(v) for v in np.rint(shape(x) * TEMPLATE_ONE)])
         derivative.append([int(v) for v in np.rint(-shape_slope(x) * TEMPLATE_ONE)])
     return template, derivative
@@ -95,12 +98,15 @@ def matrix_words(matrix):
     return words
 
 
+SHAPE_LENGTH = WINDOW * PHASE_STEPS
+
+
 def adc_shape_table(template):
-    """Shape at 1/32 sample steps, 1.0 = 16384, as the bench builds ADC pulses from it."""
-    table = [0] * 1024
-    for x in range(1024):
-        k = (x + 31) >> 5
-        phase = 32 * k - x
+    """Template at 1/16 sample steps from its origin, 1.0 = 16384, as the bench builds ADC pulses from it."""
+    table = [0] * SHAPE_LENGTH
+    for x in range(SHAPE_LENGTH):
+        k = (x + 15) >> 4
+        phase = 16 * k - x
         if k < WINDOW:
             table[x] = template[phase][k]
     return table
@@ -111,7 +117,7 @@ def adc_shape_table(template):
 def adc_samples(channel, pulses, pedestal, seed, amplitude, first, count, table):
     """ADC words of one channel for relative counts first .. first+count-1.
 
-    pulses holds (start in 1/32 sample, height in ADC LSB).
+    pulses holds (template origin in 1/16 sample, height in ADC LSB).
     """
     rel = np.arange(first, first + count, dtype=np.int64)
     h = (rel * 0x9E3779B1 + channel * 0x85EBCA77 + seed) & 0xFFFFFFFF
@@ -123,12 +129,12 @@ def adc_samples(channel, pulses, pedestal, seed, amplitude, first, count, table)
     value = pedestal + ((h >> 8) % (2 * amplitude + 1)) - amplitude
     shape_array = np.array(table, dtype=np.int64)
     for start, height in pulses:
-        low = max(first, -(-start // 32))
-        high = min(first + count, (start + 1023) // 32 + 1)
+        low = max(first, -(-start // 16))
+        high = min(first + count, (start + SHAPE_LENGTH - 1) // 16 + 1)
         if low >= high:
             continue
         index = np.arange(low, high, dtype=np.int64)
-        x = index * 32 - start
+        x = index * 16 - start
         value[low - first:high - first] += (height * shape_array[x] + 8192) >> 14
     return np.clip(value, 0, 4095)
 
@@ -214,9 +220,9 @@ def fit(y, record, offset, tables, phases=None):
         for k in range(WINDOW - offset):
             y[k] = sat(y[k] - ((amplitude_prev * t[phase_prev][offset + k]) >> 16), 16)
     amplitude = clamp(4 * max(y), 16, 65535)
-    tau = 512
+    tau = 1024
     for _ in range(3):
-        phase = tau >> 5
+        phase = tau >> 6
         phases.add(phase)
         tp = t[phase]
         dp = d[phase]
@@ -234,7 +240,7 @@ def fit(y, record, offset, tables, phases=None):
         reciprocal = (1 << 26) // amplitude
         step_tau = sat((u * reciprocal) >> 14, 16)
         amplitude = clamp(amplitude + step_amplitude, 16, 65535)
-        tau = clamp(tau + step_tau, 0, 1023)
+        tau = clamp(tau + step_tau, 0, TAU_MAX)
     reciprocal = (1 << 26) // amplitude
     return amplitude, tau, reciprocal
 
@@ -292,7 +298,7 @@ def expected_stream(rings, trigger_lists, first, pretrigger, overlap_enable, tab
             if depends:
                 for chain in range(1, min(len(previous_variants) + 1, max_variants)):
                     amplitude_prev, tau_prev, _ = previous_variants[chain - 1]
-                    results.append(fit(window, (amplitude_prev, tau_prev >> 5), offset, tables, phases))
+                    results.append(fit(window, (amplitude_prev, tau_prev >> 6), offset, tables, phases))
                 if len(previous_variants) + 1 > max_variants:
                     raise ValueError("overlap chain of channel %d at %d is too long" % (channel, count))
             for amplitude, tau, reciprocal in results:

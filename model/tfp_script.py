@@ -223,9 +223,9 @@ class Run:
         return True
 
     def pulse(self, channel, time, height, keep=True):
-        """A pulse starting at relative count time (a float, in samples)."""
-        start = int(round(time * 32))
-        if not self.free(channel, start // 32):
+        """A pulse whose template origin lies at relative count time (a float, in samples)."""
+        start = int(round(time * model.PHASE_STEPS))
+        if not self.free(channel, start // model.PHASE_STEPS):
             raise ValueError("%s: pulse on channel %d at %.2f lies in an uncertain window"
                              % (self.name, channel, time))
         if keep:

@@ -59,13 +59,13 @@ module tfp_fit_control #(
     //   cycle  work
     //   0-15   template reads of words 0 to 15, matrix reads in 0 and 1
     //   1-16   template data registered in the lanes
-    //   2-17   A * t
+    //   2-17   A * t as two byte partial products
     //   3-18   residual r, window buffer rotates
-    //   4-19   r * t and r * d (19 is the last product)
+    //   4-19   r * t and r * d as byte partial products (19 is the last product)
     //   5-20   lane sums
     //   21     G0 and G1 (update step 1)
     //   22     operands m01, G0
-    //   23     operands m11, G1; first half products of m01 * G0
+    //   23     operands m11, G1; partial products of m01 * G0
     //   24     operands m00, G0; m01 * G0 summed
     //   25     operands m01, G1; u sum complete
     //   26     operands sat(u), R; m00 * G0 summed

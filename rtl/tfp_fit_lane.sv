@@ -47,44 +47,86 @@ module tfp_fit_lane #(
     assign derivative_value = lane_word[31:16];
 
     // MODEL
-    logic signed [32:0] model_product;
-    logic signed [16:0] model;
+    // A * t is registered as two partial products on the low and the high
+    // byte of t, which keeps the multiply short. They are added in the
+    // residual stage.
+    logic [23:0]        model_low;
+    logic signed [24:0] model_high;
     logic signed [15:0] template_model_stage;
     logic signed [15:0] derivative_model_stage;
 
-    assign model_product = $signed({1'b0, amplitude}) * template_value;
-
     always_ff @(posedge clk_core) begin
-        model <= model_enable ? model_product[32:16] : 17'sd0;
+        model_low <= model_enable ? amplitude * template_value[7:0] : 24'd0;
+        model_high <= model_enable ? $signed({1'b0, amplitude}) * $signed(template_value[15:8]) : 25'sd0;
         template_model_stage <= template_value;
         derivative_model_stage <= derivative_value;
     end
 
     // RESIDUAL
+    logic signed [32:0] model_product;
     logic signed [15:0] template_residual_stage;
     logic signed [15:0] derivative_residual_stage;
 
+    assign model_product = (33'(model_high) <<< 8) + $signed({9'd0, model_low});
+
     always_ff @(posedge clk_core) begin
-        residual <= 18'(sample) - 18'(model);
+        residual <= 18'(sample) - 18'($signed(model_product[32:16]));
         template_residual_stage <= template_model_stage;
         derivative_residual_stage <= derivative_model_stage;
     end
 
     // PRODUCTS
-    logic signed [33:0] template_product;
-    logic signed [33:0] derivative_product;
+    // The products are also kept as byte partial products, and the sums
+    // below add both parts.
+    logic signed [25:0] template_product_low;
+    logic signed [25:0] template_product_high;
+    logic signed [25:0] derivative_product_low;
+    logic signed [25:0] derivative_product_high;
 
     always_ff @(posedge clk_core) begin
-        template_product <= residual * template_residual_stage;
-        derivative_product <= residual * derivative_residual_stage;
+        template_product_low <= residual * $signed({1'b0, template_residual_stage[7:0]});
+        template_product_high <= residual * $signed(template_residual_stage[15:8]);
+        derivative_product_low <= residual * $signed({1'b0, derivative_residual_stage[7:0]});
+        derivative_product_high <= residual * $signed(derivative_residual_stage[15:8]);
     end
 
     // SUMS
+    logic [39:0] template_base;
+    logic [39:0] derivative_base;
+
+    assign template_base = accumulate_first ? 40'd0 : template_sum;
+    assign derivative_base = accumulate_first ? 40'd0 : derivative_sum;
+
     always_ff @(posedge clk_core) begin
         if (accumulate_enable) begin
-            template_sum <= accumulate_first ? 40'(template_product) : template_sum + 40'(template_product);
-            derivative_sum <= accumulate_first ? 40'(derivative_product) : derivative_sum + 40'(derivative_product);
+            template_sum <= accumulate(template_base, template_product_low, template_product_high);
+            derivative_sum <= accumulate(derivative_base, derivative_product_low, derivative_product_high);
         end
     end
+
+    // ACCUMULATOR ADDER
+    // The three terms are compressed to two, and the two are added with the
+    // upper half selected by the carry of the lower half. Synthesis maps a
+    // plain 40-bit sum to a ripple carry chain that misses the cycle. The
+    // selection is written as AND-OR so that the two upper adders are not
+    // merged back into one.
+    function automatic logic [39:0] accumulate(input logic [39:0] base, input logic [25:0] low, input logic [25:0] high);
+        logic [39:0] low_term;
+        logic [39:0] high_term;
+        logic [39:0] sum_bits;
+        logic [39:0] carry_bits;
+        logic [20:0] lower;
+        logic [19:0] upper_zero;
+        logic [19:0] upper_one;
+
+        low_term = 40'($signed(low));
+        high_term = {32'($signed(high)), 8'd0};
+        sum_bits = base ^ low_term ^ high_term;
+        carry_bits = {(base[38:0] & low_term[38:0]) | (base[38:0] & high_term[38:0]) | (low_term[38:0] & high_term[38:0]), 1'b0};
+        lower = {1'b0, sum_bits[19:0]} + {1'b0, carry_bits[19:0]};
+        upper_zero = sum_bits[39:20] + carry_bits[39:20];
+        upper_one = sum_bits[39:20] + carry_bits[39:20] + 20'd1;
+        return {(upper_zero & {20{!lower[20]}}) | (upper_one & {20{lower[20]}}), lower[19:0]};
+    endfunction
 
 endmodule

@@ -123,7 +123,7 @@ module tfp_tb;
     logic [63:0] matrix_image   [4][64];
 
     // ADC STIMULUS
-    int          shape_table [1024];
+    int          shape_table [512];
     int          pulse_start  [16][$];
     int          pulse_height [16][$];
     int          pulse_first  [16];
@@ -145,13 +145,13 @@ module tfp_tb;
         total = pedestal[channel] + adc_noise(channel, rel, adc_seed, noise_amplitude[channel]);
         if (stim_active) begin
             while (pulse_first[channel] < pulse_start[channel].size()
-                   && rel * 32 - pulse_start[channel][pulse_first[channel]] >= 1024)
+                   && rel * 16 - pulse_start[channel][pulse_first[channel]] >= 512)
                 pulse_first[channel]++;
             for (int k = pulse_first[channel]; k < pulse_start[channel].size(); k++) begin
-                x = rel * 32 - pulse_start[channel][k];
+                x = rel * 16 - pulse_start[channel][k];
                 if (x < 0)
                     break;
-                if (x < 1024)
+                if (x < 512)
                     total += (pulse_height[channel][k] * shape_table[x] + 8192) >>> 14;
             end
         end
@@ -1150,11 +1150,11 @@ module tfp_tb;
             variant_time[index] = variant_words[index + 1][47:32];
             variant_reciprocal[index] = int'(variant_words[index + 1][22:0]);
         end
-        for (int x = 0; x < 1024; x++) begin
+        for (int x = 0; x < 512; x++) begin
             int k;
             int phase;
-            k = (x + 31) >> 5;
-            phase = 32 * k - x;
+            k = (x + 15) >> 4;
+            phase = 16 * k - x;
             shape_table[x] = 0;
             if (k < 32)
                 shape_table[x] = int'($signed(template_words[phase * 16 + k / 2 + 1][(k % 2) * 32 +: 16]));
