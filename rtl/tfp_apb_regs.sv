@@ -205,13 +205,16 @@ module tfp_apb_regs (
     end
 
     // TRANSFER CONTROL
-    logic setup_phase;
+    // A transfer starts on psel alone, not on its setup phase, because the
+    // slave can leave reset with a transfer already in its access phase.
+    // It is under way while the core is awaited or pready is high.
+    logic transfer_start;
     logic write_strobe;
     logic core_wait;
     logic core_done;
     logic load_read_wait;
 
-    assign setup_phase = psel && !penable;
+    assign transfer_start = psel && !core_wait && !pready;
     assign write_strobe = psel && penable && pwrite && pready && !pslverr;
     assign core_done = core_wait && core_alive && request && acknowledge_sync;
 
@@ -228,7 +231,7 @@ module tfp_apb_regs (
             pready <= 1'b0;
             pslverr <= 1'b0;
 
-            if (setup_phase) begin
+            if (transfer_start) begin
                 prdata <= 32'd0;
                 if (access_error) begin
                     pready <= 1'b1;

@@ -60,12 +60,16 @@ module tfp_clock_reset (
     // Released by the first sample edge after the core reset, so the
     // partitions' counts and the top's counter first step together on the
     // second one. In test mode the raw pin drives it, as in tfp_reset_sync.
+    // The register runs on clk_core and rises at the core edge between the
+    // first two sample edges, because clk_smp stops while the core reset
+    // holds the divider, and a release on a sample edge itself would race
+    // the clk_smp registers in zero-delay simulation.
     logic smp_release;
 
-    always_ff @(posedge clk_smp or negedge rst_core_sync_n) begin
+    always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
         if (!rst_core_sync_n) begin
             smp_release <= 1'b0;
-        end else begin
+        end else if (!smp_phase) begin
             smp_release <= 1'b1;
         end
     end

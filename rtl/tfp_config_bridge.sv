@@ -209,7 +209,7 @@ module tfp_config_bridge (
     logic [3:0] applied_pretrigger;
     logic       applied_overlap;
 
-    assign apply_accepted = (state == VALIDATE) && (validate_count == 2'd0) && apb_alive &&
+    assign apply_accepted = (state == VALIDATE) && (validate_count == 2'd0) && apb_alive && request_seen &&
                             (command_address == APPLY);
 
     tfp_clock_gate u_active_gate (
@@ -366,10 +366,11 @@ module tfp_config_bridge (
     logic status_response;
 
     assign bus_finished = (bus_done == 4'b1111);
-    assign abandon = !apb_alive || disable_pending;
+    assign abandon = !apb_alive || disable_pending || !request_seen;
     assign bus_command = (command_address == APPLY) || (command_address == STATUS) ||
                          (command_address == LOAD_WRITE) || (command_address == LOAD_READ);
-    assign direct_response = (state == VALIDATE) && (validate_count == 2'd0) && apb_alive && !bus_command;
+    assign direct_response = (state == VALIDATE) && (validate_count == 2'd0) && apb_alive && request_seen &&
+                             !bus_command;
     assign status_response = (state == BUS_WAIT) && bus_finished && !abandon && (operation == OP_STATUS);
 
     // BUS DATA AND RESPONSE
@@ -427,15 +428,17 @@ module tfp_config_bridge (
                     end
                 end
 
+                // A request that falls before its acknowledge was given up
+                // by the APB side, so it is dropped here and never answered.
                 CAPTURE: begin
                     validate_count <= 2'd3;
-                    state <= apb_alive ? VALIDATE : IDLE;
+                    state <= (apb_alive && request_seen) ? VALIDATE : IDLE;
                 end
 
                 VALIDATE: begin
                     validate_count <= validate_count - 2'd1;
                     response_error <= 1'b0;
-                    if (!apb_alive) begin
+                    if (!apb_alive || !request_seen) begin
                         state <= IDLE;
                     end else if (validate_count == 2'd0) begin
                         step <= 5'd0;
@@ -504,9 +507,8 @@ module tfp_config_bridge (
                 end
 
                 RESPOND: begin
-                    acknowledge <= 1'b1;
-                    if (acknowledge && !request_seen) begin
-                        acknowledge <= 1'b0;
+                    acknowledge <= request_seen;
+                    if (!request_seen) begin
                         state <= IDLE;
                     end
                 end

@@ -3,6 +3,7 @@ module tfp_event_fifo (
     // WRITE SIDE
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        reserve,
     input  logic        push,
     input  logic [63:0] push_data,
     output logic        stop,
@@ -23,10 +24,6 @@ module tfp_event_fifo (
     output logic [31:0] ro_lost_held,
     input  logic        ro_lost_acknowledge
 );
-
-    // The merge stops while this many words are free, which covers the
-    // events in the correction pipeline and the latency of the stop.
-    localparam logic [8:0] STOP_FILL = 9'd240;
 
     localparam logic [8:0] READS_IN_FLIGHT = 9'd3;
 
@@ -71,6 +68,23 @@ module tfp_event_fifo (
         .read_address  (read_pointer[7:0]),
         .read_data     (read_data_high)
     );
+
+    // WRITE CREDITS
+    // An event takes its word when it leaves the merge, so the merge stops
+    // once the fill and the events still in the correction pipeline reach
+    // the depth. The leave itself enters only the last gate of the stop.
+    logic [2:0] reserved;
+    logic [9:0] occupancy;
+    logic       full;
+    logic       almost_full;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            reserved <= 3'd0;
+        end else begin
+            reserved <= reserved + {2'd0, reserve} - {2'd0, push};
+        end
+    end
 
     // WRITE SIDE CROSSINGS
     logic       ro_alive;
@@ -121,6 +135,9 @@ module tfp_event_fifo (
 
     assign released = gray_to_binary(release_gray_delay_2);
     assign fill = write_pointer - released;
+    assign occupancy = {1'b0, fill} + {7'd0, reserved};
+    assign full = (occupancy >= 10'd256);
+    assign almost_full = (occupancy == 10'd255);
     assign write_enable = push && ro_alive && !write_hold && !fill[8];
     assign event_lost = push && !write_enable;
 
@@ -141,7 +158,7 @@ module tfp_event_fifo (
         end else begin
             write_hold <= !ro_alive;
             write_hold_previous <= write_hold;
-            stop <= !ro_alive || write_hold || (fill >= STOP_FILL);
+            stop <= !ro_alive || write_hold || full || (almost_full && reserve);
             core_lost_count <= core_lost_count + {23'd0, write_held} + {31'd0, event_lost};
             if (write_hold) begin
                 release_gray_delay_1 <= 9'd0;

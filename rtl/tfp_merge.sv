@@ -14,6 +14,7 @@ module tfp_merge (
     output logic [3:0]        res_ready,
 
     // MERGED EVENTS
+    output logic              event_leave,
     output logic              event_valid,
     output logic [3:0]        event_channel,
     output logic [15:0]       event_count,
@@ -134,6 +135,7 @@ module tfp_merge (
     end
 
     assign head_free = leave | drop;
+    assign event_leave = |leave;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -165,7 +167,7 @@ module tfp_merge (
         if (!rst_n) begin
             event_valid <= 1'b0;
         end else begin
-            event_valid <= |leave;
+            event_valid <= event_leave;
         end
     end
 

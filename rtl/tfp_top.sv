@@ -302,6 +302,7 @@ module tfp_top (
     );
 
     // TIMESTAMP
+    logic        merge_leave;
     logic        merge_valid;
     logic [3:0]  merge_channel;
     logic [15:0] merge_count;
@@ -337,6 +338,7 @@ module tfp_top (
         .res_data         (res_data),
         .res_horizon      (res_horizon),
         .res_ready        (res_ready),
+        .event_leave      (merge_leave),
         .event_valid      (merge_valid),
         .event_channel    (merge_channel),
         .event_count      (merge_count),
@@ -377,6 +379,7 @@ module tfp_top (
     tfp_event_fifo u_event_fifo (
         .clk_core            (clk_core),
         .rst_core_n          (rst_core_sync_n),
+        .reserve             (merge_leave),
         .push                (word_valid),
         .push_data           (word),
         .stop                (fifo_stop),

@@ -1,0 +1,449 @@
+Physical design
+===============
+
+The partition is hardened once and placed four times in the top. Both levels
+are built by the flow in ``flow/``, one OpenROAD script per stage, from the
+synthesized netlist to a placed and repaired database. This note derives the
+floorplan sizes, the power grid and the pin placement, and gives the figures
+of the runs that fixed them. The run records are in ``runs/``.
+
+Partition floorplan
+-------------------
+
+Sizing
+~~~~~~
+
+Utilization is standard-cell area over the core less the macros and their
+halos. We size the core so that it is 52% when placement starts, which is the
+area after synthesis with ABC's buffers removed and every flop replaced by its
+scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Run
+   * - Cells after synthesis (LANES = 2), ABC buffers removed
+     - 25,931
+     - partition-size
+   * - ABC buffers removed
+     - 5,344
+     - partition-size
+   * - Standard-cell area, scan flops in
+     - 413,006 um2
+     - partition-size
+   * - Free area for 52%
+     - 794,242 um2
+     - derived
+   * - Macros with 15 um halos, clipped at the core edges
+     - 480,268 um2
+     - partition-size
+   * - Core area needed
+     - 1,274,510 um2
+     - derived
+
+The planned size of 14,500 cells is well below the measured count, so the
+partition is larger than the first estimate of 1.1 mm2.
+
+The width is set by the widest macro. The 512x64 and 64x64 SRAMs are
+784.48 um wide, and with one 15 um halo on the east side and a logic column of
+about 116 um beside them the core is 915.36 um (1,907 sites). We keep it close
+to the planned 0.92 mm because three partition widths set the top's width. The
+height follows from the area:
+
+* 1,274,510 um2 / 915.36 um = 1,392.4 um.
+* 368 rows of 3.78 um give 1,391.04 um and 52.1% at the floorplan.
+* A first trial with 367 rows gave 52.3% (run partition-size).
+
+The die adds 4.8 um on the east and west and 3.78 um on the north and south,
+which leaves room for the pins, so the partition outline is 924.96 um by
+1,398.60 um.
+
+Bands
+~~~~~
+
+Every SRAM in the kit has its signal pins on its south edge (Metal2) and its
+supply pins on Metal4 near its east end. R0 therefore turns the pins down and
+MX turns them up. The macros are placed against the core's west edge, and the
+bands are, from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or macro
+     - Orientation
+     - Height (um)
+     - Logic it faces
+   * - Pin band: capture, trigger queue, ports
+     -
+     - 160.0
+     -
+   * - Ring SRAM 0 (``u_ring_sram_0``)
+     - R0, pins down
+     - 136.97
+     - ring channel
+   * - Ring channel: ring writer and window loader, with two halos
+     -
+     - 110.0
+     -
+   * - Ring SRAM 1 (``u_ring_sram_1``)
+     - MX, pins up
+     - 136.97
+     - ring channel
+   * - Two halos, no pins on either side
+     -
+     - 30.0
+     -
+   * - Matrix SRAM (``u_matrix_sram``)
+     - R0, pins down
+     - 64.36
+     - fit engine band
+   * - Fit engine band, with two halos
+     -
+     - 546.4
+     -
+   * - Template SRAM (``u_template_sram``)
+     - MX, pins up
+     - 191.34
+     - fit engine band
+
+The fit engine band takes what is left after the other bands. The east
+column, 115.9 um wide, runs the full height and joins the pin band to the fit
+engine band. Rows within 15 um of a macro are removed, so the halos hold no
+cells. The macros are found by master name and instance path
+(``*u_ring_sram_0*`` and so on), and the flow stops if a pattern matches no
+macro or more than one.
+
+Pins
+~~~~
+
+* The 48 ADC inputs are on the west part of the north edge, between 20 um and
+  40% of the width, on Metal2 and Metal4.
+* The core-side pins (clocks, resets, configuration, results, status, test)
+  are on the north part of the east edge, in the 220 um below a point 20 um
+  from the north-east corner, on Metal3.
+
+With these edges the partition stands unrotated or mirrored in the top (see
+below) and its core-side pins face the spine or the top region.
+
+Partition power grid
+--------------------
+
+The partition has one supply, VDD with VSS. The SRAM pins ``VDD!`` and
+``VDDARRAY!`` join VDD and ``VSS!`` joins VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - east-west
+     - 0.44
+     - 3.78
+     - rails
+   * - Metal5
+     - east-west
+     - 1.2
+     - 52.92
+     - straps in the middle of a row, VDD and VSS 11.34 um apart
+   * - Metal5 over SRAMs
+     - east-west
+     - 2.0
+     - 12.0
+     - macro grid, crosses the SRAMs' Metal4 supply pins
+   * - TopMetal1
+     - north-south
+     - 4.0
+     - 50.4
+     - straps, the partition's supply pins
+
+The rails and the Metal5 straps both run east-west, so the rails are joined to
+TopMetal1 by via stacks. A Metal5 strap over a rail, or one 2 um wide beside
+the stacks, cuts that rail off from every TopMetal1 strap, and pdngen then
+stops with PDN-0179 (run partition-grid). The core straps are therefore
+1.2 um wide and centred between rails. Over the SRAMs there are no rails, so
+the macro grid uses 2 um straps at a 12 um pitch. The pitch must be below the
+height of the shortest supply pin region, which is ``VDDARRAY!`` of the
+64x64 SRAM at 18.9 um, so that each region gets a strap of its own net.
+
+Top floorplan
+-------------
+
+Outline
+~~~~~~~
+
+The block is an L around the analog front end in the north-west notch. The
+partition outline fixes the south arm and the east arm:
+
+* Width: three partitions, the 19.2 um channel between P0 and P1 and the
+  140.16 um spine, 2,934.24 um of core and 2,943.84 um of die.
+* Height: two partitions and the 18.9 um channel between P2 and P3,
+  2,816.10 um of core and 2,823.66 um of die.
+* Top region: 902.4 um from the notch's east edge to P3. A first trial with
+  801.6 um put the top's cells at 57.1% (run top-size). At 902.4 um it is
+  49.6% (run top-place-1), counting the spine and the top region as free
+  area.
+* Notch: 1,106.88 um wide (37.6% of the width) and 1,402.38 um high (49.7% of
+  the height), from the channel above P0 and P1 to the north edge.
+
+The bounding box is larger than the planned 2.95 mm by 2.46 mm because the
+partition is 1.40 mm tall, not 1.20 mm.
+
+OpenROAD's die is a rectangle. The die is the L's bounding box, and the notch
+is covered by a placement blockage, by routing obstructions on Metal1 to
+TopMetal2 and by the removal of its rows. signoff reads the die from
+``getDieArea``, which is the bounding box, so ``die_area_um2`` will be
+2,943.84 um x 2,823.66 um = 8,312,403 um2, notch included. The notch covers
+1,558,998 um2 of the die (1,111.68 um from the west die edge by 1,402.38 um
+from the channel to the north die edge), so the L itself is 6,753,405 um2.
+That is the figure to compare with the chip's allocation.
+
+Partitions and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Core-side pins face
+   * - ``u_partition_0`` (P0)
+     - R0
+     - the channel between P0 and P1, the far partition
+   * - ``u_partition_1`` (P1)
+     - R0
+     - the spine
+   * - ``u_partition_2`` (P2)
+     - MY
+     - the spine
+   * - ``u_partition_3`` (P3)
+     - R180
+     - the top region, at its east side near its south end
+
+The ADC pins of P0 and P1 lie under the notch, and those of P2 and P3 face
+each other across the channel between them. The channels between P0 and P1,
+along the notch's south edge, and between P2 and P3 carry placement blockages.
+A 15 um halo without rows surrounds every partition and SRAM, so the spine
+holds 110 um of rows.
+
+The two event FIFO SRAMs stand against the notch in the top region, 260 um
+above the channel. The lower one is MX (pins up) and the upper one R0 (pins
+down), and they face each other across a 40 um pin channel. The merge and the
+FIFO write side are placed in the south part below them.
+
+Pins
+~~~~
+
+* ADC channels 0 to 7 (``adc_data[95:0]``) are on the notch's south edge,
+  Metal2 at a 7.2 um pitch. Channels 0 to 3 stand above P0's ADC pins and 4 to
+  7 above P1's, from 20 um east of each partition's west edge.
+* ADC channels 8 to 15 (``adc_data[191:96]``) are on the notch's east edge,
+  Metal3 at a 2.52 um pitch, from 20 um above its south end. ``adc_clk`` is
+  at the inner corner.
+* Every other pin (readout, APB, clocks, resets, sync and test) is on the
+  south edge within the spine, on Metal2 and Metal4.
+
+The notch's edges lie inside the rectangular die, so the ADC pins are placed
+one by one with ``place_pin`` and the rest by the pin placer.
+
+Top power grid
+--------------
+
+* Metal1 rails in the top region and the spine, joined to TopMetal1 by via
+  stacks.
+* TopMetal1 straps north-south outside the partitions, 4.0 um wide at a
+  50.4 um pitch.
+* TopMetal2 straps east-west over the whole block, 4.0 um wide at a 50.4 um
+  pitch, with VDD and VSS 12 um apart. They are joined to each partition's
+  TopMetal1 pins and to the top's TopMetal1 straps.
+* Metal5 straps over the FIFO SRAMs as in the partition.
+
+The TopMetal2 straps are narrower than 5 um, so the kit's wider spacing for
+wide lines that run side by side for over 50 um does not apply to them. No
+strap crosses the notch.
+
+Partition views
+---------------
+
+The top reads the partition as a hardened block. ``make views-partition``
+writes its abstract (``write_abstract_lef -bloat_occupied_layers``) and one
+timing model per corner (``write_timing_model``) from the repaired partition
+database. Each corner runs in its own OpenROAD session. With several corners
+loaded, every view gets the slow clock-to-output. The abstract blocks Metal1
+to TopMetal1 over the whole partition apart from its pins, so the top routes
+signals only in the channels and the spine and its TopMetal2 straps pass
+over the partitions.
+
+Flow
+----
+
+Each stage is one script in ``flow/`` and leaves one database in
+``build/LEVEL/``. The level's settings and floorplan are in
+``flow/tfp_partition/`` and ``flow/tfp_top/``. A stage is run again when the
+content of its inputs changes: ``flow/stage_key.sh`` rewrites a stage's key
+file only when the hashes of its scripts, settings, constraints, RTL and tool
+versions differ, and each stage depends on its own key and on the key of the
+stage before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - Synthesis (Yosys, ``read_slang``, flat)
+     - ``synth.tcl``
+     - ``synth.v``
+   * - Floorplan, macros, pins, tracks, scan flops
+     - ``floorplan.tcl``
+     - ``floorplan.odb``
+   * - Power grid
+     - ``pdn.tcl``
+     - ``pdn.odb``
+   * - Timing-driven global placement, scan chains, legalization
+     - ``place.tcl``, ``scan.tcl``
+     - ``place.odb``
+   * - Electrical and setup repair, detailed placement
+     - ``repair.tcl``
+     - ``repair.odb``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+   * - ``make synth-partition``, ``make synth-top``
+     - the netlist of one level
+   * - ``make floorplan-partition``, ``make floorplan-top``
+     - one level through the power grid
+   * - ``make place-partition``, ``make place-top``
+     - one level through repair; the top first builds the partition and its views
+   * - ``make views-partition``
+     - the partition's abstract and timing models
+   * - ``make ci-flow``
+     - the partition through global placement, then the checks below
+   * - ``make pictures``
+     - ``runs/tfp_partition_place.png`` and ``runs/tfp_top_place.png``
+
+``make ci-flow`` fails on an unconstrained or unclocked endpoint
+(``check_setup``), an SDC name that matches nothing in either mode, a macro
+outside the core, off the manufacturing grid or overlapping another, an
+illegal cell placement, a scan flop left off its chain, and a supply pin that
+is not on a supply net or a grid that ``check_power_grid`` rejects.
+
+Every OpenROAD session runs on 4 threads, and ABC runs as one process, so
+runs repeat exactly. Each stage writes its figures to
+``build/LEVEL/reports/STAGE.metrics``, with the three worst setup and hold
+paths and the cell usage beside them. Clock tree synthesis and routing will be
+added to the stage list in the Makefile, each reading the database before it.
+
+Scan
+~~~~
+
+Flops become scan flops at the floorplan (``scan_replace``), because on this
+kit it fails once the power grid exists. After global placement
+``flow/scan.tcl`` stitches the chains. Each chain takes its share of every
+clock domain in a fixed order, each domain in a serpentine order through
+40 um rows, and a lockup latch (``sg13g2_dllrq_1`` on the launching clock,
+reset tied high) closes every domain's segment. So every change of domain and
+every chain end has a latch, and no chain ends on a synchronizer.
+
+* Partition: two chains, clk_smp flops first, then clk_core.
+* Top: eight chains. Chain 2k and 2k+1 begin at ``scan_in[2k]`` and
+  ``scan_in[2k+1]``, run through the top's clk_smp, clk_apb, clk_ro and
+  clk_core flops, and continue through ``u_partition_k``'s chains 0 and 1 to
+  ``scan_out[2k]`` and ``scan_out[2k+1]``.
+
+The shift constraints are not yet used for repair. Hold repair comes with the
+clock tree, where the shift mode will be added as a second scene.
+
+Placement results
+-----------------
+
+The RTL changed between runs, so the partition's starting utilization moved
+from 52.1% (partition-place-1) to 53.0% (partition-place-3) on the same core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Cells
+     - Area (um2)
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold, slow (ns)
+     - Run
+   * - partition
+     - floorplan
+     - 25,832
+     - 419,961
+     - 53.0%
+     - -4.201
+     - -1,322.3
+     - -1.241
+     - partition-place-3
+   * - partition
+     - global placement
+     - 29,636
+     - 451,784
+     - 57.0%
+     - -2.417
+     - -145.1
+     - -0.844
+     - partition-place-3
+   * - partition
+     - repair
+     - 29,830
+     - 456,164
+     - 57.5%
+     - -1.024
+     - -23.8
+     - -0.873
+     - partition-place-3
+   * - top
+     - floorplan
+     - 23,562
+     - 530,142
+     - 49.6%
+     - -26.400
+     - -58,873.9
+     - -0.741
+     - top-place-1
+   * - top
+     - global placement
+     - 28,401
+     - 570,248
+     - 53.3%
+     - -2.781
+     - -68.2
+     - -0.641
+     - top-place-1
+   * - top
+     - repair
+     - 28,775
+     - 575,800
+     - 53.9%
+     - -1.680
+     - -7.1
+     - -0.641
+     - top-place-1
+
+Slack is at the slow corner with 5% derates, the SDC's uncertainty and ideal
+clocks, with wire parasitics estimated from placement. The floorplan figures
+have unbuffered nets. Hold is not repaired before the clock tree. After repair
+the worst clk_core logic path is -0.991 ns in the partition and -0.889 ns in
+the top, both in the RTL (see the run records). The worst path of each level
+is a scan path timed in the functional mode.
+
+.. image:: ../runs/tfp_partition_place.png
+   :width: 45%
+
+.. image:: ../runs/tfp_top_place.png
+   :width: 45%
