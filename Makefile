@@ -1,0 +1,161 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+BUILD := build
+FLOW_DIR := flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+STAGE_KEY := $(FLOW_DIR)/stage_key.sh
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CLOCK_PS := 8333
+TOOLS := $(shell $(YOSYS) -V; $(OPENROAD) -version)
+
+# FILES PER LEVEL
+rtl_files = $(shell jq -r '.files[]' designs/$(1).json)
+sram_libs = $(foreach macro,$(2),$(SRAM_LIBS)/$(macro)_slow_1p08V_125C.lib)
+
+SDC_FUNC_tfp_partition ?= constraints/tfp_partition.func.sdc
+SDC_SHIFT_tfp_partition ?= constraints/tfp_partition.shift.sdc
+SDC_FUNC_tfp_top ?= constraints/tfp_top.func.sdc
+SDC_SHIFT_tfp_top ?= constraints/tfp_top.shift.sdc
+
+MACROS_tfp_partition := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+MACROS_tfp_top := $(MACROS_tfp_partition)
+HARD_BLOCKS_tfp_partition :=
+HARD_BLOCKS_tfp_top := tfp_partition
+BLOCK_VIEWS := $(BUILD)/tfp_partition/views
+VIEW_FILES_tfp_partition :=
+VIEW_FILES_tfp_top := $(BUILD)/tfp_partition/views.key
+
+# STAGES
+# Each stage reads the database of the one before it. Clock tree and routing will
+# join this list.
+STAGES := floorplan pdn place repair
+previous_floorplan := synth
+previous_pdn := floorplan
+previous_place := pdn
+previous_repair := place
+SCRIPTS_floorplan := $(FLOW_DIR)/floorplan.tcl
+SCRIPTS_pdn := $(FLOW_DIR)/pdn.tcl
+SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
+SCRIPTS_repair := $(FLOW_DIR)/repair.tcl
+COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
+
+define level_rules
+$(BUILD)/$(1)/synth.key: FORCE
+	@echo "$(TOOLS) $(CLOCK_PS) $(HARD_BLOCKS_$(1))" | $(STAGE_KEY) $$@ designs/$(1).json $(call rtl_files,$(1)) \
+	  $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	DESIGN=$(1) BUILD=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) CLOCK_PS=$(CLOCK_PS) \
+	  RTL_FILES="$(call rtl_files,$(1))" HARD_BLOCKS="$(HARD_BLOCKS_$(1))" \
+	  MACRO_LIBS="$(call sram_libs,$(1),$(MACROS_$(1)))" \
+	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c $(FLOW_DIR)/synth.tcl >/dev/null
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(previous_$(2)).key $(VIEW_FILES_$(1)) FORCE
+	@echo "$(TOOLS)" | $(STAGE_KEY) $$@ $$(filter-out FORCE,$$^) $(COMMON_SCRIPTS) $(SCRIPTS_$(2)) \
+	  $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key | $(BUILD)/$(1)/$(previous_$(2)).$(if $(filter floorplan,$(2)),v,odb)
+	DESIGN=$(1) BUILD=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/$(1)/$(2).log $(firstword $(SCRIPTS_$(2))) >/dev/null
+endef
+
+$(eval $(call level_rules,tfp_partition))
+$(eval $(call level_rules,tfp_top))
+
+# PARTITION VIEWS
+# One OpenROAD session per corner, because a session with several corners writes the
+# slow clock-to-output into every view. TIMING_VIEW leaves the clock drivers and the
+# clk_smp pin skew out of the constraints, since the top times its own clock branches.
+VIEW_CORNERS := slow typ fast
+$(BUILD)/tfp_partition/views.key: $(BUILD)/tfp_partition/repair.key FORCE
+	@echo "$(TOOLS) $(VIEW_CORNERS)" | $(STAGE_KEY) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/views.tcl
+
+$(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key | $(BUILD)/tfp_partition/repair.odb
+	mkdir -p $(BLOCK_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  DESIGN=tfp_partition BUILD=$(BUILD)/tfp_partition FLOW_DIR=$(FLOW_DIR) CORNER=$$corner \
+	    TIMING_VIEW=1 SDC_FUNC=$(SDC_FUNC_tfp_partition) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	    $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_partition/views_$$corner.log $(FLOW_DIR)/views.tcl >/dev/null; \
+	done
+
+$(BUILD)/tfp_top/floorplan.odb: $(BUILD)/tfp_partition/views/tfp_partition.lef
+
+# TARGETS
+.PHONY: synth-partition floorplan-partition place-partition views-partition
+.PHONY: synth-top floorplan-top place-top ci-flow pictures
+
+synth-partition: $(BUILD)/tfp_partition/synth.v
+floorplan-partition: $(BUILD)/tfp_partition/pdn.odb
+place-partition: $(BUILD)/tfp_partition/repair.odb
+views-partition: $(BUILD)/tfp_partition/views/tfp_partition.lef
+synth-top: $(BUILD)/tfp_top/synth.v
+floorplan-top: $(BUILD)/tfp_top/pdn.odb
+place-top: $(BUILD)/tfp_top/repair.odb
+
+# The CI gate: the partition through global placement, then the legality and
+# constraint checks, each of which fails the target.
+ci-flow: $(BUILD)/tfp_partition/place.odb
+	DESIGN=tfp_partition BUILD=$(BUILD)/tfp_partition FLOW_DIR=$(FLOW_DIR) \
+	  SDC_FUNC=$(SDC_FUNC_tfp_partition) SDC_SHIFT=$(SDC_SHIFT_tfp_partition) \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_partition/checks.log $(FLOW_DIR)/checks.tcl >/dev/null
+	! grep -H -E 'WARNING STA-[0-9]+.*(not found|no valid objects)' $(BUILD)/tfp_partition/checks.log
+
+pictures: runs/tfp_partition_place.png runs/tfp_top_place.png
+
+runs/%_place.png: $(BUILD)/%/repair.odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR)/picture.py
+	BUILD=$(BUILD)/$* $(OPENROAD) -no_splash -exit -log $(BUILD)/$*/picture.log $(FLOW_DIR)/picture_boxes.tcl >/dev/null
+	$(KLAYOUT) -zz -rd boxes=$(BUILD)/$*/picture.boxes -rd out=$@ -r $(FLOW_DIR)/picture.py
+
+# VERIFICATION
+.PHONY: cases bench reset-x check-floorplan early signoff-function ci signoff
+
+cases:
+	python3 model/generate_cases.py
+
+bench:
+	tb/run_bench.sh
+
+# Four-state check on both synthesized netlists
+reset-x: $(BUILD)/tfp_partition/synth.v $(BUILD)/tfp_top/synth.v
+	scripts/reset_x/run.sh $(BUILD)/tfp_top/synth.v $(BUILD)/tfp_partition/synth.v
+
+# Utilization is read at the start of placement, the rest on the placed database.
+check-floorplan: $(BUILD)/tfp_partition/place.odb
+	DESIGN=tfp_partition START_ODB=$(BUILD)/tfp_partition/pdn.odb ODB=$(BUILD)/tfp_partition/place.odb \
+	  scripts/check_floorplan
+
+early: $(BUILD)/tfp_partition/place.odb $(BUILD)/tfp_top/synth.v
+	signoff run signoff/tfp_partition.toml --early $(BUILD)/tfp_partition/place.odb
+	signoff run signoff/tfp_top.toml --early $(BUILD)/tfp_top/synth.v
+
+signoff-function:
+	signoff run signoff/tfp_top.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/tfp_partition.toml --only lock,design,bench,coverage,mutants
+
+# The landing gate. Each step runs even when an earlier one failed, and the
+# summary line counts them.
+CI_STEPS := signoff-function ci-flow check-floorplan early reset-x
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: $(BUILD)/tfp_partition/repair.odb $(BUILD)/tfp_top/repair.odb
+	signoff run signoff/tfp_partition.toml
+	signoff run signoff/tfp_top.toml

@@ -1,0 +1,21 @@
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set hard_blocks {}
+
+# FLOORPLAN
+set core_width 915.36                   ;# 1907 sites
+set core_height 1391.04                 ;# 368 rows
+set core_margin {3.78 4.8}              ;# y, x
+set pin_band 160.0
+set ring_channel 80.0
+set halo 15.0
+set blocked_area 0.0
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chains 2
+set scan_domains {clk_smp clk_core}
+set scan_inputs {0 scan_in[0] 1 scan_in[1]}
+set scan_outputs {0 scan_out[0] 1 scan_out[1]}
+set scan_blocks {}

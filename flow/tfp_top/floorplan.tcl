@@ -1,0 +1,103 @@
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set x0 [expr {double([$core xMin]) / $units}]
+set y0 [expr {double([$core yMin]) / $units}]
+set x1 [expr {double([$core xMax]) / $units}]
+set y1 [expr {double([$core yMax]) / $units}]
+set die [$block getDieArea]
+set die_x1 [expr {double([$die xMax]) / $units}]
+set die_y1 [expr {double([$die yMax]) / $units}]
+
+# NOTCH
+# Rows in the notch are removed, and every layer is blocked there from the die edge.
+set notch_x1 [expr {$x0 + $notch_width}]
+set notch_y0 [expr {$y0 + $partition_height + $channel_y}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($notch_y0 * $units) - 1} {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set first [expr {int(ceil((round(($notch_x1 + $halo) * $units) - [$box xMin]) / double($site_width)))}]
+    set sites [expr {[$row getSiteCount] - $first}]
+    set name [$row getName]
+    set origin_x [expr {[$box xMin] + $first * $site_width}]
+    set origin_y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
+  }
+}
+create_blockage -region [list 0 $notch_y0 $notch_x1 $die_y1]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    0 [expr {round($notch_y0 * $units)}] [expr {round($notch_x1 * $units)}] [$die yMax]
+}
+
+# PARTITIONS
+# P0 and P1 stand in R0 along the south edge, P2 in MY east of the spine and P3 in R180
+# above P2, so that the core-side pins of P1 and P2 face the spine and those of P3 face
+# the top region. P0 is the far partition.
+proc partition {index} {
+  set inst [[ord::get_db_block] findInst u_partition_$index]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "tfp_partition"} {
+    error "u_partition_$index is not a tfp_partition"
+  }
+  return [$inst getName]
+}
+set p1_x [expr {$x0 + $partition_width + $channel_x}]
+set p2_x [expr {$p1_x + $partition_width + $spine}]
+set p3_y [expr {$y0 + $partition_height + $channel_y}]
+place_macro -macro_name [partition 0] -location [list $x0 $y0] -orientation R0
+place_macro -macro_name [partition 1] -location [list $p1_x $y0] -orientation R0
+place_macro -macro_name [partition 2] -location [list $p2_x $y0] -orientation MY
+place_macro -macro_name [partition 3] -location [list $p2_x $p3_y] -orientation R180
+
+# CHANNELS
+create_blockage -region [list [expr {$x0 + $partition_width}] $y0 $p1_x [expr {$y0 + $partition_height}]]
+create_blockage -region [list $x0 [expr {$y0 + $partition_height}] $notch_x1 $p3_y]
+create_blockage -region [list $p2_x [expr {$y0 + $partition_height}] $x1 $p3_y]
+
+# EVENT FIFO
+# Both SRAMs have their pins on one long edge. The lower one (MX) faces up and the
+# upper one (R0) faces down across a pin channel, above the merge and the FIFO write
+# side in the south part of the top region.
+set fifo_masters {}
+foreach inst [$block getInsts] {
+  if {[string match *u_event_fifo* [$inst getName]] && [[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    lappend fifo_masters $inst
+  }
+}
+if {[llength $fifo_masters] != 2} {
+  error "expected two event FIFO SRAMs, found [llength $fifo_masters]"
+}
+set fifo_height [expr {double([[[lindex $fifo_masters 0] getMaster] getHeight]) / $units}]
+set fifo_x [expr {$notch_x1 + $halo}]
+set fifo_low_y [expr {$p3_y + 260.0}]
+set fifo_high_y [expr {$fifo_low_y + $fifo_height + $fifo_channel + 2 * $halo}]
+place_macro -macro_name [[lindex $fifo_masters 0] getName] -location [list $fifo_x $fifo_low_y] -orientation MX
+place_macro -macro_name [[lindex $fifo_masters 1] getName] -location [list $fifo_x $fifo_high_y] -orientation R0
+
+# PINS
+# ADC channels 0 to 7 enter on the notch's south edge above P0 and P1, channels 8 to 15
+# on its east edge near its south end. Both edges lie inside the rectangular die, so
+# these pins are placed one by one. The rest enter on the south edge at the spine.
+# Channels 0 to 3 stand above P0's ADC pins and channels 4 to 7 above P1's.
+for {set bit 0} {$bit < 96} {incr bit} {
+  set partition_x [expr {$bit < 48 ? $x0 : $p1_x}]
+  place_pin -pin_name "adc_data\[$bit\]" -layer Metal2 -pin_size {0.2 0.5} \
+    -location [list [expr {$partition_x + 20.0 + ($bit % 48) * 7.2}] [expr {$notch_y0 - 0.25}]]
+}
+for {set bit 96} {$bit < 192} {incr bit} {
+  place_pin -pin_name "adc_data\[$bit\]" -layer Metal3 -pin_size {0.5 0.2} \
+    -location [list [expr {$notch_x1 + 0.25}] [expr {$notch_y0 + 20.0 + ($bit - 96) * 2.52}]]
+}
+place_pin -pin_name adc_clk -layer Metal3 -pin_size {0.5 0.2} -location [list [expr {$notch_x1 + 0.25}] [expr {$notch_y0 + 5.04}]]
+
+set spine_x0 [expr {$p1_x + $partition_width}]
+set south_pins [lmap term [$block getBTerms] {
+  if {[string match adc_* [$term getName]] || [$term getSigType] in {POWER GROUND}} continue
+  $term getName
+}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$spine_x0 + 5}]-[expr {$spine_x0 + $spine - 5}]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks

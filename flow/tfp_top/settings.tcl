@@ -1,0 +1,40 @@
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set hard_blocks {tfp_partition}
+
+# FLOORPLAN
+# The die is the L's bounding box. The notch is left without rows and is blocked on
+# every layer, since the analog front end stands there.
+set channel_x 19.2                      ;# between P0 and P1, 40 sites
+set channel_y 18.9                      ;# along the notch and between P2 and P3, 5 rows
+set spine 140.16
+set top_region 902.4                     ;# from the notch east edge to P3, 1880 sites
+set core_margin {3.78 4.8}              ;# y, x
+set halo 15.0
+set fifo_channel 40.0
+
+set lef [open $::env(BLOCK_VIEWS)/tfp_partition.lef]
+regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef] -> partition_width partition_height
+close $lef
+set core_width [expr {3 * $partition_width + $channel_x + $spine}]
+set core_height [expr {2 * $partition_height + $channel_y}]
+set notch_width [expr {2 * $partition_width + $channel_x + $spine - $top_region}]
+set notch_height [expr {$partition_height}]
+
+# Utilization counts the notch and the plain channels as blocked.
+set blocked_area [expr {$notch_width * ($notch_height + $channel_y) + $channel_x * $partition_height \
+  + $channel_y * $partition_width}]
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+set scan_chains 8
+set scan_domains {clk_smp clk_apb clk_ro clk_core}
+set scan_inputs {}
+set scan_outputs {}
+set scan_blocks {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  dict set scan_inputs $chain "scan_in\[$chain\]"
+  dict set scan_outputs $chain "scan_out\[$chain\]"
+  dict set scan_blocks $chain [list u_partition_[expr {$chain / 2}] "scan_in\[[expr {$chain % 2}]\]" "scan_out\[[expr {$chain % 2}]\]"]
+}

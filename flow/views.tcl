@@ -1,0 +1,14 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage repair
+estimate_parasitics -placement
+
+set views $::env(BLOCK_VIEWS)
+set corner $::env(CORNER)
+file mkdir $views
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The top routes signals on Metal1 to Metal5 only in the channels, so every layer that
+# the partition uses is one obstruction apart from the pins.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
