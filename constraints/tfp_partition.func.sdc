@@ -60,3 +60,13 @@ set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set core_outputs [get_ports {cfg_ready cfg_rdata* res_valid res_last res_data* res_horizon* sts_drop sts_trigger scan_out*}]
 set_output_delay {*}$core_outside -max 4.5 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# SCAN PATHS IN FUNCTIONAL MODE
+# A lockup latch drives only the scan input of the next flop in its chain or a
+# scan_out port. With scan_en low no flop takes its scan input, and no scan_out is
+# captured in this mode, so paths from the latches carry no functional data. The
+# latches exist only once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  set_false_path -from $lockups
+}

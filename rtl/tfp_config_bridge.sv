@@ -381,8 +381,13 @@ module tfp_config_bridge (
         for (int k = 0; k < 4; k++) begin
             if ((state == BUS_WAIT) && cfg_valid[k] && cfg_ready[k] && !cfg_write) begin
                 status_word[k] <= cfg_rdata[k][4:0];
-                if (operation == OP_LOAD_READ) begin
-                    response_data[16*lane +: 16] <= cfg_rdata[k];
+                // Lanes are written by a constant select, because a part-select
+                // at a variable offset is translated into an out-of-range shift
+                // that some simulators read as zero.
+                for (int l = 0; l < 4; l++) begin
+                    if ((operation == OP_LOAD_READ) && (lane == 2'(l))) begin
+                        response_data[16*l +: 16] <= cfg_rdata[k];
+                    end
                 end
             end
         end
