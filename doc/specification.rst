@@ -535,6 +535,35 @@ Readout
   ``tfp_readout`` is a two-entry output stage for ``ro_valid`` and
   ``ro_ready``, so that ``ro_ready`` drives only flop enables.
 
+Size
+----
+
+The plan put the partition at 14,500 cells and the top's own logic at
+10,000. The first syntheses gave far more, so the planned sizes are corrected
+here to the measured ones (run partition-lanes in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned at first
+     - Measured (``LANES = 2``)
+     - With ``LANES = 1``
+   * - ``tfp_partition``
+     - 14,500
+     - 28,132
+     - 21,846 with ABC's buffers (34,304 at ``LANES = 2``)
+   * - ``tfp_top`` without partitions
+     - 10,000
+     - 24,624
+     -
+
+Most of the partition is the fit engine: two lanes of three multipliers and
+40-bit sums, the shared update multiplier, the reciprocal and the window
+buffer. Most of the top is the register image, held three times (the APB
+register file, the core domain's capture and its active copy, so that an APB
+reset can discard a capture whole), and the correction multipliers.
+
 Resets
 ------
 

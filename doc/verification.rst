@@ -270,9 +270,12 @@ Runs
        with tied counts in several partitions while partition 3 is idle.
      - M4, wide gaps, ``STALE``
    * - ``+test=commit``
-     - Eight APPLY commits under traffic. Channels 0 to 7 switch between
-       baseline 600, threshold 40 and baseline 400, threshold 250, on an ADC
-       level of 600, where a mixed setting fires on every sample. Gains,
+     - Eight APPLY commits under traffic. Channels 0 to 7, 9 and 14 (in
+       every partition) switch between baseline 600, threshold 40 and
+       baseline 400, threshold 250, on an ADC level of 600. The bridge
+       writes a channel's baseline before its threshold, so a shadow that
+       takes effect before the commit pairs baseline 400 with threshold 40,
+       which fires on the quiet signal. Gains,
        offsets and walk change for every channel, and channels 2 and 3 are
        disabled and enabled again. No event may be missing or spurious.
      - M5, commit rule
@@ -342,6 +345,11 @@ Weaknesses
   around a window of 180 samples after each APPLY, so the bench does not
   check the exact sample edge on which a commit takes effect, only that no
   mixed setting fires.
+* A partition's read of lanes 1 to 3 that follows a loader access without a
+  lane 0 read of its own cannot be produced from the ports, because the bridge
+  reads lanes 0 to 3 of one word back to back for every ``LOAD_READ``. A fault
+  in the choice between the template and matrix read registers that shows only
+  in that order is therefore not tested.
 * Unloaded template phases hold whatever the memory model starts with. A fault
   that reads an unused phase shows only through the fits that read it.
 * The upper 16 bits of the counter and of the origin stay 0 in every run, and
@@ -356,7 +364,7 @@ Weaknesses
   two-sample range of ``tau``. A pulse that crosses the threshold late in its
   rise therefore still ends at ``tau = 0``. We draw the random heights of the
   fit runs from 300 ADC LSB up for this reason, and the final ``tau`` is
-  still clamped in 18% of the workload's fits, 8% of the order run's and 10%
+  still clamped in 18% of the workload's fits, 8% of the order run's and 11%
   of the commit run's. About two fifths of the workload's clamps come from
   pulses that pile up within one window. This is a property of the specified
   fit, not of the bench, and the model follows it.

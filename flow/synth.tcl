@@ -38,7 +38,9 @@ opt_clean -purge
 
 # GENERIC SYNTHESIS
 synth -flatten -top $design -run :fine
-synth -top $design -run fine:check
+# The generic ABC pass is skipped, because it turns the fast adders into ripple
+# chains of about 0.2 ns a bit, and the liberty ABC below maps for the clock.
+synth -top $design -noabc -run fine:check
 chformal -remove
 delete t:\$print
 renames -wire
@@ -62,7 +64,14 @@ close $constraints
 
 # Delay target in ps. The script maps for delay with area recovery, which met timing
 # better here than ABC's default script.
-abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use \
+# The script names the delay target as {D}, which is filled in here.
+set script [open $::env(FLOW_DIR)/abc.script]
+set commands [string map [list "{D}" $::env(CLOCK_PS)] [read $script]]
+close $script
+set script [open $build/abc.script w]
+puts -nonewline $script $commands
+close $script
+abc -script $build/abc.script -liberty $stdcell_lib {*}$dont_use \
   -constr $build/abc.constr -D $::env(CLOCK_PS)
 
 splitnets

@@ -662,7 +662,8 @@ def run_commit():
     standard_channels(run, rng)
     quiet_a = dict(baseline=600, threshold=40)
     quiet_b = dict(baseline=400, threshold=250)
-    for channel in range(8):
+    switched = list(range(8)) + [9, 14]
+    for channel in switched:
         run.pedestal[channel] = 600
         run.set_channel(channel, **quiet_a)
     run.set_channel(1, rearm=0)
@@ -672,7 +673,7 @@ def run_commit():
     commits = [1000 + 1000 * k for k in range(8)]
     for index, at in enumerate(commits):
         run.wait(at - 700)
-        for channel in range(8):
+        for channel in switched:
             run.set_channel(channel, **(quiet_b if index % 2 == 0 else quiet_a))
         for channel in range(16):
             run.set_channel(channel, gain=rng.randrange(0x0900, 0x1700), offset=rng.randrange(-100, 100),

@@ -18,3 +18,5 @@ top-place-1,tfp_top,place,pending,-2.781,-68.221,-0.641,,,570248,28401,53.3,8 ch
 top-place-1,tfp_top,repair,pending,-1.680,-7.148,-0.641,,,575800,28775,53.9,worst scan input in func mode; clk_core -0.889 core_lost_count
 ci-flow-1,tfp_partition,floorplan,pending,-3.945,,,,,424622,26381,53.5,make ci-flow on newer RTL
 ci-flow-1,tfp_partition,place,pending,-1.666,,,,,454825,29906,57.4,make ci-flow; all checks passed
+partition-synth-2,tfp_partition,repair,5b3e6ef,-0.574,,,,,457708,30054,,flow as it was on the pipelined engine
+partition-synth-2,tfp_partition,repair,5b3e6ef,0.000,,,,,455636,30075,,no generic ABC pass and delay target in the liberty ABC script; kept

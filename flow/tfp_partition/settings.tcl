@@ -3,7 +3,7 @@ set hard_blocks {}
 
 # FLOORPLAN
 set core_width 915.36                   ;# 1907 sites
-set core_height 1391.04                 ;# 368 rows
+set core_height 1451.52                 ;# 384 rows
 set core_margin {3.78 4.8}              ;# y, x
 set pin_band 160.0
 set ring_channel 80.0
