@@ -25,22 +25,19 @@ scan flop.
      - Value
      - Run
    * - Cells after synthesis (LANES = 2), ABC buffers removed
-     - 25,931
-     - partition-size
-   * - ABC buffers removed
-     - 5,344
-     - partition-size
+     - 28,132
+     - place-both-1
    * - Standard-cell area, scan flops in
-     - 413,006 um2
-     - partition-size
+     - 439,918 um2
+     - place-both-1
    * - Free area for 52%
-     - 794,242 um2
+     - 845,996 um2
      - derived
    * - Macros with 15 um halos, clipped at the core edges
      - 480,268 um2
      - partition-size
    * - Core area needed
-     - 1,274,510 um2
+     - 1,326,264 um2
      - derived
 
 The planned size of 14,500 cells is well below the measured count, so the
@@ -52,13 +49,17 @@ about 116 um beside them the core is 915.36 um (1,907 sites). We keep it close
 to the planned 0.92 mm because three partition widths set the top's width. The
 height follows from the area:
 
-* 1,274,510 um2 / 915.36 um = 1,392.4 um.
-* 368 rows of 3.78 um give 1,391.04 um and 52.1% at the floorplan.
-* A first trial with 367 rows gave 52.3% (run partition-size).
+* 1,326,264 um2 / 915.36 um = 1,448.9 um.
+* 384 rows of 3.78 um give 1,451.52 um and 51.9% at the floorplan (run
+  place-both-1).
+* The first sizing, from the trial RTL and the first synthesis script, gave
+  368 rows and 52.1% (runs partition-size and partition-place-1). The
+  pipelined engine and the synthesis that keeps fast adders (partition-synth-2)
+  added 16 rows.
 
 The die adds 4.8 um on the east and west and 3.78 um on the north and south,
 which leaves room for the pins, so the partition outline is 924.96 um by
-1,398.60 um.
+1,459.08 um.
 
 Bands
 ~~~~~
@@ -183,24 +184,25 @@ partition outline fixes the south arm and the east arm:
 * Width: three partitions, the 19.2 um channel between P0 and P1 and the
   140.16 um spine, 2,934.24 um of core and 2,943.84 um of die.
 * Height: two partitions and the 18.9 um channel between P2 and P3,
-  2,816.10 um of core and 2,823.66 um of die.
+  2,937.06 um of core and 2,944.62 um of die.
 * Top region: 902.4 um from the notch's east edge to P3. A first trial with
   801.6 um put the top's cells at 57.1% (run top-size). At 902.4 um it is
-  49.6% (run top-place-1), counting the spine and the top region as free
-  area.
-* Notch: 1,106.88 um wide (37.6% of the width) and 1,402.38 um high (49.7% of
+  49.6% (run top-place-1) and 47.6% on the taller partitions (run
+  place-both-1), counting the spine and the top region as free area.
+* Notch: 1,106.88 um wide (37.6% of the width) and 1,462.86 um high (49.7% of
   the height), from the channel above P0 and P1 to the north edge.
 
 The bounding box is larger than the planned 2.95 mm by 2.46 mm because the
-partition is 1.40 mm tall, not 1.20 mm.
+partition is 1.46 mm tall, not 1.20 mm.
 
 OpenROAD's die is a rectangle. The die is the L's bounding box, and the notch
 is covered by a placement blockage, by routing obstructions on Metal1 to
 TopMetal2 and by the removal of its rows. signoff reads the die from
 ``getDieArea``, which is the bounding box, so ``die_area_um2`` will be
-2,943.84 um x 2,823.66 um = 8,312,403 um2, notch included. The notch covers
-1,558,998 um2 of the die (1,111.68 um from the west die edge by 1,402.38 um
-from the channel to the north die edge), so the L itself is 6,753,405 um2.
+2,943.84 um x 2,944.62 um = 8,668,490 um2, notch included (run
+place-both-1). The notch covers 1,626,232 um2 of the die (1,111.68 um from the
+west die edge by 1,462.86 um from the channel to the north die edge), so the L
+itself is 7,042,258 um2.
 That is the figure to compare with the chip's allocation.
 
 Partitions and channels
@@ -365,8 +367,8 @@ clock tree, where the shift mode will be added as a second scene.
 Placement results
 -----------------
 
-The RTL changed between runs, so the partition's starting utilization moved
-from 52.1% (partition-place-1) to 53.0% (partition-place-3) on the same core.
+The figures below are from run place-both-1 (commit ecc0808). Earlier runs
+on the trial RTL are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -379,68 +381,44 @@ from 52.1% (partition-place-1) to 53.0% (partition-place-3) on the same core.
      - WNS (ns)
      - TNS (ns)
      - Hold, slow (ns)
-     - Run
    * - partition
-     - floorplan
-     - 25,832
-     - 419,961
-     - 53.0%
-     - -4.201
-     - -1,322.3
+     - start of placement
+     - 28,132
+     - 439,918
+     - 51.9%
+     -
+     -
      - -1.241
-     - partition-place-3
-   * - partition
-     - global placement
-     - 29,636
-     - 451,784
-     - 57.0%
-     - -2.417
-     - -145.1
-     - -0.844
-     - partition-place-3
    * - partition
      - repair
-     - 29,830
-     - 456,164
-     - 57.5%
-     - -1.024
-     - -23.8
-     - -0.873
-     - partition-place-3
-   * - top
-     - floorplan
-     - 23,562
-     - 530,142
-     - 49.6%
-     - -26.400
-     - -58,873.9
-     - -0.741
-     - top-place-1
+     - 30,133
+     - 456,487
+     - 53.8%
+     - 0.000
+     - 0.000
+     - -1.117
    * - top
      - global placement
-     - 28,401
-     - 570,248
-     - 53.3%
-     - -2.781
-     - -68.2
-     - -0.641
-     - top-place-1
+     - 28,035
+     - 565,436
+     - 50.2%
+     - -0.382
+     -
+     - -0.649
    * - top
      - repair
-     - 28,775
-     - 575,800
-     - 53.9%
-     - -1.680
-     - -7.1
-     - -0.641
-     - top-place-1
+     - 28,095
+     - 566,300
+     - 50.2%
+     - 0.000
+     - 0.000
+     - -0.653
 
 Slack is at the slow corner with 5% derates, the SDC's uncertainty and ideal
-clocks, with wire parasitics estimated from placement. The floorplan figures
-have unbuffered nets. Hold is not repaired before the clock tree. After repair
-the worst clk_core logic path is -0.991 ns in the partition and -0.889 ns in
-the top, both in the RTL (see the run records). The worst path of each level
-is a scan path timed in the functional mode.
+clocks, with wire parasitics estimated from placement. The top's cells and
+area leave out the partitions and SRAMs. Hold is not repaired before the
+clock tree. The paths from the scan lockup latches are false paths in the
+functional mode, because they carry only shift data.
 
 .. image:: ../runs/tfp_partition_place.png
    :width: 45%

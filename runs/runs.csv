@@ -1,22 +1,26 @@
 run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,util_pct,note
-partition-size,tfp_partition,floorplan,pending,,,,,,413006,25931,52.3,367 rows; core height set to 368 rows
-partition-grid,tfp_partition,pdn,pending,,,,,,413006,25931,52.3,2 um Metal5 straps stop pdngen with PDN-0179; 1.2 um mid-row straps pass
-partition-synth,tfp_partition,floorplan,pending,,,,,,440999,26908,55.6,ABC delay mapping; part_low slack -1.234 ns ideal against -0.321; not kept
-partition-synth,tfp_partition,floorplan,pending,,,,,,370437,20920,46.7,synth -booth; part_low slack -1.822 ns ideal against -0.321; not kept
-partition-place-1,tfp_partition,floorplan,pending,-6.608,-2431.841,-1.241,,,413006,25931,52.1,368 rows; ideal clocks; unbuffered nets
-partition-place-1,tfp_partition,place,pending,-3.598,-573.565,-0.996,,,469523,32876,59.2,timing-driven global placement and scan chains
-partition-place-1,tfp_partition,repair,pending,-1.915,-166.457,-0.938,,,477367,33042,60.2,worst path scan_out in func mode; fit_update product_sum -1.571 ns
-top-size,tfp_top,floorplan,pending,,,,,,526931,23523,57.1,top region 801.6 um; widened to 902.4 um (49.5%)
-partition-place-2,tfp_partition,floorplan,pending,-4.434,,,,,412148,25703,52.0,RTL of an earlier landing
-partition-place-2,tfp_partition,place,pending,-3.055,,,,,,32921,59.3,
-partition-place-2,tfp_partition,repair,pending,-1.542,-100.611,-0.857,,,474700,33010,59.9,lockup latch at scan_out pin; worst product_sum -1.542
-partition-place-3,tfp_partition,floorplan,pending,-4.201,-1322.253,-1.241,,,419961,25832,53.0,RTL of this landing; ideal clocks
-partition-place-3,tfp_partition,place,pending,-2.417,-145.056,-0.844,,,451784,29636,57.0,timing-driven global placement and scan chains
-partition-place-3,tfp_partition,repair,pending,-1.024,-23.817,-0.873,,,456164,29830,57.5,worst scan_out in func mode; worst logic product_sum -0.991
-top-place-1,tfp_top,floorplan,pending,-26.400,-58873.913,-0.741,,,530142,23562,49.6,top region 902.4 um; unbuffered nets
-top-place-1,tfp_top,place,pending,-2.781,-68.221,-0.641,,,570248,28401,53.3,8 chains; 25 lockup latches
-top-place-1,tfp_top,repair,pending,-1.680,-7.148,-0.641,,,575800,28775,53.9,worst scan input in func mode; clk_core -0.889 core_lost_count
-ci-flow-1,tfp_partition,floorplan,pending,-3.945,,,,,424622,26381,53.5,make ci-flow on newer RTL
-ci-flow-1,tfp_partition,place,pending,-1.666,,,,,454825,29906,57.4,make ci-flow; all checks passed
+partition-size,tfp_partition,floorplan,uncommitted,,,,,,413006,25931,52.3,367 rows; core height set to 368 rows
+partition-grid,tfp_partition,pdn,uncommitted,,,,,,413006,25931,52.3,2 um Metal5 straps stop pdngen with PDN-0179; 1.2 um mid-row straps pass
+partition-synth,tfp_partition,floorplan,uncommitted,,,,,,440999,26908,55.6,ABC delay mapping; part_low slack -1.234 ns ideal against -0.321; not kept
+partition-synth,tfp_partition,floorplan,uncommitted,,,,,,370437,20920,46.7,synth -booth; part_low slack -1.822 ns ideal against -0.321; not kept
+partition-place-1,tfp_partition,floorplan,uncommitted,-6.608,-2431.841,-1.241,,,413006,25931,52.1,368 rows; ideal clocks; unbuffered nets
+partition-place-1,tfp_partition,place,uncommitted,-3.598,-573.565,-0.996,,,469523,32876,59.2,timing-driven global placement and scan chains
+partition-place-1,tfp_partition,repair,uncommitted,-1.915,-166.457,-0.938,,,477367,33042,60.2,worst path scan_out in func mode; fit_update product_sum -1.571 ns
+top-size,tfp_top,floorplan,uncommitted,,,,,,526931,23523,57.1,top region 801.6 um; widened to 902.4 um (49.5%)
+partition-place-2,tfp_partition,floorplan,uncommitted,-4.434,,,,,412148,25703,52.0,RTL of an earlier landing
+partition-place-2,tfp_partition,place,uncommitted,-3.055,,,,,,32921,59.3,
+partition-place-2,tfp_partition,repair,uncommitted,-1.542,-100.611,-0.857,,,474700,33010,59.9,lockup latch at scan_out pin; worst product_sum -1.542
+partition-place-3,tfp_partition,floorplan,uncommitted,-4.201,-1322.253,-1.241,,,419961,25832,53.0,RTL of this landing; ideal clocks
+partition-place-3,tfp_partition,place,uncommitted,-2.417,-145.056,-0.844,,,451784,29636,57.0,timing-driven global placement and scan chains
+partition-place-3,tfp_partition,repair,uncommitted,-1.024,-23.817,-0.873,,,456164,29830,57.5,worst scan_out in func mode; worst logic product_sum -0.991
+top-place-1,tfp_top,floorplan,uncommitted,-26.400,-58873.913,-0.741,,,530142,23562,49.6,top region 902.4 um; unbuffered nets
+top-place-1,tfp_top,place,uncommitted,-2.781,-68.221,-0.641,,,570248,28401,53.3,8 chains; 25 lockup latches
+top-place-1,tfp_top,repair,uncommitted,-1.680,-7.148,-0.641,,,575800,28775,53.9,worst scan input in func mode; clk_core -0.889 core_lost_count
+ci-flow-1,tfp_partition,floorplan,uncommitted,-3.945,,,,,424622,26381,53.5,make ci-flow on newer RTL
+ci-flow-1,tfp_partition,place,uncommitted,-1.666,,,,,454825,29906,57.4,make ci-flow; all checks passed
 partition-synth-2,tfp_partition,repair,5b3e6ef,-0.574,,,,,457708,30054,,flow as it was on the pipelined engine
 partition-synth-2,tfp_partition,repair,5b3e6ef,0.000,,,,,455636,30075,,no generic ABC pass and delay target in the liberty ABC script; kept
+place-both-1,tfp_partition,floorplan,ecc0808,,,-1.241,,,439918,28132,51.9,start of placement at 384 rows
+place-both-1,tfp_partition,repair,ecc0808,0.000,0.000,-1.117,,,456487,30133,53.8,setup met at slow corner with placement parasitics; hold not yet repaired
+place-both-1,tfp_top,place,ecc0808,-0.382,,-0.649,,,565436,28035,50.2,on partition views from place-both-1
+place-both-1,tfp_top,repair,ecc0808,0.000,0.000,-0.653,,,566300,28095,50.2,setup met at slow corner; hold not yet repaired
