@@ -77,6 +77,6 @@ reason = "the partition's resets arrive synchronized from the top, which does th
 [[fault]]
 name = "turned_sram"
 build = "IN=build/tfp_partition/place.odb OUT=build/tfp_partition/place.odb openroad -no_splash -exit tests/cases/floorplan_turned_sram.tcl"
-command = "DESIGN=tfp_partition scripts/check_floorplan"
+command = "DESIGN=tfp_partition START_ODB=build/tfp_partition/pdn.odb scripts/check_floorplan"
 says = "FAIL orientation"
-needs = ["build/tfp_partition/place.odb"]
+needs = ["build/tfp_partition/pdn.odb", "build/tfp_partition/place.odb"]
