@@ -57,16 +57,12 @@ set core_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready s
 set_input_delay {*}$core_outside -max 3.5 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 
-set core_outputs [get_ports {cfg_ready cfg_rdata* res_valid res_last res_data* res_horizon* sts_drop sts_trigger scan_out*}]
+set core_outputs [get_ports {cfg_ready cfg_rdata* res_valid res_last res_data* res_horizon* sts_drop sts_trigger}]
 set_output_delay {*}$core_outside -max 4.5 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-# SCAN PATHS IN FUNCTIONAL MODE
-# A lockup latch drives only the scan input of the next flop in its chain or a
-# scan_out port. With scan_en low no flop takes its scan input, and no scan_out is
-# captured in this mode, so paths from the latches carry no functional data. The
-# latches exist only once the chains are stitched.
-set lockups [get_cells -quiet scan_lockup_*]
-if {[llength $lockups] > 0} {
-  set_false_path -from $lockups
-}
+
+# Scan outputs leave through a lockup latch that opens on the falling edge, and the
+# top captures them only in shift mode, so the functional budget is short (1.0 ns).
+set_output_delay {*}$core_outside -max 1.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

@@ -108,12 +108,11 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_cl
 set_false_path -hold -from [get_clocks clk_ro] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_ro]
 
-# SCAN PATHS IN FUNCTIONAL MODE
-# A lockup latch drives only the scan input of the next flop in its chain or a
-# scan_out port. With scan_en low no flop takes its scan input, and no scan_out is
-# captured in this mode, so paths from the latches carry no functional data. The
-# latches exist only once the chains are stitched.
-set lockups [get_cells -quiet scan_lockup_*]
-if {[llength $lockups] > 0} {
-  set_false_path -from $lockups
-}
+
+# SCAN LINKS BETWEEN UNRELATED CLOCKS
+# Each top chain passes from its clk_smp flops to its clk_apb flops through a lockup
+# latch. No functional path joins the two clocks, so the link is bounded like the
+# other crossings, and its hold check, which has no meaning between unrelated edges,
+# is cut. Shift mode times it on the one test clock.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_apb]

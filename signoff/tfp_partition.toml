@@ -40,7 +40,12 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["cfg_*", "res_*", "sts_*", "scan_in*", "scan_out*"]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]          # captured only in shift mode; the lockup latch opens on the falling edge
+
+[[timing.port]]
+name = ["cfg_*", "res_*", "sts_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 4.5]
