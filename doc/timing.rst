@@ -185,17 +185,27 @@ target).
      -
      - 4.58
    * - ``cfg_ready``, ``cfg_rdata``, ``res_valid``, ``res_last``,
-       ``res_data``, ``res_horizon``, ``sts_drop``, ``sts_trigger``,
-       ``scan_out``
+       ``res_data``, ``res_horizon``, ``sts_drop``, ``sts_trigger``
      - ``clk_core``
      -
      - 0.0 / 4.5
      - 3.58
+   * - ``scan_out``, in func
+     - ``clk_core``
+     -
+     - 0.0 / 1.0
+     - 7.08
    * - every data port, in shift
      - ``clk_scan``
      - 0.0 / 16.0
      - 0.0 / 16.0
      - 22.8
+
+The partition's ``scan_out`` leaves through a lockup latch that opens on
+the falling edge, half a period into the cycle, and the top captures it only
+in shift mode. Its functional budget is therefore 1.0 ns, which keeps the
+port constrained. With the 4.5 ns of the other outputs no placement could
+meet it (-1.02 ns, run partition-place-3).
 
 The figures are derived as follows.
 
@@ -308,6 +318,11 @@ Exceptions
      - top, func
      - The readout domain's count of events lost to a core reset is held and
        read in the APB domain under a toggle and acknowledge handshake.
+   * - the same from ``clk_smp`` to ``clk_apb``
+     - top, func
+     - Only the scan link of each top chain, through a lockup latch, joins
+       these clocks. It carries no data in functional mode and is timed on
+       the test clock in shift.
 
 There are no multicycle paths, no clock groups and no false paths inside one
 clock. The source latency on ``clk_smp`` in the partition is a margin, not an
