@@ -59,6 +59,12 @@ setup endpoints left in the partition after repair::
    u_fit_engine.u_fit_update.operand_b[10]
      -> u_fit_engine.u_fit_update.part_middle[15]             0.195
 
+The repair above ran with a false path from the lockup latches, which left
+scan inputs unconstrained. Timed again on the same databases with the
+constraints that replaced it (a 1.0 ns functional budget on the partition's
+``scan_out`` and a bound on the top's clk_smp to clk_apb scan link), the
+worst setup slack is +0.15 ns at the partition and +0.08 ns at the top.
+
 Setup at the slow corner is met at both levels before the clock tree, which
 closes the trial's goal of -0.42 ns. Hold is negative at both levels because
 it is repaired only after the clock tree, which this run did not build. Also
