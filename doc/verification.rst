@@ -202,8 +202,11 @@ Runs
        channels and partitions, reversed staircases, one partition idle while
        others work, time offsets up to 4,000/1024 sample and walk up to
        30,000, two channels whose time offset saturates the fine time, and a
-       channel with threshold 0xFFF and baseline 0. No event may be missing.
-     - R1, order rules of the interface
+       channel with threshold 0xFFF and baseline 0. Trains of five pulses 21
+       samples apart on channel 0, each fitted after subtracting the one
+       before it, put a record that needs the subtraction into each of the
+       eight queue entries of partition 0. No event may be missing.
+     - R1, order rules of the interface, ``prev_lost`` not set without a drop
    * - ``+test=sync``
      - Four ``sync_in`` strobes (1, 40, 1 and 200 cycles), 33,000 samples
        apart because strobes must be at least 32,768 samples apart. Each
@@ -356,6 +359,34 @@ Weaknesses
   ``scan_out`` is not checked, because the netlist drives it from the chains.
 * A trigger dropped because it is too old and one dropped for a full queue
   look the same from the ports.
+* The configuration bus holds a request until ``cfg_ready``, and the bridge
+  keeps the word address through all four lanes of a loader access. A loader
+  address register that followed ``cfg_addr`` in every cycle, instead of
+  loading it at the start of the access, would give the same SRAM address, so
+  no test at the ports can tell the two apart.
+* A loader access that gives up its wait for the engine and is started again
+  in the next cycle from the request that the bridge still holds is served at
+  most one core cycle late. The bench times loader accesses in ``clk_apb``
+  cycles behind a synchronizer, so it cannot see that cycle.
+* The bridge writes each partition's shadow control word after the channel
+  shadows and just before the commit, both in ``APPLY`` and in the disable
+  sequence after ``rst_apb_n``, and never reads it back. We took this order
+  from the bridge itself, because the documents leave it free. A channel
+  shadow write that also changed the control word would be undone before
+  every commit, so it cannot be seen at the ports.
+* A partition whose sample phase followed the level of bit 0 of the count,
+  rather than its change, would commit one sample edge early or late for
+  half of the bridge's timings and would write half of its queue records one
+  core cycle early. Its own channels would still switch on one edge, which is
+  all that the interface promises for a commit, and the early write matters
+  only when a record meets a handover in a full queue. The documents leave that case
+  open, and its outcome looks like a stale drop from the ports, so the bench
+  cannot tell such a partition from a correct one.
+* A register whose clock gate is fed the inverted clock still takes one edge
+  in each enabled cycle, half a cycle early. Where its data are stable by
+  then, as for the engine's matrix registers, which take the SRAM output in
+  the cycle after the read, simulation shows no difference, and only the
+  timing analysis can find the fault.
 * In the runs that use a large pretrigger most fits clamp ``tau`` to 2047, so
   the fit arithmetic is exercised mainly by the workload, order and commit
   runs.
@@ -364,7 +395,7 @@ Weaknesses
   two-sample range of ``tau``. A pulse that crosses the threshold late in its
   rise therefore still ends at ``tau = 0``. We draw the random heights of the
   fit runs from 300 ADC LSB up for this reason, and the final ``tau`` is
-  still clamped in 18% of the workload's fits, 8% of the order run's and 11%
+  still clamped in 18% of the workload's fits, 7% of the order run's and 11%
   of the commit run's. About two fifths of the workload's clamps come from
   pulses that pile up within one window. This is a property of the specified
   fit, not of the bench, and the model follows it.

@@ -266,6 +266,7 @@ def run_order():
     standard_channels(run, rng, time_spread=4000, walk=30000)
     for channel in range(16):
         run.set_channel(channel, baseline=run.pedestal[channel], threshold=40)
+    run.set_channel(0, rearm=2)
     run.set_channel(15, baseline=0, threshold=0xFFF, rearm=1)
     run.set_channel(14, time_offset=0x7F00)
     run.set_channel(12, time_offset=0x8100)
@@ -295,11 +296,43 @@ def run_order():
                 run.pulse(channel, base + rng.random() * 30, int(80 * 40 ** rng.random()))
         if kind == 3:
             run.pulse(15, base + 3.0, 6000)
-    for channel in (0, 1, 2, 3, 8, 9, 10, 11):
+    for channel in (1, 2, 3, 8, 9, 10, 11):
         train(run, rng, channel, 8400, 10800, 520, 30)
+    for burst in range(4):
+        base = 8400 + 600 * burst + 0.1 * burst
+        for step in range(5):
+            run.pulse(0, base + 21 * step, rng.randrange(350, 600))
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
-    return run, finish(run)
+    stream = finish(run)
+    check_chain_entries(run, stream)
+    return run, stream
+
+
+def check_chain_entries(run, stream):
+    """Fails unless records of channel 0 whose event shows the overlap subtraction fill all eight queue entries.
+
+    In a run without drops a record's entry is its rank among the partition's
+    records modulo 8.
+    """
+    image = run.first_image
+    entries = set()
+    rank = 0
+    for trigger in stream:
+        if trigger.channel // 4 != 0:
+            continue
+        if trigger.channel == 0 and len(trigger.variants) > 1:
+            words = set()
+            for amplitude, fitted_time, reciprocal in (trigger.variants[0], trigger.variants[-1]):
+                words.add(model.correct(amplitude, reciprocal, fitted_time, image[channel_register(0, GAIN)],
+                                        image[channel_register(0, OFFSET)], image[channel_register(0, TIME_OFFSET)],
+                                        image[channel_register(0, WALK)]))
+            if len(words) > 1:
+                entries.add(rank % QUEUE_DEPTH)
+        rank += 1
+    if len(entries) < QUEUE_DEPTH:
+        raise ValueError("%s: records of channel 0 that show the subtraction fill only queue entries %s"
+                         % (run.name, sorted(entries)))
 
 
 def run_sync():
