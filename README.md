@@ -40,7 +40,7 @@ corner (1.08 V, 125 C) with 5% derates, before the clock tree.
 | Die | | 924.96 x 1,459.08 um (1,349,591 um2) | 2,943.84 x 2,944.62 um bounding box (8,668,490 um2), 7,042,258 um2 without the notch | doc/physical.rst |
 | Bench | every run passes | 12 of 12 | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | pass | pass | `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | pass, one survivor that the ports cannot reach | pass | `signoff run --only mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control | pass, 45 of 51 caught, 5 survivors that the ports cannot show (doc/verification.rst) | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
 
 The planned sizes of 14,500 and 10,000 cells were corrected to the measured
 counts (see the specification's Size section).
