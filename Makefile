@@ -32,17 +32,20 @@ VIEW_FILES_tfp_partition :=
 VIEW_FILES_tfp_top := $(BUILD)/tfp_partition/views.key
 
 # STAGES
-# Each stage reads the database of the one before it. Clock tree and routing will
-# join this list.
-STAGES := floorplan pdn place repair
+# Each stage reads the database of the one before it.
+STAGES := floorplan pdn place repair cts route
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
 previous_repair := place
+previous_cts := repair
+previous_route := cts
 SCRIPTS_floorplan := $(FLOW_DIR)/floorplan.tcl
 SCRIPTS_pdn := $(FLOW_DIR)/pdn.tcl
 SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
 SCRIPTS_repair := $(FLOW_DIR)/repair.tcl
+SCRIPTS_cts := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl
+SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl
 COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
 
 define level_rules
@@ -92,12 +95,14 @@ $(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key
 $(BUILD)/tfp_top/floorplan.odb: $(BUILD)/tfp_partition/views/tfp_partition.lef
 
 # TARGETS
-.PHONY: synth-partition floorplan-partition place-partition views-partition
+.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition views-partition
 .PHONY: synth-top floorplan-top place-top ci-flow pictures
 
 synth-partition: $(BUILD)/tfp_partition/synth.v
 floorplan-partition: $(BUILD)/tfp_partition/pdn.odb
 place-partition: $(BUILD)/tfp_partition/repair.odb
+cts-partition: $(BUILD)/tfp_partition/cts.odb
+route-partition: $(BUILD)/tfp_partition/route.odb
 views-partition: $(BUILD)/tfp_partition/views/tfp_partition.lef
 synth-top: $(BUILD)/tfp_top/synth.v
 floorplan-top: $(BUILD)/tfp_top/pdn.odb
@@ -118,7 +123,7 @@ runs/%_place.png: $(BUILD)/%/repair.odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR
 	$(KLAYOUT) -zz -rd boxes=$(BUILD)/$*/picture.boxes -rd out=$@ -r $(FLOW_DIR)/picture.py
 
 # VERIFICATION
-.PHONY: cases bench reset-x check-floorplan early signoff-function ci signoff
+.PHONY: cases bench reset-x check-floorplan early signoff-function ci signoff scan-shift scan-shift-bad-input
 
 cases:
 	python3 model/generate_cases.py
@@ -156,6 +161,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: $(BUILD)/tfp_partition/repair.odb $(BUILD)/tfp_top/repair.odb
-	signoff run signoff/tfp_partition.toml
-	signoff run signoff/tfp_top.toml
+# Shift through every chain of the placed netlists
+scan-shift: $(BUILD)/tfp_partition/repair.odb $(BUILD)/tfp_top/repair.odb
+	scripts/scan_shift/run.sh tfp_partition $(BUILD)/tfp_partition/repair.v
+	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/repair.v $(BUILD)/tfp_partition/repair.v
+
+# The same check on a partition netlist with one lockup latch held in reset must fail.
+scan-shift-bad-input: $(BUILD)/tfp_partition/repair.odb
+	tests/cases/scan_lockup_in_reset.sh
+	! scripts/scan_shift/run.sh tfp_partition build/scan-shift/lockup_in_reset/tfp_partition.v
+
+signoff: $(BUILD)/tfp_partition/cts.odb $(BUILD)/tfp_top/repair.odb
+	@status=0; \
+	signoff run signoff/tfp_partition.toml || status=1; \
+	signoff run signoff/tfp_top.toml || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x || status=1; \
+	exit $$status

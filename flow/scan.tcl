@@ -26,6 +26,10 @@ proc connect_output {name data_net} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old_net
+  } elseif {[$old_net getName] eq $name} {
+    # Synthesis can make the port's tie-low net the shared constant of other pins.
+    # Left under the port's name, the written netlist joins it to the port again.
+    $old_net rename "scan_constant_[string map {[ _ ] {}} $name]"
   }
 }
 

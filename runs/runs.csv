@@ -24,3 +24,9 @@ place-both-1,tfp_partition,floorplan,ecc0808,,,-1.241,,,439918,28132,51.9,start 
 place-both-1,tfp_partition,repair,ecc0808,0.000,0.000,-1.117,,,456487,30133,53.8,setup met at slow corner with placement parasitics; hold not yet repaired
 place-both-1,tfp_top,place,ecc0808,-0.382,,-0.649,,,565436,28035,50.2,on partition views from place-both-1
 place-both-1,tfp_top,repair,ecc0808,0.000,0.000,-0.653,,,566300,28095,50.2,setup met at slow corner; hold not yet repaired
+partition-cts-1,tfp_partition,cts,uncommitted,-0.047,-0.056,0.029,,,510911,31787,60.2,trees without balance; clk_core and clk_smp means 0.854 ns apart; hold share 1.30%
+partition-cts-2,tfp_partition,cts,uncommitted,0.000,0.000,0.023,,,508934,31666,60.0,7 buffers at clk_smp port; both domains within 0.525 ns; hold share 0.90%
+partition-route-1,tfp_partition,route,uncommitted,-5.317,-388.233,-0.208,3185,,510911,31787,60.2,global route on partition-cts-1; vertical overflow beside the SRAM column; stopped in antenna repair
+partition-route-2,tfp_partition,route,uncommitted,-2.726,-334.394,-0.360,2718,,510911,31787,60.2,global route only; adjustments 0.3 0.3 0.1 from a copy of the flow; not kept
+partition-cts-3,tfp_partition,cts,uncommitted,0.000,0.000,0.038,,,537082,35603,63.3,own tie cell per tie load and scan_en buffer tree; hold share 0.79%
+partition-route-3,tfp_partition,route,uncommitted,-4.697,-360.267,-0.227,3176,,537082,35603,63.3,make route-partition on partition-cts-3; overflow unchanged; stopped after 22 min in antenna repair, no route.odb

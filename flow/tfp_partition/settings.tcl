@@ -19,3 +19,18 @@ set scan_domains {clk_smp clk_core}
 set scan_inputs {0 scan_in[0] 1 scan_in[1]}
 set scan_outputs {0 scan_out[0] 1 scan_out[1]}
 set scan_blocks {}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, at the leaves and at the root.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set balance_buffer sg13g2_buf_4
+set balance_step 0.1                    ;# ns, one balance buffer at the slow corner
+set balance_buffer_limit 12
+set setup_margin 0.1                    ;# ns, for the hold buffers that follow
+set hold_margin 0.04
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

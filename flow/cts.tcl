@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $flow_dir/clocks.tcl
+load_stage repair
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# TIE CELLS AND SCAN ENABLE
+# Synthesis leaves one tie cell on every SRAM's tied bit masks and delay pins, and
+# repair_design skips scan_en, which the case analysis holds constant. At global route
+# both nets have slews near 100 ns. Each tie load gets a tie cell of its own, and
+# scan_en gets its buffer tree with the case analysis lifted.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# CLOCK TREES
+# Non-default rules on the root nets stop repair_timing later with ODB-0445.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_tree
+
+# CLOCK BALANCE
+# clk_smp reaches a fifteenth of clk_core's registers, so its tree is shallower and the
+# crossing registers would see the difference as skew. Buffers at the clk_smp port
+# delay it until the two domains' mean arrivals agree within half a buffer.
+set block [ord::get_db_block]
+set port_box [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
+set units [$block getDbUnitsPerMicron]
+set port_location [list [expr {double([$port_box xMin]) / $units - 20}] [expr {double([$port_box yMin]) / $units}]]
+for {set count 0} {$count < $balance_buffer_limit} {incr count} {
+  set offset [expr {[mean [register_clock_arrivals clk_core]] - [mean [register_clock_arrivals clk_smp]]}]
+  puts "clk_smp balance: $count buffers, offset [format %.3f $offset] ns"
+  if {$offset < $balance_step / 2} break
+  insert_buffer -buffer_cell $balance_buffer -net clk_smp -location $port_location \
+    -buffer_name clk_smp_balance_$count -net_name clk_smp_balance
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_balance
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the registers' mean arrival once the tree exists, so
+# the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+detailed_placement
+estimate_parasitics -placement
+
+# HOLD REPAIR
+# scan_en is left free here so that the scan paths, which only shift mode times, get
+# their hold repair too. Both trees are the same in shift, and hold does not depend
+# on the period.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $build/cts.odb
+write_verilog $build/cts.v
+report_stage cts
+report_clock_tree cts
+report_checks -path_delay min -scenes slow -group_path_count 3 -digits 3 > $build/reports/cts.hold_slow.txt
