@@ -15,24 +15,27 @@ them](runs/tfp_top_place.png)
 
 The block is **not signed off**. The trial netlist is complete: the whole
 RTL passes its testbench, and both levels are placed on the designed
-floorplan with setup met at the slow corner. Clock trees, routing, GDS and
-the sign-off runs on a layout are open.
+floorplan with setup met at the slow corner. The partition has its clock
+tree with setup and hold met before routing. Routing, the top's clock
+tree, GDS and the sign-off runs on a layout are open.
 
 ## Targets and results
 
 Figures are from commit ecc0808 (run place-both-1 for the layout, timed again
-with the constraints of commit 713feda, and the sign-off command's
-function checks on the same RTL). Timing is at the slow
+with the constraints of commit 713feda), from the clock-tree scripts of
+commit 77b706f for the partition's tree (run partition-cts-3, made on the
+placed database before the scan net rename of that commit), and from the sign-off command's
+function checks on the RTL of commit 77b706f. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates, before the clock tree.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
 | Setup at 120 MHz | WNS >= 0 | met after placement repair, worst +0.15 ns | met after placement repair, worst +0.08 ns | runs/place-both-1.rst |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold, both modes, slow, typical and fast | >= 0 | not measured: no clock tree | not measured | |
-| Hold-buffer area | under 10% of cell area | not measured | not measured | |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | not measured | not measured | |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | not measured | not measured | |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.038 ns slow, +0.033 ns fast, func, after the clock tree with placement parasitics; shift and typical not timed | not measured: no clock tree | runs/partition-cts-3.rst |
+| Hold-buffer area | under 10% of cell area | 0.79% | not measured | runs/partition-cts-3.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.515 ns clk_core, 0.223 ns clk_smp, 0.515 ns both, from late arrivals (OpenROAD's own report with derates reads 0.70 and 0.90 ns) | not measured | runs/partition-cts-3.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.26 ns clk_core, 2.13 ns clk_smp | not measured | runs/partition-cts-3.rst |
 | Starting utilization | 52% | 51.9% | | runs/place-both-1.rst |
 | Plain channels | under 30 um | | 19.2 and 18.9 um as drawn | doc/physical.rst |
 | Static IR drop | 1.5% a level (3% in all) | not measured | not measured | |
@@ -58,15 +61,24 @@ Closed:
 - The flow through synthesis, floorplan, power grid, placement with scan
   chains, and repair, at both levels, with setup met at the slow corner.
 - The four-state reset check on the synthesized netlists.
+- The partition's clock tree with setup and hold repair (`make cts-partition`).
+- The scan shift simulation (`make scan-shift`), which passes both partition
+  chains on the rebuilt netlist.
 
 Open (each is a row of `signoff/pending`):
 
-- Clock trees, hold repair, routing, fill and GDS at both levels, and every
+- Routing of the partition: global routing overflows beside the three upper
+  SRAMs, which leave a 125 um corridor (runs/partition-route-1.rst), so the
+  floorplan must change before detailed routing.
+- The top's clock tree, routing, fill and GDS at both levels, and every
   sign-off check that needs them: timing with extracted parasitics, DRC, LVS,
   antennas, power and IR drop, equivalence, crossings and gate simulation.
 - The project's own checks that need a routed layout: flat timing, clock
-  skew and insertion delay, hold-buffer share, channel widths on the final
-  layout, the scan shift simulation and the TopMetal2 spacing rule.
+  skew and insertion delay measured flat, channel widths on the final
+  layout and the TopMetal2 spacing rule. The top's netlist with the scan
+  fix is not yet shifted through.
+- Shift-mode timing: OpenROAD refused a second mode in the flow, so shift
+  paths get hold repair only through the functional mode with `scan_en` free.
 - The top's IR sources, which wait for the top's power grid to be checked.
 - About 8 to 18% of fits end with the time offset clamped, because the
   window starts on a ring pair boundary and pulses cross the threshold at
@@ -90,6 +102,8 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make bench` | The twelve bench runs in Verilator. |
 | `make cases` | Writes `tests/cases` again from the model. |
 | `make place-partition`, `make place-top` | The flow through placement and repair, with the partition's views for the top. |
+| `make cts-partition` | The partition's clock tree with setup and hold repair. |
+| `make scan-shift` | Shifts through every chain of the placed netlists (`make scan-shift-bad-input` shows it failing on a cut chain). |
 | `make pictures` | The placement pictures in `runs/`. |
 | `make signoff` | Every sign-off check at both levels (fails until the layout is routed). |
 
