@@ -311,6 +311,34 @@ on a failure. Arguments replace the list of runs, for example
 ``tb/run_bench.sh "+test=sync"``. The sync run, which spans 102,000 samples
 for its strobe spacing, is the longest at about 9 s on a loaded machine.
 
+Checks outside the testbench
+----------------------------
+
+These are the project's own scripts. Each was run once on a bad input and
+failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it runs
+     - Bad input that it fails on
+   * - ``scripts/reset_x/run.sh`` (``make reset-x``)
+     - Icarus on both synthesized netlists: no control output of the block is
+       unknown during reset or in the 200 core cycles after it
+     - ``-DSKIP_RESET``, which never asserts the resets
+   * - ``scripts/check_floorplan`` (``make check-floorplan``)
+     - utilization at the start of placement, halos, macro orientation and
+       order, pin sides, scan chains and routing layers of the placed
+       partition
+     - ``tests/cases/floorplan_turned_sram.tcl``, which turns the matrix SRAM
+       and moves one ADC pin (also a fault of the sign-off configuration)
+   * - ``scripts/scan_shift/run.sh`` (``make scan-shift``)
+     - Icarus on the placed netlists in shift mode: every chain shifts a
+       flush, a single one and a 512-bit pattern through its traced length
+     - ``tests/cases/scan_lockup_in_reset.sh``, which holds one lockup latch
+       in reset (``make scan-shift-bad-input``)
+
 Readings of the specification
 -----------------------------
 
