@@ -25,6 +25,13 @@ SDC_SHIFT_tfp_top ?= constraints/tfp_top.shift.sdc
 
 MACROS_tfp_partition := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACROS_tfp_top := $(MACROS_tfp_partition)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LEF_FILES_tfp_partition := $(foreach macro,$(MACROS_tfp_partition),$(SRAM_VIEWS)/lef/$(macro).lef)
+GDS_FILES_tfp_partition := $(foreach macro,$(MACROS_tfp_partition),$(SRAM_VIEWS)/gds/$(macro).gds)
+LEF_FILES_tfp_top := $(LEF_FILES_tfp_partition) $(BUILD)/tfp_partition/views/tfp_partition.lef
+GDS_FILES_tfp_top := $(GDS_FILES_tfp_partition) $(BUILD)/tfp_partition/final.gds
 HARD_BLOCKS_tfp_partition :=
 HARD_BLOCKS_tfp_top := tfp_partition
 BLOCK_VIEWS := $(BUILD)/tfp_partition/views
@@ -33,19 +40,21 @@ VIEW_FILES_tfp_top := $(BUILD)/tfp_partition/views.key
 
 # STAGES
 # Each stage reads the database of the one before it.
-STAGES := floorplan pdn place repair cts route
+STAGES := floorplan pdn place repair cts route final
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
 previous_repair := place
 previous_cts := repair
 previous_route := cts
+previous_final := route
 SCRIPTS_floorplan := $(FLOW_DIR)/floorplan.tcl
 SCRIPTS_pdn := $(FLOW_DIR)/pdn.tcl
 SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
 SCRIPTS_repair := $(FLOW_DIR)/repair.tcl
 SCRIPTS_cts := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl
 SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl
+SCRIPTS_final := $(FLOW_DIR)/final.tcl
 COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
 
 define level_rules
@@ -60,6 +69,15 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c $(FLOW_DIR)/synth.tcl >/dev/null
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+
+$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.key $(GDS_FILES_$(1)) FORCE
+	@echo "$(shell $(KLAYOUT) -v)" | $(STAGE_KEY) $$@ $$(filter-out FORCE,$$^) $(FLOW_DIR)/gds.py
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/final.odb
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LEF_FILES_$(1))" \
+	  -rd gds="$(STDCELL_GDS) $(GDS_FILES_$(1))" -rd out=$$@ > $(BUILD)/$(1)/gds.log
 endef
 
 define stage_rules
@@ -81,10 +99,10 @@ $(eval $(call level_rules,tfp_top))
 # slow clock-to-output into every view. TIMING_VIEW leaves the clock drivers and the
 # clk_smp pin skew out of the constraints, since the top times its own clock branches.
 VIEW_CORNERS := slow typ fast
-$(BUILD)/tfp_partition/views.key: $(BUILD)/tfp_partition/repair.key FORCE
+$(BUILD)/tfp_partition/views.key: $(BUILD)/tfp_partition/final.key FORCE
 	@echo "$(TOOLS) $(VIEW_CORNERS)" | $(STAGE_KEY) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/views.tcl
 
-$(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key | $(BUILD)/tfp_partition/repair.odb
+$(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key | $(BUILD)/tfp_partition/final.odb
 	mkdir -p $(BLOCK_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  DESIGN=tfp_partition BUILD=$(BUILD)/tfp_partition FLOW_DIR=$(FLOW_DIR) CORNER=$$corner \
@@ -95,18 +113,22 @@ $(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key
 $(BUILD)/tfp_top/floorplan.odb: $(BUILD)/tfp_partition/views/tfp_partition.lef
 
 # TARGETS
-.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition views-partition
-.PHONY: synth-top floorplan-top place-top ci-flow pictures
+.PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition views-partition
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top ci-flow pictures
 
 synth-partition: $(BUILD)/tfp_partition/synth.v
 floorplan-partition: $(BUILD)/tfp_partition/pdn.odb
 place-partition: $(BUILD)/tfp_partition/repair.odb
 cts-partition: $(BUILD)/tfp_partition/cts.odb
 route-partition: $(BUILD)/tfp_partition/route.odb
+final-partition: $(BUILD)/tfp_partition/final.gds
 views-partition: $(BUILD)/tfp_partition/views/tfp_partition.lef
 synth-top: $(BUILD)/tfp_top/synth.v
 floorplan-top: $(BUILD)/tfp_top/pdn.odb
 place-top: $(BUILD)/tfp_top/repair.odb
+cts-top: $(BUILD)/tfp_top/cts.odb
+route-top: $(BUILD)/tfp_top/route.odb
+final-top: $(BUILD)/tfp_top/final.gds
 
 # The CI gate: the partition through global placement, then the legality and
 # constraint checks, each of which fails the target.
@@ -171,9 +193,85 @@ scan-shift-bad-input: $(BUILD)/tfp_partition/repair.odb
 	tests/cases/scan_lockup_in_reset.sh
 	! scripts/scan_shift/run.sh tfp_partition build/scan-shift/lockup_in_reset/tfp_partition.v
 
-signoff: $(BUILD)/tfp_partition/cts.odb $(BUILD)/tfp_top/repair.odb
+# TOPMETAL2 AND CHANNELS
+# The partition's grid ends at TopMetal1, so it may have no TopMetal2 at all.
+.PHONY: tm2-spacing tm2-spacing-bad-input channel-width channel-width-bad-input
+tm2-spacing: $(BUILD)/tfp_top/final.gds $(BUILD)/tfp_partition/final.gds
+	$(KLAYOUT) -b -r scripts/tm2_spacing/check.py -rd gds=$(BUILD)/tfp_top/final.gds -rd top=tfp_top
+	$(KLAYOUT) -b -r scripts/tm2_spacing/check.py -rd gds=$(BUILD)/tfp_partition/final.gds -rd top=tfp_partition \
+	  -rd allow_empty=1
+
+# Wide lines 4 um apart for 60 um must fail, with one wide side or two. The same lines
+# 6 um apart, two 4 um lines and a 40 um run must pass.
+tm2-spacing-bad-input:
+	rm -rf $(BUILD)/tm2-spacing-cases
+	$(PYTHON_EXE) tests/cases/tm2_spacing_cases.py $(BUILD)/tm2-spacing-cases
+	for case in wide_close wide_beside_narrow; do \
+	  if $(KLAYOUT) -b -r scripts/tm2_spacing/check.py -rd gds=$(BUILD)/tm2-spacing-cases/$$case.gds -rd top=$$case; then \
+	    exit 1; \
+	  fi; \
+	  grep -q '^FAIL tm2_spacing 1 violations' $(BUILD)/tm2-spacing-cases/$$case.tm2_spacing.rpt; \
+	done
+	for case in wide_apart narrow_close wide_short; do \
+	  $(KLAYOUT) -b -r scripts/tm2_spacing/check.py -rd gds=$(BUILD)/tm2-spacing-cases/$$case.gds -rd top=$$case; \
+	done
+
+channel-width: $(BUILD)/tfp_top/final.odb
+	ODB=$(BUILD)/tfp_top/final.odb scripts/channel_width
+
+# The check passes on the top's grid database and fails on a copy with u_partition_1
+# moved 20 um east.
+channel-width-bad-input: $(BUILD)/tfp_top/pdn.odb
+	ODB=$(BUILD)/tfp_top/pdn.odb scripts/channel_width
+	mkdir -p $(BUILD)/channel-width
+	IN=$(BUILD)/tfp_top/pdn.odb OUT=$(BUILD)/channel-width/moved_partition.odb \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/channel-width/moved_partition.log tests/cases/channel_moved_partition.tcl >/dev/null
+	! ODB=$(BUILD)/channel-width/moved_partition.odb scripts/channel_width
+
+# FLAT TIMING
+# Both levels flat at every corner and mode, on the sign-off run's final netlists and
+# parasitics. The hold-buffer check reads the flat sessions' hold slack.
+.PHONY: flat-timing flat-clocks hold-buffers flat-timing-bad-input flat-clocks-bad-input hold-buffers-bad-input
+flat-timing:
+	scripts/flat_timing/run.sh slack
+
+flat-clocks:
+	scripts/flat_timing/run.sh clocks
+
+hold-buffers: $(BUILD)/tfp_partition/final.odb $(BUILD)/tfp_top/final.odb
+	scripts/hold_buffers/run.sh
+
+flat-timing-bad-input:
+	tests/cases/flat_tight_clock.sh
+	! FLAT_SDC_FUNC=$(BUILD)/flat-timing-bad/tfp_top.func.sdc FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_OUT=$(BUILD)/flat-timing-bad/tight scripts/flat_timing/run.sh slack > $(BUILD)/flat-timing-bad/tight.txt
+	grep -q '^FAIL setup func slow' $(BUILD)/flat-timing-bad/tight.txt
+	! FLAT_PARTITION_PARASITICS=$(BUILD)/flat-timing-bad/no-parasitics FLAT_OUT=$(BUILD)/flat-timing-bad/missing \
+	  scripts/flat_timing/run.sh slack > $(BUILD)/flat-timing-bad/missing.txt
+	grep -q '^FAIL flat slack: missing input' $(BUILD)/flat-timing-bad/missing.txt
+
+flat-clocks-bad-input:
+	tclsh tests/cases/flat_smp_delay.tcl $(BUILD)/signoff/tfp_top/layout/final.v \
+	  $(BUILD)/signoff/tfp_top/parasitics $(BUILD)/flat-clocks-bad
+	! FLAT_TOP_NETLIST=$(BUILD)/flat-clocks-bad/tfp_top.v FLAT_TOP_PARASITICS=$(BUILD)/flat-clocks-bad/parasitics \
+	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(BUILD)/flat-clocks-bad/run \
+	  scripts/flat_timing/run.sh clocks > $(BUILD)/flat-clocks-bad/run.txt
+	grep -q '^FAIL func slow clk_smp skew' $(BUILD)/flat-clocks-bad/run.txt
+
+hold-buffers-bad-input: $(BUILD)/tfp_partition/final.odb
+	mkdir -p $(BUILD)/hold-buffers-bad
+	ODB=$(BUILD)/tfp_partition/final.odb BAD_ODB=$(BUILD)/hold-buffers-bad/tfp_partition.odb \
+	  $(OPENROAD) -no_splash -exit tests/cases/hold_renamed_buffers.tcl
+	! HOLD_PARTITION_ODB=$(BUILD)/hold-buffers-bad/tfp_partition.odb HOLD_OUT=$(BUILD)/hold-buffers-bad/run \
+	  scripts/hold_buffers/run.sh > $(BUILD)/hold-buffers-bad/run.txt
+	grep -q '^FAIL tfp_partition hold buffers' $(BUILD)/hold-buffers-bad/run.txt
+
+signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	@status=0; \
 	signoff run signoff/tfp_partition.toml || status=1; \
 	signoff run signoff/tfp_top.toml || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-clocks || status=1; \
+	$(MAKE) --no-print-directory hold-buffers || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x tm2-spacing channel-width || status=1; \
 	exit $$status

@@ -16,6 +16,20 @@ global_route -congestion_iterations 50 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage route_global
 
+# REPAIR AT GLOBAL ROUTE
+# Hold is repaired with scan_en free, as after the tree, so that shift paths get their
+# buffers too.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization 85
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route.congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage route_repair
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose

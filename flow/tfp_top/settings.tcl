@@ -26,6 +26,7 @@ set blocked_area [expr {$notch_width * ($notch_height + $channel_y) + $channel_x
 
 # PLACEMENT
 set place_density 0.55
+set place_routability 0
 
 # SCAN
 set scan_chains 8
@@ -38,3 +39,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   dict set scan_outputs $chain "scan_out\[$chain\]"
   dict set scan_blocks $chain [list u_partition_[expr {$chain / 2}] "scan_in\[[expr {$chain % 2}]\]" "scan_out\[[expr {$chain % 2}]\]"]
 }
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.05
+set route_threads 8
