@@ -3,7 +3,21 @@ load_stage pdn
 
 # GLOBAL PLACEMENT
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-global_placement -timing_driven -density $place_density
+if {$place_routability} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
+
+# FENCES
+# A fence guides global placement only. The buffers that the timing-driven placer adds
+# belong to no group, and legalization could not put them inside an exclusive region.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 source $flow_dir/scan.tcl

@@ -30,3 +30,11 @@ partition-route-1,tfp_partition,route,uncommitted,-5.317,-388.233,-0.208,3185,,5
 partition-route-2,tfp_partition,route,uncommitted,-2.726,-334.394,-0.360,2718,,510911,31787,60.2,global route only; adjustments 0.3 0.3 0.1 from a copy of the flow; not kept
 partition-cts-3,tfp_partition,cts,uncommitted,0.000,0.000,0.038,,,537082,35603,63.3,own tie cell per tie load and scan_en buffer tree; hold share 0.79%
 partition-route-3,tfp_partition,route,uncommitted,-4.697,-360.267,-0.227,3176,,537082,35603,63.3,make route-partition on partition-cts-3; overflow unchanged; stopped after 22 min in antenna repair, no route.odb
+partition-floorplan-a,tfp_partition,route,uncommitted,-4.990,-624.899,-1.021,3082,,,,63.3,915 um core; placement blockage stripes (19.2 um of every 38.4) east of the SRAMs; routability-driven placement; global route only
+partition-floorplan-b,tfp_partition,route,uncommitted,-1.753,-71.706,-0.305,1822,,,,63.2,1060 x 1251 um core at the same area; routability-driven placement; global route only
+partition-floorplan-c,tfp_partition,route,uncommitted,-4.738,-268.301,-0.311,1550,,,,63.6,1060 um core with the blockage stripes; global route only
+partition-floorplan-d,tfp_partition,route,uncommitted,-3.813,-251.860,-0.104,2724,,,,62.5,915 um core; placement density 0.72; global route only
+partition-floorplan-e,tfp_partition,route,uncommitted,-3.931,-95.899,-0.103,2054,,,,62.9,1060 um core; placement density 0.72; global route only
+partition-floorplan-g,tfp_partition,route,uncommitted,-2.491,-135.914,-0.013,4314,,539376,36031,63.6,915 um core; fit engine fenced into the fit band for global placement; global route only
+partition-floorplan-h,tfp_partition,route,uncommitted,-2.540,-87.111,-1.119,881,,536177,35695,63.2,1200 x 1107.54 um core at the same area; routability-driven placement; kept
+partition-floorplan-i,tfp_partition,route,uncommitted,-3.313,-64.023,-0.301,1532,,536531,35624,63.2,1200 um core with the blockage stripes; global route only

@@ -45,6 +45,109 @@ place_macro -macro_name [$matrix getName] -location [list $core_x $matrix_y] -or
 place_macro -macro_name [$ring_1 getName] -location [list $core_x $ring_1_y] -orientation MX
 place_macro -macro_name [$ring_0 getName] -location [list $core_x $ring_0_y] -orientation R0
 
+# CORRIDOR
+# East of the SRAM column every net between the pin band and the fit engine band shares
+# one corridor, whose Metal2 and Metal4 tracks the cells placed there also need. Hard
+# placement blockages in upright stripes keep part of the corridor free of cells, so that
+# its tracks carry the through nets.
+if {$corridor_blocked > 0} {
+  set corridor_bottom [expr {$matrix_y - $halo}]
+  set corridor_top [expr {$ring_0_y + [macro_height $ring_0] + $halo}]
+  set core_right [expr {double([$core xMax]) / $units}]
+  set corridor_left $core_right
+  foreach inst [list $matrix $ring_0 $ring_1] {
+    set right [expr {double([[$inst getBBox] xMax]) / $units + $halo}]
+    if {$right < $corridor_left} {set corridor_left $right}
+  }
+  # Stripes start at the core's east edge, so that the edge column stays free.
+  set stripe_pitch [expr {$corridor_blocked + $corridor_free}]
+  for {set x [expr {$core_right - $corridor_free - $corridor_blocked}]} {$x >= $corridor_left} \
+      {set x [expr {$x - $stripe_pitch}]} {
+    set stripe_bottom $corridor_bottom
+    foreach inst [list $matrix $ring_0 $ring_1] {
+      set box [$inst getBBox]
+      set right [expr {double([$box xMax]) / $units + $halo}]
+      set top [expr {double([$box yMax]) / $units + $halo}]
+      # Left of this macro's halo edge the stripe starts above it.
+      if {$x < $right && $top > $stripe_bottom} {set stripe_bottom $top}
+    }
+    odb::dbBlockage_create $block [expr {round($x * $units)}] [expr {round($stripe_bottom * $units)}] \
+      [expr {round(($x + $corridor_blocked) * $units)}] [expr {round($corridor_top * $units)}]
+  }
+}
+
+# FIT ENGINE FENCE
+# Once the fit band is full, the placer spreads fit engine gates into the ring channel
+# and the pin band, and their nets then run straight over the SRAMs, where no vertical
+# track is free. The fit engine's registers and the gates that feed only them are kept
+# in an exclusive region over the fit engine band. The window loader is
+# left out, because it reads the ring SRAMs across the ring channel.
+proc fan_in_cone {seeds} {
+  set cone [dict create]
+  set pending {}
+  foreach inst $seeds {
+    lappend pending $inst
+  }
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term isClocked]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isSequential] || [$master isBlock] || [dict exists $cone $source]} continue
+        dict set cone $source 1
+        lappend pending $source
+      }
+    }
+  }
+  return $cone
+}
+
+if {$fit_fence} {
+  set fit_registers {}
+  set other_registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![$master isBlock]} continue
+    set name [$inst getName]
+    if {[string match u_fit_engine.* $name] && ![string match u_fit_engine.u_window_loader.* $name]} {
+      lappend fit_registers $inst
+    } else {
+      lappend other_registers $inst
+    }
+  }
+  set other_cone [fan_in_cone $other_registers]
+  set members $fit_registers
+  dict for {inst _} [fan_in_cone $fit_registers] {
+    if {![dict exists $other_cone $inst]} {
+      lappend members $inst
+    }
+  }
+
+  # The placer takes a region's bounding box as free space and would put members over
+  # the SRAMs, so the region is the fit engine band alone.
+  set margin [expr {round($halo * $units)}]
+  set region [odb::dbRegion_create $block fit_engine]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$core xMin] [expr {[[$template getBBox] yMax] + $margin}] \
+    [$core xMax] [expr {[[$matrix getBBox] yMin] - $margin}]
+  set group [odb::dbGroup_create $region fit_engine]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set member_area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+  puts "fit engine fence: [llength $members] cells, [format %.0f $member_area] um2"
+}
+
 # PINS
 # ADC inputs on the west part of the north edge, core-side pins on the north part of
 # the east edge, matching the top's partition placement.

@@ -2,16 +2,20 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 set hard_blocks {}
 
 # FLOORPLAN
-set core_width 915.36                   ;# 1907 sites
-set core_height 1451.52                 ;# 384 rows
+set core_width 1200.00                 ;# 2500 sites
+set core_height 1107.54                ;# 293 rows
 set core_margin {3.78 4.8}              ;# y, x
 set pin_band 160.0
 set ring_channel 80.0
 set halo 15.0
 set blocked_area 0.0
+set corridor_blocked 0.0                ;# um, placement blockage stripe width beside the SRAMs
+set corridor_free 19.2
+set fit_fence 0
 
 # PLACEMENT
 set place_density 0.60
+set place_routability 1
 
 # SCAN
 set scan_chains 2
@@ -34,3 +38,5 @@ set hold_margin 0.04
 # ROUTING
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.05
+set route_threads 8
