@@ -43,23 +43,26 @@ scan flop.
 The planned size of 14,500 cells is well below the measured count, so the
 partition is larger than the first estimate of 1.1 mm2.
 
-The width is set by the widest macro. The 512x64 and 64x64 SRAMs are
-784.48 um wide, and with one 15 um halo on the east side and a logic column of
-about 116 um beside them the core is 915.36 um (1,907 sites). We keep it close
-to the planned 0.92 mm because three partition widths set the top's width. The
-height follows from the area:
+The width is set by the routing past the SRAM column. The 512x64 and 64x64
+SRAMs are 784.48 um wide and the ring SRAMs 702.83 um, and their obstructions
+cover Metal1 to Metal4, so no vertical track crosses them. Every net between
+the pin band and the fit engine band runs in the corridor east of the column.
+With a core of 915.36 um that corridor was 116 um wide beside the matrix SRAM,
+and about 450 crossing nets overflowed global routing by 3,176 gcells, most
+of them straight over the macros (run partition-floorplan-2). The core is
+therefore 1,200 um wide (2,500 sites), which leaves 401 um beside the matrix
+SRAM. The height follows from the area:
 
-* 1,326,264 um2 / 915.36 um = 1,448.9 um.
-* 384 rows of 3.78 um give 1,451.52 um and 51.9% at the floorplan (run
-  place-both-1).
-* The first sizing, from the trial RTL and the first synthesis script, gave
-  368 rows and 52.1% (runs partition-size and partition-place-1). The
-  pipelined engine and the synthesis that keeps fast adders (partition-synth-2)
-  added 16 rows.
+* 1,326,264 um2 / 1,200 um = 1,105.2 um.
+* 293 rows of 3.78 um give 1,107.54 um and 51.8% at the floorplan (run
+  partition-floorplan-2, variant h).
+* Earlier sizings at 915.36 um gave 368 rows (partition-size), then 384 rows
+  once the pipelined engine and the synthesis that keeps fast adders
+  (partition-synth-2) were in.
 
 The die adds 4.8 um on the east and west and 3.78 um on the north and south,
-which leaves room for the pins, so the partition outline is 924.96 um by
-1,459.08 um.
+which leaves room for the pins, so the partition outline is 1,209.6 um by
+1,115.10 um (1,348,825 um2).
 
 Bands
 ~~~~~
@@ -182,27 +185,25 @@ The block is an L around the analog front end in the north-west notch. The
 partition outline fixes the south arm and the east arm:
 
 * Width: three partitions, the 19.2 um channel between P0 and P1 and the
-  140.16 um spine, 2,934.24 um of core and 2,943.84 um of die.
+  140.16 um spine, 3,788.16 um of core and 3,797.76 um of die.
 * Height: two partitions and the 18.9 um channel between P2 and P3,
-  2,937.06 um of core and 2,944.62 um of die.
-* Top region: 902.4 um from the notch's east edge to P3. A first trial with
-  801.6 um put the top's cells at 57.1% (run top-size). At 902.4 um it is
-  49.6% (run top-place-1) and 47.6% on the taller partitions (run
-  place-both-1), counting the spine and the top region as free area.
-* Notch: 1,106.88 um wide (37.6% of the width) and 1,462.86 um high (49.7% of
+  2,249.10 um of core and 2,256.66 um of die.
+* Top region: 1,209.6 um from the notch's east edge to P3. With the wider and
+  shorter partition, the earlier 902.4 um left the top's cells at 69.0% of the
+  spine and top region; 1,209.6 um gives 47.7% (run top-place-2).
+* Notch: 1,373.76 um wide (36.2% of the width) and 1,118.88 um high (49.6% of
   the height), from the channel above P0 and P1 to the north edge.
 
-The bounding box is larger than the planned 2.95 mm by 2.46 mm because the
-partition is 1.46 mm tall, not 1.20 mm.
+The bounding box is wider than the planned 2.95 mm by 2.46 mm because the
+partition is 1.21 mm wide and 1.12 mm tall, not 0.92 mm by 1.20 mm.
 
 OpenROAD's die is a rectangle. The die is the L's bounding box, and the notch
 is covered by a placement blockage, by routing obstructions on Metal1 to
 TopMetal2 and by the removal of its rows. signoff reads the die from
 ``getDieArea``, which is the bounding box, so ``die_area_um2`` will be
-2,943.84 um x 2,944.62 um = 8,668,490 um2, notch included (run
-place-both-1). The notch covers 1,626,232 um2 of the die (1,111.68 um from the
-west die edge by 1,462.86 um from the channel to the north die edge), so the L
-itself is 7,042,258 um2.
+3,797.76 um x 2,256.66 um = 8,570,253 um2, notch included (run
+top-place-2). The notch covers 1,537,063 um2 of the die, so the L itself is
+7,033,190 um2.
 That is the figure to compare with the chip's allocation.
 
 Partitions and channels
@@ -367,8 +368,10 @@ clock tree, where the shift mode will be added as a second scene.
 Placement results
 -----------------
 
-The figures below are from run place-both-1 (commit ecc0808). Earlier runs
-on the trial RTL are in ``runs/``.
+The figures below are from run place-both-1 (commit ecc0808), with the
+915.36 um partition and the 902.4 um top region. The wider partition's
+figures are in runs partition-floorplan-2 and top-place-2. Earlier runs on
+the trial RTL are in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ set hard_blocks {tfp_partition}
 set channel_x 19.2                      ;# between P0 and P1, 40 sites
 set channel_y 18.9                      ;# along the notch and between P2 and P3, 5 rows
 set spine 140.16
-set top_region 902.4                     ;# from the notch east edge to P3, 1880 sites
+set top_region 1209.6                   ;# from the notch east edge to P3, 2520 sites
 set core_margin {3.78 4.8}              ;# y, x
 set halo 15.0
 set fifo_channel 40.0
