@@ -564,6 +564,16 @@ buffer. Most of the top is the register image, held three times (the APB
 register file, the core domain's capture and its active copy, so that an APB
 reset can discard a capture whole), and the correction multipliers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5b3e6ef, the last commit that changed ``rtl/``.
+The first layout pass found no fault that needs an RTL change: its open items
+are in the floorplan, the routing and the top's clock tree. A later RTL change
+needs a reason from a report, a review finding or a failing test, and each
+such change is recorded in ``runs/`` with that reason and the tests that it
+was run against.
+
 Resets
 ------
 

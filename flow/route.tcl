@@ -11,27 +11,13 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $build/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
 
-# REPAIR AT GLOBAL ROUTE
-# Hold is repaired with scan_en free, as after the tree, so that shift paths get their
-# buffers too.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization 85
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route.congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage route_repair
-
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/route.antennas.txt
 
