@@ -282,6 +282,44 @@ to TopMetal1 over the whole partition apart from its pins, so the top routes
 signals only in the channels and the spine and its TopMetal2 straps pass
 over the partitions.
 
+The top's clock tree needs the partition's own insertion delay, so its views
+must come from a database with the partition's tree, timed with propagated
+clocks. Such a view has it in every clock-to-output, setup and hold arc and as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pins
+(run top-cts-1).
+
+Top clock tree
+--------------
+
+The tree builder would put the partitions' clock pins, the SRAMs, the clock
+gates and the clock muxes' test inputs on one macro tree and delay every
+register, the divider among them, to the latest of them. The top's stage
+(``flow/tfp_top/cts.tcl``) therefore builds only the register trees with the
+tree builder and gives the other clock pins branches of their own:
+
+* A trunk runs from the ``clk_core`` port up the spine and west to the
+  divider in the hub, with a repeater every 700 um along a path over the
+  rows. The partitions' ``clk_core`` branches start at its end, and their
+  ``clk_smp`` branches at a repeater beside the sample mux, so the two clocks
+  reach each partition by the same route.
+* The eight partition pins are balanced to the latest of them. The top's
+  ``clk_core`` registers are delayed at the root of their tree until their
+  mean lies in the middle of the partitions' ``clk_core`` window from the
+  views, that is the pins' arrival plus half the sum of the two clock tree
+  path arcs.
+* ``adc_clk`` is balanced to the middle of the partitions' ``clk_smp``
+  window, which holds the capture registers.
+* Each SRAM clock joins an ungated net of its register tree and is balanced
+  to 0.2 ns before its domain's mean.
+* In shift the APB and readout trees get the ``clk_core`` mean through their
+  muxes' test inputs, and the sample mux's test input matches the divider's
+  output.
+
+Every branch and balance buffer is found and placed by query, from the clock
+definitions, the instances and the rows, so the stage follows a change of the
+partition's outline. The figures, flat across both levels, are in run
+top-cts-1.
+
 Flow
 ----
 
@@ -314,6 +352,9 @@ stage before it.
    * - Electrical and setup repair, detailed placement
      - ``repair.tcl``
      - ``repair.odb``
+   * - Clock trees, then setup and hold repair
+     - ``cts.tcl``, with the level's own ``cts.tcl`` for the trees
+     - ``cts.odb``
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +367,8 @@ stage before it.
      - one level through the power grid
    * - ``make place-partition``, ``make place-top``
      - one level through repair; the top first builds the partition and its views
+   * - ``make cts-partition``, ``make cts-top``
+     - one level through its clock trees and their repair
    * - ``make views-partition``
      - the partition's abstract and timing models
    * - ``make ci-flow``
@@ -342,8 +385,9 @@ is not on a supply net or a grid that ``check_power_grid`` rejects.
 Every OpenROAD session runs on 4 threads, and ABC runs as one process, so
 runs repeat exactly. Each stage writes its figures to
 ``build/LEVEL/reports/STAGE.metrics``, with the three worst setup and hold
-paths and the cell usage beside them. Clock tree synthesis and routing will be
-added to the stage list in the Makefile, each reading the database before it.
+paths and the cell usage beside them. The clock tree stages also write
+``STAGE.clocks`` with the insertion delay, skew and SRAM lead of each domain,
+and at the top the same figures flat across both levels.
 
 Scan
 ~~~~

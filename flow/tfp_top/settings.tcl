@@ -45,3 +45,19 @@ set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.05
 set route_threads 8
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, at the leaves and at the root.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set branch_buffer sg13g2_buf_16
+set branch_buffer_distance 700          ;# um, between repeaters on trunks and branches
+set branch_grid 20                      ;# um, cells of the branch routing grid
+set balance_buffer sg13g2_buf_4
+set balance_step 0.1                    ;# ns, one balance buffer at the slow corner
+set balance_buffer_limit 40
+set balance_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+set sram_clock_lead 0.2                 ;# ns, SRAM clocks ahead of their domain's registers
+set setup_margin 0.1                    ;# ns, for the hold buffers that follow
+set hold_margin 0.04

@@ -1,0 +1,419 @@
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# HUB
+# clk_smp is created on the clock mux behind the divider register, and the other clock
+# muxes are cells of the same master on the clk_core port net.
+set smp_mux [sta::sta_to_db_inst [[get_property [get_clocks clk_smp] sources] instance]]
+set divider [$block findInst [lindex [clock_dividers] 0]]
+if {$divider eq "NULL"} {
+  error "no divider register drives [$smp_mux getName]"
+}
+set core_net [[$block findBTerm clk_core] getNet]
+set divider_clock [$divider findITerm CLK]
+set smp_test_pin [$smp_mux findITerm A1]
+set mux_test_pins [lmap iterm [$core_net getITerms] {
+  if {[$iterm getInst] eq $smp_mux || [[$iterm getInst] getMaster] ne [$smp_mux getMaster]} continue
+  set iterm
+}]
+
+# The tree builder clones a clock mux whose loads are spread, which would double the
+# hub's muxes. They are fixed so that it leaves them alone.
+foreach iterm [concat $mux_test_pins $smp_test_pin] {
+  [$iterm getInst] setPlacementStatus FIRM
+}
+
+# FORWARDED CLOCK
+# adc_clk and the partitions' clk_smp pins share the mux output net, and two clocks whose
+# roots are one net stop the tree builder with CTS-0114. The port gets a driver of its
+# own, which is also where its balance buffers go.
+set adc_port [get_property [get_clocks clk_adc] sources]
+set adc_term [$block findBTerm [get_full_name $adc_port]]
+set adc_box [[lindex [$adc_term getBPins] 0] getBBox]
+insert_buffer -buffer_cell $branch_buffer -load_pins [get_ports [get_full_name $adc_port]] \
+  -location [list [expr {double([$adc_box xMax]) / $units + 10}] [expr {double([$adc_box yMin]) / $units}]] \
+  -buffer_name adc_clk_driver -net_name adc_clk_driver
+set adc_driver [[[$adc_term getNet] getFirstOutput] getInst]
+
+# PINS TAKEN OFF THE TREE
+# The tree builder puts every hardened block, SRAM and clock mux input on one macro tree
+# and delays the registers to the latest of them, the divider among them. These pins
+# leave their nets while it runs, and come back below on branches of their own.
+set block_pins {}
+foreach clock {clk_core clk_smp} {
+  foreach pin [block_clock_pins $clock] {
+    dict set block_pins [get_full_name $pin] [list $clock [sta::sta_to_db_pin $pin]]
+  }
+}
+set sram_pins {}
+foreach clock [tree_clocks] {
+  foreach pin [sram_clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set sram_pins [get_full_name $pin] [list $clock [$iterm getNet] $iterm]
+  }
+}
+set detached [list $divider_clock $smp_test_pin {*}$mux_test_pins]
+foreach pins [list $block_pins $sram_pins] {
+  dict for {name pin} $pins {
+    lappend detached [lindex $pin end]
+  }
+}
+foreach iterm $detached {
+  $iterm disconnect
+}
+
+# PLACEABLE AREA
+# Trunks and branches are routed over a grid of the cells that hold rows and no
+# blockage, so that their repeaters land where the placer can legalize them.
+set grid [expr {round($branch_grid * $units)}]
+array set placeable {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set j [expr {([$box yMin] + [$box yMax]) / 2 / $grid}]
+  for {set i [expr {[$box xMin] / $grid}]} {$i <= [$box xMax] / $grid} {incr i} {
+    set placeable($i,$j) 1
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  for {set i [expr {[$box xMin] / $grid}]} {$i <= [$box xMax] / $grid} {incr i} {
+    for {set j [expr {[$box yMin] / $grid}]} {$j <= [$box yMax] / $grid} {incr j} {
+      unset -nocomplain placeable($i,$j)
+    }
+  }
+}
+
+proc nearest_placeable {x y} {
+  global placeable grid
+  set best ""
+  set best_distance 0
+  foreach cell [array names placeable] {
+    lassign [split $cell ,] i j
+    set distance [expr {abs(($i + 0.5) * $grid - $x) + abs(($j + 0.5) * $grid - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $i $j]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Shortest path over placeable cells, as a list of grid cells
+proc grid_route {from to} {
+  global placeable
+  set start [nearest_placeable {*}$from]
+  set goal [nearest_placeable {*}$to]
+  array set parent [list [join $start ,] ""]
+  set front [list $start]
+  while {[llength $front] > 0 && ![info exists parent([join $goal ,])]} {
+    set next {}
+    foreach cell $front {
+      lassign $cell i j
+      foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+        set key [expr {$i + $di}],[expr {$j + $dj}]
+        if {![info exists placeable($key)] || [info exists parent($key)]} continue
+        set parent($key) [join $cell ,]
+        lappend next [list [expr {$i + $di}] [expr {$j + $dj}]]
+      }
+    }
+    set front $next
+  }
+  set path {}
+  for {set key [join $goal ,]} {$key ne ""} {set key $parent($key)} {
+    set path [linsert $path 0 [split $key ,]]
+  }
+  return $path
+}
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [lrange [$driver getAvgXY] 1 2]
+}
+
+# A chain of repeaters from the driver of a net to some pins, one every
+# branch_buffer_distance along the route, the last beside the pins. Returns the net
+# that drives the pins.
+proc add_branch {name source_net pins} {
+  global block grid branch_buffer branch_buffer_distance units branch_nets
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set route [grid_route [driver_location $source_net] [list [mean $xs] [mean $ys]]]
+  set step [expr {max(1, round($branch_buffer_distance * $units / $grid))}]
+  set cells {}
+  for {set index 0} {$index < [llength $route]} {incr index $step} {
+    lappend cells [lindex $route $index]
+  }
+  if {([llength $route] - 1) % $step != 0} {
+    lappend cells [lindex $route end]
+  }
+  set master [[ord::get_db] findMaster $branch_buffer]
+  set net $source_net
+  set count 0
+  foreach cell $cells {
+    lassign $cell i j
+    set repeater [odb::dbInst_create $block $master ${name}_$count]
+    $repeater setLocation [expr {$i * $grid + $grid / 2}] [expr {$j * $grid + $grid / 2}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$count]
+    $net setSigType CLOCK
+    lappend branch_nets $net
+    [$repeater findITerm X] connect $net
+    incr count
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+# REGISTER TREES
+# Non-default rules on the root nets stop repair_timing later with ODB-0445. The tree
+# builder's obstruction-aware legalization moves buffers that land on the FIFO SRAMs
+# or the notch to the left of the die, where the placer cannot legalize them
+# (DPL-0036), so it is turned off and the detailed placer moves them instead.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -no_obstruction_aware
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_tree
+set tree_roots [lmap iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [$iterm getName]]
+}
+
+# Clock arrival at a pin from the clock port, empty where the clock does not reach
+proc arrival {iterm clock} {
+  sta::worst_slack_cmd max
+  set time [clock_pin_arrival [sta_pin $iterm] $clock]
+  if {$time eq ""} {
+    return ""
+  }
+  return [expr {$time - [clock_source_arrival $clock]}]
+}
+
+# Balance buffers in front of some pins, until the clock at one pin arrives within half
+# a buffer of the target. The first batch stops short, because the buffer delay is only
+# known once one is in. A batch is laid out in one row beside the pins, so that the
+# detailed placer hardly moves it.
+proc pad_to {pins measured clock target} {
+  global balance_buffer balance_step balance_buffer_limit balance_trim_buffers units
+  set width [expr {double([[[ord::get_db] findMaster $balance_buffer] getWidth]) / $units}]
+  set step $balance_step
+  set count 0
+  set now [arrival $measured $clock]
+  set share 0.8
+  while {$target - $now > $step / 2 && $count < $balance_buffer_limit} {
+    lassign [lmap value [lrange [[lindex $pins 0] getAvgXY] 1 2] {expr {double($value) / $units}}] x y
+    set batch [expr {max(1, int($share * ($target - $now) / $step + 0.5))}]
+    for {set k 0} {$k < $batch} {incr k} {
+      set name [string map {/ _ . _ \[ _ \] _} [[lindex $pins 0] getName]]_balance
+      insert_buffer -buffer_cell $balance_buffer -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+        -location [list [expr {$x - ($batch - $k) * $width}] $y] -buffer_name $name -net_name $name
+    }
+    incr count $batch
+    estimate_parasitics -placement
+    set before $now
+    set now [arrival $measured $clock]
+    set step [expr {max(0.02, ($now - $before) / $batch)}]
+    set share 1.0
+  }
+
+  # The last balance buffer takes the size that comes closest to the target, which
+  # splits the step of one buffer. Where none was needed, the pins' own repeater may
+  # only step down to the largest of those sizes, since it drives a long route.
+  set last [[[lindex $pins 0] getNet] getFirstOutput]
+  if {$last ne "NULL" && [llength [[$last getNet] getITerms]] == [llength $pins] + 1} {
+    set last [$last getInst]
+    set best [$last getMaster]
+    set best_error [expr {abs($now - $target)}]
+    foreach name [expr {$count > 0 ? $balance_trim_buffers : [lrange $balance_trim_buffers end end]}] {
+      $last swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      set time [arrival $measured $clock]
+      if {abs($time - $target) < $best_error} {
+        set best [$last getMaster]
+        set best_error [expr {abs($time - $target)}]
+      }
+    }
+    $last swapMaster $best
+    estimate_parasitics -placement
+    set now [arrival $measured $clock]
+  }
+  puts "[[lindex $pins 0] getName]: $count balance buffers, [format %.3f $now] ns for [format %.3f $target] ns"
+  return $now
+}
+
+# Whether a net hangs from a clock's root net through buffers alone, that is, not
+# behind a clock gate
+proc ungated {net root} {
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![get_property [get_lib_cells -of_objects [sta::find_instance [[$driver getInst] getName]]] is_buffer]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Attach a pin to the latest ungated net of the clock's register tree near it that
+# still arrives before the target and has room under the fanout limit, then balance it
+# to the target. The search widens from 100 um until such a net is found.
+proc attach_to_tree {iterm clock root target} {
+  global block units branch_nets
+  lassign [$iterm getAvgXY] found x y
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] >= 8 || $net in $branch_nets} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![ungated $net $root]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net $driver]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  for {set radius [expr {100 * $units}]} {$radius < [lindex $candidates end 0] * 2} {set radius [expr {2 * $radius}]} {
+    set best ""
+    set best_time 0
+    foreach candidate $candidates {
+      lassign $candidate distance net driver
+      if {$distance > $radius} break
+      set time [arrival $driver $clock]
+      if {$time eq "" || $time > $target - 0.05 || ($best ne "" && $time <= $best_time)} continue
+      set best $net
+      set best_time $time
+    }
+    if {$best ne ""} {
+      puts "[$iterm getName]: on [$best getName], [format %.3f $best_time] ns"
+      $iterm connect $best
+      estimate_parasitics -placement
+      return [pad_to [list $iterm] $iterm $clock $target]
+    }
+  }
+  error "no net of $clock arrives before $target ns near [[$iterm getInst] getName]"
+}
+
+# HUB BRANCH
+# A trunk runs from the clk_core port to the divider. The divider, the sample mux's test
+# input and the partitions' clk_core branches hang on its end, so that both clocks leave
+# the hub on matched branches. The sample mux is a small cell, so a repeater beside it
+# drives the clk_smp branches and adc_clk.
+set branch_nets {}
+set hub_net [add_branch clk_hub $core_net [list $divider_clock $smp_test_pin]]
+set smp_hub [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] clk_smp_hub]
+$smp_hub setLocation {*}[$smp_mux getLocation]
+$smp_hub setPlacementStatus PLACED
+[$smp_hub findITerm A] connect [[$smp_mux findITerm X] getNet]
+set smp_net [odb::dbNet_create $block clk_smp_hub]
+$smp_net setSigType CLOCK
+[$smp_hub findITerm X] connect $smp_net
+[$adc_driver findITerm A] disconnect
+[$adc_driver findITerm A] connect $smp_net
+lappend branch_nets $smp_net
+
+# PARTITION BRANCHES
+dict for {name pin} $block_pins {
+  lassign $pin clock iterm
+  add_branch [string map {/ _ . _} $name] [expr {$clock eq "clk_smp" ? $smp_net : $hub_net}] [list $iterm]
+}
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# The partitions' pins of both clocks are balanced to the latest of them. The top's
+# registers then get the middle of the partitions' clock window from their Liberty
+# views (half way between min_clock_tree_path and max_clock_tree_path) on top, so that
+# both levels' registers of one domain are centred on one time.
+set latest 0.0
+dict for {name pin} $block_pins {
+  lassign $pin clock iterm
+  set latest [expr {max($latest, [arrival $iterm $clock])}]
+  set window($clock) [block_latency [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+}
+set core_middle [expr {[tcl::mathop::+ {*}$window(clk_core)] / 2}]
+set smp_middle [expr {[tcl::mathop::+ {*}$window(clk_smp)] / 2}]
+set register_mean [mean [register_clock_arrivals clk_core]]
+set pin_target [expr {max($latest, $register_mean - $core_middle)}]
+puts "clock balance: latest partition pin [format %.3f $latest] ns, register mean [format %.3f $register_mean] ns"
+# Each branch is balanced ahead of its last repeater, which keeps driving the route to
+# the pin.
+dict for {name pin} $block_pins {
+  lassign $pin clock iterm
+  set repeater [[[$iterm getNet] getFirstOutput] getInst]
+  pad_to [list [$repeater findITerm A]] $iterm $clock $pin_target
+}
+
+set register_target [expr {$pin_target + $core_middle}]
+set root [lindex $tree_roots 0]
+pad_to $tree_roots $root clk_core [expr {[arrival $root clk_core] + $register_target - $register_mean}]
+puts "clock balance: register mean [format %.3f [mean [register_clock_arrivals clk_core]]] ns for [format %.3f $register_target] ns"
+
+# adc_clk leaves with the partitions' sample registers, the middle of their clk_smp window.
+pad_to [list [$adc_driver findITerm A]] [$adc_driver findITerm X] clk_smp [expr {$pin_target + $smp_middle}]
+
+# The nets from the hub to the partitions and adc_clk take no other load.
+foreach iterm [concat [lmap pin [dict values $block_pins] {lindex $pin 1}] [$adc_driver findITerm A]] {
+  for {set net [$iterm getNet]} {$net ni [list $hub_net $smp_net]} {set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]} {
+    lappend branch_nets $net
+  }
+}
+
+# SRAMS
+# The plan lets an SRAM clock lead its domain's registers by up to 0.4 ns, which helps
+# the read path and the input hold.
+dict for {name pin} $sram_pins {
+  lassign $pin clock root iterm
+  attach_to_tree $iterm $clock $root [expr {[mean [register_clock_arrivals $clock]] - $sram_clock_lead}]
+}
+
+# CLOCK MUX TEST INPUTS
+# In shift the muxes pass clk_core to every domain. Each test input takes the clk_core
+# port net again, with balance buffers so that, through its mux, the domain's registers
+# get the clk_core registers' mean. The sample mux's test input matches the divider's
+# output.
+set core_mean [mean [register_clock_arrivals clk_core]]
+foreach iterm $mux_test_pins {
+  set mux [$iterm getInst]
+  set clock [lindex [lmap object [get_property [sta_pin [$mux findITerm X]] clocks] {get_property $object name}] 0]
+  set domain_delay [expr {[mean [register_clock_arrivals $clock]] - [arrival [$mux findITerm A0] $clock]}]
+  $iterm connect $core_net
+  estimate_parasitics -placement
+  pad_to [list $iterm] $iterm clk_core [expr {$core_mean - $domain_delay}]
+}
+set mux_edge [get_timing_edges -from [sta_pin $smp_test_pin] -to [sta_pin [$smp_mux findITerm X]]]
+set smp_target [expr {[arrival [$smp_mux findITerm X] clk_smp] - [get_property $mux_edge delay_max_rise]}]
+pad_to [list $smp_test_pin] $smp_test_pin clk_core $smp_target
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_balance
+
+# ADC INPUTS
+# With both corners in one session, OpenSTA gives clk_adc, which is generated on the
+# adc_clk port, the fast corner's latency at the slow corner too. The ADC inputs then
+# show a hold miss of about 1.3 ns that a session of one corner does not (+1.29 ns slow,
+# +1.04 ns fast, run top-cts-1), and hold repair would fill the blocked channels above
+# the partitions with buffers that the placer cannot legalize (DPL-0036). Their hold
+# check is cut for this session's repair only; signoff times them one corner at a time.
+set_false_path -hold -from [get_ports adc_data*]
