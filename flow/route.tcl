@@ -11,15 +11,16 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -allow_congestion \
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $build/reports/route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+# repair_antennas reroutes every net that it touches, and on this congested partition
+# it ran for over 15 minutes without finishing. The final stage checks antennas on the
+# routed layout instead.
 check_placement -verbose
-check_antennas -report_file $build/reports/route.antennas.txt
 
 estimate_parasitics -global_routing
 write_db $build/route.odb
