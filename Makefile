@@ -145,7 +145,7 @@ runs/%_place.png: $(BUILD)/%/repair.odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR
 	$(KLAYOUT) -zz -rd boxes=$(BUILD)/$*/picture.boxes -rd out=$@ -r $(FLOW_DIR)/picture.py
 
 # VERIFICATION
-.PHONY: cases bench reset-x check-floorplan early signoff-function ci signoff scan-shift scan-shift-bad-input
+.PHONY: cases bench reset-x reset-x-final check-floorplan early signoff-function ci signoff scan-shift scan-shift-bad-input
 
 cases:
 	python3 model/generate_cases.py
@@ -183,10 +183,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Shift through every chain of the placed netlists
-scan-shift: $(BUILD)/tfp_partition/repair.odb $(BUILD)/tfp_top/repair.odb
-	scripts/scan_shift/run.sh tfp_partition $(BUILD)/tfp_partition/repair.v
-	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/repair.v $(BUILD)/tfp_partition/repair.v
+# Shift through every chain of the final netlists
+scan-shift: $(BUILD)/tfp_partition/final.odb $(BUILD)/tfp_top/final.odb
+	scripts/scan_shift/run.sh tfp_partition $(BUILD)/tfp_partition/final.v
+	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/final.v
+
+# Four-state check on the final netlists
+reset-x-final: $(BUILD)/tfp_partition/final.odb $(BUILD)/tfp_top/final.odb
+	scripts/reset_x/run.sh $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/final.v
 
 # The same check on a partition netlist with one lockup latch held in reset must fail.
 scan-shift-bad-input: $(BUILD)/tfp_partition/repair.odb
@@ -273,5 +277,5 @@ signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-clocks || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x tm2-spacing channel-width || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x-final tm2-spacing channel-width || status=1; \
 	exit $$status

@@ -11,8 +11,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $signal_layers
-detailed_route -output_drc $build/reports/final.route_drc.rpt -droute_end_iter 20 \
-  -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+detailed_route -output_drc $build/reports/final.route_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $build/reports/final.antennas.txt
 global_connect
 
