@@ -140,6 +140,9 @@ ci-flow: $(BUILD)/tfp_partition/place.odb
 
 pictures: runs/tfp_partition_place.png runs/tfp_top_place.png
 
+runs/%_final.png: $(BUILD)/%/final.gds $(FLOW_DIR)/gds_picture.py
+	$(KLAYOUT) -zz -rd gds=$< -rd layer_properties=$(PLATFORM)/sg13g2.lyp -rd out=$@ -r $(FLOW_DIR)/gds_picture.py
+
 runs/%_place.png: $(BUILD)/%/repair.odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR)/picture.py
 	BUILD=$(BUILD)/$* $(OPENROAD) -no_splash -exit -log $(BUILD)/$*/picture.log $(FLOW_DIR)/picture_boxes.tcl >/dev/null
 	$(KLAYOUT) -zz -rd boxes=$(BUILD)/$*/picture.boxes -rd out=$@ -r $(FLOW_DIR)/picture.py
