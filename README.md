@@ -66,8 +66,9 @@ Closed:
   and branches at both levels) and mutants in CI.
 - Constraints for both levels in both modes, and the sign-off configuration.
 - The flow at both levels through synthesis, floorplan, power grid,
-  placement with scan chains, repair and the clock tree, and the route,
-  final (fill, detailed routing) and GDS stages, which make runs for both.
+  placement with scan chains, repair and the clock tree. The route, final
+  (fill, detailed routing) and GDS stages are written for both levels, but
+  neither level has reached a GDS yet.
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`: floorplan and scan, four-state reset, scan shift, TopMetal2
   wide-line spacing, plain channel width, flat timing, flat clock arrivals
@@ -80,7 +81,8 @@ Open (each is a row of `signoff/pending`):
   tree's skew grows to 2.2 ns with global-route parasitics. Antenna repair
   and repair at global route did not finish on this congestion and are out
   of the route stage. The first detailed routing (run partition-route-4)
-  and its GDS are the input to the next floorplan step.
+  was at 193 violations, mostly Metal4 shorts, when the session stopped, so
+  the partition has no final.odb or GDS yet.
 - The top: routing, fill and GDS, its clock tree on the routed partition's
   views, the 20 scan-link setup misses and the `ro_data` hold miss at the
   fast corner (run top-cts-1).
