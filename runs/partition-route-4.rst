@@ -65,6 +65,7 @@ global routing's guides with 37,842 filler cells placed:
      - 8
      - 10
      - 12
+     - 14
    * - Violations
      - 9,699
      - 2,574
@@ -72,10 +73,11 @@ global routing's guides with 37,842 filler cells placed:
      - 354
      - 328
      - 193
+     - 149
 
-At iteration 12, 174 of the 193 are Metal4 shorts, 17 Metal4 and Metal5
-spacing and 2 Via4 cut spacing; wire length is 1,595,324 um and there are
-228,702 vias. Iterations took 2 to 10 minutes each, and iteration 13 was
+At iteration 14, 134 of the 149 are Metal4 shorts and 15 are Metal4 and
+Metal5 spacing; wire length is 1,595,398 um and there are
+228,702 vias. Iterations took 2 to 17 minutes each, and iteration 15 was
 still running when the session stopped, so no final.odb, final.v or
 final.gds was written and no sign-off run has judged this partition.
 

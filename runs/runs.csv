@@ -41,4 +41,4 @@ partition-floorplan-i,tfp_partition,route,uncommitted,-3.313,-64.023,-0.301,1532
 top-place-2,tfp_top,repair,uncommitted,-3.054,-16.147,-0.656,,,564814,27961,50.2,1209.6 um top region around the 1209.6 x 1115.10 um partition; partition views from a clock-tree database with ideal clocks
 top-cts-1,tfp_top,cts,uncommitted,-3.033,-36.228,0.017,,,687835,35423,61.0,partition views from the partition tree; hub trunk and balanced branches; flat clk_core 5.009 ns and 0.578 ns; setup misses on scan links only
 top-cts-2,tfp_top,cts,uncommitted,-2.945,-32.405,0.035,,,683279,35249,60.7,trial views of the 1209.6 um partition; flat clk_core 5.073 ns and 0.689 ns
-partition-route-4,tfp_partition,final,8268f79,-2.540,-87.111,-1.119,881,193,536177,35695,63.2,global route only in the route stage; detailed routing at 193 violations after iteration 12 when the session stopped; no final.odb
+partition-route-4,tfp_partition,final,8268f79,-2.540,-87.111,-1.119,881,149,536177,35695,63.2,global route only in the route stage; detailed routing at 149 violations after iteration 14 when the session stopped; no final.odb

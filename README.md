@@ -81,7 +81,7 @@ Open (each is a row of `signoff/pending`):
   tree's skew grows to 2.2 ns with global-route parasitics. Antenna repair
   and repair at global route did not finish on this congestion and are out
   of the route stage. The first detailed routing (run partition-route-4)
-  was at 193 violations, mostly Metal4 shorts, when the session stopped, so
+  was at 149 violations, mostly Metal4 shorts, when the session stopped, so
   the partition has no final.odb or GDS yet.
 - The top: routing, fill and GDS, its clock tree on the routed partition's
   views, the 20 scan-link setup misses and the `ro_data` hold miss at the
