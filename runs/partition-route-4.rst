@@ -77,7 +77,7 @@ global routing's guides with 37,842 filler cells placed:
 
 At iteration 14, 134 of the 149 are Metal4 shorts and 15 are Metal4 and
 Metal5 spacing; wire length is 1,595,398 um and there are
-228,702 vias. Iterations took 2 to 17 minutes each, and iteration 15 was
+228,702 vias. Iterations took 2 to 15 minutes each, and iteration 15 was
 still running when the session stopped, so no final.odb, final.v or
 final.gds was written and no sign-off run has judged this partition.
 
