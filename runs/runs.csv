@@ -42,3 +42,6 @@ top-place-2,tfp_top,repair,uncommitted,-3.054,-16.147,-0.656,,,564814,27961,50.2
 top-cts-1,tfp_top,cts,uncommitted,-3.033,-36.228,0.017,,,687835,35423,61.0,partition views from the partition tree; hub trunk and balanced branches; flat clk_core 5.009 ns and 0.578 ns; setup misses on scan links only
 top-cts-2,tfp_top,cts,uncommitted,-2.945,-32.405,0.035,,,683279,35249,60.7,trial views of the 1209.6 um partition; flat clk_core 5.073 ns and 0.689 ns
 partition-route-4,tfp_partition,final,8268f79,-2.540,-87.111,-1.119,881,149,536177,35695,63.2,global route only in the route stage; detailed routing at 149 violations after iteration 14 when the session stopped; no final.odb
+partition-floorplan-3-h,tfp_partition,route,uncommitted,-2.540,-87.111,-1.119,881,,536177,35695,63.2,run h of partition-floorplan-2 read again: 46 nets over the SRAMs
+partition-floorplan-3-wA,tfp_partition,route,uncommitted,-1.532,-40.139,-0.113,0,,539789,35746,63.6,SRAM column 60.48 um off the west edge; 1248 x 1069.74 um core; kept
+partition-floorplan-3-wB,tfp_partition,route,uncommitted,-1.833,-13.055,-0.123,0,,537750,35634,63.6,SRAM column 60.48 um off the west edge; 1296 x 1028.16 um core

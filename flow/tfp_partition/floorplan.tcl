@@ -10,6 +10,11 @@ set core_top [expr {double([$core yMax]) / $units}]
 # From the south: template SRAM (pins up to the fit engine), fit engine band, matrix
 # SRAM (pins down to the fit engine), ring SRAM 1 (pins up) and ring SRAM 0 (pins down)
 # across the ring channel, then the pin band.
+# The matrix and ring SRAMs stand sram_west_gap east of the core's west edge. Their
+# obstructions cover Metal1 to Metal3 and most of Metal4, so with the column flush west
+# every net between the ring channel and the bands north and south of it had to leave
+# by the corridor east of the column, and global routing left some over the SRAMs
+# (run partition-floorplan-3). The west gap gives those nets a second way round.
 proc macro_by_path {pattern master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,9 +46,9 @@ set ring_1_y [snap [expr {$ring_0_y - $ring_channel - 2 * $halo - [macro_height 
 set matrix_y [snap [expr {$ring_1_y - 2 * $halo - [macro_height $matrix]}] 0.01]
 
 place_macro -macro_name [$template getName] -location [list $core_x $core_y] -orientation MX
-place_macro -macro_name [$matrix getName] -location [list $core_x $matrix_y] -orientation R0
-place_macro -macro_name [$ring_1 getName] -location [list $core_x $ring_1_y] -orientation MX
-place_macro -macro_name [$ring_0 getName] -location [list $core_x $ring_0_y] -orientation R0
+place_macro -macro_name [$matrix getName] -location [list [expr {$core_x + $sram_west_gap}] $matrix_y] -orientation R0
+place_macro -macro_name [$ring_1 getName] -location [list [expr {$core_x + $sram_west_gap}] $ring_1_y] -orientation MX
+place_macro -macro_name [$ring_0 getName] -location [list [expr {$core_x + $sram_west_gap}] $ring_0_y] -orientation R0
 
 # CORRIDOR
 # East of the SRAM column every net between the pin band and the fit engine band shares

@@ -2,8 +2,8 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 set hard_blocks {}
 
 # FLOORPLAN
-set core_width 1200.00                 ;# 2500 sites
-set core_height 1107.54                ;# 293 rows
+set core_width 1248.00                 ;# 2600 sites
+set core_height 1069.74                ;# 283 rows
 set core_margin {3.78 4.8}              ;# y, x
 set pin_band 160.0
 set ring_channel 80.0
@@ -12,6 +12,7 @@ set blocked_area 0.0
 set corridor_blocked 0.0                ;# um, placement blockage stripe width beside the SRAMs
 set corridor_free 19.2
 set fit_fence 0
+set sram_west_gap 60.48                 ;# um, a routing corridor west of the SRAM column, 126 sites
 
 # PLACEMENT
 set place_density 0.60
