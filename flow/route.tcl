@@ -16,10 +16,27 @@ global_route -congestion_iterations 50 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage route_global
 
+# REPAIR AT GLOBAL ROUTE
+# With global routing free of overflow, each repair reroutes only the nets it touches,
+# and the whole repair takes minutes (run partition-route-5). Detailed placement moves
+# the new cells onto legal sites, and incremental routing follows them.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_repaired.congestion.rpt
+estimate_parasitics -global_routing
+
 # ANTENNAS
-# repair_antennas reroutes every net that it touches, and on this congested partition
-# it ran for over 15 minutes without finishing. The final stage checks antennas on the
-# routed layout instead.
+# Diodes go beside the gates of each net whose global route breaks the ratio, with a
+# margin, and the net is routed again. On the partition with 881 overflowed gcells one
+# round ran for over 15 minutes in FastRoute's maze router (run partition-route-4).
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -4,9 +4,11 @@ set hard_blocks {tfp_partition}
 # FLOORPLAN
 # The die is the L's bounding box. The notch is left without rows and is blocked on
 # every layer, since the analog front end stands there.
-set channel_x 19.2                      ;# between P0 and P1, 40 sites
-set channel_y 18.9                      ;# along the notch and between P2 and P3, 5 rows
-set spine 140.16
+set channel_x 29.76                     ;# between P0 and P1, 62 sites
+set channel_y 26.46                     ;# along the notch and between P2 and P3, 7 rows
+# The spine is wider than the plan's 140 um: at 140 um its north part, where the
+# core-side nets of P1 and P2 join the south-edge I/O, overflowed (run top-route-1).
+set spine 192.0                         ;# 400 sites
 set top_region 1209.6                   ;# from the notch east edge to P3, 2520 sites
 set core_margin {3.78 4.8}              ;# y, x
 set halo 15.0
@@ -41,8 +43,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # ROUTING
+# The channels carry every net between the partitions and the top: 94 core-side nets of
+# P0 up the channel beside it and along the notch, the 96 ADC nets of P2 and P3 between
+# them, and P1's and P2's core-side nets with the south-edge I/O up the spine. With the
+# partition's adjustments a 19.2 um channel has 48 upright tracks, and global routing
+# overflowed in every channel and then over the partitions (run top-route-1), so the
+# top keeps less in reserve.
 set signal_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 set route_setup_margin 0.05
 set route_threads 8
 
