@@ -6,6 +6,17 @@ load_stage cts
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# ADC INPUTS
+# Where clk_adc is generated on the adc_clk port (the top), a session with both corners
+# gives it the fast corner's latency at the slow corner too, and hold repair put 48
+# buffers at the partitions' ADC pins in the blocked channels, where the legalizer could
+# not place them (DPL-0036, run top-final-1). The repair here cuts that hold check, as
+# the tree stage does (flow/tfp_top/cts.tcl); sign-off times the ADC inputs one corner
+# at a time.
+if {[llength [get_clocks -quiet clk_adc]] > 0} {
+  set_false_path -hold -from [get_ports adc_data*]
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -9,7 +9,10 @@ set channel_y 26.46                     ;# along the notch and between P2 and P3
 # The spine is wider than the plan's 140 um: at 140 um its north part, where the
 # core-side nets of P1 and P2 join the south-edge I/O, overflowed (run top-route-1).
 set spine 192.0                         ;# 400 sites
-set top_region 1209.6                   ;# from the notch east edge to P3, 2520 sites
+# The top region keeps the notch about as wide as before the partitions and the spine
+# grew. At 1209.6 um the notch grew to 1,527 um, and the buffers at P0's core-side pins
+# lay 560 sites from the nearest row, beyond the legalizer's reach (DPL-0036).
+set top_region 1367.04                  ;# from the notch east edge to P3, 2848 sites
 set core_margin {3.78 4.8}              ;# y, x
 set halo 15.0
 set fifo_channel 40.0
