@@ -45,32 +45,43 @@ partition is larger than the first estimate of 1.1 mm2.
 
 The width is set by the routing past the SRAM column. The 512x64 and 64x64
 SRAMs are 784.48 um wide and the ring SRAMs 702.83 um, and their obstructions
-cover Metal1 to Metal4, so no vertical track crosses them. Every net between
-the pin band and the fit engine band runs in the corridor east of the column.
-With a core of 915.36 um that corridor was 116 um wide beside the matrix SRAM,
-and about 450 crossing nets overflowed global routing by 3,176 gcells, most
-of them straight over the macros (run partition-floorplan-2). The core is
-therefore 1,200 um wide (2,500 sites), which leaves 401 um beside the matrix
-SRAM. The height follows from the area:
+cover Metal1 to Metal3 and most of Metal4, so almost no vertical track
+crosses them. With a core of 915.36 um and the column flush with the west
+edge, the corridor east of it was 116 um wide beside the matrix SRAM, and
+global routing overflowed by 3,176 gcells, most of them on nets left
+straight over the macros (run partition-floorplan-2). A 1,200 um core left
+881 (variant h). Its guides showed 46 nets over the SRAMs, nearly all
+between a register in the ring channel and a gate straight north or south of
+it, because the ring channel had only its east mouth as a way out (run
+partition-floorplan-3).
 
-* 1,326,264 um2 / 1,200 um = 1,105.2 um.
-* 293 rows of 3.78 um give 1,107.54 um and 51.8% at the floorplan (run
-  partition-floorplan-2, variant h).
-* Earlier sizings at 915.36 um gave 368 rows (partition-size), then 384 rows
-  once the pipelined engine and the synthesis that keeps fast adders
-  (partition-synth-2) were in.
+The matrix and ring SRAMs therefore stand 60.48 um east of the core's west
+edge (126 sites; at 40.32 um the strip of rows west of their halos held no
+TopMetal1 VDD strap, and the grid stage stopped with PDN-0179), which opens
+a second corridor from the fit engine band to the pin band. The template
+SRAM stays on the south edge, where nothing crosses it. The core is
+1,248 um wide (2,600 sites), so that the east corridor keeps its width, and
+global routing then has no overflow (run partition-floorplan-3, wA). The
+height follows from the area:
+
+* 1,326,264 um2 / 1,248 um = 1,062.7 um.
+* 283 rows of 3.78 um give 1,069.74 um of core (1,335,036 um2).
+* Earlier sizings gave 368 rows at 915.36 um (partition-size), 384 rows once
+  the pipelined engine and the synthesis that keeps fast adders were in
+  (partition-synth-2), and 293 rows at 1,200 um (partition-floorplan-2).
 
 The die adds 4.8 um on the east and west and 3.78 um on the north and south,
-which leaves room for the pins, so the partition outline is 1,209.6 um by
-1,115.10 um (1,348,825 um2).
+which leaves room for the pins, so the partition outline is 1,257.6 um by
+1,077.30 um (1,354,812 um2, as signoff measures it in run
+partition-signoff-1).
 
 Bands
 ~~~~~
 
 Every SRAM in the kit has its signal pins on its south edge (Metal2) and its
 supply pins on Metal4 near its east end. R0 therefore turns the pins down and
-MX turns them up. The macros are placed against the core's west edge, and the
-bands are, from north to south:
+MX turns them up. The template SRAM is placed against the core's west edge and
+the other three 60.48 um east of it, and the bands are, from north to south:
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +116,7 @@ bands are, from north to south:
      - fit engine band
    * - Fit engine band, with two halos
      -
-     - 546.4
+     - 225.1
      -
    * - Template SRAM (``u_template_sram``)
      - MX, pins up
@@ -113,8 +124,9 @@ bands are, from north to south:
      - fit engine band
 
 The fit engine band takes what is left after the other bands. The east
-column, 115.9 um wide, runs the full height and joins the pin band to the fit
-engine band. Rows within 15 um of a macro are removed, so the halos hold no
+corridor, 402.6 um wide beside the matrix SRAM, and the west corridor,
+60.48 um wide with the SRAMs' halo, join the pin band, the ring
+channel and the fit engine band. Rows within 15 um of a macro are removed, so the halos hold no
 cells. The macros are found by master name and instance path
 (``*u_ring_sram_0*`` and so on), and the flow stops if a pattern matches no
 macro or more than one.

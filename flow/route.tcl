@@ -22,32 +22,41 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# global_route writes the congestion report only where overflow is left.
+file delete -force $build/reports/route.congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $build/reports/route.congestion.rpt
+set overflow [file exists $build/reports/route.congestion.rpt]
+puts "global route overflow left: [expr {$overflow ? "yes" : "no"}]"
 estimate_parasitics -global_routing
 report_stage route_global
 
 # REPAIR AT GLOBAL ROUTE
 # With global routing free of overflow, each repair reroutes only the nets it touches,
 # and the whole repair takes minutes (run partition-route-5). Detailed placement moves
-# the new cells onto legal sites, and incremental routing follows them.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_repaired.congestion.rpt
-estimate_parasitics -global_routing
+# the new cells onto legal sites, and incremental routing follows them. Where overflow
+# is left, every reroute runs FastRoute's congestion iterations again: the top's hold
+# repair ran for over 20 minutes that way (run top-final-1), as the partition's repair
+# did before its floorplan was mended (run partition-route-4). Repair and antenna
+# repair are then left out, and what they would have mended stands at sign-off.
+if {!$overflow} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/route_repaired.congestion.rpt
+  estimate_parasitics -global_routing
 
-# ANTENNAS
-# Diodes go beside the gates of each net whose global route breaks the ratio, with a
-# margin, and the net is routed again. On the partition with 881 overflowed gcells one
-# round ran for over 15 minutes in FastRoute's maze router (run partition-route-4).
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  # ANTENNAS
+  # Diodes go beside the gates of each net whose global route breaks the ratio, with a
+  # margin, and the net is routed again.
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -58,3 +58,12 @@ An extraction in the flow made as sign-off makes it (same rule file, cut
 resistances and factor) read the same worst slack, -2.16 ns setup and
 -0.05 ns hold, which is what an ECO stage on the routed database needs
 (run partition-eco-1).
+
+Second run (partition-signoff-2)
+--------------------------------
+
+The same database and GDS, with the stale rows removed from the pending list
+and ``--record``: ``SIGNOFF OPEN tfp_partition (not signed off): 26 passed;
+open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
+levels, record``. DRC took 1,688 s. Its 13 figures are the partition's row in
+runs/signoff.csv.

@@ -45,3 +45,8 @@ partition-route-4,tfp_partition,final,8268f79,-2.540,-87.111,-1.119,881,149,5361
 partition-floorplan-3-h,tfp_partition,route,uncommitted,-2.540,-87.111,-1.119,881,,536177,35695,63.2,run h of partition-floorplan-2 read again: 46 nets over the SRAMs
 partition-floorplan-3-wA,tfp_partition,route,uncommitted,-1.532,-40.139,-0.113,0,,539789,35746,63.6,SRAM column 60.48 um off the west edge; 1248 x 1069.74 um core; kept
 partition-floorplan-3-wB,tfp_partition,route,uncommitted,-1.833,-13.055,-0.123,0,,537750,35634,63.6,SRAM column 60.48 um off the west edge; 1296 x 1028.16 um core
+partition-route-5,tfp_partition,final,fe79855,-0.293,-0.330,-0.031,0,0,542018,35873,64.0,repair and three antenna rounds at global route; detailed routing clean after iteration 4 in 11 min 33 s; 8 antenna nets left; flow's own global-route parasitics
+partition-signoff-1,tfp_partition,signoff,fe79855,-2.162,-44.18,-0.062,,0,543050,,,first whole signoff run: drc lvs equiv rtl gatesim ir pass; open antenna (8 nets) slack electrical clocks record
+top-route-1-b,tfp_top,route,uncommitted,-7.679,-105.762,-1.924,17118,,683279,35249,60.7,trial views; channels 28.8 and 26.46 um; adjustments 0.3 0.2 0.1 0.1; overflow in the spine and over the partitions
+top-route-1-c,tfp_top,route,uncommitted,-2.627,-73.458,-1.533,320,,,,57.7,trial views; channels 29.76 and 26.46 um; spine 192 um; adjustments 0.2 0.2 0.05 0.05
+partition-signoff-2,tfp_partition,signoff,783c018,-2.162,-44.18,-0.062,,0,543050,,,whole run with --record: SIGNOFF OPEN; 26 passed; open antenna slack clocks electrical

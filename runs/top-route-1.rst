@@ -50,5 +50,13 @@ Run c: committed settings
 
 Channel between P0 and P1 29.76 um (62 sites), the two horizontal channels
 26.46 um, spine 192 um instead of the plan's 140, adjustments 0.2, 0.2, 0.05
-and 0.05. Its global route is recorded below once it ends; the committed
-flow on the routed partition's views is run top-final-1.
+and 0.05. Global routing left 320 overflowed gcells (setup -2.627 ns and
+hold -1.533 ns with global-route parasitics), in two places: the channel
+along the notch above the P0-P1 channel (mostly ``adc_data`` of P0 and P1,
+whose block pins stand 7.2 um apart from 20 to 358 um along each partition,
+while the pin placer put the partition's own ADC pins between 458 and 493 um
+of its north edge, about 1 um apart and out of order, as read from the
+partition's final.odb), and the spine's north end (``apb_prdata``,
+``apb_pwdata``, ``apb_paddr`` and the hub's clock). These settings were
+committed; the committed flow on the routed partition's views is run
+top-final-1.
