@@ -138,7 +138,7 @@ ci-flow: $(BUILD)/tfp_partition/place.odb
 	  $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_partition/checks.log $(FLOW_DIR)/checks.tcl >/dev/null
 	! grep -H -E 'WARNING STA-[0-9]+.*(not found|no valid objects)' $(BUILD)/tfp_partition/checks.log
 
-pictures: runs/tfp_partition_place.png runs/tfp_top_place.png
+pictures: runs/tfp_partition_place.png runs/tfp_top_place.png runs/tfp_partition_final.png runs/tfp_top_final.png
 
 runs/%_final.png: $(BUILD)/%/final.gds $(FLOW_DIR)/gds_picture.py
 	$(KLAYOUT) -zz -rd gds=$< -rd layer_properties=$(PLATFORM)/sg13g2.lyp -rd out=$@ -r $(FLOW_DIR)/gds_picture.py

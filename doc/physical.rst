@@ -196,18 +196,35 @@ Outline
 The block is an L around the analog front end in the north-west notch. The
 partition outline fixes the south arm and the east arm:
 
-* Width: three partitions, the 19.2 um channel between P0 and P1 and the
-  140.16 um spine, 3,788.16 um of core and 3,797.76 um of die.
-* Height: two partitions and the 18.9 um channel between P2 and P3,
-  2,249.10 um of core and 2,256.66 um of die.
-* Top region: 1,209.6 um from the notch's east edge to P3. With the wider and
-  shorter partition, the earlier 902.4 um left the top's cells at 69.0% of the
-  spine and top region; 1,209.6 um gives 47.7% (run top-place-2).
-* Notch: 1,373.76 um wide (36.2% of the width) and 1,118.88 um high (49.6% of
-  the height), from the channel above P0 and P1 to the north edge.
+* Width: three partitions, the 29.76 um channel between P0 and P1 and the
+  192 um spine, 3,994.56 um of core and 4,004.16 um of die.
+* Height: two partitions and the 26.46 um channel between P2 and P3,
+  2,181.06 um of core and 2,188.62 um of die.
+* Top region: 1,367.04 um from the notch's east edge to P3. At 1,209.6 um the
+  notch grew to 1,527 um wide, and the buffers at P0's core-side pins lay
+  about 560 sites from the nearest row, beyond the legalizer's reach
+  (DPL-0036, run top-final-1). The top's cells fill 43.0% of the spine and
+  top region after repair.
+* Notch: 1,374.72 um wide (34.3% of the width) and 1,081.08 um high (49.4%
+  of the height), from the channel above P0 and P1 to the north edge.
+
+Channels and spine follow the routing (run top-route-1). With 19.2 and
+18.9 um channels and the partition's layer adjustments, a channel held 48
+upright tracks for bundles of 94 and 96 nets, and global routing overflowed
+in every channel and then over the partitions. The channels are now 29.76 and
+26.46 um, under the 30 um limit (26.46 um is 7 rows; 28.35 um put P3 outside
+the core, which is a whole number of rows), the top's adjustments are 0.2,
+0.2, 0.05 and 0.05 on Metal2 to Metal5, and the spine is 192 um instead of
+the plan's 140, since its north part, where the core-side nets of P1 and P2
+join the south-edge I/O, overflowed at 140 um.
+
+The bounding box is 4,004.16 um by 2,188.62 um, 8,763,303 um2, and the L
+without the notch is 7,277,107 um2. This is the outline for the limits'
+die_area_um2 goal at the partitions' 52% starting utilization.
 
 The bounding box is wider than the planned 2.95 mm by 2.46 mm because the
-partition is 1.21 mm wide and 1.12 mm tall, not 0.92 mm by 1.20 mm.
+partition is 1.26 mm wide and 1.08 mm tall, not 0.92 mm by 1.20 mm, and the
+channels and spine are wider than planned.
 
 OpenROAD's die is a rectangle. The die is the L's bounding box, and the notch
 is covered by a placement blockage, by routing obstructions on Metal1 to

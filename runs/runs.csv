@@ -50,3 +50,5 @@ partition-signoff-1,tfp_partition,signoff,fe79855,-2.162,-44.18,-0.062,,0,543050
 top-route-1-b,tfp_top,route,uncommitted,-7.679,-105.762,-1.924,17118,,683279,35249,60.7,trial views; channels 28.8 and 26.46 um; adjustments 0.3 0.2 0.1 0.1; overflow in the spine and over the partitions
 top-route-1-c,tfp_top,route,uncommitted,-2.627,-73.458,-1.533,320,,,,57.7,trial views; channels 29.76 and 26.46 um; spine 192 um; adjustments 0.2 0.2 0.05 0.05
 partition-signoff-2,tfp_partition,signoff,783c018,-2.162,-44.18,-0.062,,0,543050,,,whole run with --record: SIGNOFF OPEN; 26 passed; open antenna slack clocks electrical
+partition-rc-1,tfp_partition,route,uncommitted,-8.185,,-1.536,55,,,36451,64.4,layer capacitance x1.5 and 20 ohm cuts in the flow's estimates; 55 gcells overflow so repair skipped; stopped
+partition-eco-1,tfp_partition,final,uncommitted,-2.45,-177.19,0.03,,0,,,,ECO script on partition-route-5 with sign-off's extraction; full reroute; hold and antennas better; setup and slew worse; not taken
