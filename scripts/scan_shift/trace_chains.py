@@ -3,7 +3,8 @@ import re
 import sys
 from collections import defaultdict
 
-BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+# Plain buffers and the delay cells that hold repair puts on scan paths.
+BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd[123]_1)$")
 IDENTIFIER = r"(?:\\\S+\s|[^\s(){},\\]+)"
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|" + IDENTIFIER + r")?\s*\)")
 MODULE = re.compile(r"\bmodule\s+(\w+)(.*?)\bendmodule", re.S)
