@@ -18,6 +18,30 @@ detailed_route -output_drc $build/reports/final.route_drc.rpt -droute_end_iter 1
 check_antennas -report_file $build/reports/final.antennas.txt
 global_connect
 
+# NAMES
+# Verilog gives a module's nets and instances one name space. insert_buffer numbers
+# the buffers and the nets that it makes from one counter, so a chain of balance
+# buffers in the top's tree had a cell and a net both named
+# adc_clk_driver16827_A_balance16884, and Yosys refused the netlist (run
+# top-signoff-1). Such nets are renamed.
+set instance_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    set new_name ${name}_net
+    while {[[ord::get_db_block] findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # OUTPUTS
 write_db $build/final.odb
 write_def $build/final.def
