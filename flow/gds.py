@@ -1,12 +1,31 @@
+import os
+import re
 import sys
 
 import pya
+
+# LEF WITHOUT ORIGIN
+# KLayout's DEF reader mirrors and turns a macro about its placement point when the
+# macro's LEF gives no ORIGIN, as OpenROAD's write_abstract_lef writes it. P2 (MY) and
+# P3 (R180) then lay one partition width west of their places (run top-signoff-1). Such
+# LEFs are read from a copy with ORIGIN 0 0 added to each macro.
+lef_paths = []
+for path in lefs.split():
+    with open(path) as stream:
+        text = stream.read()
+    if re.search(r"^\s*MACRO\s", text, re.M) and not re.search(r"^\s*ORIGIN\s", text, re.M):
+        text = re.sub(r"^(\s*MACRO\s+\S+[ \t]*\n)", r"\1  ORIGIN 0 0 ;\n", text, flags=re.M)
+        path = os.path.abspath(out) + "." + os.path.basename(path)
+        with open(path, "w") as stream:
+            stream.write(text)
+        print(f"read {path} with ORIGIN 0 0 added")
+    lef_paths.append(os.path.abspath(path))
 
 platform = pya.Technology()
 platform.load(tech)
 options = platform.load_layout_options
 options.lefdef_config.map_file = layer_map
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.read_lef_with_def = False
 
 # DEF WITH CELL OUTLINES
