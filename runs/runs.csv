@@ -52,3 +52,6 @@ top-route-1-c,tfp_top,route,uncommitted,-2.627,-73.458,-1.533,320,,,,57.7,trial 
 partition-signoff-2,tfp_partition,signoff,783c018,-2.162,-44.18,-0.062,,0,543050,,,whole run with --record: SIGNOFF OPEN; 26 passed; open antenna slack clocks electrical
 partition-rc-1,tfp_partition,route,uncommitted,-8.185,,-1.536,55,,,36451,64.4,layer capacitance x1.5 and 20 ohm cuts in the flow's estimates; 55 gcells overflow so repair skipped; stopped
 partition-eco-1,tfp_partition,final,uncommitted,-2.45,-177.19,0.03,,0,,,,ECO script on partition-route-5 with sign-off's extraction; full reroute; hold and antennas better; setup and slew worse; not taken
+top-final-1,tfp_top,final,90b83d1,-2.707,-27.696,-0.283,525,147,688360,,52.4,four routed partitions; three ADC nets over P2 (147 Metal3 shorts); repair at global route left out with the overflow; 233 antenna nets
+top-signoff-1,tfp_top,signoff,534c8f7,-3.001,,-0.591,,147,688360,,,netlist and GDS faults mended; --only run: open routing lvs antenna slack electrical clocks exceptions crossings equiv rtl levels
+own-checks-1,both,final,534c8f7,-4.332,-652.265,-0.610,,,,,,flat slack and clocks fail; scan shift passes on both final netlists; four-state check fails on scan_out

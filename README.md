@@ -9,50 +9,57 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Placed top level (run top-place-2): the notch at the north-west, P0 and P1
-on the south edge, P2 and P3 in the east arm, the top region with its two
-FIFO SRAMs and the spine between them](runs/tfp_top_place.png)
+![Routed partition (run partition-route-5): the template SRAM on the south
+edge, the matrix SRAM and the two ring SRAMs 60.48 um off the west edge, the
+fit engine and the corridors around them](runs/tfp_partition_final.png)
 
-The block is **not signed off**. The RTL is complete and frozen, passes its
-testbench, and both levels have their flow through the clock tree. The
-partition was widened to 1,209.6 x 1,115.10 um so that the nets past its
-SRAM column can route, and its first detailed routing is the open item that
-decides the next floorplan step. The top has its clock-tree stage but is not
-routed, and neither level has been through a whole sign-off run.
+The block is **not signed off**. The RTL is complete and frozen and passes
+its testbench. The partition is routed with no router violation and its
+whole sign-off run reads `SIGNOFF OPEN`: 26 checks pass, among them DRC,
+LVS, equivalence, gate simulation and IR drop, while setup timing
+(-2.162 ns), slew and capacitance, 8 antenna nets and two clock pins stay
+open. The top is routed with its four partitions and streamed to GDS; its
+whole run (top-signoff-2) still has three ADC nets routed over a partition
+(147 Metal3 shorts), 233 antenna nets, setup and hold misses and the items
+listed below, so it is open on more counts than the partition.
+
+![Routed top (run top-final-1): the notch at the north-west, P0 and P1 on the
+south edge, P2 (MY) and P3 (R180) in the east arm, the top region with the
+two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
 ## Targets and results
 
-Figures for the partition are from its flow at commit a8ed4da (run
-partition-floorplan-2, variant h, with the route stage of commit 8268f79),
-for the top's outline and placement from commit d6c4444 (run top-place-2), for
-the top's clock tree from commit 9752063 on views of the earlier partition
-outline (run top-cts-1), and for the function checks from the RTL of commit
-5b3e6ef. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and
-placement parasitics unless a row says otherwise.
+Figures for the partition are from its whole sign-off run at commit 783c018
+(runs partition-signoff-1 and -2, on the layout of run partition-route-5),
+unless a row names a flow stage. Figures for the top are from its sign-off run on the layout of run top-final-1 (commit 90b83d1 for the final stage and 534c8f7 for the GDS merge), and from the flow's own report where a row says so. Timing is at the slow corner
+(1.08 V, 125 C) unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz | WNS >= 0 | met after the clock tree, worst +0.115 ns; -2.540 ns with global-route parasitics | -2.945 ns after the tree, on 20 scan links timed in functional mode | runs/partition-floorplan-2.rst, runs/top-cts-1.rst |
+| Setup at 120 MHz, both modes | WNS >= 0 | -2.162 ns in func (110 of 6,694 endpoints); -0.293 ns in the flow's own report | -1.140 ns in func on scan links (59 endpoints); -3.001 ns on the scan_out output budget (8 ports) | runs/partition-signoff-1.rst, runs/top-final-1.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | -0.062 ns (shift, slow), -0.055 ns (func, fast) | -0.092 ns slow and -0.037 ns fast in func; -0.591 ns in shift (slow) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold, both modes, slow, typical and fast | >= 0 | +0.039 ns slow, +0.013 ns fast, func, after the tree; -1.119 ns slow at global route | +0.017 ns slow, +0.025 ns fast after the tree; -0.057 ns at fast timed alone | runs/partition-floorplan-2.rst, runs/top-cts-1.rst |
-| Hold-buffer area | under 10% of cell area | 1.45% | 0.70% | same |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.552 ns clk_core, 0.186 ns clk_smp, 0.552 ns both after the tree; 2.195 ns with global-route parasitics | 0.578 ns clk_core flat, 0.276 ns clk_smp | same |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.668 ns clk_core, 2.490 ns clk_smp | 5.009 ns clk_core flat | same |
-| Starting utilization | 52% | 51.8% | | runs/partition-floorplan-2.rst |
-| Plain channels | under 30 um | | 19.2 and 18.9 um (`scripts/channel_width` on the grid database) | runs/top-place-2.rst |
-| Global route overflow | none | 881 gcells, over the SRAM column | not routed | runs/partition-floorplan-2.rst |
-| Static IR drop | 1.5% a level (3% in all) | not measured | not measured | |
-| Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 | 24,624 without partitions | runs/partition-lanes.rst |
-| Die | | 1,209.6 x 1,115.10 um (1,348,825 um2) | 3,797.76 x 2,256.66 um bounding box (8,570,253 um2), 7,033,190 um2 without the notch | doc/physical.rst |
-| Bench | every run passes | 12 of 12 | 12 of 12 | `signoff run --only bench` |
+| Hold-buffer area | under 10% of cell area | 1.54% (511 buffers) | 0.68% (286 buffers) | `scripts/hold_buffers`, runs/own-checks-1.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.468 ns clk_core, 0.235 ns clk_smp at global route; sign-off's clock check passes skew, two pins over 150 ps slew at typical | 1.261 ns clk_core flat, 0.336 ns clk_smp flat at global route; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-5.rst, runs/top-final-1.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.714 ns clk_core, 2.574 ns clk_smp at global route | 4.930 ns clk_core, 4.624 ns clk_smp flat at global route | same |
+| Starting utilization | 52% | 51.9% | | `make check-floorplan` |
+| Plain channels | under 30 um | | 29.76 and 26.46 um (`make channel-width` on final.odb) | `scripts/channel_width` |
+| Global route overflow | none | none | 525 gcells on three ADC nets | runs/partition-floorplan-3.rst, runs/top-final-1.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 147 Metal3 shorts, DRC_TOP, 111 faults at the partitions' edge | runs/partition-signoff-1.rst |
+| Antennas | none | 8 nets over the ratio (worst 256 against 200) | 233 nets | same |
+| Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
+| Power on the workload | | 26.3 mW | 129.0 mW, each partition at 26.3 mW | same |
+| Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
+| Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
+| Bench | every run passes | 16 of 16 items | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | pass | pass | `signoff run --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control | pass, 45 of 51 caught, 5 survivors that the ports cannot show (doc/verification.rst) | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control | pass | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
 
 The planned sizes of 14,500 and 10,000 cells were corrected to the measured
-counts (see the specification's Size section). The block outline above, from
-the partitions' 52% starting utilization, is the one to add to the limits as
-a goal: 3,797.76 um wide, 2,256.66 um high, `die_area_um2` 8,570,253 as
-signoff measures it, and 1,348,825 um2 for each partition.
+counts (see the specification's Size section). The block outline above, from the partitions' 52% starting
+utilization, is the one to add to the limits as a goal: 4,004.16 um wide,
+2,188.62 um high, `die_area_um2` 8,763,303 as signoff measures it (8.7636e6
+in its run), and 1,354,812 um2 for each partition.
 
 ## What is closed and what is open
 
@@ -65,10 +72,13 @@ Closed:
 - The self-checking testbench: twelve runs pass, with coverage (90% lines
   and branches at both levels) and mutants in CI.
 - Constraints for both levels in both modes, and the sign-off configuration.
-- The flow at both levels through synthesis, floorplan, power grid,
-  placement with scan chains, repair and the clock tree. The route, final
-  (fill, detailed routing) and GDS stages are written for both levels, but
-  neither level has reached a GDS yet.
+- The flow at both levels from synthesis to final.gds, made by `make`:
+  floorplan, power grid, placement with scan chains, repair, the clock tree,
+  global routing with repair and antenna repair where it leaves no overflow,
+  fill and detailed routing, the GDS merge and the partition's views.
+- The partition's layout: no router violation, DRC, LVS, equivalence, RTL
+  match, gate simulation, crossings, power and IR drop pass in its whole
+  run.
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`: floorplan and scan, four-state reset, scan shift, TopMetal2
   wide-line spacing, plain channel width, flat timing, flat clock arrivals
@@ -76,25 +86,41 @@ Closed:
 
 Open (each is a row of `signoff/pending`):
 
-- Partition routing: 881 gcells still overflow over the SRAM column after
-  the widening, most on nets left straight over the macros, and the clock
-  tree's skew grows to 2.2 ns with global-route parasitics. Antenna repair
-  and repair at global route did not finish on this congestion and are out
-  of the route stage. The first detailed routing (run partition-route-4)
-  was at 149 violations, mostly Metal4 shorts, when the session stopped, so
-  the partition has no final.odb or GDS yet.
-- The top: routing, fill and GDS, its clock tree on the routed partition's
-  views, the 20 scan-link setup misses and the `ro_data` hold miss at the
-  fast corner (run top-cts-1).
-- Every whole sign-off run at both levels, and with it timing on extracted
-  parasitics, DRC, LVS, antennas, power, IR drop, equivalence, crossings and
-  gate simulation; the own checks that read the final layouts and netlists
-  (flat timing and clocks, hold-buffer share, channel width, scan shift,
-  TopMetal2 spacing, four-state reset on the final netlists).
+- Partition timing: the flow's estimates read the long nets lighter than
+  sign-off's extraction (two nets at 1.6 and 1.7 times the load), so repair
+  before routing leaves them under-driven: setup -2.162 ns, 125 pins over
+  the slew limit, 32 over 300 fF (run partition-signoff-1). A first ECO
+  script on extracted parasitics mended hold and six of the eight antenna
+  nets but made setup worse (run partition-eco-1), and heavier estimates
+  throughout the flow made global routing overflow (run partition-rc-1).
+  Neither was taken.
+- Partition antennas (8 nets) and two clock pins over 150 ps slew at typical.
+- Top routing: three ADC nets of P3 cross P2 (147 Metal3 shorts, 111 LVS
+  faults at the partition's edge), because all 96 ADC nets of P2 and P3 share
+  the channel between them and the partition's ADC pins stand within 35 um.
+  With that overflow, repair and antenna repair were left out of the top's
+  route stage: 233 antenna nets, 62 slew and 36 capacitance misses, setup
+  misses on the scan links and on the `scan_out` output budget, hold misses
+  in both modes, and flat clk_core skew of 1.261 ns in the flow's own report.
+- Top netlist checks: the partitions' `scan_in` pins differ from the
+  synthesized netlist in equivalence and the RTL match, one register of the
+  configuration bridge is undecided, the event FIFO's pointer bit 8 has no
+  crossing entry, scan chain 0 takes the core reset synchronizer's first
+  stage into a lockup latch, and the clk_smp-to-clk_apb scan-link
+  exceptions match no path.
+- The four-state check on the final netlists fails: all eight `scan_out`
+  bits stay unknown after reset in functional mode, now that the chains are
+  stitched (the RTL ties them low); every other output is known
+  (`scripts/reset_x`). Which stage at the end of each chain holds the
+  unknown was not traced.
 - Shift-mode timing in the flow: OpenROAD refused a second mode, so shift
   paths get hold repair only through the functional mode with `scan_en`
   free.
 - The top's IR sources, which wait for the top's power grid to be checked.
+- The pin placer puts the partition's 48 ADC pins between 458 and 493 um of
+  its north edge, out of order, while the top's ADC pins stand 7.2 um apart
+  above it, so the ADC nets of P0 and P1 run along the channel under the
+  notch (run top-route-1).
 - About 8 to 18% of fits end with the time offset clamped, because the
   window starts on a ring pair boundary and pulses cross the threshold at
   different depths (see `doc/verification.rst`).
@@ -121,10 +147,10 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make cases` | Writes `tests/cases` again from the model. |
 | `make place-partition`, `make place-top` | The flow through placement and repair, with the partition's views for the top. |
 | `make cts-partition`, `make cts-top` | The clock tree with setup and hold repair. |
-| `make final-partition`, `make final-top` | Global and detailed routing, fill, final.odb, final.v and final.gds. |
+| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing, final.odb, final.v and final.gds. |
 | `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its final database. |
 | `make scan-shift` | Shifts through every chain of the final netlists (`make scan-shift-bad-input` shows it failing). |
-| `make pictures` | The placement pictures in `runs/`. |
+| `make pictures` | The placement and layout pictures in `runs/`. |
 | `make signoff` | Both whole sign-off runs, then the own checks on the final layouts (flat timing and clocks, hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel width). |
 | `make tm2-spacing-bad-input`, `make channel-width-bad-input`, `make flat-timing-bad-input`, `make flat-clocks-bad-input`, `make hold-buffers-bad-input` | Each own check on its bad input, which must fail. |
 
@@ -141,4 +167,5 @@ to `build/`.
 - `scripts/`: the project's own checks.
 - `doc/`: specification, interface, physical design, timing, verification,
   review and integration notes.
-- `runs/`: the table of runs, their records and the placement pictures.
+- `runs/`: the table of runs, their records, `signoff.csv` and the placement
+  and layout pictures.
