@@ -92,8 +92,12 @@ First review
        nets through the 30 um gap between P2 and P3.
      - serious
      - Core-side pins are on the north part of the east edge, so P1 and P2
-       face the spine and P3 the top region. The spine is about 140 um.
-     - top floorplan and global route record in ``runs/``
+       face the spine and P3 the top region. The spine is 192 um, widened
+       from the plan's 140 um when its north part overflowed (run
+       top-route-1). The 96 ADC nets of P2 and P3 still share the 26.46 um
+       channel between them, and global routing left three of them over P2
+       (run top-final-1): still open.
+     - top floorplan and global route records top-route-1 and top-final-1
    * - R10
      - P0's core-side pins faced the notch, and its nets and clocks ran
        unplanned along it.
@@ -145,8 +149,7 @@ First review
    * - M8
      - A 90 um spine cannot hold about 180 south-edge pins on one layer.
      - minor
-     - The spine is about 140 um, with south-edge pins on Metal2 and
-       Metal4.
+     - The spine is 192 um, with south-edge pins on Metal2 and Metal4.
      - pin placement report and top global route
 
 Second review

@@ -82,9 +82,19 @@ Closed:
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`: floorplan and scan, four-state reset, scan shift, TopMetal2
   wide-line spacing, plain channel width, flat timing, flat clock arrivals
-  and the hold-buffer share.
+  and the hold-buffer share. On the final layouts (runs/own-checks-1.rst),
+  scan shift passes through all eight chains of the top and both chains of
+  the partition, the plain channels are 29.76 and 26.46 um, TopMetal2
+  spacing passes, and the hold buffers are 1.54% and 0.68% of the cell area.
 
 Open (each is a row of `signoff/pending`):
+
+- Flat timing of the whole hierarchy: setup -4.332 ns in func at slow (605
+  endpoints, worst in P0), hold down to -0.610 ns in shift; flat clk_core
+  skew 4.155 ns at slow, clk_core and clk_smp crossing skew 1.201 ns, and
+  insertion from the port 5.172 ns (limit 5.1); insertion inside each
+  partition (2.53 to 2.67 ns) and clk_smp skew (0.343 ns) pass
+  (runs/own-checks-1.rst).
 
 - Partition timing: the flow's estimates read the long nets lighter than
   sign-off's extraction (two nets at 1.6 and 1.7 times the load), so repair
@@ -116,7 +126,9 @@ Open (each is a row of `signoff/pending`):
 - Shift-mode timing in the flow: OpenROAD refused a second mode, so shift
   paths get hold repair only through the functional mode with `scan_en`
   free.
-- The top's IR sources, which wait for the top's power grid to be checked.
+- IR drop at both levels is taken with ideal supplies on every supply pin
+  of the level's top layer; the real feed points at the L's outer edges are
+  not yet given to sign-off (row `ir_sources`).
 - The pin placer puts the partition's 48 ADC pins between 458 and 493 um of
   its north edge, out of order, while the top's ADC pins stand 7.2 um apart
   above it, so the ADC nets of P0 and P1 run along the channel under the
