@@ -45,7 +45,7 @@ unless a row names a flow stage. Figures for the top are from its sign-off run o
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (`make channel-width` on final.odb) | `scripts/channel_width` |
 | Global route overflow | none | none | 525 gcells on three ADC nets | runs/partition-floorplan-3.rst, runs/top-final-1.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 147 Metal3 shorts, DRC_TOP, 111 faults at the partitions' edge | runs/partition-signoff-1.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 147 Metal3 shorts, DRC not yet finished (run top-signoff-2), 111 faults at the partitions' edge | runs/partition-signoff-1.rst, runs/top-signoff-1.rst |
 | Antennas | none | 8 nets over the ratio (worst 256 against 200) | 233 nets | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
 | Power on the workload | | 26.3 mW | 129.0 mW, each partition at 26.3 mW | same |
