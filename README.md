@@ -18,10 +18,11 @@ its testbench. The partition is routed with no router violation and its
 whole sign-off run reads `SIGNOFF OPEN`: 26 checks pass, among them DRC,
 LVS, equivalence, gate simulation and IR drop, while setup timing
 (-2.162 ns), slew and capacitance, 8 antenna nets and two clock pins stay
-open. The top is routed with its four partitions and streamed to GDS; its
-whole run (top-signoff-2) still has three ADC nets routed over a partition
-(147 Metal3 shorts), 233 antenna nets, setup and hold misses and the items
-listed below, so it is open on more counts than the partition.
+open. The top is routed with its four partitions and streamed to GDS. Its
+sign-off (runs top-signoff-1 and -2) leaves three ADC nets routed over a
+partition (147 Metal3 shorts), 233 antenna nets, setup and hold misses and
+the items listed below open; its DRC had not finished when these figures
+were written.
 
 ![Routed top (run top-final-1): the notch at the north-west, P0 and P1 on the
 south edge, P2 (MY) and P3 (R180) in the east arm, the top region with the
