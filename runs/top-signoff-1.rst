@@ -67,3 +67,18 @@ the 108 VDD and 111 VSS TopMetal2 pins). Open, in the tool's words:
 Figures: die_area_um2 8.7636e6, cell area 688,360 um2, wire length
 2,666,800 um, power 128.99 mW, setup slack -3.001 ns, hold slack
 -0.591 ns, 27,056 timed endpoints.
+
+Second whole run (top-signoff-2)
+--------------------------------
+
+``signoff run signoff/tfp_top.toml --record`` on the same layout, with the
+pending list brought to the ``--only`` run. Every check that had reported
+when this record was written gave the same items as the ``--only`` run, each
+now under its pending row: lock, design, size, placement, macros, grid,
+parasitics, corners, sdc, constrained, structure, gatesim, power, ir and
+coverage pass; antenna, electrical, slack, crossings, clocks, exceptions,
+routing, equiv, lvs and rtl are open. The kit's DRC decks (the main deck in
+tiles and the extra rules, which it runs on this block of over 10,000
+cells) had run for over 35 minutes and not ended, and mutants had not yet
+reported; the run's verdict and its row in runs/signoff.csv are not in this
+commit.
