@@ -52,7 +52,7 @@ unless a row names a flow stage. Figures for the top are from its sign-off run o
 | Power on the workload | | 26.3 mW | 129.0 mW, each partition at 26.3 mW | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
-| Bench | every run passes | 16 of 16 items | 12 of 12 | `signoff run --only bench` |
+| Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
 | Coverage | 90% lines and branches | pass | pass | `signoff run --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | pass | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
 
