@@ -79,6 +79,6 @@ parasitics, corners, sdc, constrained, structure, gatesim, power, ir and
 coverage pass; antenna, electrical, slack, crossings, clocks, exceptions,
 routing, equiv, lvs and rtl are open. The kit's DRC decks (the main deck in
 tiles and the extra rules, which it runs on this block of over 10,000
-cells) had run for over 35 minutes and not ended, and mutants had not yet
+cells) had run for over 50 minutes and not ended, and mutants had not yet
 reported; the run's verdict and its row in runs/signoff.csv are not in this
 commit.
