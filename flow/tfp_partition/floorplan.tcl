@@ -155,19 +155,84 @@ if {$fit_fence} {
 
 # PINS
 # ADC inputs on the west part of the north edge, core-side pins on the north part of
-# the east edge, matching the top's partition placement.
+# the east edge, matching the top's partition placement. The ADC pins stand in bit
+# order at a fixed pitch, so that at the top each ADC port stands straight above its
+# pin in P0 and P1 within the notch's south edge, and the 96 nets of P2 and P3 reach
+# their pins in order. Left to the pin placer, the 48 pins fell between 458 and 493 um
+# out of order, and the top's channel between P2 and P3 overflowed there (run
+# top-final-1).
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $units}]
 set die_height [expr {double([$die dy]) / $units}]
 
-set adc_pins [lmap term [$block getBTerms] {
-  if {![string match adc_data* [$term getName]]} continue
-  $term getName
-}]
+set adc_bits 0
+foreach term [$block getBTerms] {
+  if {[string match adc_data* [$term getName]]} {
+    incr adc_bits
+  }
+}
+for {set bit 0} {$bit < $adc_bits} {incr bit} {
+  place_pin -pin_name "adc_data\[$bit\]" -layer Metal2 -pin_size {0.2 0.5} \
+    -location [list [expr {$adc_pin_start + $bit * $adc_pin_pitch}] [expr {$die_height - 0.25}]]
+}
 set core_side_pins [lmap term [$block getBTerms] {
   if {[string match adc_data* [$term getName]] || [$term getSigType] in {POWER GROUND}} continue
   $term getName
 }]
-set_io_pin_constraint -pin_names $adc_pins -region top:20-[expr {0.4 * $die_width}]
 set_io_pin_constraint -pin_names $core_side_pins -region right:[expr {$die_height - 240}]-[expr {$die_height - 20}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# INPUT DIODES
+# The partition's abstract gives its input pins no gate area, so at the top a long wire
+# into one of them can break the antenna rule in the GDS while the top's antenna check
+# passes. Each signal input but the clocks gets an antenna diode in the row at its pin,
+# fixed there before placement.
+# The proc runs after the rows are cut round the macros (flow/floorplan.tcl), since
+# cut_rows leaves a row whole where it holds a placed cell.
+proc place_input_diodes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode_width [$diode_master getWidth]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set row_fill [dict create]
+  set diodes 0
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$term getName] in $clock_ports} continue
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_index [expr {min(($pin_y - [$core yMin]) / $row_height, [$core dy] / $row_height - 1)}]
+    set row_y [expr {[$core yMin] + $row_index * $row_height}]
+    set orient [dict get $row_orient $row_y]
+    if {$pin_x >= [$core xMax]} {
+      # East edge: diodes stack westward from the core's east edge.
+      set taken [expr {[dict exists $row_fill $row_index] ? [dict get $row_fill $row_index] : 0}]
+      set x [expr {[$core xMax] - ($taken + 1) * $diode_width}]
+      dict set row_fill $row_index [expr {$taken + 1}]
+    } else {
+      # North edge: the diode centred on the pin, its left edge rounded up to a site, so
+      # that diodes at pins one diode width apart abut.
+      set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+      set offset [expr {$pin_x - [$core xMin] - $diode_width / 2}]
+      set x [expr {[$core xMin] + max(0, ($offset + $site_width - 1) / $site_width) * $site_width}]
+    }
+    set inst [odb::dbInst_create $block $diode_master "input_diode_[incr diodes]"]
+    [$inst findITerm A] connect [$term getNet]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+  }
+  puts "input diodes: $diodes"
+}

@@ -12,6 +12,8 @@ set blocked_area 0.0
 set corridor_blocked 0.0                ;# um, placement blockage stripe width beside the SRAMs
 set corridor_free 19.2
 set fit_fence 0
+set adc_pin_start 5.28                  ;# um, ADC bit 0 on the north edge, on a Metal2 track
+set adc_pin_pitch 1.44                  ;# um, three Metal2 tracks
 set sram_west_gap 60.48                 ;# um, a routing corridor west of the SRAM column, 126 sites
 
 # PLACEMENT

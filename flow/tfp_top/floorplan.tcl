@@ -82,11 +82,17 @@ place_macro -macro_name [[lindex $fifo_masters 1] getName] -location [list $fifo
 # ADC channels 0 to 7 enter on the notch's south edge above P0 and P1, channels 8 to 15
 # on its east edge near its south end. Both edges lie inside the rectangular die, so
 # these pins are placed one by one. The rest enter on the south edge at the spine.
-# Channels 0 to 3 stand above P0's ADC pins and channels 4 to 7 above P1's.
+# Each port of channels 0 to 7 stands straight above its pin on P0 or P1, and must lie
+# on the notch's south edge.
 for {set bit 0} {$bit < 96} {incr bit} {
-  set partition_x [expr {$bit < 48 ? $x0 : $p1_x}]
+  set inst [$block findInst [partition [expr {$bit / 48}]]]
+  set iterm [$inst findITerm "adc_data\[[expr {$bit % 48}]\]"]
+  set pin_x [expr {double([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 / $units}]
+  if {$pin_x > $notch_x1 - 1.0} {
+    error "adc_data\[$bit\] at x $pin_x lies east of the notch's south edge ($notch_x1)"
+  }
   place_pin -pin_name "adc_data\[$bit\]" -layer Metal2 -pin_size {0.2 0.5} \
-    -location [list [expr {$partition_x + 20.0 + ($bit % 48) * 7.2}] [expr {$notch_y0 - 0.25}]]
+    -location [list $pin_x [expr {$notch_y0 - 0.25}]]
 }
 for {set bit 96} {$bit < 192} {incr bit} {
   place_pin -pin_name "adc_data\[$bit\]" -layer Metal3 -pin_size {0.5 0.2} \
