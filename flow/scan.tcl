@@ -85,6 +85,43 @@ proc scan_flops_of {clock taken_name} {
   return $flops
 }
 
+# SEGMENT ENDS
+# The flop that ends a segment also drives a lockup latch, which is not a scan mux. It
+# must not be a synchronizer's first stage, which may feed only its second stage, and
+# it should have a working reset, so that the chain's end is known after reset in
+# functional mode (a flop without a reset has its reset pin tied high). The flop that
+# best meets both, counted from the end, is moved to the end.
+proc has_reset {flop} {
+  set iterm [$flop findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc end_segment_well {flops} {
+  set best -1
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $flops $index]
+    if {[string match *stage1* [$flop getName]]} continue
+    if {[has_reset $flop]} {
+      set best $index
+      break
+    }
+    if {$best < 0} {
+      set best $index
+    }
+  }
+  if {$best < 0} {
+    error "scan: every flop of a segment is a synchronizer's first stage"
+  }
+  return [concat [lreplace $flops $best $best] [list [lindex $flops $best]]]
+}
+
 # DOMAINS
 # Each chain holds its share of every domain, in the order of scan_domains, with a
 # lockup latch after each domain.
@@ -112,6 +149,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set anchor NULL
   foreach flops [dict get $segments $chain] {
     if {[llength $flops] == 0} continue
+    set flops [end_segment_well $flops]
     foreach flop $flops {
       [$flop findITerm SCD] connect $data_net
       [$flop findITerm SCE] connect $enable_net
