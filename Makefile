@@ -53,7 +53,7 @@ SCRIPTS_pdn := $(FLOW_DIR)/pdn.tcl
 SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
 SCRIPTS_repair := $(FLOW_DIR)/repair.tcl
 SCRIPTS_cts := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl
-SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl
+SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/channels.tcl
 SCRIPTS_final := $(FLOW_DIR)/final.tcl
 COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
 

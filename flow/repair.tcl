@@ -4,7 +4,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 estimate_parasitics -placement
 

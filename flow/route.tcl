@@ -22,6 +22,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+source $flow_dir/channels.tcl
 # global_route writes the congestion report only where overflow is left.
 file delete -force $build/reports/route.congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion \
@@ -39,23 +40,26 @@ report_stage route_global
 # repair ran for over 20 minutes that way (run top-final-1), as the partition's repair
 # did before its floorplan was mended (run partition-route-4). Repair and antenna
 # repair are then left out, and what they would have mended stands at sign-off.
+# Incremental routing after the repairs may leave a gcell or two over capacity, which
+# stopped the stage with GRT-0232 in the repairs and in antenna repair (run
+# partition-route-6); detailed routing takes them.
 if {!$overflow} {
-  repair_design
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/route_repaired.congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repaired.congestion.rpt
   estimate_parasitics -global_routing
 
   # ANTENNAS
   # Diodes go beside the gates of each net whose global route breaks the ratio, with a
   # margin, and the net is routed again.
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
 }
 check_placement -verbose
 

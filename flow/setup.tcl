@@ -51,4 +51,10 @@ proc load_stage {name} {
   set_timing_derate -late 1.05
 }
 
+# ELECTRICAL MARGINS
+# Sign-off's extraction reads the long nets with 1.6 to 2 times the capacitance that the
+# flow's estimates give (run partition-signoff-1), so repair_design keeps slew and
+# capacitance 40% under their limits.
+set electrical_margin 40
+
 source $flow_dir/report.tcl
