@@ -107,12 +107,3 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_ro] -to [get_clo
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_ro]
 set_false_path -hold -from [get_clocks clk_ro] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_ro]
-
-
-# SCAN LINKS BETWEEN UNRELATED CLOCKS
-# Each top chain passes from its clk_smp flops to its clk_apb flops through a lockup
-# latch. No functional path joins the two clocks, so the link is bounded like the
-# other crossings, and its hold check, which has no meaning between unrelated edges,
-# is cut. Shift mode times it on the one test clock.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_apb]

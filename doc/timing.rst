@@ -318,12 +318,10 @@ Exceptions
      - top, func
      - The readout domain's count of events lost to a core reset is held and
        read in the APB domain under a toggle and acknowledge handshake.
-   * - the same from ``clk_smp`` to ``clk_apb``
-     - top, func
-     - Only the scan link of each top chain, through a lockup latch, joins
-       these clocks. It carries no data in functional mode and is timed on
-       the test clock in shift.
 
 There are no multicycle paths, no clock groups and no false paths inside one
-clock. The source latency on ``clk_smp`` in the partition is a margin, not an
+clock. A bound and hold cut from ``clk_smp`` to ``clk_apb`` for the scan links
+were taken out: the top has no ``clk_smp`` register, so no chain passes from
+``clk_smp`` to ``clk_apb`` at the top, and sign-off's exceptions check found
+that they matched no path (run top-signoff-1). The source latency on ``clk_smp`` in the partition is a margin, not an
 exception, and makes no path easier.
