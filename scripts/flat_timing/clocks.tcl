@@ -36,19 +36,39 @@ if {[catch {
   }
 
   # A clock gate or the divider passes a clock on, so it is a node of the tree and
-  # not one of its sinks.
-  proc passes_clock {pin} {
-    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-    set passes 0
-    while {[$edges has_next]} {
-      set edge [$edges next]
-      if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
-      if {[sta::is_clock [$edge to_pin]]} {
-        set passes 1
-      }
+  # not one of its sinks. The divider's output reaches the clock network only through
+  # the sample clock's mux, on whose output clk_smp is defined, so the search follows
+  # the output through a few gates to a pin where a clock is defined. A register that
+  # only feeds a clock gate's enable stays a sink.
+  set clock_sources {}
+  foreach defined_clock [all_clocks] {
+    foreach defined_pin [get_property $defined_clock sources] {
+      dict set clock_sources [get_full_name $defined_pin] 1
     }
-    $edges finish
-    return $passes
+  }
+  proc passes_clock {pin} {
+    global clock_sources
+    set front [list [lindex [$pin vertices] 0]]
+    for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach vertex $front {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          set edge [$edges next]
+          if {$depth == 0 && [$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+          if {$depth > 0 && [$edge role] ne "combinational" && [$edge role] ne "wire"} continue
+          if {($depth == 0 && [sta::is_clock [$edge to_pin]])
+              || [dict exists $clock_sources [get_full_name [$edge to_pin]]]} {
+            $edges finish
+            return 1
+          }
+          lappend next [$edge to]
+        }
+        $edges finish
+      }
+      set front $next
+    }
+    return 0
   }
 
   # DOMAINS AND PORTS
