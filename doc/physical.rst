@@ -134,8 +134,18 @@ macro or more than one.
 Pins
 ~~~~
 
-* The 48 ADC inputs are on the west part of the north edge, between 20 um and
-  40% of the width, on Metal2 and Metal4.
+* The 48 ADC inputs are on the west part of the north edge, on Metal2, in bit
+  order from 5.28 um at a 1.44 um pitch (three tracks), so that they end at
+  72.96 um. At the top, P1's ADC pins then lie under the notch, whose south
+  edge ends 82.56 um east of P1's west edge, and each ADC port stands straight
+  above its pin. Left to the pin placer, the pins fell between 458 and 493 um
+  out of order: the top's channel between P2 and P3 overflowed where the 96
+  nets met them, and 39 of P1's ports stood east of the notch, off the block's
+  outline (run top-final-1).
+* Each signal input but the clocks has an antenna diode
+  (``sg13g2_antennanp``) fixed in the row at its pin before placement (85
+  diodes). The partition's abstract gives its pins no gate area, so the top's
+  antenna check cannot see a long top wire into one of them.
 * The core-side pins (clocks, resets, configuration, results, status, test)
   are on the north part of the east edge, in the 220 um below a point 20 um
   from the north-east corner, on Metal3.
@@ -272,8 +282,9 @@ Pins
 ~~~~
 
 * ADC channels 0 to 7 (``adc_data[95:0]``) are on the notch's south edge,
-  Metal2 at a 7.2 um pitch. Channels 0 to 3 stand above P0's ADC pins and 4 to
-  7 above P1's, from 20 um east of each partition's west edge.
+  Metal2, each straight above its pin on P0 (channels 0 to 3) or P1 (4 to 7),
+  which the floorplan script reads from the placed partitions. The script
+  stops if a port would lie east of the notch's south edge.
 * ADC channels 8 to 15 (``adc_data[191:96]``) are on the notch's east edge,
   Metal3 at a 2.52 um pitch, from 20 um above its south end. ``adc_clk`` is
   at the inner corner.
@@ -304,8 +315,14 @@ Partition views
 
 The top reads the partition as a hardened block. ``make views-partition``
 writes its abstract (``write_abstract_lef -bloat_occupied_layers``) and one
-timing model per corner (``write_timing_model``) from the repaired partition
-database. Each corner runs in its own OpenROAD session. With several corners
+timing model per corner (``write_timing_model``) from the routed partition
+database, extracted as sign-off extracts it: the kit's OpenRCX rules, its cut
+resistances (20 ohm on Via1 to Via4), and the capacitance times 1.12 at the
+slow corner and 0.88 at the fast one. With the platform's cut resistances and
+nominal capacitance, the slow view gave a clk_core tree of 1.23 to 1.98 ns and
+flat timing on sign-off's parasitics 2.1 to 2.6 ns, and the top's registers
+were balanced 0.6 ns early (run own-checks-1); the extracted view gives 1.91 to
+2.48 ns on the same database. Each corner runs in its own OpenROAD session. With several corners
 loaded, every view gets the slow clock-to-output. The abstract blocks Metal1
 to TopMetal1 over the whole partition apart from its pins, so the top routes
 signals only in the channels and the spine and its TopMetal2 straps pass
@@ -427,7 +444,14 @@ kit it fails once the power grid exists. After global placement
 clock domain in a fixed order, each domain in a serpentine order through
 40 um rows, and a lockup latch (``sg13g2_dllrq_1`` on the launching clock,
 reset tied high) closes every domain's segment. So every change of domain and
-every chain end has a latch, and no chain ends on a synchronizer.
+every chain end has a latch. The flop that ends a segment also drives its
+latch, which is not a scan multiplexer, so it is chosen from the segment's end:
+not a synchronizer's first stage (sign-off's crossings check failed where a
+segment of the top ended on ``u_core_reset_sync.stage1`` and on
+``u_written_sync.stage1[2]``, run top-signoff-3), and with a working reset, so
+that ``scan_out`` is known after reset in functional mode (the four-state check
+failed on all eight ``scan_out`` bits, run own-checks-1). That flop moves to the
+segment's end.
 
 * Partition: two chains, clk_smp flops first, then clk_core.
 * Top: eight chains. Chain 2k and 2k+1 begin at ``scan_in[2k]`` and
