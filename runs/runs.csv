@@ -55,3 +55,6 @@ partition-eco-1,tfp_partition,final,uncommitted,-2.45,-177.19,0.03,,0,,,,ECO scr
 top-final-1,tfp_top,final,90b83d1,-2.707,-27.696,-0.283,525,147,688360,,52.4,four routed partitions; three ADC nets over P2 (147 Metal3 shorts); repair at global route left out with the overflow; 233 antenna nets
 top-signoff-1,tfp_top,signoff,534c8f7,-3.001,,-0.591,,147,688360,,,netlist and GDS faults mended; --only run: open routing lvs antenna slack electrical clocks exceptions crossings equiv rtl levels
 own-checks-1,both,final,534c8f7,-4.332,-652.265,-0.610,,,,,,flat slack and clocks fail; scan shift passes on both final netlists; four-state check fails on scan_out
+partition-rc-2,tfp_partition,route,uncommitted,-11.840,-2503.70,,0,,,35871,63.7,sign-off's per-layer capacitance (about twice the platform's) and 20 ohm cuts in the route stage; before repair; stopped during setup repair; not taken
+partition-route-6,tfp_partition,final,2180cce,-0.754,-9.994,-0.005,0,0,,36189,64.3,ADC pins in order; 85 input diodes; scan segment ends; 40% electrical margins; GRT-0232 twice before -allow_congestion; detailed routing clean; 5 antenna nets
+partition-signoff-3,tfp_partition,signoff,05ce0e6,-3.222,-131.1,-0.025,,0,545889,,,whole run with --record: SIGNOFF OPEN; 26 passed; open antenna (5) slack (cfg_addr to cfg_rdata) clocks (4 pins) electrical (20 slew; 110 ports without buffer)
