@@ -62,8 +62,8 @@ reason = "each reset pin asserts at any time and is released through its own dom
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_fifo.write_gray", "u_event_fifo.release_gray"]
-reason = "Gray-coded FIFO pointers, which change one bit per step"
+from = ["u_event_fifo.write_gray", "u_event_fifo.release_gray", "u_event_fifo.written_gray", "u_event_fifo.delivered_gray", "u_event_fifo.write_pointer[8]"]
+reason = "Gray-coded FIFO pointers, which change one bit per step; the top bit of a Gray count equals that of its binary count, and synthesis keeps one register for both (write_pointer[8])"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,10 +92,10 @@ reason = "the readout domain's lost-event count, held from its toggle until the 
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+reason = "the chains are stitched after placement, through each partition from its scan_in to its scan_out pins, and the RTL ties scan_out and the partitions' scan_in low"
 
 [[allow]]
 what = "latch"

@@ -9,20 +9,24 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed partition (run partition-route-5): the template SRAM on the south
+![Routed partition (run partition-route-6): the template SRAM on the south
 edge, the matrix SRAM and the two ring SRAMs 60.48 um off the west edge, the
 fit engine and the corridors around them](runs/tfp_partition_final.png)
 
 The block is **not signed off**. The RTL is complete and frozen and passes
 its testbench. The partition is routed with no router violation and its
-whole sign-off run reads `SIGNOFF OPEN`: 26 checks pass, among them DRC,
-LVS, equivalence, gate simulation and IR drop, while setup timing
-(-2.162 ns), slew and capacitance, 8 antenna nets and two clock pins stay
-open. The top is routed with its four partitions and streamed to GDS. Its
-sign-off (runs top-signoff-1 and -2) leaves three ADC nets routed over a
+whole sign-off run (partition-signoff-3) reads `SIGNOFF OPEN`: 26 checks
+pass, among them DRC, LVS, routing, equivalence, the RTL match, gate
+simulation, crossings, power and IR drop, while setup timing (-3.222 ns on
+the configuration read path), 20 slew and 4 capacitance misses, 110 ports
+without a buffer, 5 antenna nets and four clock pins stay open.
+The top of run top-final-1, on the earlier partition, is routed with its four
+partitions and streamed to GDS; its first whole sign-off run that finished
+(top-signoff-3) reads `SIGNOFF OPEN` with three ADC nets routed over a
 partition (147 Metal3 shorts), 233 antenna nets, setup and hold misses and
-the items listed below open; its DRC had not finished when these figures
-were written.
+the items listed below open. The top on the new partition (run
+top-final-2) routed globally without overflow, with repair and antenna
+repair, and was still in detailed routing when these figures were written.
 
 ![Routed top (run top-final-1): the notch at the north-west, P0 and P1 on the
 south edge, P2 (MY) and P3 (R180) in the east arm, the top region with the
@@ -30,26 +34,30 @@ two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
 ## Targets and results
 
-Figures for the partition are from its whole sign-off run at commit 783c018
-(runs partition-signoff-1 and -2, on the layout of run partition-route-5),
-unless a row names a flow stage. Figures for the top are from its sign-off run on the layout of run top-final-1 (commit 90b83d1 for the final stage and 534c8f7 for the GDS merge), and from the flow's own report where a row says so. Timing is at the slow corner
-(1.08 V, 125 C) unless a row says otherwise.
+Figures for the partition are from its whole sign-off run at commit 05ce0e6
+(run partition-signoff-3, on the layout of run partition-route-6, made at
+commit 2180cce), unless a row names a flow stage. Figures for the top are from its whole sign-off run top-signoff-3 (run from
+commit f01bd5a) on the layout of run top-final-1 (commit 90b83d1 for the
+final stage and 534c8f7 for the GDS merge), made with the earlier partition
+of run partition-route-5, and from the flow's own report where a row says
+so. Timing is at
+the slow corner (1.08 V, 125 C) unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | -2.162 ns in func (110 of 6,694 endpoints); -0.293 ns in the flow's own report | -1.140 ns in func on scan links (59 endpoints); -3.001 ns on the scan_out output budget (8 ports) | runs/partition-signoff-1.rst, runs/top-final-1.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | -0.062 ns (shift, slow), -0.055 ns (func, fast) | -0.092 ns slow and -0.037 ns fast in func; -0.591 ns in shift (slow) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.140 ns in func on scan links (59 endpoints); -3.001 ns on the scan_out output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-3.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.092 ns slow and -0.037 ns fast in func; -0.591 ns in shift (slow) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 1.54% (511 buffers) | 0.68% (286 buffers) | `scripts/hold_buffers`, runs/own-checks-1.rst |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.468 ns clk_core, 0.235 ns clk_smp at global route; sign-off's clock check passes skew, two pins over 150 ps slew at typical | 1.261 ns clk_core flat, 0.336 ns clk_smp flat at global route; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-5.rst, runs/top-final-1.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.714 ns clk_core, 2.574 ns clk_smp at global route | 4.930 ns clk_core, 4.624 ns clk_smp flat at global route | same |
+| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) in the flow's route stage | 0.68% (286 buffers) | runs/partition-route-6.rst, runs/own-checks-1.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat, on the earlier partition: 1.217 ns clk_core, 0.343 ns clk_smp, 1.201 ns between them; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-2.rst, runs/top-signoff-3.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.621 ns clk_core, 2.405 ns clk_smp at global route | flat, on the earlier partition: 5.172 ns clk_core, 5.193 ns clk_smp from the port; 2.53 to 2.67 ns in each partition | same |
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (`make channel-width` on final.odb) | `scripts/channel_width` |
-| Global route overflow | none | none | 525 gcells on three ADC nets | runs/partition-floorplan-3.rst, runs/top-final-1.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 147 Metal3 shorts, DRC not yet finished (run top-signoff-2), 111 faults at the partitions' edge | runs/partition-signoff-1.rst, runs/top-signoff-1.rst |
-| Antennas | none | 8 nets over the ratio (worst 256 against 200) | 233 nets | same |
+| Global route overflow | none | none | 525 gcells on three ADC nets (top-final-1); none in run top-final-2 | runs/partition-route-6.rst, runs/top-final-1.rst, runs/top-final-2.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 147 Metal3 shorts, DRC: the back-end deck's markers include 8,192 metal1_pin off-grid and 89 M3.b (run top-signoff-3, its DRC not finished when these figures were written), 111 faults at the partitions' edge | runs/partition-signoff-3.rst, runs/top-signoff-3.rst |
+| Antennas | none | 5 nets over the ratio (worst 446 against 200) | 233 nets | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
-| Power on the workload | | 26.3 mW | 129.0 mW, each partition at 26.3 mW | same |
+| Power on the workload | | 26.76 mW | 129.0 mW, each partition at 26.3 mW | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
 | Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
@@ -57,10 +65,11 @@ unless a row names a flow stage. Figures for the top are from its sign-off run o
 | Mutants | 26 of 30, and 14 of 20 in control | pass | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
 
 The planned sizes of 14,500 and 10,000 cells were corrected to the measured
-counts (see the specification's Size section). The block outline above, from the partitions' 52% starting
-utilization, is the one to add to the limits as a goal: 4,004.16 um wide,
-2,188.62 um high, `die_area_um2` 8,763,303 as signoff measures it (8.7636e6
-in its run), and 1,354,812 um2 for each partition.
+counts (see the specification's Size section). The block outline above, from
+the partitions' 52% starting utilization, is the one to add to the limits as
+a goal: 4,004.16 um wide, 2,188.62 um high, `die_area_um2` 8,763,303 as
+signoff measures it (8.7636e6 in its run), and 1,354,812 um2 for each
+partition.
 
 ## What is closed and what is open
 
@@ -74,66 +83,66 @@ Closed:
   and branches at both levels) and mutants in CI.
 - Constraints for both levels in both modes, and the sign-off configuration.
 - The flow at both levels from synthesis to final.gds, made by `make`:
-  floorplan, power grid, placement with scan chains, repair, the clock tree,
+  floorplan with the partition's ADC pins in bit order under the top's
+  ports and an antenna diode at each partition input, power grid, placement
+  with scan chains, repair with 40% electrical margins, the clock tree,
   global routing with repair and antenna repair where it leaves no overflow,
-  fill and detailed routing, the GDS merge and the partition's views.
-- The partition's layout: no router violation, DRC, LVS, equivalence, RTL
-  match, gate simulation, crossings, power and IR drop pass in its whole
-  run.
+  fill and detailed routing, the GDS merge, and the partition's views
+  extracted as sign-off extracts.
+- The partition's layout (run partition-route-6): no router violation, DRC,
+  LVS, equivalence, RTL match, gate simulation, crossings, exceptions, power
+  and IR drop pass in its whole run (partition-signoff-3).
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`: floorplan and scan, four-state reset, scan shift, TopMetal2
   wide-line spacing, plain channel width, flat timing, flat clock arrivals
-  and the hold-buffer share. On the final layouts (runs/own-checks-1.rst),
-  scan shift passes through all eight chains of the top and both chains of
-  the partition, the plain channels are 29.76 and 26.46 um, TopMetal2
-  spacing passes, and the hold buffers are 1.54% and 0.68% of the cell area.
+  and the hold-buffer share. On the layouts of runs partition-route-5 and
+  top-final-1 (runs/own-checks-1.rst), scan shift passes through all eight
+  chains of the top and both chains of the partition, the plain channels are
+  29.76 and 26.46 um, TopMetal2 spacing passes, and the hold buffers are
+  1.54% and 0.68% of the cell area.
 
 Open (each is a row of `signoff/pending`):
 
-- Flat timing of the whole hierarchy: setup -4.332 ns in func at slow (605
-  endpoints, worst in P0), hold down to -0.610 ns in shift; flat clk_core
-  skew 4.155 ns at slow, clk_core and clk_smp crossing skew 1.201 ns, and
-  insertion from the port 5.172 ns (limit 5.1); insertion inside each
-  partition (2.53 to 2.67 ns) and clk_smp skew (0.343 ns) pass
-  (runs/own-checks-1.rst).
-
-- Partition timing: the flow's estimates read the long nets lighter than
-  sign-off's extraction (two nets at 1.6 and 1.7 times the load), so repair
-  before routing leaves them under-driven: setup -2.162 ns, 125 pins over
-  the slew limit, 32 over 300 fF (run partition-signoff-1). A first ECO
-  script on extracted parasitics mended hold and six of the eight antenna
-  nets but made setup worse (run partition-eco-1), and heavier estimates
-  throughout the flow made global routing overflow (run partition-rc-1).
-  Neither was taken.
-- Partition antennas (8 nets) and two clock pins over 150 ps slew at typical.
-- Top routing: three ADC nets of P3 cross P2 (147 Metal3 shorts, 111 LVS
-  faults at the partition's edge), because all 96 ADC nets of P2 and P3 share
-  the channel between them and the partition's ADC pins stand within 35 um.
-  With that overflow, repair and antenna repair were left out of the top's
-  route stage: 233 antenna nets, 62 slew and 36 capacitance misses, setup
-  misses on the scan links and on the `scan_out` output budget, hold misses
-  in both modes, and flat clk_core skew of 1.261 ns in the flow's own report.
-- Top netlist checks: the partitions' `scan_in` pins differ from the
-  synthesized netlist in equivalence and the RTL match, one register of the
-  configuration bridge is undecided, the event FIFO's pointer bit 8 has no
-  crossing entry, scan chain 0 takes the core reset synchronizer's first
-  stage into a lockup latch, and the clk_smp-to-clk_apb scan-link
-  exceptions match no path.
-- The four-state check on the final netlists fails: all eight `scan_out`
-  bits stay unknown after reset in functional mode, now that the chains are
-  stitched (the RTL ties them low); every other output is known
-  (`scripts/reset_x`). Which stage at the end of each chain holds the
-  unknown was not traced.
+- Partition setup: -3.222 ns from the `cfg_addr` port (3.5 ns budget)
+  through the configuration read multiplexer to `cfg_rdata`, on nets of 250
+  to 300 fF that the flow estimates at about half, and 110 ports with no
+  buffer, since the flow inserts none (run partition-signoff-3). Sign-off's
+  capacitance in the flow's estimates overstated the loads (run
+  partition-rc-2), and an ECO on extracted parasitics made setup worse (run
+  partition-eco-1). Registering the address at the port is the RTL change
+  that the report calls for; it is not made.
+- Partition antennas (5 nets), 20 slew and 4 capacitance misses, four clock
+  pins over 150 ps slew at typical, hold -0.025 ns at the ring SRAM's data.
+- The top on the new partition (run top-final-2): global routing left no
+  overflow once Metal3 and Metal5 kept no reserve (the 96 ADC nets of P2 and
+  P3 fill the channel between them), repair and antenna repair ran, and
+  detailed routing had not finished when these figures were written, so its
+  sign-off and the own checks on it have not run.
+- The top of run top-final-1 (run top-signoff-3): three ADC nets of P3 over
+  P2 (147 Metal3 shorts, 111 LVS faults at the partition's edge), 233
+  antenna nets, 62 slew and 36 capacitance misses, setup on the scan links
+  and the `scan_out` budget, hold in both modes (-0.59 ns in shift), one
+  clock pin at 167 ps. Its netlist checks named the partitions' `scan_in`
+  pins (equivalence, RTL match), the event FIFO's pointer bit 8 and two
+  scan segments ending on synchronizer first stages (crossings), and two
+  exceptions that match no path; the flow and configuration now mend each
+  of these, not yet seen in a run on a routed top.
+- Flat timing of the whole hierarchy (run own-checks-1, earlier partition):
+  setup -4.332 ns in func at slow, hold down to -0.610 ns in shift. Flat
+  clocks with the divider counted as a tree node (run own-checks-2): clk_core
+  skew 1.217 ns, 1.201 ns between clk_core and clk_smp, insertion from the
+  port 5.172 ns (limit 5.1); the top's registers were balanced to views that
+  put the partition's tree 0.5 ns early, which the views now correct.
+- The four-state check on the final netlists of run top-final-1 fails: all
+  eight `scan_out` bits stay unknown after reset in functional mode; scan
+  segments now end on a flop with a working reset, not yet checked on a
+  routed top.
 - Shift-mode timing in the flow: OpenROAD refused a second mode, so shift
   paths get hold repair only through the functional mode with `scan_en`
   free.
 - IR drop at both levels is taken with ideal supplies on every supply pin
   of the level's top layer; the real feed points at the L's outer edges are
   not yet given to sign-off (row `ir_sources`).
-- The pin placer puts the partition's 48 ADC pins between 458 and 493 um of
-  its north edge, out of order, while the top's ADC pins stand 7.2 um apart
-  above it, so the ADC nets of P0 and P1 run along the channel under the
-  notch (run top-route-1).
 - About 8 to 18% of fits end with the time offset clamped, because the
   window starts on a ring pair boundary and pulses cross the threshold at
   different depths (see `doc/verification.rst`).
