@@ -1,14 +1,14 @@
 name,figure,value
 tfp_partition,bench_fit_cycles,115
-tfp_partition,cell_area_um2,543052
+tfp_partition,cell_area_um2,545889
 tfp_partition,core_area_um2,1.33504e+06
 tfp_partition,die_area_um2,1.35481e+06
 tfp_partition,excepted_endpoints,0
 tfp_partition,exceptions,4
-tfp_partition,hold_slack_ns,-0.062489
+tfp_partition,hold_slack_ns,-0.02459
 tfp_partition,period_ns,8.333
-tfp_partition,power_mw,26.2965
-tfp_partition,setup_slack_ns,-2.162
+tfp_partition,power_mw,26.7644
+tfp_partition,setup_slack_ns,-3.22167
 tfp_partition,synth_cells,34300
 tfp_partition,timed_endpoints,14242
-tfp_partition,wire_length_um,1.66226e+06
+tfp_partition,wire_length_um,1.73789e+06
