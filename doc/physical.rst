@@ -226,7 +226,13 @@ in every channel and then over the partitions. The channels are now 29.76 and
 the core, which is a whole number of rows), the top's adjustments are 0.2,
 0.2, 0.05 and 0.05 on Metal2 to Metal5, and the spine is 192 um instead of
 the plan's 140, since its north part, where the core-side nets of P1 and P2
-join the south-edge I/O, overflowed at 140 um.
+join the south-edge I/O, overflowed at 140 um. With the partition's ADC pins
+at the east end of the channel between P2 and P3, as the plan has them, all
+96 ADC nets of P2 and P3 run that channel's full length, and with 20% and 5%
+reserves on Metal3 and Metal5 global routing left one of them over P3. So at
+the top Metal3 and Metal5, the horizontal layers, keep no reserve
+(``flow/channels.tcl``); global routing then left no overflow (run
+top-final-2).
 
 The bounding box is 4,004.16 um by 2,188.62 um, 8,763,303 um2, and the L
 without the notch is 7,277,107 um2. This is the outline for the limits'
