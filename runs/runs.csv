@@ -58,5 +58,7 @@ own-checks-1,both,final,534c8f7,-4.332,-652.265,-0.610,,,,,,flat slack and clock
 partition-rc-2,tfp_partition,route,uncommitted,-11.840,-2503.70,,0,,,35871,63.7,sign-off's per-layer capacitance (about twice the platform's) and 20 ohm cuts in the route stage; before repair; stopped during setup repair; not taken
 partition-route-6,tfp_partition,final,2180cce,-0.754,-9.994,-0.005,0,0,,36189,64.3,ADC pins in order; 85 input diodes; scan segment ends; 40% electrical margins; GRT-0232 twice before -allow_congestion; detailed routing clean; 5 antenna nets
 partition-signoff-3,tfp_partition,signoff,05ce0e6,-3.222,-131.1,-0.025,,0,545889,,,whole run with --record: SIGNOFF OPEN; 26 passed; open antenna (5) slack (cfg_addr to cfg_rdata) clocks (4 pins) electrical (20 slew; 110 ports without buffer)
-top-signoff-3,tfp_top,signoff,f01bd5a,-3.001,,-0.591,,147,688360,,,whole run with --record on the layout of top-final-1: open antenna crossings electrical slack clocks routing lvs equiv rtl; exceptions read an SDC edited during the run; DRC back end 8192 metal1_pin off-grid markers; not finished at landing
-top-final-2,tfp_top,route,2180cce,-2.771,-34.880,-0.316,0,,708197,36718,53.9,new partition; no overflow with no reserve on Metal3 and Metal5 (175 gcells with it; 3725 with region reserves); repair and 359 antenna diodes; detailed routing at 586 violations after iteration 5 at landing
+top-signoff-3,tfp_top,signoff,f01bd5a,-3.001,,-0.591,,147,688360,,,whole run with --record on the layout of top-final-1: SIGNOFF OPEN 18 passed; DRC deck killed by the out-of-memory killer after 4 h 53 min; back end 8192 metal1_pin off-grid markers; exceptions read an SDC edited during the run
+top-final-2,tfp_top,final,2180cce,-2.771,-34.880,-0.316,0,144,708197,36718,53.9,new partition; no overflow with no reserve on Metal3 and Metal5 (175 gcells with it; 3725 with region reserves); repair and 359 antenna diodes; 144 router markers at the spine north end after 10 iterations (70 min); 57 antenna nets
+top-signoff-4,tfp_top,signoff,fd1bb1a,-2.267,,-0.495,,144,708200,,,--only run without drc on top-final-2: 12 passed; equiv rtl crossings exceptions clean (stale rows removed); open routing antenna (57) slack electrical (4 slew 3 cap) clocks (1 pin) levels; LVS separately
+own-checks-3,both,final,2180cce,-2.658,-258.683,-0.495,,,,,,flat on partition-route-6 and top-final-2: scan shift and four-state reset pass; channels and TM2 pass; flat clk_core skew 0.994 ns and insertion 5.285 ns fail; shift hold -0.495 ns

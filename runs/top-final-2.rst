@@ -77,10 +77,10 @@ Route stage (flow's estimates, slow)
 Detailed routing
 ----------------
 
-Ten iterations at most, 8 threads. The first two left 24,682 and 11,995
-violations (run top-final-1: 19,275 and 8,204); the third stood at 80% of its
-tiles for over 18 minutes on one thread.
-The fourth and fifth left 795 and 586, at about ten minutes each. Detailed
-routing had not finished when this record was written; neither final.odb
-nor final.gds of this run exists yet, so no sign-off or own check has run on
-it.
+Ten iterations, 8 threads, 70 minutes (run top-final-1: about 35). The
+violations after each: 24,682, 11,995, 10,578, 1,412, 795, 731, 586, 507,
+315 and 144. The third iteration stood at 80% of its tiles for about 18
+minutes on one thread. The 144 left all lie at the spine's north end beside
+P1's north-east corner (run top-signoff-4); the three ADC nets over P2 of run
+top-final-1 are gone. check_antennas after routing: 57 nets (run top-final-1:
+233). The GDS merge followed in the same minute.

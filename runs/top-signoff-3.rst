@@ -38,16 +38,26 @@ power, macros, gatesim (24 of 24), ir, mutants. Open, in the tool's words:
   ``scan_in`` pins; rtl also ``u_config_bridge.command_address[5]``
   undecided.
 * exceptions: see below.
-* drc: the front-end, wells and extra decks found nothing; the back-end
-  deck (81 minutes for its main tables) reported 8,192 ``metal1_pin_Offgrid``
-  markers (``metal1_pin layer is Offgrid (All features are on a drawing grid
-  of 5 nm)``, at points such as (329.869, 457.6) in P0 and (3935.869,
-  2023.32) in P3), 89 ``M3.b`` and 16 ``M3.e``. 8,192 looks like a cap on
-  the markers kept. The partition's own DRC passes (runs partition-signoff-2
-  and -3), so the off-grid pins come with the partition's placement in the
-  top's GDS; that was not traced. One of the tiled decks was still running
-  after four hours when this record was written, so the check's own verdict
-  and the levels and record items are not known.
+* drc: ``klayout exited with -9: no output; see .../drc/extra0.log``, after
+  17,554 s (4 h 53 min). The kernel's log shows that the machine ran out of
+  memory and killed that deck's KLayout at 20 GB, and two more earlier
+  (11 GB each), while other runs shared the machine. The decks that finished
+  found nothing in the front end, wells and two extra decks; the back-end
+  deck (81 minutes for its main tables) reported 8,192
+  ``metal1_pin_Offgrid`` markers (``metal1_pin layer is Offgrid (All features
+  are on a drawing grid of 5 nm)``, at points such as (329.869, 457.6) in P0
+  and (3935.869, 2023.32) in P3), 89 ``M3.b`` and 16 ``M3.e``. 8,192 looks
+  like a cap on the markers kept. The partition's own DRC passes (runs
+  partition-signoff-2 and -3), so the off-grid pins come with the partition
+  in the top's GDS; that was not traced. A top DRC needs the machine to
+  itself.
+* levels: ``no run of its own has judged this GDS`` (the partition's GDS had
+  changed under run partition-signoff-3 by then).
+
+The run ended ``SIGNOFF OPEN tfp_top (not signed off): 18 passed; open:
+equiv, rtl, crossings, routing, antenna, drc, lvs, slack, clocks, electrical,
+exceptions, levels`` and wrote the top's figures to ``runs/signoff.csv``
+(setup -3.001 ns, hold -0.591 ns).
 
 An edit during the run
 ----------------------

@@ -20,15 +20,18 @@ pass, among them DRC, LVS, routing, equivalence, the RTL match, gate
 simulation, crossings, power and IR drop, while setup timing (-3.222 ns on
 the configuration read path), 20 slew and 4 capacitance misses, 110 ports
 without a buffer, 5 antenna nets and four clock pins stay open.
-The top of run top-final-1, on the earlier partition, is routed with its four
-partitions and streamed to GDS; its first whole sign-off run that finished
-(top-signoff-3) reads `SIGNOFF OPEN` with three ADC nets routed over a
-partition (147 Metal3 shorts), 233 antenna nets, setup and hold misses and
-the items listed below open. The top on the new partition (run
-top-final-2) routed globally without overflow, with repair and antenna
-repair, and was still in detailed routing when these figures were written.
+The top (run top-final-2) holds four instances of this partition, routes
+globally without overflow and was repaired and antenna-repaired there; it is
+streamed to GDS. Its sign-off (run top-signoff-4, every check but DRC and the
+RTL-only ones) passes placement, structure, crossings, equivalence,
+exceptions, constraints, power and gate simulation, and leaves open 144
+router markers in one spot at the spine's north end, 57 antenna nets, setup
+on the scan ports' budgets (-1.695 and -2.267 ns), hold -0.069 ns at fast
+and -0.495 ns in shift, 4 slew and 3 capacitance pins and one clock pin. Its
+DRC has not been run: a top DRC ran for nearly five hours and ran out of
+memory beside other runs (run top-signoff-3).
 
-![Routed top (run top-final-1): the notch at the north-west, P0 and P1 on the
+![Routed top (run top-final-2): the notch at the north-west, P0 and P1 on the
 south edge, P2 (MY) and P3 (R180) in the east arm, the top region with the
 two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
@@ -36,28 +39,26 @@ two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
 Figures for the partition are from its whole sign-off run at commit 05ce0e6
 (run partition-signoff-3, on the layout of run partition-route-6, made at
-commit 2180cce), unless a row names a flow stage. Figures for the top are from its whole sign-off run top-signoff-3 (run from
-commit f01bd5a) on the layout of run top-final-1 (commit 90b83d1 for the
-final stage and 534c8f7 for the GDS merge), made with the earlier partition
-of run partition-route-5, and from the flow's own report where a row says
-so. Timing is at
+commit 2180cce), unless a row names a flow stage. Figures for the top are from its sign-off run top-signoff-4 on the layout of
+run top-final-2 (flow at commit 2180cce, configuration at fd1bb1a), and from
+the flow's own report where a row says so. Timing is at
 the slow corner (1.08 V, 125 C) unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.140 ns in func on scan links (59 endpoints); -3.001 ns on the scan_out output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-3.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.092 ns slow and -0.037 ns fast in func; -0.591 ns in shift (slow) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.069 ns fast and -0.008 ns typical in func; -0.495 ns in shift (slow, 99 synchronizer inputs) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) in the flow's route stage | 0.68% (286 buffers) | runs/partition-route-6.rst, runs/own-checks-1.rst |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat, on the earlier partition: 1.217 ns clk_core, 0.343 ns clk_smp, 1.201 ns between them; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-2.rst, runs/top-signoff-3.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.621 ns clk_core, 2.405 ns clk_smp at global route | flat, on the earlier partition: 5.172 ns clk_core, 5.193 ns clk_smp from the port; 2.53 to 2.67 ns in each partition | same |
+| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) in the flow's route stage | 1.57% (680 buffers) in the flow's route stage | runs/partition-route-6.rst, runs/top-final-2.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-3.rst, runs/top-signoff-4.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.621 ns clk_core, 2.405 ns clk_smp at global route | flat: 5.285 ns clk_core and 4.996 ns clk_smp from the port; 2.36 to 2.52 ns in each partition | same |
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
-| Plain channels | under 30 um | | 29.76 and 26.46 um (`make channel-width` on final.odb) | `scripts/channel_width` |
-| Global route overflow | none | none | 525 gcells on three ADC nets (top-final-1); none in run top-final-2 | runs/partition-route-6.rst, runs/top-final-1.rst, runs/top-final-2.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 147 Metal3 shorts, DRC: the back-end deck's markers include 8,192 metal1_pin off-grid and 89 M3.b (run top-signoff-3, its DRC not finished when these figures were written), 111 faults at the partitions' edge | runs/partition-signoff-3.rst, runs/top-signoff-3.rst |
-| Antennas | none | 5 nets over the ratio (worst 446 against 200) | 233 nets | same |
+| Plain channels | under 30 um | | 29.76 and 26.46 um (`scripts/channel_width` on final.odb of run top-final-2) | runs/own-checks-3.rst |
+| Global route overflow | none | none | none (run top-final-2; 175 gcells with reserves on Metal3 and Metal5) | runs/partition-route-6.rst, runs/top-final-2.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC not run on this layout; LVS still running at landing (run top-signoff-4) | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
+| Antennas | none | 5 nets over the ratio (worst 446 against 200) | 57 nets (worst 440) | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
-| Power on the workload | | 26.76 mW | 129.0 mW, each partition at 26.3 mW | same |
+| Power on the workload | | 26.76 mW | 131.0 mW, each partition at 26.76 mW | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
 | Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
@@ -92,14 +93,18 @@ Closed:
 - The partition's layout (run partition-route-6): no router violation, DRC,
   LVS, equivalence, RTL match, gate simulation, crossings, exceptions, power
   and IR drop pass in its whole run (partition-signoff-3).
+- The top's layout (run top-final-2): global routing without overflow, with
+  repair and antenna repair; placement, structure, crossings, equivalence,
+  the RTL match (one compare point on random cycles), exceptions,
+  constraints, power (131.0 mW) and gate simulation pass (run
+  top-signoff-4).
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`: floorplan and scan, four-state reset, scan shift, TopMetal2
   wide-line spacing, plain channel width, flat timing, flat clock arrivals
-  and the hold-buffer share. On the layouts of runs partition-route-5 and
-  top-final-1 (runs/own-checks-1.rst), scan shift passes through all eight
-  chains of the top and both chains of the partition, the plain channels are
-  29.76 and 26.46 um, TopMetal2 spacing passes, and the hold buffers are
-  1.54% and 0.68% of the cell area.
+  and the hold-buffer share. On the final layouts of runs partition-route-6
+  and top-final-2 (runs/own-checks-3.rst), the four-state check passes on
+  the final netlists, the plain channels are 29.76 and 26.46 um, and
+  TopMetal2 spacing passes; scan shift passes through all eight chains of the top and both chains of the partition, and the hold buffers are 1.28% and 1.57% of the cell area.
 
 Open (each is a row of `signoff/pending`):
 
@@ -113,33 +118,33 @@ Open (each is a row of `signoff/pending`):
   that the report calls for; it is not made.
 - Partition antennas (5 nets), 20 slew and 4 capacitance misses, four clock
   pins over 150 ps slew at typical, hold -0.025 ns at the ring SRAM's data.
-- The top on the new partition (run top-final-2): global routing left no
-  overflow once Metal3 and Metal5 kept no reserve (the 96 ADC nets of P2 and
-  P3 fill the channel between them), repair and antenna repair ran, and
-  detailed routing had not finished when these figures were written, so its
-  sign-off and the own checks on it have not run.
-- The top of run top-final-1 (run top-signoff-3): three ADC nets of P3 over
-  P2 (147 Metal3 shorts, 111 LVS faults at the partition's edge), 233
-  antenna nets, 62 slew and 36 capacitance misses, setup on the scan links
-  and the `scan_out` budget, hold in both modes (-0.59 ns in shift), one
-  clock pin at 167 ps. Its netlist checks named the partitions' `scan_in`
-  pins (equivalence, RTL match), the event FIFO's pointer bit 8 and two
-  scan segments ending on synchronizer first stages (crossings), and two
-  exceptions that match no path; the flow and configuration now mend each
-  of these, not yet seen in a run on a routed top.
-- Flat timing of the whole hierarchy (run own-checks-1, earlier partition):
-  setup -4.332 ns in func at slow, hold down to -0.610 ns in shift. Flat
-  clocks with the divider counted as a tree node (run own-checks-2): clk_core
-  skew 1.217 ns, 1.201 ns between clk_core and clk_smp, insertion from the
-  port 5.172 ns (limit 5.1); the top's registers were balanced to views that
-  put the partition's tree 0.5 ns early, which the views now correct.
-- The four-state check on the final netlists of run top-final-1 fails: all
-  eight `scan_out` bits stay unknown after reset in functional mode; scan
-  segments now end on a flop with a working reset, not yet checked on a
-  routed top.
+- Top routing: 144 router markers, all at the spine's north end beside P1's
+  north-east corner, where P1's core-side nets meet the spine's cells (run
+  top-signoff-4). LVS was still running when these figures were written. DRC has not been run on this layout; on
+  the layout of run top-final-1 the back-end deck reported 8,192 metal1_pin
+  off-grid markers at partition cells, not yet traced (run top-signoff-3).
+- Top antennas (57 nets), 4 slew and 3 capacitance pins, one clock pin at
+  171 ps, setup on the scan ports' budgets in functional mode (-1.695 ns from
+  `scan_in[3]`, -2.267 ns to `scan_out[0]` from P0), hold -0.069 ns at fast,
+  and -0.495 ns in shift on 99 synchronizer inputs, which only the shift
+  mode times (the clocks are unrelated in functional mode) and which the
+  flow's functional hold repair therefore does not see.
+- Flat timing and clocks of the whole hierarchy: setup -2.658 ns in func at slow
+  (278 endpoints, in each partition's configuration read path), hold down to
+  -0.040 ns in func and -0.495 ns in shift; clk_core skew 0.994 ns at slow
+  (0.634 ns at typical), 0.696 ns between clk_core and clk_smp, insertion
+  from the port 5.285 ns for clk_core (limit 5.1; clk_smp 4.996 ns passes),
+  and clk_scan skew 4.649 ns in shift, where the test clock reaches every
+  domain through trees balanced per domain (run own-checks-3).
 - Shift-mode timing in the flow: OpenROAD refused a second mode, so shift
   paths get hold repair only through the functional mode with `scan_en`
   free.
+- The top's DRC ran for 4 h 53 min in run top-signoff-3 and ended in an
+  error: the machine ran out of memory and killed one deck's KLayout at
+  20 GB while other runs shared it. A top DRC needs the machine to itself,
+  so the top of run top-final-2 has no whole run with `--record` yet;
+  runs/signoff.csv holds the top's figures of run top-signoff-3, on the
+  layout of run top-final-1.
 - IR drop at both levels is taken with ideal supplies on every supply pin
   of the level's top layer; the real feed points at the L's outer edges are
   not yet given to sign-off (row `ir_sources`).
