@@ -49,7 +49,7 @@ the slow corner (1.08 V, 125 C) unless a row says otherwise.
 | Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
 | Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.069 ns fast and -0.008 ns typical in func; -0.495 ns in shift (slow, 99 synchronizer inputs) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) in the flow's route stage | 1.57% (680 buffers) in the flow's route stage | runs/partition-route-6.rst, runs/top-final-2.rst |
+| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) | 1.57% (680 buffers) | `scripts/hold_buffers`, runs/own-checks-3.rst |
 | Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-3.rst, runs/top-signoff-4.rst |
 | Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.621 ns clk_core, 2.405 ns clk_smp at global route | flat: 5.285 ns clk_core and 4.996 ns clk_smp from the port; 2.36 to 2.52 ns in each partition | same |
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
@@ -61,7 +61,7 @@ the slow corner (1.08 V, 125 C) unless a row says otherwise.
 | Power on the workload | | 26.76 mW | 131.0 mW, each partition at 26.76 mW | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
-| Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
+| Bench | every run passes | 16 of 16 items | 17 of 17 items (run top-signoff-3; the RTL is unchanged) | `signoff run --only bench` |
 | Coverage | 90% lines and branches | pass | pass | `signoff run --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | pass | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
 
