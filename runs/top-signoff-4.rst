@@ -12,7 +12,7 @@ exceptions, sdc, power, routing, macros, equiv, gatesim, ir, rtl, antenna,
 size and levels; LVS in a second run (``--only lvs``). Not run: drc (a top
 DRC ran for nearly five hours in run top-signoff-3 and ran out of memory), bench, coverage and mutants
 (RTL only, unchanged since run top-signoff-3, where they passed), lock,
-design. The LVS run had not finished when this record was written.
+design. 
 
 Passed: size, placement, structure, grid, parasitics, corners, macros, power,
 constrained, sdc, gatesim. Equivalence, the RTL match, crossings and
@@ -48,3 +48,9 @@ Open, in the tool's words:
   to net10696 on Metal2 at 2553.120 1096.200 um, ...``. There P1's
   core-side nets (cfg_rdata, res_data) leave the partition's corner into the
   spine's cells.
+* lvs (its own run, 665 s): ``10 of 11 items passed``; ``13 shorts: VDD
+  [place11213/VDD (2582.88, 2035.53)] with net10696 [_38470_/B (2607.36,
+  878.85)], ...``, the router's shorts at the spine's north end. The 111
+  faults at the partitions' edge of run top-signoff-3 are gone, and the
+  partition counts as checked inside by its own run (``passed in
+  .../partition-signoff-3/report.json``).

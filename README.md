@@ -55,7 +55,7 @@ the slow corner (1.08 V, 125 C) unless a row says otherwise.
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (`scripts/channel_width` on final.odb of run top-final-2) | runs/own-checks-3.rst |
 | Global route overflow | none | none | none (run top-final-2; 175 gcells with reserves on Metal3 and Metal5) | runs/partition-route-6.rst, runs/top-final-2.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC not run on this layout; LVS still running at landing (run top-signoff-4) | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC not run on this layout; LVS: 13 shorts at the same spot, the other ten items pass | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
 | Antennas | none | 5 nets over the ratio (worst 446 against 200) | 57 nets (worst 440) | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
 | Power on the workload | | 26.76 mW | 131.0 mW, each partition at 26.76 mW | same |
@@ -120,7 +120,7 @@ Open (each is a row of `signoff/pending`):
   pins over 150 ps slew at typical, hold -0.025 ns at the ring SRAM's data.
 - Top routing: 144 router markers, all at the spine's north end beside P1's
   north-east corner, where P1's core-side nets meet the spine's cells (run
-  top-signoff-4). LVS was still running when these figures were written. DRC has not been run on this layout; on
+  top-signoff-4). LVS finds the same shorts (13) and passes its other ten items; the partitions' edges are clean. DRC has not been run on this layout; on
   the layout of run top-final-1 the back-end deck reported 8,192 metal1_pin
   off-grid markers at partition cells, not yet traced (run top-signoff-3).
 - Top antennas (57 nets), 4 slew and 3 capacitance pins, one clock pin at
