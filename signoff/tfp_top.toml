@@ -15,6 +15,14 @@ sdc = ["constraints/tfp_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tfp_top.shift.sdc"]
 
+# LAYOUT DECKS
+# The kit's extra rules are left out at the top, as a release leaves them out over
+# 10,000 cells. On the top's flat GDS each of their six decks ran 1.5 to 2.7 hours on
+# one thread, and one grew past 20 GB and was stopped by the out-of-memory killer
+# (run top-signoff-3). The partition's runs keep them.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
