@@ -62,3 +62,4 @@ top-signoff-3,tfp_top,signoff,f01bd5a,-3.001,,-0.591,,147,688360,,,whole run wit
 top-final-2,tfp_top,final,2180cce,-2.771,-34.880,-0.316,0,144,708197,36718,53.9,new partition; no overflow with no reserve on Metal3 and Metal5 (175 gcells with it; 3725 with region reserves); repair and 359 antenna diodes; 144 router markers at the spine north end after 10 iterations (70 min); 57 antenna nets
 top-signoff-4,tfp_top,signoff,fd1bb1a,-2.267,,-0.495,,144,708200,,,--only run without drc on top-final-2: 12 passed; equiv rtl crossings exceptions clean (stale rows removed); open routing antenna (57) slack electrical (4 slew 3 cap) clocks (1 pin) levels; LVS separately
 own-checks-3,both,final,2180cce,-2.658,-258.683,-0.495,,,,,,flat on partition-route-6 and top-final-2: scan shift and four-state reset pass; channels and TM2 pass; flat clk_core skew 0.994 ns and insertion 5.285 ns fail; shift hold -0.495 ns
+top-signoff-5,tfp_top,signoff,ea13125,-2.2667,,-0.49538,,144,708197,,,whole run with --record on top-final-2 without the kit's extra DRC rules: 19 min; SIGNOFF OPEN 22 passed; DRC 33 markers all at the router's violations; the partition a black box by its own passing run
