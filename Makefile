@@ -112,6 +112,17 @@ $(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key
 
 $(BUILD)/tfp_top/floorplan.odb: $(BUILD)/tfp_partition/views/tfp_partition.lef
 
+# ECO TRIALS
+# The ECO script on a level's routed database, writing eco.odb, eco.def and eco.v
+# beside final.odb. Not yet a stage of the flow: on the top it left more routing
+# violations than it began with (run top-eco-1), and on the partition it mended the
+# antennas but added slew at the SRAM pins (run partition-eco-2).
+.PHONY: eco-trial-partition eco-trial-top
+eco-trial-partition eco-trial-top: eco-trial-%: $(BUILD)/tfp_%/final.odb
+	DESIGN=tfp_$* BUILD=$(BUILD)/tfp_$* FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  SDC_FUNC=$(SDC_FUNC_tfp_$*) SDC_SHIFT=$(SDC_SHIFT_tfp_$*) \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_$*/eco.log $(FLOW_DIR)/eco.tcl >/dev/null
+
 # TARGETS
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition views-partition
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top ci-flow pictures

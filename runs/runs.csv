@@ -63,3 +63,5 @@ top-final-2,tfp_top,final,2180cce,-2.771,-34.880,-0.316,0,144,708197,36718,53.9,
 top-signoff-4,tfp_top,signoff,fd1bb1a,-2.267,,-0.495,,144,708200,,,--only run without drc on top-final-2: 12 passed; equiv rtl crossings exceptions clean (stale rows removed); open routing antenna (57) slack electrical (4 slew 3 cap) clocks (1 pin) levels; LVS separately
 own-checks-3,both,final,2180cce,-2.658,-258.683,-0.495,,,,,,flat on partition-route-6 and top-final-2: scan shift and four-state reset pass; channels and TM2 pass; flat clk_core skew 0.994 ns and insertion 5.285 ns fail; shift hold -0.495 ns
 top-signoff-5,tfp_top,signoff,ea13125,-2.2667,,-0.49538,,144,708197,,,whole run with --record on top-final-2 without the kit's extra DRC rules: 19 min; SIGNOFF OPEN 22 passed; DRC 33 markers all at the router's violations; the partition a black box by its own passing run
+top-eco-1,tfp_top,eco,uncommitted,,,,,348,,,,ECO trials on final.odb of top-final-2: rerouting violating nets or repaired nets near the spine's north end left 348 to 359 violations for 144; shift hold took 1112 delay cells; extraction moved into its own session (DRT-1010); not taken
+partition-eco-2,tfp_partition,eco,79a43d1,-2.6888,-70.76,-0.043472,,0,,,,ECO trial on final.odb of partition-route-6: antennas pass; setup -3.222 to -2.689; new slew at SRAM address pins (2.227 ns); not taken

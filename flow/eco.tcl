@@ -1,0 +1,69 @@
+# ECO on the routed database: slew, capacitance and functional hold on sign-off's
+# extraction, and the antenna breaks that detailed routing left in the final stage.
+# Cells stay where they are, apart from the buffers, sizes and diodes that the ECO
+# changes and the cells that legalization moves for them; every other net keeps its
+# wires, and detailed routing routes the nets that lost theirs.
+#
+# Not yet a stage of the flow (make eco-trial-partition, make eco-trial-top):
+# - On the partition it left no antenna break and setup at -2.689 ns for -3.222, but
+#   new slew at the SRAMs' address pins (2.23 ns for 0.595), where repair timed the
+#   new nets by estimate, and one hold miss of 43 ps at fast (run partition-eco-2).
+# - On the top, rerouting the repaired nets near the spine's crowded north end left
+#   348 routing violations after five iterations, for 144 (run top-eco-1).
+# The final stage's routing violations are left to detailed routing's own iterations.
+# Taking the wires off the violating nets and their neighbours left more violations
+# than before (run top-eco-1).
+#
+# Shift-mode hold is not repaired here. Repaired in a session of its own on the
+# shift constraints, it took 1,112 delay cells, mostly on D pins that capture nothing
+# while scan_en is 1, and moved 2,174 cells (run top-eco-1).
+set ::clock_tree_built 1
+# Repair at the three corners that sign-off times.
+set ::env(CORNER) {slow typ fast}
+source $::env(FLOW_DIR)/setup.tcl
+source $flow_dir/eco_repair.tcl
+load_stage final
+set_propagated_clock [all_clocks]
+set_thread_count $route_threads
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+if {[llength [get_clocks -quiet clk_adc]] > 0} {
+  # As in the route stage (flow/route.tcl): no buffers at the ADC pins.
+  set_false_path -hold -from [get_ports adc_data*]
+}
+# Detailed routing's iterations in each ECO round: each takes minutes where
+# violations are left, and five took the final stage's 144 to 136 (run top-eco-1).
+set eco_route_iterations 5
+# Rounds of antenna repair on the routed wires.
+set eco_antenna_rounds 1
+
+# REPAIR
+extract_as_signoff $build/final.odb eco
+repair_on_routes
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+set_routing_layers -signal $signal_layers -clock $signal_layers
+detailed_route -output_drc $build/reports/eco.route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+
+# ANTENNAS
+# Diodes go beside the gates of each net that breaks the ratio on its routed wires, and
+# detailed routing joins them. The fill cells make way for the diodes and come back.
+set antenna_rounds 0
+while {[check_antennas -report_file $build/reports/eco.antennas_$antenna_rounds.txt] > 0
+       && $antenna_rounds < $eco_antenna_rounds} {
+  incr antenna_rounds
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/eco.route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+}
+check_antennas -report_file $build/reports/eco.antennas.txt
+global_connect
+
+# OUTPUTS
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+  $build/eco.v
+estimate_parasitics -global_routing
+report_stage eco
