@@ -316,6 +316,17 @@ The TopMetal2 straps are narrower than 5 um, so the kit's wider spacing for
 wide lines that run side by side for over 50 um does not apply to them. No
 strap crosses the notch.
 
+The top's one routing fault lies where this grid meets the busiest corner:
+at P1's north-east corner the spine's nets from the south-edge I/O and from
+P1's core-side pins turn west into the top region, through the 15 um halos
+around the partition, and a VDD strap (TopMetal1 at x 2550.8 to 2554.8 um)
+stands in the east halo with its first via stack on the rail at y 1096 um,
+beside the VSS strap at x 2585.2 um with a stack on every VSS rail. Global
+routing, with no reserve on Metal3 and Metal5 at the top, sees no overflow
+there, and detailed routing leaves 144 violations after ten iterations (run
+top-final-2); rerouting the nets there by ECO left more (run top-eco-1).
+Room at that corner before routing is still to be made.
+
 Partition views
 ---------------
 
@@ -407,6 +418,15 @@ stage before it.
    * - Clock trees, then setup and hold repair
      - ``cts.tcl``, with the level's own ``cts.tcl`` for the trees
      - ``cts.odb``
+   * - Global routing, repair and antenna repair on its estimates
+     - ``route.tcl``, ``channels.tcl``
+     - ``route.odb``
+   * - Fill, detailed routing, netlist
+     - ``final.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``
+   * - GDS merge with the cells', SRAMs' and partition's layouts
+     - ``gds.py``
+     - ``final.gds``
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +447,25 @@ stage before it.
      - the partition through global placement, then the checks below
    * - ``make pictures``
      - ``runs/tfp_partition_place.png`` and ``runs/tfp_top_place.png``
+
+ECO trial
+~~~~~~~~~
+
+``flow/eco.tcl`` repairs a routed database without routing it anew
+(``make eco-trial-partition``, ``make eco-trial-top``; it writes
+``eco.odb`` beside ``final.odb`` and is not yet a stage). It reads
+sign-off's extraction, made in a session of its own (``eco_extract.tcl``)
+because extraction in the session rewrote the wires into an order that
+detailed routing then refused (``DRT-1010``). It repairs slew, capacitance
+and functional hold at the three corners (``eco_repair.tcl``), takes the
+wires off every net of a new, moved or changed cell, and lets detailed
+routing route those nets with every other wire in place; then one round of
+antenna repair on the routed wires. On the partition the antennas closed and
+setup gained 0.53 ns, but two new nets to the SRAMs' address pins, timed by
+estimate, broke their slew limit (run partition-eco-2). On the top the
+rerouted nets crowd the spine's north end, and the routing violations rose
+from 144 to 348 (run top-eco-1). Shift-mode hold repair took 1,112 delay
+cells on D pins that capture nothing in shift, and is left out.
 
 ``make ci-flow`` fails on an unconstrained or unclocked endpoint
 (``check_setup``), an SDC name that matches nothing in either mode, a macro

@@ -22,14 +22,15 @@ the configuration read path), 20 slew and 4 capacitance misses, 110 ports
 without a buffer, 5 antenna nets and four clock pins stay open.
 The top (run top-final-2) holds four instances of this partition, routes
 globally without overflow and was repaired and antenna-repaired there; it is
-streamed to GDS. Its sign-off (run top-signoff-4, every check but DRC and the
-RTL-only ones) passes placement, structure, crossings, equivalence,
-exceptions, constraints, power and gate simulation, and leaves open 144
-router markers in one spot at the spine's north end, 57 antenna nets, setup
-on the scan ports' budgets (-1.695 and -2.267 ns), hold -0.069 ns at fast
-and -0.495 ns in shift, 4 slew and 3 capacitance pins and one clock pin. Its
-DRC has not been run: a top DRC ran for nearly five hours and ran out of
-memory beside other runs (run top-signoff-3).
+streamed to GDS. Its whole sign-off run (top-signoff-5, 19 minutes, the
+kit's extra DRC rules left out as at a release) reads `SIGNOFF OPEN`: 22
+checks pass, among them placement, structure, crossings, equivalence, the
+RTL match, exceptions, constraints, power, IR drop, gate simulation, bench,
+coverage and mutants. Open: 144 router markers in one spot at the spine's
+north end, where DRC finds its 33 markers and LVS its 13 shorts; 57 antenna
+nets; setup on the scan ports' budgets (-1.695 and -2.267 ns); hold -0.069
+ns at fast and -0.495 ns in shift; 4 slew and 3 capacitance pins and 199
+ports without a buffer; one clock pin.
 
 ![Routed top (run top-final-2): the notch at the north-west, P0 and P1 on the
 south edge, P2 (MY) and P3 (R180) in the east arm, the top region with the
@@ -39,29 +40,30 @@ two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
 Figures for the partition are from its whole sign-off run at commit 05ce0e6
 (run partition-signoff-3, on the layout of run partition-route-6, made at
-commit 2180cce), unless a row names a flow stage. Figures for the top are from its sign-off run top-signoff-4 on the layout of
-run top-final-2 (flow at commit 2180cce, configuration at fd1bb1a), and from
-the flow's own report where a row says so. Timing is at
-the slow corner (1.08 V, 125 C) unless a row says otherwise.
+commit 2180cce), unless a row names a flow stage. Figures for the top are
+from its whole sign-off run top-signoff-5 at commit ea13125, on the layout
+of run top-final-2 (flow at commit 2180cce), and from the flow's own report
+where a row says so. Timing is at the slow corner (1.08 V, 125 C) unless a
+row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.069 ns fast and -0.008 ns typical in func; -0.495 ns in shift (slow, 99 synchronizer inputs) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-5.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.069 ns fast and -0.008 ns typical in func; -0.495, -0.292 and -0.176 ns in shift at slow, typical and fast (99 to 515 endpoints) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
 | Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) | 1.57% (680 buffers) | `scripts/hold_buffers`, runs/own-checks-3.rst |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-3.rst, runs/top-signoff-4.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-3.rst, runs/top-signoff-5.rst |
 | Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.621 ns clk_core, 2.405 ns clk_smp at global route | flat: 5.285 ns clk_core and 4.996 ns clk_smp from the port; 2.36 to 2.52 ns in each partition | same |
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (`scripts/channel_width` on final.odb of run top-final-2) | runs/own-checks-3.rst |
 | Global route overflow | none | none | none (run top-final-2; 175 gcells with reserves on Metal3 and Metal5) | runs/partition-route-6.rst, runs/top-final-2.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC not run on this layout; LVS: 13 shorts at the same spot, the other ten items pass | runs/partition-signoff-3.rst, runs/top-signoff-4.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC 33 markers (M2.b, M3.b, M4.b) at the same spot; LVS: 13 shorts there, the other ten items pass | runs/partition-signoff-3.rst, runs/top-signoff-5.rst |
 | Antennas | none | 5 nets over the ratio (worst 446 against 200) | 57 nets (worst 440) | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
 | Power on the workload | | 26.76 mW | 131.0 mW, each partition at 26.76 mW | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
-| Bench | every run passes | 16 of 16 items | 17 of 17 items (run top-signoff-3; the RTL is unchanged) | `signoff run --only bench` |
+| Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
 | Coverage | 90% lines and branches | pass | pass | `signoff run --only coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | pass | pass, one survivor that the ports cannot show | `signoff run --only mutants` |
 
@@ -95,9 +97,10 @@ Closed:
   and IR drop pass in its whole run (partition-signoff-3).
 - The top's layout (run top-final-2): global routing without overflow, with
   repair and antenna repair; placement, structure, crossings, equivalence,
-  the RTL match (one compare point on random cycles), exceptions,
-  constraints, power (131.0 mW) and gate simulation pass (run
-  top-signoff-4).
+  the RTL match, exceptions, constraints, power (131.0 mW), IR drop and gate
+  simulation pass in its whole run (top-signoff-5). Its DRC now runs in 18
+  minutes: the partition counts as a black box by its own passing run, and
+  the kit's extra rules are left out as at a release.
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`: floorplan and scan, four-state reset, scan shift, TopMetal2
   wide-line spacing, plain channel width, flat timing, flat clock arrivals
@@ -119,16 +122,23 @@ Open (each is a row of `signoff/pending`):
 - Partition antennas (5 nets), 20 slew and 4 capacitance misses, four clock
   pins over 150 ps slew at typical, hold -0.025 ns at the ring SRAM's data.
 - Top routing: 144 router markers, all at the spine's north end beside P1's
-  north-east corner, where P1's core-side nets meet the spine's cells (run
-  top-signoff-4). LVS finds the same shorts (13) and passes its other ten items; the partitions' edges are clean. DRC has not been run on this layout; on
-  the layout of run top-final-1 the back-end deck reported 8,192 metal1_pin
-  off-grid markers at partition cells, not yet traced (run top-signoff-3).
-- Top antennas (57 nets), 4 slew and 3 capacitance pins, one clock pin at
-  171 ps, setup on the scan ports' budgets in functional mode (-1.695 ns from
-  `scan_in[3]`, -2.267 ns to `scan_out[0]` from P0), hold -0.069 ns at fast,
-  and -0.495 ns in shift on 99 synchronizer inputs, which only the shift
-  mode times (the clocks are unrelated in functional mode) and which the
-  flow's functional hold repair therefore does not see.
+  north-east corner, where the spine's nets turn into the top region through
+  the partition's halos beside a power strap's via stacks, and one at (2383,
+  1129) um (run top-signoff-5). DRC's 33 markers (M2.b, M3.b, M4.b) and
+  LVS's 13 shorts are the same faults; LVS passes its other ten items. An
+  ECO that routed the nets there again left more violations (run
+  top-eco-1).
+- Top antennas (57 nets), 4 slew and 3 capacitance pins, 199 ports with no
+  buffer, one clock pin at 171 ps, setup on the scan ports' budgets in
+  functional mode (-1.695 ns from `scan_in[3]`, -2.267 ns to `scan_out[0]`
+  from P0), hold -0.069 ns at fast and -0.008 ns at typical in func, and in
+  shift -0.495 ns at slow down to -0.176 ns at fast. In shift the test clock
+  reaches the domains through trees balanced each on its own, and the misses
+  are mostly on D pins that capture nothing while `scan_en` is 1 (the kit's
+  scan flip-flop times its D pin whatever the scan enable), on the
+  partitions' ADC pins, and on one scan input
+  (`u_apb_reset_sync.stage1` SCD). A hold repair on the shift constraints
+  took 1,112 delay cells and is not used (run top-eco-1).
 - Flat timing and clocks of the whole hierarchy: setup -2.658 ns in func at slow
   (278 endpoints, in each partition's configuration read path), hold down to
   -0.040 ns in func and -0.495 ns in shift; clk_core skew 0.994 ns at slow
@@ -139,12 +149,12 @@ Open (each is a row of `signoff/pending`):
 - Shift-mode timing in the flow: OpenROAD refused a second mode, so shift
   paths get hold repair only through the functional mode with `scan_en`
   free.
-- The top's DRC ran for 4 h 53 min in run top-signoff-3 and ended in an
-  error: the machine ran out of memory and killed one deck's KLayout at
-  20 GB while other runs shared it. A top DRC needs the machine to itself,
-  so the top of run top-final-2 has no whole run with `--record` yet;
-  runs/signoff.csv holds the top's figures of run top-signoff-3, on the
-  layout of run top-final-1.
+- The ECO script (`flow/eco.tcl`, `make eco-trial-partition` and
+  `make eco-trial-top`) is a trial, not a stage: on the partition it closed
+  the antennas and took setup from -3.222 to -2.689 ns but broke the slew
+  limit at two SRAM address pins with nets that it timed by estimate (run
+  partition-eco-2); on the top its rerouting left 348 routing violations
+  for 144 (run top-eco-1).
 - IR drop at both levels is taken with ideal supplies on every supply pin
   of the level's top layer; the real feed points at the L's outer edges are
   not yet given to sign-off (row `ir_sources`).
@@ -175,6 +185,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make place-partition`, `make place-top` | The flow through placement and repair, with the partition's views for the top. |
 | `make cts-partition`, `make cts-top` | The clock tree with setup and hold repair. |
 | `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing, final.odb, final.v and final.gds. |
+| `make eco-trial-partition`, `make eco-trial-top` | The ECO script on a level's routed database, writing eco.odb beside final.odb (a trial, not a stage). |
 | `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its final database. |
 | `make scan-shift` | Shifts through every chain of the final netlists (`make scan-shift-bad-input` shows it failing). |
 | `make pictures` | The placement and layout pictures in `runs/`. |
