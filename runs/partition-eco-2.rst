@@ -59,5 +59,6 @@ The antennas close, and setup improves by 0.53 ns but stays open. The SRAM
 address pins' slew is new: the repair timed the nets of its new buffers and
 delay cells by estimate, before they had wires, and two of those nets run
 long to the SRAMs. An ECO that extracts again after routing and repairs what
-the new wires show would be the next step; the setup miss needs the RTL
-change of run partition-cfg-1.
+the new wires show would be the next step. The setup miss is not the
+port's: registering the bus there left it at -3.0 ns (run
+partition-cfg-1).
