@@ -47,6 +47,20 @@ proc load_stage {name} {
   read_db $build/$name.odb
   read_sdc $::env(SDC_FUNC)
   source $platform/setRC.tcl
+  # Sign-off's extraction reads the routed nets at 1.76 times the platform's
+  # capacitance at the median (run partition-rc-2), and repair on the platform's values
+  # left long nets on weak drivers: -3.222 ns on the partition's configuration read
+  # path (run partition-signoff-3). With 1.5 times on the routing layers and the wire
+  # models, the same flow read -0.591 ns at sign-off (run partition-rc-3); 1.6 times
+  # with a larger hold margin read worse at global route (run partition-rc-4).
+  foreach {layer resistance capacitance} {
+    Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$::capacitance_scale * $capacitance}]
+  }
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {$::capacitance_scale * 1.73072E-04}]
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {$::capacitance_scale * 1.44812E-04}]
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
@@ -56,5 +70,8 @@ proc load_stage {name} {
 # flow's estimates give (run partition-signoff-1), so repair_design keeps slew and
 # capacitance 40% under their limits.
 set electrical_margin 40
+# The platform's capacitance is scaled by this in every stage after the floorplan
+# (load_stage).
+set ::capacitance_scale 1.5
 
 source $flow_dir/report.tcl
