@@ -67,3 +67,4 @@ top-eco-1,tfp_top,eco,uncommitted,,,,,348,,,,ECO trials on final.odb of top-fina
 partition-eco-2,tfp_partition,eco,79a43d1,-2.6888,-70.76,-0.043472,,0,,,,ECO trial on final.odb of partition-route-6: antennas pass; setup -3.222 to -2.689; new slew at SRAM address pins (2.227 ns); not taken
 partition-cfg-1,tfp_partition,final,uncommitted,-3.0072,-52.96,-0.10218,0,0,551086,36415,65.0,configuration bus registered at the partition's port (RTL in a copy): setup -3.007 ns from the register through the read multiplexer; recovery and hold misses added; not taken
 partition-rc-3,tfp_partition,final,uncommitted,-0.59071,-1.439,-0.13645,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan: setup -3.222 to -0.591 ns (5 endpoints); slew 20 to 3 pins; hold worse (-0.136 slow); a clock buffer at fanout 16; a max_wire_length 250 trial overflowed and was stopped
+partition-rc-4,tfp_partition,final,uncommitted,-0.96425,,-0.096625,0,0,,38043,,capacitance x1.6 and hold margin 0.15 ns: setup -0.964 ns, hold still -0.097 ns at fast; not taken
