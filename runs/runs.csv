@@ -68,3 +68,5 @@ partition-eco-2,tfp_partition,eco,79a43d1,-2.6888,-70.76,-0.043472,,0,,,,ECO tri
 partition-cfg-1,tfp_partition,final,uncommitted,-3.0072,-52.96,-0.10218,0,0,551086,36415,65.0,configuration bus registered at the partition's port (RTL in a copy): setup -3.007 ns from the register through the read multiplexer; recovery and hold misses added; not taken
 partition-rc-3,tfp_partition,final,uncommitted,-0.59071,-1.439,-0.13645,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan: setup -3.222 to -0.591 ns (5 endpoints); slew 20 to 3 pins; hold worse (-0.136 slow); a clock buffer at fanout 16; a max_wire_length 250 trial overflowed and was stopped
 partition-rc-4,tfp_partition,final,uncommitted,-0.96425,,-0.096625,0,0,,38043,,capacitance x1.6 and hold margin 0.15 ns: setup -0.964 ns, hold still -0.097 ns at fast; not taken
+partition-route-7,tfp_partition,final,1cf28dd,-0.695,,0.037,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan (as partition-rc-3); repair at global route; detailed routing clean
+partition-signoff-4,tfp_partition,signoff,0f29151,-0.59071,-1.439,-0.13645,,0,555756,,,whole run with --record: SIGNOFF OPEN 26 passed; open antenna (4) slack (setup -0.591; hold -0.136 slow -0.066 fast) electrical (3 slew; clock buffer fanout 16; 111 ports) clocks (1 pin 151 ps)
