@@ -40,7 +40,12 @@ VIEW_FILES_tfp_top := $(BUILD)/tfp_partition/views.key
 
 # STAGES
 # Each stage reads the database of the one before it.
-STAGES := floorplan pdn place repair cts route final
+# The partition ends with the ECO stage on its routed database; at the top that
+# stage is still a trial (make eco-trial-top).
+STAGES_tfp_partition := floorplan pdn place repair cts route final eco
+STAGES_tfp_top := floorplan pdn place repair cts route final
+LAST_tfp_partition := eco
+LAST_tfp_top := final
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
@@ -48,6 +53,7 @@ previous_repair := place
 previous_cts := repair
 previous_route := cts
 previous_final := route
+previous_eco := final
 SCRIPTS_floorplan := $(FLOW_DIR)/floorplan.tcl
 SCRIPTS_pdn := $(FLOW_DIR)/pdn.tcl
 SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl
@@ -55,6 +61,7 @@ SCRIPTS_repair := $(FLOW_DIR)/repair.tcl
 SCRIPTS_cts := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl
 SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/channels.tcl
 SCRIPTS_final := $(FLOW_DIR)/final.tcl
+SCRIPTS_eco := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
 COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
 
 define level_rules
@@ -68,13 +75,13 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	  MACRO_LIBS="$(call sram_libs,$(1),$(MACROS_$(1)))" \
 	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c $(FLOW_DIR)/synth.tcl >/dev/null
 
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage))))
+$(foreach stage,$(STAGES_$(1)),$(eval $(call stage_rules,$(1),$(stage))))
 
-$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.key $(GDS_FILES_$(1)) FORCE
+$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/$(LAST_$(1)).key $(GDS_FILES_$(1)) FORCE
 	@echo "$(shell $(KLAYOUT) -v)" | $(STAGE_KEY) $$@ $$(filter-out FORCE,$$^) $(FLOW_DIR)/gds.py
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/final.odb
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/$(LAST_$(1)).odb
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(BUILD)/$(1)/$(LAST_$(1)).def -rd top=$(1) \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(LEF_FILES_$(1))" \
 	  -rd gds="$(STDCELL_GDS) $(GDS_FILES_$(1))" -rd out=$$@ > $(BUILD)/$(1)/gds.log
@@ -99,29 +106,28 @@ $(eval $(call level_rules,tfp_top))
 # slow clock-to-output into every view. TIMING_VIEW leaves the clock drivers and the
 # clk_smp pin skew out of the constraints, since the top times its own clock branches.
 VIEW_CORNERS := slow typ fast
-$(BUILD)/tfp_partition/views.key: $(BUILD)/tfp_partition/final.key FORCE
+$(BUILD)/tfp_partition/views.key: $(BUILD)/tfp_partition/eco.key FORCE
 	@echo "$(TOOLS) $(VIEW_CORNERS)" | $(STAGE_KEY) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/views.tcl
 
-$(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key | $(BUILD)/tfp_partition/final.odb
+$(BUILD)/tfp_partition/views/tfp_partition.lef: $(BUILD)/tfp_partition/views.key | $(BUILD)/tfp_partition/eco.odb
 	mkdir -p $(BLOCK_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  DESIGN=tfp_partition BUILD=$(BUILD)/tfp_partition FLOW_DIR=$(FLOW_DIR) CORNER=$$corner \
-	    TIMING_VIEW=1 SDC_FUNC=$(SDC_FUNC_tfp_partition) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	    VIEW_STAGE=eco TIMING_VIEW=1 SDC_FUNC=$(SDC_FUNC_tfp_partition) BLOCK_VIEWS=$(BLOCK_VIEWS) \
 	    $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_partition/views_$$corner.log $(FLOW_DIR)/views.tcl >/dev/null; \
 	done
 
 $(BUILD)/tfp_top/floorplan.odb: $(BUILD)/tfp_partition/views/tfp_partition.lef
 
-# ECO TRIALS
-# The ECO script on a level's routed database, writing eco.odb, eco.def and eco.v
-# beside final.odb. Not yet a stage of the flow: on the top it left more routing
-# violations than it began with (run top-eco-1), and on the partition it mended the
-# antennas but added slew at the SRAM pins (run partition-eco-2).
-.PHONY: eco-trial-partition eco-trial-top
-eco-trial-partition eco-trial-top: eco-trial-%: $(BUILD)/tfp_%/final.odb
-	DESIGN=tfp_$* BUILD=$(BUILD)/tfp_$* FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	  SDC_FUNC=$(SDC_FUNC_tfp_$*) SDC_SHIFT=$(SDC_SHIFT_tfp_$*) \
-	  $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_$*/eco.log $(FLOW_DIR)/eco.tcl >/dev/null
+# ECO TRIAL AT THE TOP
+# The ECO stage's script on the top's routed database, writing eco.odb, eco.def and
+# eco.v beside final.odb. Not a stage of the top: there it left more routing
+# violations than it began with (run top-eco-1).
+.PHONY: eco-trial-top
+eco-trial-top: $(BUILD)/tfp_top/final.odb
+	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  SDC_FUNC=$(SDC_FUNC_tfp_top) SDC_SHIFT=$(SDC_SHIFT_tfp_top) \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/tfp_top/eco.log $(FLOW_DIR)/eco.tcl >/dev/null
 
 # TARGETS
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition views-partition
@@ -198,13 +204,13 @@ ci:
 	test $$failed -eq 0
 
 # Shift through every chain of the final netlists
-scan-shift: $(BUILD)/tfp_partition/final.odb $(BUILD)/tfp_top/final.odb
-	scripts/scan_shift/run.sh tfp_partition $(BUILD)/tfp_partition/final.v
-	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/final.v
+scan-shift: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
+	scripts/scan_shift/run.sh tfp_partition $(BUILD)/tfp_partition/eco.v
+	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/eco.v
 
 # Four-state check on the final netlists
-reset-x-final: $(BUILD)/tfp_partition/final.odb $(BUILD)/tfp_top/final.odb
-	scripts/reset_x/run.sh $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/final.v
+reset-x-final: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
+	scripts/reset_x/run.sh $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/eco.v
 
 # The same check on a partition netlist with one lockup latch held in reset must fail.
 scan-shift-bad-input: $(BUILD)/tfp_partition/repair.odb
@@ -256,7 +262,7 @@ flat-timing:
 flat-clocks:
 	scripts/flat_timing/run.sh clocks
 
-hold-buffers: $(BUILD)/tfp_partition/final.odb $(BUILD)/tfp_top/final.odb
+hold-buffers: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
 	scripts/hold_buffers/run.sh
 
 flat-timing-bad-input:
@@ -276,9 +282,9 @@ flat-clocks-bad-input:
 	  scripts/flat_timing/run.sh clocks > $(BUILD)/flat-clocks-bad/run.txt
 	grep -q '^FAIL func slow clk_smp skew' $(BUILD)/flat-clocks-bad/run.txt
 
-hold-buffers-bad-input: $(BUILD)/tfp_partition/final.odb
+hold-buffers-bad-input: $(BUILD)/tfp_partition/eco.odb
 	mkdir -p $(BUILD)/hold-buffers-bad
-	ODB=$(BUILD)/tfp_partition/final.odb BAD_ODB=$(BUILD)/hold-buffers-bad/tfp_partition.odb \
+	ODB=$(BUILD)/tfp_partition/eco.odb BAD_ODB=$(BUILD)/hold-buffers-bad/tfp_partition.odb \
 	  $(OPENROAD) -no_splash -exit tests/cases/hold_renamed_buffers.tcl
 	! HOLD_PARTITION_ODB=$(BUILD)/hold-buffers-bad/tfp_partition.odb HOLD_OUT=$(BUILD)/hold-buffers-bad/run \
 	  scripts/hold_buffers/run.sh > $(BUILD)/hold-buffers-bad/run.txt

@@ -424,6 +424,10 @@ stage before it.
    * - Fill, detailed routing, netlist
      - ``final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``
+   * - ECO on sign-off's extraction (the partition only): slew,
+       capacitance and hold repair, antenna repair on the routed wires
+     - ``eco.tcl``, ``eco_repair.tcl``, ``eco_extract.tcl``
+     - ``eco.odb``, ``eco.def``, ``eco.v``
    * - GDS merge with the cells', SRAMs' and partition's layouts
      - ``gds.py``
      - ``final.gds``
@@ -448,24 +452,24 @@ stage before it.
    * - ``make pictures``
      - ``runs/tfp_partition_place.png`` and ``runs/tfp_top_place.png``
 
-ECO trial
+ECO stage
 ~~~~~~~~~
 
-``flow/eco.tcl`` repairs a routed database without routing it anew
-(``make eco-trial-partition``, ``make eco-trial-top``; it writes
-``eco.odb`` beside ``final.odb`` and is not yet a stage). It reads
-sign-off's extraction, made in a session of its own (``eco_extract.tcl``)
-because extraction in the session rewrote the wires into an order that
-detailed routing then refused (``DRT-1010``). It repairs slew, capacitance
-and functional hold at the three corners (``eco_repair.tcl``), takes the
-wires off every net of a new, moved or changed cell, and lets detailed
-routing route those nets with every other wire in place; then one round of
-antenna repair on the routed wires. On the partition the antennas closed and
-setup gained 0.53 ns, but two new nets to the SRAMs' address pins, timed by
-estimate, broke their slew limit (run partition-eco-2). On the top the
-rerouted nets crowd the spine's north end, and the routing violations rose
-from 144 to 348 (run top-eco-1). Shift-mode hold repair took 1,112 delay
-cells on D pins that capture nothing in shift, and is left out.
+``flow/eco.tcl`` repairs a routed database without routing it anew. It is
+the partition's last stage, and a trial at the top (``make
+eco-trial-top``). It reads sign-off's extraction, made in a session of its
+own (``eco_extract.tcl``) because extraction in the session rewrote the
+wires into an order that detailed routing then refused (``DRT-1010``). It
+repairs slew, capacitance and functional hold at the three corners
+(``eco_repair.tcl``), takes the wires off every net of a new, moved or
+changed cell, and lets detailed routing route those nets with every other
+wire in place; then one round of antenna repair on the routed wires. The
+partition's views are written from its result. On the partition it closed
+hold and the antennas and took setup from -0.591 to -0.363 ns (run
+partition-eco-3). On the top the rerouted nets crowd the spine's north end,
+and the routing violations rose from 144 to 348 (run top-eco-1).
+Shift-mode hold repair took 1,112 delay cells on D pins that capture
+nothing in shift, and is left out.
 
 ``make ci-flow`` fails on an unconstrained or unclocked endpoint
 (``check_setup``), an SDC name that matches nothing in either mode, a macro

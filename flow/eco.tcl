@@ -4,12 +4,12 @@
 # changes and the cells that legalization moves for them; every other net keeps its
 # wires, and detailed routing routes the nets that lost theirs.
 #
-# Not yet a stage of the flow (make eco-trial-partition, make eco-trial-top):
-# - On the partition it left no antenna break and setup at -2.689 ns for -3.222, but
-#   new slew at the SRAMs' address pins (2.23 ns for 0.595), where repair timed the
-#   new nets by estimate, and one hold miss of 43 ps at fast (run partition-eco-2).
-# - On the top, rerouting the repaired nets near the spine's crowded north end left
-#   348 routing violations after five iterations, for 144 (run top-eco-1).
+# The partition's last stage (after final.odb; make final-partition). On run
+# partition-route-7 it left no hold miss and no antenna break, and setup at -0.363 ns
+# for -0.591, with two new nets over 300 fF where repair timed its buffers by
+# estimate (run partition-eco-3). At the top it is a trial (make eco-trial-top):
+# rerouting the repaired nets near the spine's crowded north end left 348 routing
+# violations after five iterations, for 144 (run top-eco-1).
 # The final stage's routing violations are left to detailed routing's own iterations.
 # Taking the wires off the violating nets and their neighbours left more violations
 # than before (run top-eco-1).

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-load_stage final
+load_stage $::env(VIEW_STAGE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS

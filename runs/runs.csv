@@ -70,3 +70,4 @@ partition-rc-3,tfp_partition,final,uncommitted,-0.59071,-1.439,-0.13645,0,0,,369
 partition-rc-4,tfp_partition,final,uncommitted,-0.96425,,-0.096625,0,0,,38043,,capacitance x1.6 and hold margin 0.15 ns: setup -0.964 ns, hold still -0.097 ns at fast; not taken
 partition-route-7,tfp_partition,final,1cf28dd,-0.695,,0.037,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan (as partition-rc-3); repair at global route; detailed routing clean
 partition-signoff-4,tfp_partition,signoff,0f29151,-0.59071,-1.439,-0.13645,,0,555756,,,whole run with --record: SIGNOFF OPEN 26 passed; open antenna (4) slack (setup -0.591; hold -0.136 slow -0.066 fast) electrical (3 slew; clock buffer fanout 16; 111 ports) clocks (1 pin 151 ps)
+partition-eco-3,tfp_partition,eco,6ddcec5,-0.36311,-1.028,,,0,,,,ECO trial on partition-route-7: hold and antennas pass; setup -0.591 to -0.363 ns; 1 slew and 2 capacitance pins from its own buffers; taken as the partition's last stage

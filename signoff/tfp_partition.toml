@@ -6,7 +6,7 @@ related_clocks = [["clk_core", "clk_smp"]]
 
 [files]
 synth = "build/tfp_partition/synth.v"
-odb = "build/tfp_partition/final.odb"
+odb = "build/tfp_partition/eco.odb"
 gds = "build/tfp_partition/final.gds"
 
 # MODES

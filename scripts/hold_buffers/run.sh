@@ -2,7 +2,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
-partition_odb=${HOLD_PARTITION_ODB:-build/tfp_partition/final.odb}
+partition_odb=${HOLD_PARTITION_ODB:-build/tfp_partition/eco.odb}
 top_odb=${HOLD_TOP_ODB:-build/tfp_top/final.odb}
 slack=${HOLD_SLACK:-build/flat_timing/slack}
 out=${HOLD_OUT:-build/hold_buffers}

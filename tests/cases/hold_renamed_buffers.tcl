@@ -1,4 +1,4 @@
-set source [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/tfp_partition/final.odb"}]
+set source [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/tfp_partition/eco.odb"}]
 set target [expr {[info exists ::env(BAD_ODB)] ? $::env(BAD_ODB) : "build/hold-buffers-bad/tfp_partition.odb"}]
 read_db $source
 file mkdir [file dirname $target]

@@ -9,18 +9,24 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed partition (run partition-route-6): the template SRAM on the south
+![Routed partition (run partition-route-7): the template SRAM on the south
 edge, the matrix SRAM and the two ring SRAMs 60.48 um off the west edge, the
 fit engine and the corridors around them](runs/tfp_partition_final.png)
 
 The block is **not signed off**. The RTL is complete and frozen and passes
-its testbench. The partition is routed with no router violation and its
-whole sign-off run (partition-signoff-3) reads `SIGNOFF OPEN`: 26 checks
-pass, among them DRC, LVS, routing, equivalence, the RTL match, gate
-simulation, crossings, power and IR drop, while setup timing (-3.222 ns on
-the configuration read path), 20 slew and 4 capacitance misses, 110 ports
-without a buffer, 5 antenna nets and four clock pins stay open.
-The top (run top-final-2) holds four instances of this partition, routes
+its testbench. The partition (run partition-route-7, flow of commit
+1cf28dd) is routed with no router violation and its whole sign-off run
+(partition-signoff-4) reads `SIGNOFF OPEN`: 26 checks pass, among them DRC,
+LVS, routing, equivalence, the RTL match, gate simulation, crossings, power
+and IR drop, while setup (-0.591 ns on 5 endpoints of the configuration read
+path), hold (-0.136 ns at slow, -0.066 ns at fast), 3 slew pins, a clock
+buffer at fanout 16, 111 ports without a buffer, 4 antenna nets and one
+clock pin at 151 ps stay open. Its estimates now take 1.5 times the
+platform's wire capacitance, as sign-off reads the routed nets; setup was
+-3.222 ns before (run partition-signoff-3).
+The top (run top-final-2, flow of commit 2180cce) holds four instances of
+the partition of run partition-route-6, the one before, and has not yet been
+built again on the new one. It routes
 globally without overflow and was repaired and antenna-repaired there; it is
 streamed to GDS. Its whole sign-off run (top-signoff-5, 19 minutes, the
 kit's extra DRC rules left out as at a release) reads `SIGNOFF OPEN`: 22
@@ -38,29 +44,30 @@ two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
 ## Targets and results
 
-Figures for the partition are from its whole sign-off run at commit 05ce0e6
-(run partition-signoff-3, on the layout of run partition-route-6, made at
-commit 2180cce), unless a row names a flow stage. Figures for the top are
-from its whole sign-off run top-signoff-5 at commit ea13125, on the layout
-of run top-final-2 (flow at commit 2180cce), and from the flow's own report
-where a row says so. Timing is at the slow corner (1.08 V, 125 C) unless a
-row says otherwise.
+Figures for the partition are from its whole sign-off run at commit 0f29151
+(run partition-signoff-4, on the layout of run partition-route-7, made by
+the flow of commit 1cf28dd), unless a row names a flow stage or another
+run. Figures for the top are from its whole sign-off run top-signoff-5 at
+commit ea13125, on the layout of run top-final-2 (flow at commit 2180cce,
+with the partition of run partition-route-6), and from the flow's own
+report where a row says so. Timing is at the slow corner (1.08 V, 125 C)
+unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | -3.222 ns in func (214 of 6,694 endpoints, the configuration read path); -0.754 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-3.rst, runs/top-signoff-5.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | -0.025 ns (func and shift, slow), -0.019 ns (fast) | -0.069 ns fast and -0.008 ns typical in func; -0.495, -0.292 and -0.176 ns in shift at slow, typical and fast (99 to 515 endpoints) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | -0.591 ns in func (5 of 6,694 endpoints, the configuration read path); -0.695 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-4.rst, runs/top-signoff-5.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | -0.136 ns slow (11 endpoints at the ring SRAMs' data), -0.022 ns typical, -0.066 ns fast (65), both modes | -0.069 ns fast and -0.008 ns typical in func; -0.495, -0.292 and -0.176 ns in shift at slow, typical and fast (99 to 515 endpoints) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers) | 1.57% (680 buffers) | `scripts/hold_buffers`, runs/own-checks-3.rst |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.695 ns clk_core, 0.289 ns clk_smp at global route; sign-off's clock check passes skew, four pins over 150 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-6.rst, runs/own-checks-3.rst, runs/top-signoff-5.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.621 ns clk_core, 2.405 ns clk_smp at global route | flat: 5.285 ns clk_core and 4.996 ns clk_smp from the port; 2.36 to 2.52 ns in each partition | same |
+| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers, on the partition of run partition-route-6; not measured on run partition-route-7) | 1.57% (680 buffers) | `scripts/hold_buffers`, runs/own-checks-3.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.655 ns clk_core, 0.256 ns clk_smp after the tree (flow); sign-off's clock check passes skew, one pin at 151 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-7.rst, runs/partition-signoff-4.rst, runs/own-checks-3.rst, runs/top-signoff-5.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.708 ns clk_core, 2.578 ns clk_smp after the tree (flow) | flat: 5.285 ns clk_core and 4.996 ns clk_smp from the port; 2.36 to 2.52 ns in each partition (run own-checks-3, partition of run partition-route-6) | same |
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (`scripts/channel_width` on final.odb of run top-final-2) | runs/own-checks-3.rst |
-| Global route overflow | none | none | none (run top-final-2; 175 gcells with reserves on Metal3 and Metal5) | runs/partition-route-6.rst, runs/top-final-2.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC 33 markers (M2.b, M3.b, M4.b) at the same spot; LVS: 13 shorts there, the other ten items pass | runs/partition-signoff-3.rst, runs/top-signoff-5.rst |
-| Antennas | none | 5 nets over the ratio (worst 446 against 200) | 57 nets (worst 440) | same |
+| Global route overflow | none | none | none (run top-final-2; 175 gcells with reserves on Metal3 and Metal5) | runs/partition-route-7.rst, runs/top-final-2.rst |
+| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC 33 markers (M2.b, M3.b, M4.b) at the same spot; LVS: 13 shorts there, the other ten items pass | runs/partition-signoff-4.rst, runs/top-signoff-5.rst |
+| Antennas | none | 4 nets over the ratio (worst 262 against 200) | 57 nets (worst 440) | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
-| Power on the workload | | 26.76 mW | 131.0 mW, each partition at 26.76 mW | same |
+| Power on the workload | | 26.33 mW | 131.0 mW, each partition at 26.76 mW (partition of run partition-route-6) | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
 | Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
@@ -92,9 +99,10 @@ Closed:
   global routing with repair and antenna repair where it leaves no overflow,
   fill and detailed routing, the GDS merge, and the partition's views
   extracted as sign-off extracts.
-- The partition's layout (run partition-route-6): no router violation, DRC,
+- The partition's layout (run partition-route-7): no router violation, DRC,
   LVS, equivalence, RTL match, gate simulation, crossings, exceptions, power
-  and IR drop pass in its whole run (partition-signoff-3).
+  and IR drop pass in its whole run (partition-signoff-4), and scan shift
+  passes through both chains of its final netlist.
 - The top's layout (run top-final-2): global routing without overflow, with
   repair and antenna repair; placement, structure, crossings, equivalence,
   the RTL match, exceptions, constraints, power (131.0 mW), IR drop and gate
@@ -107,20 +115,35 @@ Closed:
   and the hold-buffer share. On the final layouts of runs partition-route-6
   and top-final-2 (runs/own-checks-3.rst), the four-state check passes on
   the final netlists, the plain channels are 29.76 and 26.46 um, and
-  TopMetal2 spacing passes; scan shift passes through all eight chains of the top and both chains of the partition, and the hold buffers are 1.28% and 1.57% of the cell area.
+  TopMetal2 spacing passes; scan shift passes through all eight chains of
+  the top and both chains of the partition, and the hold buffers are 1.28%
+  and 1.57% of the cell area. The checks that read both levels (flat timing
+  and clocks, hold buffers, four-state reset) have not been run on the
+  partition of run partition-route-7, since no top holds it yet.
 
 Open (each is a row of `signoff/pending`):
 
-- Partition setup: -3.222 ns from the `cfg_addr` port (3.5 ns budget)
-  through the configuration read multiplexer to `cfg_rdata`, on nets of 250
-  to 300 fF that the flow estimates at about half, and 110 ports with no
-  buffer, since the flow inserts none (run partition-signoff-3). Sign-off's
-  capacitance in the flow's estimates overstated the loads (run
-  partition-rc-2), and an ECO on extracted parasitics made setup worse (run
-  partition-eco-1). Registering the address at the port is the RTL change
-  that the report calls for; it is not made.
-- Partition antennas (5 nets), 20 slew and 4 capacitance misses, four clock
-  pins over 150 ps slew at typical, hold -0.025 ns at the ring SRAM's data.
+- Partition setup: -0.591 ns on 5 endpoints, from the `cfg_addr` port
+  (3.5 ns budget) through the configuration read multiplexer to `cfg_rdata`
+  (run partition-signoff-4). The multiplexer's gates stand beside the
+  registers that they read, across the partition; with the platform's
+  capacitance the flow left their long nets on weak buffers (-3.222 ns, run
+  partition-signoff-3), and 1.5 times it mends most of that (run
+  partition-rc-3; 1.6 times with a larger hold margin read worse, run
+  partition-rc-4). Registering the bus at the port did not help (-3.0 ns,
+  run partition-cfg-1), so the RTL stays as frozen.
+- Partition hold: -0.136 ns at slow on 11 endpoints at the ring SRAMs' data
+  inputs, -0.022 ns at typical, -0.066 ns at fast on 65 endpoints, both
+  modes; the heavier estimates read these short paths slower than their
+  wires are. An ECO on sign-off's extraction is the tool for it (runs
+  partition-eco-2 and partition-eco-3).
+- Partition electrical and layout: 3 slew pins at slow, two clock buffers
+  of `u_trigger_queue.entry_clk` at fanout 16 (limit 8), 111 ports with no
+  buffer since the flow inserts none, 4 antenna nets (worst 262), one clock
+  pin at 151 ps at typical.
+- The top holds the partition of run partition-route-6 and the flow of
+  commit 2180cce; it is to be built again on the current partition and
+  estimates, from its floorplan.
 - Top routing: 144 router markers, all at the spine's north end beside P1's
   north-east corner, where the spine's nets turn into the top region through
   the partition's halos beside a power strap's via stacks, and one at (2383,
@@ -184,9 +207,9 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make cases` | Writes `tests/cases` again from the model. |
 | `make place-partition`, `make place-top` | The flow through placement and repair, with the partition's views for the top. |
 | `make cts-partition`, `make cts-top` | The clock tree with setup and hold repair. |
-| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing, final.odb, final.v and final.gds. |
-| `make eco-trial-partition`, `make eco-trial-top` | The ECO script on a level's routed database, writing eco.odb beside final.odb (a trial, not a stage). |
-| `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its final database. |
+| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing and final.odb; at the partition the ECO stage (eco.odb, eco.v); final.gds. |
+| `make eco-trial-top` | The ECO script on the top's routed database, writing eco.odb beside final.odb (a trial, not a stage of the top). |
+| `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its ECO database (eco.odb). |
 | `make scan-shift` | Shifts through every chain of the final netlists (`make scan-shift-bad-input` shows it failing). |
 | `make pictures` | The placement and layout pictures in `runs/`. |
 | `make signoff` | Both whole sign-off runs, then the own checks on the final layouts (flat timing and clocks, hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel width). |
