@@ -71,3 +71,6 @@ partition-rc-4,tfp_partition,final,uncommitted,-0.96425,,-0.096625,0,0,,38043,,c
 partition-route-7,tfp_partition,final,1cf28dd,-0.695,,0.037,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan (as partition-rc-3); repair at global route; detailed routing clean
 partition-signoff-4,tfp_partition,signoff,0f29151,-0.59071,-1.439,-0.13645,,0,555756,,,whole run with --record: SIGNOFF OPEN 26 passed; open antenna (4) slack (setup -0.591; hold -0.136 slow -0.066 fast) electrical (3 slew; clock buffer fanout 16; 111 ports) clocks (1 pin 151 ps)
 partition-eco-3,tfp_partition,eco,6ddcec5,-0.36311,-1.028,,,0,,,,ECO trial on partition-route-7: hold and antennas pass; setup -0.591 to -0.363 ns; 1 slew and 2 capacitance pins from its own buffers; taken as the partition's last stage
+partition-route-8,tfp_partition,eco,755d17f,,,,0,0,,37104,65.7,the ECO stage on partition-route-7 in the build folder: repeats partition-eco-3; views from eco.odb
+partition-signoff-5,tfp_partition,signoff,4357a0f,-0.36311,-1.028,0.033191,,0,557578,,,whole run with --record on the ECO stage's database: SIGNOFF OPEN 27 passed; open slack (setup -0.363 ns; hold passes) electrical (1 SRAM slew; 2 ECO buffers over 300 fF; clock buffer fanout 16; 111 ports) clocks (1 pin 152 ps)
+top-dr-1,tfp_top,final,uncommitted,,,,0,4,,,,detailed routing from route.odb of top-final-2 with 30 iterations: 144 after 10 as before then 83 73 73 7 7 6 6 4 4 4; stopped after iteration 20

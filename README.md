@@ -9,21 +9,22 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed partition (run partition-route-7): the template SRAM on the south
+![Routed partition (run partition-route-8): the template SRAM on the south
 edge, the matrix SRAM and the two ring SRAMs 60.48 um off the west edge, the
 fit engine and the corridors around them](runs/tfp_partition_final.png)
 
 The block is **not signed off**. The RTL is complete and frozen and passes
-its testbench. The partition (run partition-route-7, flow of commit
-1cf28dd) is routed with no router violation and its whole sign-off run
-(partition-signoff-4) reads `SIGNOFF OPEN`: 26 checks pass, among them DRC,
-LVS, routing, equivalence, the RTL match, gate simulation, crossings, power
-and IR drop, while setup (-0.591 ns on 5 endpoints of the configuration read
-path), hold (-0.136 ns at slow, -0.066 ns at fast), 3 slew pins, a clock
-buffer at fanout 16, 111 ports without a buffer, 4 antenna nets and one
-clock pin at 151 ps stay open. Its estimates now take 1.5 times the
-platform's wire capacitance, as sign-off reads the routed nets; setup was
--3.222 ns before (run partition-signoff-3).
+its testbench. The partition (runs partition-route-7 and -8, flow of commit
+755d17f) is routed with no router violation and its whole sign-off run
+(partition-signoff-5) reads `SIGNOFF OPEN`: 27 checks pass, among them DRC,
+LVS, routing, antennas, equivalence, the RTL match, gate simulation,
+crossings, power and IR drop, and hold passes at every corner in both
+modes. Open: setup (-0.363 ns on 5 endpoints of the configuration read
+path), one SRAM pin's slew, two ECO buffers over 300 fF, two clock buffers
+at fanout 16, 111 ports without a buffer and one clock pin at 152 ps. Its
+estimates now take 1.5 times the platform's wire capacitance, as sign-off
+reads the routed nets, and an ECO stage repairs on sign-off's extraction;
+setup was -3.222 ns before (run partition-signoff-3).
 The top (run top-final-2, flow of commit 2180cce) holds four instances of
 the partition of run partition-route-6, the one before, and has not yet been
 built again on the new one. It routes
@@ -44,9 +45,9 @@ two FIFO SRAMs, and the spine between P1 and P2](runs/tfp_top_final.png)
 
 ## Targets and results
 
-Figures for the partition are from its whole sign-off run at commit 0f29151
-(run partition-signoff-4, on the layout of run partition-route-7, made by
-the flow of commit 1cf28dd), unless a row names a flow stage or another
+Figures for the partition are from its whole sign-off run at commit 4357a0f
+(run partition-signoff-5, on the layout of runs partition-route-7 and -8,
+made by the flow of commit 755d17f), unless a row names a flow stage or another
 run. Figures for the top are from its whole sign-off run top-signoff-5 at
 commit ea13125, on the layout of run top-final-2 (flow at commit 2180cce,
 with the partition of run partition-route-6), and from the flow's own
@@ -55,19 +56,19 @@ unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | -0.591 ns in func (5 of 6,694 endpoints, the configuration read path); -0.695 ns in the flow's own report | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-4.rst, runs/top-signoff-5.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | -0.136 ns slow (11 endpoints at the ring SRAMs' data), -0.022 ns typical, -0.066 ns fast (65), both modes | -0.069 ns fast and -0.008 ns typical in func; -0.495, -0.292 and -0.176 ns in shift at slow, typical and fast (99 to 515 endpoints) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | -0.363 ns in func (5 of 6,694 endpoints, the configuration read path) | -1.695 ns in func from `scan_in[3]` (55 endpoints); -2.267 ns on the `scan_out` output budget (8 ports) | runs/partition-signoff-5.rst, runs/top-signoff-5.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | pass | -0.069 ns fast and -0.008 ns typical in func; -0.495, -0.292 and -0.176 ns in shift at slow, typical and fast (99 to 515 endpoints) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers, on the partition of run partition-route-6; not measured on run partition-route-7) | 1.57% (680 buffers) | `scripts/hold_buffers`, runs/own-checks-3.rst |
-| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.655 ns clk_core, 0.256 ns clk_smp after the tree (flow); sign-off's clock check passes skew, one pin at 151 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-7.rst, runs/partition-signoff-4.rst, runs/own-checks-3.rst, runs/top-signoff-5.rst |
+| Hold-buffer area | under 10% of cell area | 1.28% (427 buffers, on the partition of run partition-route-6; not measured since) | 1.57% (680 buffers) | `scripts/hold_buffers`, runs/own-checks-3.rst |
+| Clock skew, and between clk_core and clk_smp | 0.6 ns | 0.655 ns clk_core, 0.256 ns clk_smp after the tree (flow); sign-off's clock check passes skew, one pin at 152 ps slew at typical | flat: 0.994 ns clk_core, 0.461 ns clk_smp, 0.696 ns between them at slow; clk_scan 4.649 ns in shift; sign-off's clock check: one pin over 150 ps slew at typical | runs/partition-route-7.rst, runs/partition-signoff-5.rst, runs/own-checks-3.rst, runs/top-signoff-5.rst |
 | Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.708 ns clk_core, 2.578 ns clk_smp after the tree (flow) | flat: 5.285 ns clk_core and 4.996 ns clk_smp from the port; 2.36 to 2.52 ns in each partition (run own-checks-3, partition of run partition-route-6) | same |
 | Starting utilization | 52% | 51.9% | | `make check-floorplan` |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (`scripts/channel_width` on final.odb of run top-final-2) | runs/own-checks-3.rst |
 | Global route overflow | none | none | none (run top-final-2; 175 gcells with reserves on Metal3 and Metal5) | runs/partition-route-7.rst, runs/top-final-2.rst |
-| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC 33 markers (M2.b, M3.b, M4.b) at the same spot; LVS: 13 shorts there, the other ten items pass | runs/partition-signoff-4.rst, runs/top-signoff-5.rst |
-| Antennas | none | 4 nets over the ratio (worst 262 against 200) | 57 nets (worst 440) | same |
+| Router violations, DRC, LVS | none | 0, pass, pass | 144 markers at the spine's north end; DRC 33 markers (M2.b, M3.b, M4.b) at the same spot; LVS: 13 shorts there, the other ten items pass | runs/partition-signoff-5.rst, runs/top-signoff-5.rst |
+| Antennas | none | pass | 57 nets (worst 440) | same |
 | Static IR drop | 1.5% a level (3% in all) | pass | pass, with ideal supplies on all TopMetal2 pins | same |
-| Power on the workload | | 26.33 mW | 131.0 mW, each partition at 26.76 mW (partition of run partition-route-6) | same |
+| Power on the workload | | 26.32 mW | 131.0 mW, each partition at 26.76 mW (partition of run partition-route-6) | same |
 | Synthesized cells | 1.5 x 29,000 and 1.5 x 20,000 | 28,132 (34,300 as sign-off counts them) | 24,624 without partitions | runs/partition-lanes.rst |
 | Die | | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um bounding box (8,763,303 um2), 7,277,107 um2 without the notch | doc/physical.rst |
 | Bench | every run passes | 16 of 16 items | 17 of 17 items | `signoff run --only bench` |
@@ -99,10 +100,11 @@ Closed:
   global routing with repair and antenna repair where it leaves no overflow,
   fill and detailed routing, the GDS merge, and the partition's views
   extracted as sign-off extracts.
-- The partition's layout (run partition-route-7): no router violation, DRC,
-  LVS, equivalence, RTL match, gate simulation, crossings, exceptions, power
-  and IR drop pass in its whole run (partition-signoff-4), and scan shift
-  passes through both chains of its final netlist.
+- The partition's layout (runs partition-route-7 and -8): no router
+  violation; DRC, LVS, antennas, hold, equivalence, RTL match, gate
+  simulation, crossings, exceptions, power and IR drop pass in its whole run
+  (partition-signoff-5), and scan shift passes through both chains of its
+  netlist.
 - The top's layout (run top-final-2): global routing without overflow, with
   repair and antenna repair; placement, structure, crossings, equivalence,
   the RTL match, exceptions, constraints, power (131.0 mW), IR drop and gate
@@ -119,28 +121,25 @@ Closed:
   the top and both chains of the partition, and the hold buffers are 1.28%
   and 1.57% of the cell area. The checks that read both levels (flat timing
   and clocks, hold buffers, four-state reset) have not been run on the
-  partition of run partition-route-7, since no top holds it yet.
+  partition of runs partition-route-7 and -8, since no top holds it yet.
 
 Open (each is a row of `signoff/pending`):
 
-- Partition setup: -0.591 ns on 5 endpoints, from the `cfg_addr` port
+- Partition setup: -0.363 ns on 5 endpoints, from the `cfg_addr` port
   (3.5 ns budget) through the configuration read multiplexer to `cfg_rdata`
-  (run partition-signoff-4). The multiplexer's gates stand beside the
+  (run partition-signoff-5). The multiplexer's gates stand beside the
   registers that they read, across the partition; with the platform's
   capacitance the flow left their long nets on weak buffers (-3.222 ns, run
-  partition-signoff-3), and 1.5 times it mends most of that (run
-  partition-rc-3; 1.6 times with a larger hold margin read worse, run
-  partition-rc-4). Registering the bus at the port did not help (-3.0 ns,
-  run partition-cfg-1), so the RTL stays as frozen.
-- Partition hold: -0.136 ns at slow on 11 endpoints at the ring SRAMs' data
-  inputs, -0.022 ns at typical, -0.066 ns at fast on 65 endpoints, both
-  modes; the heavier estimates read these short paths slower than their
-  wires are. An ECO on sign-off's extraction is the tool for it (runs
-  partition-eco-2 and partition-eco-3).
-- Partition electrical and layout: 3 slew pins at slow, two clock buffers
-  of `u_trigger_queue.entry_clk` at fanout 16 (limit 8), 111 ports with no
-  buffer since the flow inserts none, 4 antenna nets (worst 262), one clock
-  pin at 151 ps at typical.
+  partition-signoff-3); 1.5 times it (run partition-rc-3, -0.591 ns) and the
+  ECO stage (run partition-eco-3) mend most of that, and 1.6 times with a
+  larger hold margin read worse (run partition-rc-4). Registering the bus
+  at the port did not help (-3.0 ns, run partition-cfg-1), so the RTL stays
+  as frozen.
+- Partition electrical and clocks: `u_matrix_sram` `A_ADDR[2]` at 0.619 ns
+  against its 0.595 ns slew limit, two buffers that the ECO placed by
+  estimate at 363 and 342 fF against 300, two clock buffers of
+  `u_trigger_queue.entry_clk` at fanout 16 (limit 8), 111 ports with no
+  buffer since the flow inserts none, one clock pin at 152 ps at typical.
 - The top holds the partition of run partition-route-6 and the flow of
   commit 2180cce; it is to be built again on the current partition and
   estimates, from its floorplan.
@@ -150,7 +149,8 @@ Open (each is a row of `signoff/pending`):
   1129) um (run top-signoff-5). DRC's 33 markers (M2.b, M3.b, M4.b) and
   LVS's 13 shorts are the same faults; LVS passes its other ten items. An
   ECO that routed the nets there again left more violations (run
-  top-eco-1).
+  top-eco-1); the final stage's limit of ten iterations is too few there
+  (run top-dr-1).
 - Top antennas (57 nets), 4 slew and 3 capacitance pins, 199 ports with no
   buffer, one clock pin at 171 ps, setup on the scan ports' budgets in
   functional mode (-1.695 ns from `scan_in[3]`, -2.267 ns to `scan_out[0]`
@@ -172,12 +172,12 @@ Open (each is a row of `signoff/pending`):
 - Shift-mode timing in the flow: OpenROAD refused a second mode, so shift
   paths get hold repair only through the functional mode with `scan_en`
   free.
-- The ECO script (`flow/eco.tcl`, `make eco-trial-partition` and
-  `make eco-trial-top`) is a trial, not a stage: on the partition it closed
-  the antennas and took setup from -3.222 to -2.689 ns but broke the slew
-  limit at two SRAM address pins with nets that it timed by estimate (run
-  partition-eco-2); on the top its rerouting left 348 routing violations
-  for 144 (run top-eco-1).
+- The ECO stage is the partition's only: at the top, its rerouting near the
+  spine's north end left 348 routing violations for 144 (run top-eco-1),
+  so there it stays a trial (`make eco-trial-top`). Detailed routing of the
+  top with more iterations gets through it: 144 violations after iteration
+  10 as in the final stage, 7 after 14 and 4 after 20, when the run was
+  stopped (run top-dr-1).
 - IR drop at both levels is taken with ideal supplies on every supply pin
   of the level's top layer; the real feed points at the L's outer edges are
   not yet given to sign-off (row `ir_sources`).
