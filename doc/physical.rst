@@ -325,7 +325,10 @@ beside the VSS strap at x 2585.2 um with a stack on every VSS rail. Global
 routing, with no reserve on Metal3 and Metal5 at the top, sees no overflow
 there, and detailed routing leaves 144 violations after ten iterations (run
 top-final-2); rerouting the nets there by ECO left more (run top-eco-1).
-Room at that corner before routing is still to be made.
+Detailed routing with 30 iterations in place of ten gets through: 144
+violations after iteration 10, 7 after 14 and 4 after 20 (run top-dr-1),
+iterations 10 to 13 taking about 25 minutes each. The top's next run takes
+more iterations, and room at that corner before routing would shorten them.
 
 Partition views
 ---------------
