@@ -26,9 +26,9 @@ estimates now take 1.5 times the platform's wire capacitance, as sign-off
 reads the routed nets, and an ECO stage repairs on sign-off's extraction;
 setup was -3.222 ns before (run partition-signoff-3).
 The top (run top-final-2, flow of commit 2180cce) holds four instances of
-the partition of run partition-route-6, the one before, and has not yet been
-built again on the new one. It routes
-globally without overflow and was repaired and antenna-repaired there; it is
+an earlier partition (run partition-route-6, before the capacitance scale
+and the ECO stage) and has not yet been built again on the current one. It
+routes globally without overflow and was repaired and antenna-repaired there; it is
 streamed to GDS. Its whole sign-off run (top-signoff-5, 19 minutes, the
 kit's extra DRC rules left out as at a release) reads `SIGNOFF OPEN`: 22
 checks pass, among them placement, structure, crossings, equivalence, the
@@ -98,8 +98,10 @@ Closed:
   ports and an antenna diode at each partition input, power grid, placement
   with scan chains, repair with 40% electrical margins, the clock tree,
   global routing with repair and antenna repair where it leaves no overflow,
-  fill and detailed routing, the GDS merge, and the partition's views
-  extracted as sign-off extracts.
+  fill and detailed routing, at the partition an ECO stage on sign-off's
+  extraction, the GDS merge, and the partition's views extracted as
+  sign-off extracts. The estimates take 1.5 times the platform's wire
+  capacitance after the floorplan.
 - The partition's layout (runs partition-route-7 and -8): no router
   violation; DRC, LVS, antennas, hold, equivalence, RTL match, gate
   simulation, crossings, exceptions, power and IR drop pass in its whole run
