@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_fit_cycles"     # core cycles per fit in one partition, sustained
 max = 128
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # 1,257.6 x 1,077.30 um at 52% starting utilization, at RTL freeze
+max = 1360000

@@ -81,3 +81,8 @@ input_ns = [0.0, 4.2]           # from a distant pad
 [[goal]]
 figure = "bench_fit_cycles"     # core cycles per fit in each partition, sustained
 max = 128
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"         # bounding box of the L, 4,004.16 x 2,188.62 um, at RTL freeze
+max = 8800000
