@@ -210,13 +210,18 @@ partition outline fixes the south arm and the east arm:
   192 um spine, 3,994.56 um of core and 4,004.16 um of die.
 * Height: two partitions and the 26.46 um channel between P2 and P3,
   2,181.06 um of core and 2,188.62 um of die.
-* Top region: 1,367.04 um from the notch's east edge to P3. At 1,209.6 um the
-  notch grew to 1,527 um wide, and the buffers at P0's core-side pins lay
-  about 560 sites from the nearest row, beyond the legalizer's reach
-  (DPL-0036, run top-final-1). The top's cells fill 43.0% of the spine and
-  top region after repair.
-* Notch: 1,374.72 um wide (34.3% of the width) and 1,081.08 um high (49.4%
-  of the height), from the channel above P0 and P1 to the north edge.
+* Notch: 40% of the die's width from its west edge, 1,601.76 um on the site
+  grid (40.0%), and 1,081.08 um high (49.4% of the height), from the strip
+  above P0 and P1 to the north edge. The requirements give about 40% of the
+  width and half the height.
+* Top region: what the notch leaves between its east edge and P3, 1,140.0 um.
+  The two event FIFO SRAMs and the ADC pins of channels 8 to 15 move with the
+  notch's east edge.
+
+At a notch of 1,527 um the buffers at P0's core-side pins lay about 560
+sites from the nearest row, beyond the legalizer's reach (DPL-0036, run
+top-final-1). The strip between the notch and P0 and P1 is therefore no
+longer blocked along its whole length (see Entry rows below).
 
 Channels and spine follow the routing (run top-route-1). With 19.2 and
 18.9 um channels and the partition's layer adjustments, a channel held 48
@@ -245,11 +250,10 @@ channels and spine are wider than planned.
 OpenROAD's die is a rectangle. The die is the L's bounding box, and the notch
 is covered by a placement blockage, by routing obstructions on Metal1 to
 TopMetal2 and by the removal of its rows. signoff reads the die from
-``getDieArea``, which is the bounding box, so ``die_area_um2`` will be
-3,797.76 um x 2,256.66 um = 8,570,253 um2, notch included (run
-top-place-2). The notch covers 1,537,063 um2 of the die, so the L itself is
-7,033,190 um2.
-That is the figure to compare with the chip's allocation.
+``getDieArea``, which is the bounding box, so ``die_area_um2`` is the
+bounding box with the notch included. The notch covers 1,731,631 um2 of it,
+so the L itself is 7,031,954 um2. That is the figure to compare with the
+chip's allocation.
 
 Partitions and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,10 +278,31 @@ Partitions and channels
      - the top region, at its east side near its south end
 
 The ADC pins of P0 and P1 lie under the notch, and those of P2 and P3 face
-each other across the channel between them. The channels between P0 and P1,
-along the notch's south edge, and between P2 and P3 carry placement blockages.
-A 15 um halo without rows surrounds every partition and SRAM, so the spine
-holds 110 um of rows.
+each other across the channel between them. The channels between P0 and P1
+and between P2 and P3 carry placement blockages and stay plain. A 15 um halo
+without rows surrounds every partition and SRAM, so the spine holds 110 um of
+rows.
+
+Entry rows
+~~~~~~~~~~
+
+Every top port has a buffer, and the ADC ports of channels 0 to 7 stand on
+the notch's south edge straight above their pins on P0 and P1, so their
+buffers must stand in the 26.46 um strip between the notch and the two
+partitions. The nets from P0's core-side pins leave the channel between P0
+and P1 at its north end and run east along the strip to the top region, and
+their repair buffers and P0's clock repeaters must stand there too. The
+floorplan script lays five rows in the strip, from two rows above the
+partitions' edge to the notch, in two segments that it finds from the placed
+partitions:
+
+* over P0's ADC pins, 10 um beyond them on each side;
+* from 40 um west of the channel's mouth to the notch's east edge, which
+  takes in P1's ADC pins and joins the top region's rows.
+
+The rest of the strip keeps its placement blockage. The ADC ports of
+channels 8 to 15 get their buffers in the top region's rows beside the
+notch's east edge.
 
 The two event FIFO SRAMs stand against the notch in the top region, 260 um
 above the channel. The lower one is MX (pins up) and the upper one R0 (pins

@@ -268,3 +268,59 @@ proc report_clock_tree {stage} {
   close $out
   report_clock_latency -scenes [lindex $corners 0] -digits 3 > $build/reports/$stage.latency.txt
 }
+
+# LEAF TRIM
+# The tree builder balances gated branches against free ones only coarsely, so whole
+# leaf nets arrive early (the window gate's branch in the partition, 0.4 ns ahead of the
+# latest leaves). A buffer goes in front of each leaf net whose earliest register lies
+# more than the window ahead of the clock's latest register, and a second one where
+# the first is not enough. The latest arrival is left as it is.
+proc trim_early_leaves {clock window buffer_cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set dividers [clock_dividers]
+  set trimmed 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::worst_slack_cmd max
+    set leaves [dict create]
+    set latest ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || [$inst getName] in $dividers} continue
+      set arrival [clock_pin_arrival $pin $clock]
+      if {$arrival eq ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend leaves [[$iterm getNet] getName] [list $arrival $iterm]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    set bound [expr {$latest - $window}]
+    set added 0
+    dict for {name sinks} $leaves {
+      # Only the early registers move behind the new buffer. The net's other loads,
+      # which may be the tree's own buffers, stay where they are.
+      set loads {}
+      foreach sink $sinks {
+        lassign $sink arrival iterm
+        if {$arrival < $bound - 0.02} {
+          lappend loads [sta::find_pin [$iterm getName]]
+        }
+      }
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength $loads] == 0} continue
+      lassign [$driver getAvgXY] found x y
+      set label [string map {/ _ . _ \[ _ \] _} $name]_trim
+      insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $label -net_name $label
+      incr added
+    }
+    puts "$clock leaf trim pass $pass: latest [format %.3f $latest] ns, $added leaf nets trimmed"
+    incr trimmed $added
+    if {$added == 0} break
+    estimate_parasitics -placement
+  }
+  return $trimmed
+}

@@ -30,6 +30,10 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACROS AND PINS
 source $flow_dir/$design/floorplan.tcl
 cut_rows -halo_width_x $halo -halo_width_y $halo
+# A level may add rows of its own where the halos took them.
+if {[llength [info procs add_level_rows]] > 0} {
+  add_level_rows
+}
 # A level may fix cells of its own in the cut rows.
 if {[llength [info procs place_input_diodes]] > 0} {
   place_input_diodes

@@ -5,11 +5,11 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 # Sign-off wants a buffer at each port that switches. buffer_ports passes over an
-# input under case analysis, so scan_en is freed while it runs; clock ports already
-# drive their trees. Buffered in the ECO stage instead, on the routed partition, the
-# ports' fanout buffers went in with no wire load and missed setup by 1.9 ns once
-# routed (trial of run partition-eco-4). The top leaves its ports as they are
-# (port_buffers 0), since its ADC ports stand in the blocked channels.
+# input under case analysis, so scan_en and test_mode are freed while it runs; clock
+# ports already drive their trees. Buffered in the ECO stage instead, on the routed
+# partition, the ports' fanout buffers went in with no wire load and missed setup by
+# 1.9 ns once routed (trial of run partition-eco-4). The top's ADC buffers land on the
+# entry rows under the notch's south edge and beside its east edge.
 # An unread input (test_mode at the partition) then drives only its antenna diode
 # through the new buffer, and sign-off took it for a switching input with no input
 # delay (run partition-signoff-6). Such a buffer goes, and the diode returns to the
@@ -20,13 +20,40 @@ if {$port_buffers} {
   foreach inst [$block getInsts] {
     dict set names [$inst getName] 1
   }
-  unset_case_analysis [get_ports scan_en]
+  set held [get_ports -quiet {scan_en test_mode}]
+  foreach port $held {
+    catch {unset_case_analysis $port}
+  }
   buffer_ports -inputs -outputs -max_utilization 80
-  set_case_analysis 0 [get_ports scan_en]
+  read_sdc $::env(SDC_FUNC)
+  # A forwarded clock (adc_clk at the top) gets its driver in the tree stage, which
+  # skips a net that already holds a buffer (CTS-0105), so its port buffer goes.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $names [$inst getName]]} continue
     set out_net [[$inst findITerm X] getNet]
     set in_net [[$inst findITerm A] getNet]
+    set port_terms [lmap term [$out_net getBTerms] {
+      if {[$term getName] ni $clock_ports} continue
+      set term
+    }]
+    if {[llength $port_terms] > 0} {
+      foreach term $port_terms {
+        $term disconnect
+        $term connect $in_net
+      }
+      puts "port buffer [$inst getName] on clock port [[lindex $port_terms 0] getName] is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      continue
+    }
     set loads [lmap iterm [$out_net getITerms] {
       if {[$iterm getInst] eq $inst} continue
       set iterm
@@ -56,25 +83,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
-# repair_timing can leave long strings of single-fanout rebuffer cells on a side path,
-# which then becomes the worst path. Such strings are removed and the path repaired again.
-proc rebuffer_strings {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    set sinks [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set iterm
-    }]
-    if {[llength $sinks] == 1 && [string match rebuffer* [[[lindex $sinks 0] getInst] getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
 repair_timing -setup -repair_tns 100 -max_utilization 80
 set strings [rebuffer_strings]
 puts "rebuffer strings: [llength $strings] cells"

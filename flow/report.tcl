@@ -27,6 +27,9 @@ proc macro_area_with_halo {halo} {
 }
 
 proc clock_slack {clock min_max scene} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    return "none"
+  }
   set paths [find_timing_paths -path_delay $min_max -path_group $clock -group_path_count 1 -scenes $scene]
   if {[llength $paths] == 0} {
     return "none"

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/clocks.tcl
-load_stage cts
+load_stage $::env(PREVIOUS)
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -49,7 +49,19 @@ if {!$overflow} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+  # Setup at global route reads about 0.6 ns worse than extraction does, and a repair
+  # that may buffer splits the same long net again on every pass: it left a string of
+  # some 30 rebuffer cells on a timestamp path that then missed by 0.363 ns (run
+  # top-final-4). Where route_setup_buffering is 0 the repair only sizes, and any string
+  # left is removed.
+  set buffering [expr {$route_setup_buffering ? {} : {-skip_buffering}}]
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80 {*}$buffering
+  set strings [rebuffer_strings]
+  puts "rebuffer strings: [llength $strings] cells"
+  if {[llength $strings] > 0} {
+    remove_buffers {*}$strings
+    estimate_parasitics -global_routing
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement

@@ -126,6 +126,22 @@ proc end_segment_well {flops} {
 # Each chain holds its share of every domain, in the order of scan_domains, with a
 # lockup latch after each domain.
 array set taken {}
+
+# DIVIDERS
+# A clock divider is clocked at the root of the tree, ahead of every register that it
+# clocks, and in shift a chain through it would see the whole insertion delay as skew
+# (4.3 ns at the top, run own-checks-4). It stays out of the chains and holds its value
+# while scan_en is high, since test_mode bypasses it.
+source $flow_dir/clocks.tcl
+set enable_net [port_net scan_en]
+foreach name [clock_dividers] {
+  set divider [$block findInst $name]
+  if {$divider eq "NULL" || [$divider findITerm SCD] eq "NULL"} continue
+  [$divider findITerm SCD] connect [[$divider findITerm Q] getNet]
+  [$divider findITerm SCE] connect $enable_net
+  set taken($name) 1
+  puts "scan: divider $name holds in shift"
+}
 set segments {}
 foreach clock $scan_domains {
   set flops [serpentine [scan_flops_of $clock taken]]

@@ -42,10 +42,10 @@ proc read_physical_views {} {
   }
 }
 
-proc load_stage {name} {
+proc load_stage {name {sdc ""}} {
   global build platform
   read_db $build/$name.odb
-  read_sdc $::env(SDC_FUNC)
+  read_sdc [expr {$sdc eq "" ? $::env(SDC_FUNC) : $sdc}]
   source $platform/setRC.tcl
   # Sign-off's extraction reads the routed nets at 1.76 times the platform's
   # capacitance at the median (run partition-rc-2), and repair on the platform's values
@@ -60,9 +60,32 @@ proc load_stage {name} {
     set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$::capacitance_scale * $capacitance}]
   }
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {$::capacitance_scale * 1.73072E-04}]
-  set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {$::capacitance_scale * 1.44812E-04}]
+  if {[info exists ::clock_wire_rc]} {
+    set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+  } else {
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {$::capacitance_scale * 1.44812E-04}]
+  }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
+}
+
+# repair_timing can leave long strings of single-fanout rebuffer cells on a side path,
+# which then becomes the worst path. Such strings are removed and the path repaired again.
+proc rebuffer_strings {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $sinks] == 1 && [string match rebuffer* [[[lindex $sinks 0] getInst] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
 }
 
 # ELECTRICAL MARGINS

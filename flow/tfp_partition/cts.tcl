@@ -13,6 +13,12 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_tree
 
+# LEAF TRIM
+trim_early_leaves clk_core $trim_window $trim_buffer
+trim_early_leaves clk_smp $trim_window $trim_buffer
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK BALANCE
 # clk_smp reaches a fifteenth of clk_core's registers, so its tree is shallower and the
 # crossing registers would see the difference as skew. Buffers at the clk_smp port

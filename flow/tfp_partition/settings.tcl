@@ -36,6 +36,9 @@ set cts_buffer_distance 100
 set balance_buffer sg13g2_buf_4
 set balance_step 0.1                    ;# ns, one balance buffer at the slow corner
 set balance_buffer_limit 12
+# Leaves more than the window ahead of the latest register get a buffer (leaf trim).
+set trim_window 0.35                    ;# ns at the slow corner, for 0.6 ns flat
+set trim_buffer sg13g2_buf_2
 set setup_margin 0.1                    ;# ns, for the hold buffers that follow
 set hold_margin 0.04
 
@@ -43,4 +46,5 @@ set hold_margin 0.04
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.05
+set route_setup_buffering 1                 ;# setup repair at global route may buffer
 set route_threads 8

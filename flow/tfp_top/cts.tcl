@@ -195,6 +195,26 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_tree
+
+# ROOT BUFFER
+# The clk_core port drove every tree root and the muxes' test inputs over long wires,
+# 265 fF, and its 0.43 ns ramp cost the first stage 0.16 ns more (run top-signoff-6).
+# A large buffer beside the port now drives them all. It goes in after the tree
+# builder, which builds nothing below a net that already holds a buffer (CTS-0105).
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $branch_buffer -net clk_core \
+  -location [list [expr {double([$port_box xMin]) / $units}] [expr {double([$port_box yMax]) / $units + 5}]] \
+  -buffer_name clk_core_root -net_name clk_core_root
+set root_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+set core_net [[$root_buffer findITerm X] getNet]
+$core_net setSigType CLOCK
+
+# LEAF TRIM
+foreach clock {clk_core clk_apb clk_ro} {
+  trim_early_leaves $clock $trim_window $trim_buffer
+}
+detailed_placement
+estimate_parasitics -placement
 set tree_roots [lmap iterm [$core_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
@@ -224,7 +244,9 @@ proc pad_to {pins measured clock target} {
   set step $balance_step
   set count 0
   set now [arrival $measured $clock]
-  set share 0.8
+  # The first batch assumes balance_step a buffer, which can be short by a third, so
+  # it takes only part of the way (one such batch overshot by 0.27 ns, run top-final-3).
+  set share 0.6
   while {$target - $now > $step / 2 && $count < $balance_buffer_limit} {
     lassign [lmap value [lrange [[lindex $pins 0] getAvgXY] 1 2] {expr {double($value) / $units}}] x y
     set batch [expr {max(1, int($share * ($target - $now) / $step + 0.5))}]
@@ -333,10 +355,24 @@ $smp_net setSigType CLOCK
 [$adc_driver findITerm A] connect $smp_net
 lappend branch_nets $smp_net
 
+# clk_core leaves the hub through its own repeater, delayed to the clk_smp repeater's
+# output, so that both clocks set out for the partitions together and each branch
+# only makes up for its own length.
+set core_hub [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] clk_core_hub]
+$core_hub setLocation {*}[$smp_mux getLocation]
+$core_hub setPlacementStatus PLACED
+[$core_hub findITerm A] connect $hub_net
+set core_hub_net [odb::dbNet_create $block clk_core_hub]
+$core_hub_net setSigType CLOCK
+[$core_hub findITerm X] connect $core_hub_net
+lappend branch_nets $core_hub_net
+estimate_parasitics -placement
+pad_to [list [$core_hub findITerm A]] [$core_hub findITerm X] clk_core [arrival [$smp_hub findITerm X] clk_smp]
+
 # PARTITION BRANCHES
 dict for {name pin} $block_pins {
   lassign $pin clock iterm
-  add_branch [string map {/ _ . _} $name] [expr {$clock eq "clk_smp" ? $smp_net : $hub_net}] [list $iterm]
+  add_branch [string map {/ _ . _} $name] [expr {$clock eq "clk_smp" ? $smp_net : $core_hub_net}] [list $iterm]
 }
 estimate_parasitics -placement
 
@@ -381,10 +417,59 @@ foreach iterm [concat [lmap pin [dict values $block_pins] {lindex $pin 1}] [$adc
 
 # SRAMS
 # The plan lets an SRAM clock lead its domain's registers by up to 0.4 ns, which helps
-# the read path and the input hold.
+# the read path and the input hold. The SRAM's hold time is 0.95 ns at the slow
+# corner, so each port's clock also leads the registers that launch into that port's
+# inputs: balanced to the domain's mean alone, the FIFO's write clock came 0.4 ns after
+# the register that drives A_DIN[29] and missed hold by 0.164 ns (run top-signoff-6).
+proc launch_arrivals {iterm clock} {
+  set inst [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set inputs {}
+  foreach other [$inst getITerms] {
+    set name [[$other getMTerm] getName]
+    if {[string index $name 0] ne $port || ![$other isInputSignal] || [string match *CLK $name]} continue
+    if {[$other getNet] eq "NULL"} continue
+    lappend inputs $other
+  }
+  # The launching registers are found backward through at most six gates.
+  set arrivals {}
+  set seen [dict create]
+  set front $inputs
+  for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach input $front {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[dict exists $seen [$cell getName]]} continue
+      dict set seen [$cell getName] 1
+      set clock_pin [$cell findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        set time [clock_pin_arrival [sta_pin $clock_pin] $clock]
+        if {$time ne ""} {
+          lappend arrivals [expr {$time - [clock_source_arrival $clock]}]
+        }
+        continue
+      }
+      foreach other [$cell getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+          lappend next $other
+        }
+      }
+    }
+    set front $next
+  }
+  return $arrivals
+}
 dict for {name pin} $sram_pins {
   lassign $pin clock root iterm
-  attach_to_tree $iterm $clock $root [expr {[mean [register_clock_arrivals $clock]] - $sram_clock_lead}]
+  set target [expr {[mean [register_clock_arrivals $clock]] - $sram_clock_lead}]
+  set launches [launch_arrivals $iterm $clock]
+  if {[llength $launches] > 0} {
+    set target [expr {min($target, [lmin $launches] - $sram_clock_lead)}]
+  }
+  puts "[$iterm getName]: [llength $launches] launching registers, target [format %.3f $target] ns"
+  attach_to_tree $iterm $clock $root $target
 }
 
 # CLOCK MUX TEST INPUTS

@@ -54,9 +54,88 @@ place_macro -macro_name [partition 2] -location [list $p2_x $y0] -orientation MY
 place_macro -macro_name [partition 3] -location [list $p2_x $p3_y] -orientation R180
 
 # CHANNELS
+# The strip between the notch and P0 and P1 is blocked, but for the segments of rows
+# below (ENTRY ROWS).
+proc pin_span {inst pattern} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([tcl::mathfunc::min {*}$xs]) / $units}] [expr {double([tcl::mathfunc::max {*}$xs]) / $units}]]
+}
+
+# ENTRY ROWS
+# Each ADC port above P0 and P1 needs its buffer between the port and the partition's
+# pin, and the nets from P0's core-side pins leave the channel between P0 and P1 at its
+# north end, where their repair buffers must stand. These nets and P0's clock branches
+# then run east along the strip to the top region. Rows are laid in the strip over the
+# ADC pins of P0 and over the stretch from the channel's mouth to the top region, which
+# holds P1's ADC pins, from two rows above the partitions' edge to the notch.
+set entry_margin 10.0
+set segments {}
+foreach index {0 1} {
+  lassign [pin_span [$block findInst [partition $index]] adc_data*] low high
+  lappend segments [list [expr {$low - $entry_margin}] [expr {$high + $entry_margin}]]
+}
+set mouth_x0 [expr {$x0 + $partition_width}]
+lappend segments [list [expr {$mouth_x0 - 4 * $entry_margin}] $notch_x1]
+set merged {}
+foreach segment [lsort -real -index 0 $segments] {
+  lassign $segment low high
+  set low [expr {max($x0, $low)}]
+  if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $low $high]
+  }
+}
+set entry_segments $merged
+set strip_y0 [expr {$y0 + $partition_height}]
+set from $x0
+foreach segment $entry_segments {
+  lassign $segment low high
+  if {$low > $from} {
+    create_blockage -region [list $from $strip_y0 $low $p3_y]
+  }
+  set from $high
+}
+if {$notch_x1 > $from} {
+  create_blockage -region [list $from $strip_y0 $notch_x1 $p3_y]
+}
 create_blockage -region [list [expr {$x0 + $partition_width}] $y0 $p1_x [expr {$y0 + $partition_height}]]
-create_blockage -region [list $x0 [expr {$y0 + $partition_height}] $notch_x1 $p3_y]
 create_blockage -region [list $p2_x [expr {$y0 + $partition_height}] $x1 $p3_y]
+
+proc add_level_rows {} {
+  global entry_segments strip_y0 p3_y y0
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set rows [$block getRows]
+  set site [[lindex $rows 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core_y0 [[$block getCoreArea] yMin]
+  set orients {}
+  foreach row $rows {
+    dict set orients [expr {(([[$row getBBox] yMin] - $core_y0) / $row_height) % 2}] [$row getOrient]
+  }
+  set first [expr {int(ceil((round($strip_y0 * $units) - $core_y0) / double($row_height))) + 2}]
+  set last [expr {int(floor((round($p3_y * $units) - $core_y0) / double($row_height))) - 1}]
+  set count 0
+  foreach segment $entry_segments {
+    lassign $segment low high
+    set x [expr {$site_width * int(ceil(round($low * $units) / double($site_width)))}]
+    set sites [expr {int((round($high * $units) - $x) / $site_width)}]
+    for {set index $first} {$index <= $last} {incr index} {
+      odb::dbRow_create $block ENTRY_ROW_${count} $site $x [expr {$core_y0 + $index * $row_height}] \
+        [dict get $orients [expr {$index % 2}]] HORIZONTAL $sites $site_width
+      incr count
+    }
+  }
+  puts "entry rows: $count rows in [llength $entry_segments] segments"
+}
 
 # EVENT FIFO
 # Both SRAMs have their pins on one long edge. The lower one (MX) faces up and the

@@ -9,11 +9,8 @@ set channel_y 26.46                     ;# along the notch and between P2 and P3
 # The spine is wider than the plan's 140 um: at 140 um its north part, where the
 # core-side nets of P1 and P2 join the south-edge I/O, overflowed (run top-route-1).
 set spine 192.0                         ;# 400 sites
-# The top region keeps the notch about as wide as before the partitions and the spine
-# grew. At 1209.6 um the notch grew to 1,527 um, and the buffers at P0's core-side pins
-# lay 560 sites from the nearest row, beyond the legalizer's reach (DPL-0036).
-set top_region 1367.04                  ;# from the notch east edge to P3, 2848 sites
 set core_margin {3.78 4.8}              ;# y, x
+set notch_share 0.40                    ;# of the die's width, from its west edge
 set halo 15.0
 set fifo_channel 40.0
 set corner_keepout 40.0                  ;# um, no cells at P1's north-east corner
@@ -23,7 +20,12 @@ regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $lef] -> partition_width partit
 close $lef
 set core_width [expr {3 * $partition_width + $channel_x + $spine}]
 set core_height [expr {2 * $partition_height + $channel_y}]
-set notch_width [expr {2 * $partition_width + $channel_x + $spine - $top_region}]
+# The notch's east edge lands on the site grid, and the top region takes what is left
+# between it and P3.
+set site_width 0.48
+set die_width [expr {$core_width + 2 * [lindex $core_margin 1]}]
+set notch_width [expr {$site_width * round(($notch_share * $die_width - [lindex $core_margin 1]) / $site_width)}]
+set top_region [expr {2 * $partition_width + $channel_x + $spine - $notch_width}]
 set notch_height [expr {$partition_height}]
 
 # Utilization counts the notch and the plain channels as blocked.
@@ -32,7 +34,7 @@ set blocked_area [expr {$notch_width * ($notch_height + $channel_y) + $channel_x
 
 # PLACEMENT
 set place_density 0.55
-set port_buffers 0                      ;# the ADC ports stand in the blocked channels
+set port_buffers 1
 set place_routability 0
 
 # SCAN
@@ -57,6 +59,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 set route_setup_margin 0.05
+set route_setup_buffering 0                 ;# setup repair at global route may buffer
 set route_threads 8
 # Detailed routing at the spine's north end needed more than ten iterations (run
 # top-dr-1: 144 violations after 10, 4 after 20).
@@ -75,7 +78,15 @@ set branch_grid 20                      ;# um, cells of the branch routing grid
 set balance_buffer sg13g2_buf_4
 set balance_step 0.1                    ;# ns, one balance buffer at the slow corner
 set balance_buffer_limit 40
+# Leaves more than the window ahead of the latest register get a buffer (leaf trim).
+set trim_window 0.35                    ;# ns at the slow corner, for 0.6 ns flat
+set trim_buffer sg13g2_buf_2
 set balance_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+# The top's long clock branches run on the upper layers. Sign-off's extraction read a
+# 700 um repeater span at 0.17 to 0.19 ns where the flow's clock wire estimated 0.36
+# (run top-signoff-6), and the balance built on it left the partitions' pins 0.22 ns
+# apart. Metal4's resistance and capacitance per um come within 15% of the extraction.
+set clock_wire_rc {0.000631 0.000166}   ;# kohm/um, pF/um
 set sram_clock_lead 0.2                 ;# ns, SRAM clocks ahead of their domain's registers
 set setup_margin 0.1                    ;# ns, for the hold buffers that follow
 set hold_margin 0.04
