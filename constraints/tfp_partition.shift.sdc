@@ -26,11 +26,11 @@ set_timing_derate -late 1.05
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set scan_outside [at_mean_arrival clk_scan]
+set shift_outside [at_mean_arrival clk_scan]
 
-set scan_inputs [get_ports {adc_data* cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready scan_in*}]
-set_input_delay {*}$scan_outside -max 16.0 $scan_inputs
-set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+set shift_inputs [get_ports {adc_data* cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready scan_in*}]
+set_input_delay {*}$shift_outside -max 16.0 $shift_inputs
+set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
 
-set_output_delay {*}$scan_outside -max 16.0 [all_outputs]
-set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+set_output_delay {*}$shift_outside -max 16.0 [all_outputs]
+set_output_delay {*}$shift_outside -min 0.0 [all_outputs]

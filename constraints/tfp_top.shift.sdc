@@ -31,12 +31,12 @@ set_timing_derate -late 1.05
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set scan_outside [at_mean_arrival clk_scan]
+set shift_outside [at_mean_arrival clk_scan]
 
-set scan_inputs [get_ports {adc_data* ro_ready apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb* apb_pprot* sync_in scan_in*}]
-set_input_delay {*}$scan_outside -max 16.0 $scan_inputs
-set_input_delay {*}$scan_outside -min 0.0 $scan_inputs
+set shift_inputs [get_ports {adc_data* ro_ready apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb* apb_pprot* sync_in scan_in*}]
+set_input_delay {*}$shift_outside -max 16.0 $shift_inputs
+set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
 
-set scan_outputs [get_ports {ro_data* ro_valid apb_prdata* apb_pready apb_pslverr scan_out*}]
-set_output_delay {*}$scan_outside -max 16.0 $scan_outputs
-set_output_delay {*}$scan_outside -min 0.0 $scan_outputs
+set shift_outputs [get_ports {ro_data* ro_valid apb_prdata* apb_pready apb_pslverr scan_out*}]
+set_output_delay {*}$shift_outside -max 16.0 $shift_outputs
+set_output_delay {*}$shift_outside -min 0.0 $shift_outputs
