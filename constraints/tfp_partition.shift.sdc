@@ -4,6 +4,19 @@ create_clock -name clk_scan -period 40.0 [get_ports {clk_core clk_smp}]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
+# SKEW BETWEEN THE CLOCK PINS
+# At the top the test clock reaches clk_smp through the sample mux's test input and a
+# branch of its own, so either pin may lead the other by 0.25 ns. Sign-off refuses a
+# source latency on a port, so clk_scan gets -0.125 ns early and 0.125 ns late: between
+# the two pins' trees the whole spread counts, and inside each tree clock reconvergence
+# removes it. Port paths see the whole spread too, because the timer takes no
+# reconvergence credit against a delay's reference pin. Timing views are written
+# without it (TIMING_VIEW set), because the top times its own branches.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_clock_latency -source -early -0.125 [get_clocks clk_scan]
+  set_clock_latency -source -late 0.125 [get_clocks clk_scan]
+}
+
 # MODE
 # Shift mode holds scan_en high, which selects the scan input of every flop and opens
 # every clock gate.

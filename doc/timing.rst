@@ -278,11 +278,64 @@ on ``clk_smp``, so only paths between the two clocks see it, in setup and in
 hold. Together with at most 0.35 ns between the partition's own trees at the
 crossing registers, the skew stays within the 0.6 ns target.
 
-In shift both pins carry ``clk_scan`` and no allowance is set. The scan
-stitching puts a lockup latch after each clock's segment of a chain, so every
-chain step from one tree to the other has half a test period of hold margin.
-Functional paths between the trees are still timed in shift, but they capture
-nothing while ``scan_en`` is high.
+Skew between the clock pins in shift
+------------------------------------
+
+In shift both pins carry ``clk_scan``. At the top the ``clk_core`` pin is fed
+from the hub over the partition's own branch, and the ``clk_smp`` pin through
+the sample mux's test input, the sample hub and a branch of its own. We close
+hold inside the partition with an allowance of 0.25 ns either way, as in
+functional mode, derived from the top's shift tree at the slow corner (run
+shift-skew-1):
+
+* The two branches share the path from the ``clk_core`` port to the hub's last
+  buffer, about 1.0 ns, whose early and late spread clock reconvergence
+  removes.
+* From the hub each branch runs 1.5 to 1.7 ns to its pin.
+* With 5% early and late derates on both, the pins differ by 0.15 to 0.17 ns
+  even where their nominal delays match.
+* That leaves 0.08 to 0.10 ns for the nominal mismatch between the two
+  branches of one instance, the less the longer they are. The top's tree must
+  hold this at every instance.
+
+The signed-off partition takes no more than this. With 0.25 ns its
+register-to-register paths keep 0.03 ns of hold at the fast corner, on the
+capture units' paths into the trigger queue, and with 0.30 ns they miss by
+0.02 ns.
+
+Sign-off refuses a source latency on a port, so the shift constraints set it
+on ``clk_scan``, -0.125 ns early and +0.125 ns late. The two pins start
+separate trees, so a path from one tree to the other sees the whole 0.25 ns
+either way, while clock reconvergence removes it inside one tree. Port paths
+see the whole spread too, because the timer takes no reconvergence credit
+between an input or output delay's reference pin and the register. Scan chain
+steps between the trees pass a lockup latch, which gives them half a test
+period of hold margin, and functional paths between them capture nothing while
+``scan_en`` is high. Both are timed all the same.
+
+The flat clock check (``make flat-clocks``) measures the allowance on the
+assembled block. For each partition instance and corner in shift it times
+each pin at the input of the nearest cell on its net. It takes the late
+arrival at ``clk_smp`` against the early one at ``clk_core``, and the reverse,
+less the reconvergence pessimism of the path that they share, and fails where
+either exceeds the spread that the partition's shift constraints set. It reads
+that spread from the constraint file, so the two cannot drift apart.
+
+On the top of run top-final-3 the check passes at the typical and fast corners
+(0.170 ns at most) and fails at slow on two instances: P1's ``clk_smp`` pin
+trails by 0.266 ns and P3's leads by 0.257 ns (run shift-skew-1). Their
+nominal mismatches of 0.098 and 0.088 ns must come down by 16 and 7 ps in the
+top's next build. With the allowance, the partition of run partition-route-11
+meets hold on every register path in shift but misses at its inputs, by
+0.071 ns at slow, 0.115 ns at typical and 0.192 ns at fast, on 35 to 78 ports.
+It must be built again with that much more hold repair at its inputs.
+
+The flat shift hold misses of P0 and P1 in run own-checks-4 (-0.422 and
+-0.570 ns at slow) do not come from this skew. They are the paths from the
+top's ``adc_data`` ports, whose shift budget counts from the top's mean clock
+arrival, into the capture registers, which the test clock reaches 0.61 and 0.76 ns
+later. No register-to-register path of any partition misses
+hold in shift flat (run shift-skew-1).
 
 Exceptions
 ----------
