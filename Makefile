@@ -286,6 +286,15 @@ flat-clocks-bad-input:
 	  FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(BUILD)/flat-clocks-bad/run \
 	  scripts/flat_timing/run.sh clocks > $(BUILD)/flat-clocks-bad/run.txt
 	grep -q '^FAIL func slow clk_smp skew' $(BUILD)/flat-clocks-bad/run.txt
+	tclsh tests/cases/flat_smp_delay.tcl $(BUILD)/signoff/tfp_top/layout/final.v \
+	  $(BUILD)/signoff/tfp_top/parasitics $(BUILD)/flat-clocks-bad/shift 1
+	! FLAT_TOP_NETLIST=$(BUILD)/flat-clocks-bad/shift/tfp_top.v FLAT_TOP_PARASITICS=$(BUILD)/flat-clocks-bad/shift/parasitics \
+	  FLAT_MODES=shift FLAT_CORNERS=slow FLAT_OUT=$(BUILD)/flat-clocks-bad/shift/run \
+	  scripts/flat_timing/run.sh clocks > $(BUILD)/flat-clocks-bad/shift/run.txt
+	grep -q '^FAIL shift slow clk_scan u_partition_2 clk_smp after clk_core' $(BUILD)/flat-clocks-bad/shift/run.txt
+	! tclsh scripts/flat_timing/verdict.tcl clocks $(BUILD)/flat-clocks-bad/shift/run shift slow \
+	  constraints/tfp_partition.func.sdc > $(BUILD)/flat-clocks-bad/shift/no-allowance.txt
+	grep -q 'sets no early and late source latency on clk_scan' $(BUILD)/flat-clocks-bad/shift/no-allowance.txt
 
 hold-buffers-bad-input: $(BUILD)/tfp_partition/eco.odb
 	mkdir -p $(BUILD)/hold-buffers-bad

@@ -318,6 +318,91 @@ if {[catch {
     record sram_ports_skew [format %.3f $worst_macro]
   }
 
+  # PIN SKEW IN SHIFT
+  # The test clock reaches each partition's clk_core pin over the hub's branch and its
+  # clk_smp pin through the sample mux's test input, and the partition's shift constraints
+  # allow the two pins a bounded skew. Each pin is timed at the nearest cell on its net.
+  # Late against early, less the pessimism of the path that the two branches share, is
+  # what the partition sees through its source latency on clk_smp.
+  proc clock_path {pin clock side} {
+    set best {}
+    foreach edge {rise fall} {
+      set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> found] || $found ne $clock} continue
+        set time [expr {1e9 * [$path arrival]}]
+        if {$best ne "" && ($side eq "max" ? $time <= [lindex $best 0] : $time >= [lindex $best 0])} continue
+        set names {}
+        foreach other [$path pins] {
+          lappend names [get_full_name $other]
+        }
+        set best [list $time $names]
+      }
+      $paths finish
+    }
+    return $best
+  }
+
+  proc common_pessimism {late early clock} {
+    set early_pins [lindex $early 1]
+    foreach name [lindex $late 1] {
+      if {$name ni $early_pins} continue
+      set pin [sta::find_pin $name]
+      set high [clock_path $pin $clock max]
+      set low [clock_path $pin $clock min]
+      if {$high eq "" || $low eq ""} {
+        return ""
+      }
+      return [list $name [expr {[lindex $high 0] - [lindex $low 0]}]]
+    }
+    return ""
+  }
+
+  if {$::env(FLAT_MODE) eq "shift"} {
+    foreach partition $partitions {
+      set timed {}
+      foreach pin_name {clk_core clk_smp} {
+        set nearest {}
+        foreach pin [get_pins -of_objects [get_nets $partition/$pin_name]] {
+          if {![$pin is_leaf] || ![$pin is_load]} continue
+          set name [get_full_name $pin]
+          set late [clock_path $pin clk_scan max]
+          set early [clock_path $pin clk_scan min]
+          if {$late eq "" || $early eq ""} {
+            problem "no clk_scan arrival at $name"
+            continue
+          }
+          if {$nearest eq "" || [lindex $late 0] < [lindex $nearest 1 0]} {
+            set nearest [list $name $late $early]
+          }
+        }
+        if {$nearest eq ""} {
+          problem "no cell on the $pin_name pin of $partition is reached by clk_scan"
+          continue
+        }
+        dict set timed $pin_name $nearest
+        lassign $nearest name late early
+        record pin_arrival $partition $pin_name $name [format %.3f [lindex $early 0]] [format %.3f [lindex $late 0]]
+      }
+      if {[dict size $timed] < 2} continue
+      lassign [dict get $timed clk_core] core_name core_late core_early
+      lassign [dict get $timed clk_smp] smp_name smp_late smp_early
+      set trail [common_pessimism $smp_late $core_early clk_scan]
+      set lead [common_pessimism $core_late $smp_early clk_scan]
+      if {$trail eq "" || $lead eq ""} {
+        problem "the clk_core and clk_smp pins of $partition share no clock path"
+        continue
+      }
+      lassign $trail trail_common trail_pessimism
+      lassign $lead lead_common lead_pessimism
+      set after [expr {[lindex $smp_late 0] - [lindex $core_early 0] - $trail_pessimism}]
+      set before [expr {[lindex $core_late 0] - [lindex $smp_early 0] - $lead_pessimism}]
+      record pin_skew $partition trail [format %.3f $after] $trail_common [format %.3f $trail_pessimism]
+      record pin_skew $partition lead [format %.3f $before] $lead_common [format %.3f $lead_pessimism]
+    }
+  }
+
   record done 1
 } message]} {
   puts "FLAT ERROR $message"

@@ -15,6 +15,7 @@ top_parasitics=${FLAT_TOP_PARASITICS:-build/signoff/tfp_top/parasitics}
 partition_parasitics=${FLAT_PARTITION_PARASITICS:-build/signoff/tfp_partition/parasitics}
 sdc_func=${FLAT_SDC_FUNC:-constraints/tfp_top.func.sdc}
 sdc_shift=${FLAT_SDC_SHIFT:-constraints/tfp_top.shift.sdc}
+partition_sdc_shift=${FLAT_PARTITION_SDC_SHIFT:-constraints/tfp_partition.shift.sdc}
 out=${FLAT_OUT:-build/flat_timing/$check}
 read -r -a corners <<< "${FLAT_CORNERS:-slow typ fast}"
 read -r -a modes <<< "${FLAT_MODES:-func shift}"
@@ -115,4 +116,4 @@ wait
 echo "flat $check: $((SECONDS - start)) s for ${#modes[@]} modes at ${#corners[@]} corners"
 
 # VERDICT
-tclsh scripts/flat_timing/verdict.tcl "$check" "$out" "${modes[*]}" "${corners[*]}"
+tclsh scripts/flat_timing/verdict.tcl "$check" "$out" "${modes[*]}" "${corners[*]}" "$partition_sdc_shift"

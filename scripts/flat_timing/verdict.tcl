@@ -1,4 +1,4 @@
-lassign $argv check out modes corners
+lassign $argv check out modes corners partition_shift_sdc
 set failures 0
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 
@@ -16,6 +16,33 @@ proc number {value} {
 set skew_limit 0.6
 set partition_insertion_limit 3.0
 set port_insertion_limit 5.1
+
+# The partition's shift constraints give clk_scan an early and a late source latency. Its
+# two clock pins carry that clock over separate branches of the top, so either pin may
+# lead the other by the spread between the two, which the top must hold.
+proc pin_allowance {file} {
+  if {![file readable $file]} {
+    fail "the partition's shift constraints $file cannot be read"
+    return ""
+  }
+  set found {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {![regexp {set_clock_latency} $line]} continue
+    if {![regexp {^\s*set_clock_latency -source -(early|late) (\S+) \[get_clocks clk_scan\]\s*$} $line -> side value]
+        || ![number $value] || [dict exists $found $side]} {
+      fail "clock latency line in $file not understood: [string trim $line]"
+      continue
+    }
+    dict set found $side $value
+  }
+  close $in
+  if {![dict exists $found early] || ![dict exists $found late]} {
+    fail "$file sets no early and late source latency on clk_scan"
+    return ""
+  }
+  return [format %.3f [expr {[dict get $found late] - [dict get $found early]}]]
+}
 
 # COVERAGE
 if {$modes ne "func shift" || $corners ne "slow typ fast"} {
@@ -191,8 +218,13 @@ if {$check eq "clocks"} {
     }
   }
 
+  set allowance ""
+  if {"shift" in $modes} {
+    set allowance [pin_allowance $partition_shift_sdc]
+  }
+
   puts $table ""
-  puts $table [format "%-6s %-6s %-9s %-26s %8s %8s" mode corner clock figure value_ns limit_ns]
+  puts $table [format "%-6s %-6s %-9s %-36s %8s %8s" mode corner clock figure value_ns limit_ns]
   foreach mode $modes {
     foreach corner $corners {
       set name $mode.$corner
@@ -207,6 +239,14 @@ if {$check eq "clocks"} {
             [figure $name insertion_partition $clock $partition] $partition_insertion_limit]
         }
       }
+      if {$mode eq "shift" && $allowance ne ""} {
+        foreach partition $partitions {
+          foreach {side direction} {after trail before lead} {
+            lappend judged [list clk_scan "$partition clk_smp $side clk_core" \
+              [figure $name pin_skew $partition $direction] $allowance]
+          }
+        }
+      }
       if {$mode eq "func"} {
         set crossing [figure $name crossing all]
         if {$crossing ne ""} {
@@ -216,7 +256,7 @@ if {$check eq "clocks"} {
       }
       foreach item $judged {
         lassign $item clock label value limit
-        puts $table [format "%-6s %-6s %-9s %-26s %8s %8s" $mode $corner $clock $label $value $limit]
+        puts $table [format "%-6s %-6s %-9s %-36s %8s %8s" $mode $corner $clock $label $value $limit]
         judge "$mode $corner $clock $label" $value $limit 0
       }
 
@@ -229,6 +269,12 @@ if {$check eq "clocks"} {
       if {[dict exists $rows $name crossing_pair]} {
         lassign [lindex [dict get $rows $name crossing_pair] 0] value launch capture
         puts "NOTE $mode $corner worst crossing pair $value ns, $launch to $capture (reported)"
+      }
+      if {[dict exists $rows $name pin_arrival]} {
+        foreach fields [dict get $rows $name pin_arrival] {
+          lassign $fields partition pin_name cell early late
+          puts "NOTE $mode $corner $partition $pin_name pin at $cell, early $early ns, late $late ns (reported)"
+        }
       }
       if {[dict exists $rows $name sram_ports_skew]} {
         puts "NOTE $mode $corner ring SRAM A_CLK to B_CLK [lindex [dict get $rows $name sram_ports_skew] 0] ns (reported)"

@@ -1,12 +1,15 @@
-lassign $argv netlist parasitics out
+lassign $argv netlist parasitics out stages
 set partition u_partition_2
-set stages 4
+if {$stages eq ""} {
+  set stages 4
+}
 set cell sg13g2_dlygate4sd3_1
 file mkdir $out/parasitics
 
 # NETLIST
 # A chain of delay cells is put between the top's clk_smp net and one partition's clk_smp
-# pin, so that this partition's sample clock trails the other three by about 2 ns.
+# pin, so that this partition's sample clock trails the other three, by about 2 ns with
+# the four stages that the functional case takes.
 set in [open $netlist]
 set text [read $in]
 close $in
