@@ -295,12 +295,12 @@ shift-skew-1):
 * With 5% early and late derates on both, the pins differ by 0.15 to 0.17 ns
   even where their nominal delays match.
 * That leaves 0.08 to 0.10 ns for the nominal mismatch between the two
-  branches of one instance, the less the longer they are. The top's tree must
-  hold this at every instance.
+  branches of one instance, less where the branches are longer. The top's
+  tree must hold this at every instance.
 
-The signed-off partition takes no more than this. With 0.25 ns its
-register-to-register paths keep 0.03 ns of hold at the fast corner, on the
-capture units' paths into the trigger queue, and with 0.30 ns they miss by
+The signed-off partition takes no more than this (run shift-skew-1). With
+0.25 ns its register-to-register paths keep 0.03 ns of hold at the fast corner, on
+the capture units' paths into the trigger queue, and with 0.30 ns they miss by
 0.02 ns.
 
 Sign-off refuses a source latency on a port, so the shift constraints set it
@@ -314,28 +314,28 @@ period of hold margin, and functional paths between them capture nothing while
 ``scan_en`` is high. Both are timed all the same.
 
 The flat clock check (``make flat-clocks``) measures the allowance on the
-assembled block. For each partition instance and corner in shift it times
-each pin at the input of the nearest cell on its net. It takes the late
-arrival at ``clk_smp`` against the early one at ``clk_core``, and the reverse,
-less the reconvergence pessimism of the path that they share, and fails where
-either exceeds the spread that the partition's shift constraints set. It reads
-that spread from the constraint file, so the two cannot drift apart.
+assembled block. For each partition instance and corner in shift it times each
+pin at the input of the nearest cell on its net. It takes the late arrival at
+``clk_smp`` against the early one at ``clk_core``, and the reverse, less the
+reconvergence pessimism of the path that they share, and fails where either
+exceeds the spread that the partition's shift constraints set. It reads that
+spread from the constraint file, so the two cannot drift apart.
 
 On the top of run top-final-3 the check passes at the typical and fast corners
 (0.170 ns at most) and fails at slow on two instances: P1's ``clk_smp`` pin
 trails by 0.266 ns and P3's leads by 0.257 ns (run shift-skew-1). Their
 nominal mismatches of 0.098 and 0.088 ns must come down by 16 and 7 ps in the
 top's next build. With the allowance, the partition of run partition-route-11
-meets hold on every register path in shift but misses at its inputs, by
-0.071 ns at slow, 0.115 ns at typical and 0.192 ns at fast, on 35 to 78 ports.
+meets hold on every register path in shift but misses at its inputs, by 0.071
+ns at slow, 0.115 ns at typical and 0.192 ns at fast, on 35 to 78 endpoints.
 It must be built again with that much more hold repair at its inputs.
 
-The flat shift hold misses of P0 and P1 in run own-checks-4 (-0.422 and
--0.570 ns at slow) do not come from this skew. They are the paths from the
-top's ``adc_data`` ports, whose shift budget counts from the top's mean clock
-arrival, into the capture registers, which the test clock reaches 0.61 and 0.76 ns
-later. No register-to-register path of any partition misses
-hold in shift flat (run shift-skew-1).
+The flat shift hold misses of P0 and P1 in run own-checks-4 (-0.422 and -0.570
+ns at slow) do not come from this skew. They are the paths from the top's
+``adc_data`` ports, whose shift budget counts from the top's mean clock
+arrival, into the capture registers, which the test clock reaches 0.61 and
+0.76 ns later. No register-to-register path of any partition misses hold in
+shift flat (run shift-skew-1).
 
 Exceptions
 ----------
