@@ -1,4 +1,4 @@
-include = "signoff/tfp_partition.limits.toml"
+include = ["signoff/tfp_partition.limits.toml", "signoff/tfp_partition.feed.toml"]
 design = "designs/tfp_partition.json"
 
 # clk_smp rises on every second clk_core edge, and the constraints time the two as one clock.

@@ -1,4 +1,4 @@
-include = "signoff/tfp_top.limits.toml"
+include = ["signoff/tfp_top.limits.toml", "signoff/tfp_top.feed.toml"]
 design = "designs/tfp_top.json"
 
 [files]
