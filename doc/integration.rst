@@ -66,7 +66,38 @@ Power
 The block has one supply, VDD at 1.2 V, with VSS. The chip grid connects to
 the block's TopMetal2 straps at the east edge and at the south arm's west
 edge, and to its TopMetal1 straps at the south edge and at the east arm's
-north edge. The notch's edges carry no supply connection.
+north edge. The notch's edges carry no supply connection. Every strap is
+4 um wide and ends on the block's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - VDD straps, centres (um)
+     - VSS straps, centres (um)
+   * - East, x = 4,004.16
+     - TopMetal2
+     - 43, y = 31.78 to 2,148.58
+     - 44, y = 15.78 to 2,182.98
+   * - South arm's west, x = 0
+     - TopMetal2
+     - 22, y = 31.78 to 1,090.18
+     - 22, y = 15.78 to 1,074.18
+   * - South, y = 0
+     - TopMetal1
+     - 3, x = 2,603.2 to 2,704.0
+     - 4, x = 1,276.8 and 2,587.2 to 2,688.0
+   * - East arm's north, y = 2,188.62
+     - TopMetal1
+     - 27, x = 1,393.6 to 2,704.0
+     - 26, x = 1,428.0 to 2,688.0
+
+Straps of one net are 50.4 um apart. On the workload the block draws
+129.4 mW at the typical corner, 108 mA (run top-signoff-6). Sign-off holds
+every strap end at the supply, and from there the static drop inside the
+block is at most 2.47 mV, 0.21% (runs ir-feed-1 and ir-feed-3). The chip
+grid's own drop up to the block's edges is not part of that figure.
 
 Software
 --------

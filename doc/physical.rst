@@ -197,6 +197,10 @@ the macro grid uses 2 um straps at a 12 um pitch. The pitch must be below the
 height of the shortest supply pin region, which is ``VDDARRAY!`` of the
 64x64 SRAM at 18.9 um, so that each region gets a strap of its own net.
 
+In the top, every TopMetal2 strap that crosses one of these pins joins it, so
+each TopMetal1 pin is fed every 50.4 um along its length. These landings are
+the partition's feed points at sign-off (see IR drop below).
+
 Top floorplan
 -------------
 
@@ -331,6 +335,137 @@ iterations 10 to 13 taking about 25 minutes each. The top's floorplan now
 keeps cells out of a square 40 um beyond P1's north-east corner and its
 halos (``corner_keepout``), so that the turning nets meet no pins there, and
 its final stage allows 30 iterations.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% of the 1.2 V supply on each
+rail, 36 mV. A cell in a partition sees the top's drop at the partition's
+pins plus the partition's own, so the limits give each level 1.5% (18 mV).
+Sign-off judges each level on its own layout at the workload's power, at the
+typical corner, with ideal supplies at the feed points that its
+configuration gives.
+
+Feed points
+~~~~~~~~~~~
+
+TopMetal2 is the kit's top layer, so the chip grid reaches the block only at
+its edges. The integration notes (Power) name the edges:
+
+* At the top, the TopMetal2 straps at the east edge and at the south arm's
+  west edge, and the TopMetal1 straps at the south edge and at the east arm's
+  north edge. These are the strap ends that lie on the die's edge, 95 on VDD
+  and 96 on VSS. TopMetal1 reaches the south edge only in the spine (three
+  straps of each net) and in the channel between P0 and P1 (one VSS strap).
+  The notch's edges lie inside the die and carry no feed.
+* In a partition, each crossing of a top TopMetal2 strap with a TopMetal1 pin
+  of the same net. P0, P1 and P2 see the same points, 525 on VDD and 550 on
+  VSS. In P3 (R180) they lie 8.26 um further north in the partition's
+  coordinates, and one more VSS strap crosses (575 points). The two sets give
+  the same drop within 3 uV (runs ir-feed-2 and ir-feed-3). We give sign-off
+  those of P3, whose drop is the larger.
+
+``flow/feed_points.tcl`` writes both lists from the top's routed database
+into ``signoff/tfp_top.feed.toml`` and ``signoff/tfp_partition.feed.toml``,
+which the two configurations include::
+
+   ODB=build/tfp_top/final.odb OUT=signoff/tfp_top.feed.toml \
+     openroad -no_splash -exit flow/feed_points.tcl
+   ODB=build/tfp_top/final.odb INSTANCE=u_partition_3 \
+     OUT=signoff/tfp_partition.feed.toml openroad -no_splash -exit flow/feed_points.tcl
+
+A point that lies on no wire of its net stops sign-off's IR check, so the
+lists must be written again when the grid or the partitions' places change.
+
+Strap width
+~~~~~~~~~~~
+
+The block draws 129.4 mW on the workload (run top-signoff-6), 108 mA. Each
+partition counts with the 26.32 mW of its own run, 21.9 mA, and the top's
+own cells draw 19.75 mW in the east arm and 4.39 mW in the spine (run
+ir-feed-1). We size the TopMetal2 straps on the two longest paths, with the
+load spread evenly along each strap and no help from TopMetal1
+(0.0145 ohm per square, 4 um wide):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length (um)
+     - Fed at
+     - Current per strap (mA)
+     - Resistance (ohm)
+     - Drop (mV)
+   * - South arm, P0 to P2 and the spine, 22 VDD straps
+     - 4,004
+     - both ends
+     - 3.15
+     - 14.5
+     - 5.7 (I R / 8)
+   * - East arm, P3 and the top region, 21 VDD straps
+     - 2,627
+     - east end
+     - 1.83
+     - 9.5
+     - 8.7 (I R / 2)
+
+The east arm's estimate reaches the 18 mV budget at a width of 1.9 um, so the
+4 um straps keep a margin of two and need no widening. They also stay below
+the 5 um at which the kit's TM2.bR spacing (5 um beside a wider line over a
+parallel run of 50 um) applies. ``scripts/tm2_spacing`` finds no TopMetal2
+part wider than 5 um and no violation on the layout of run top-final-3
+(runs own-checks-4 and ir-feed-1). The measured drop is well below the
+estimate, because the top region's TopMetal1 straps carry its current from
+the north edge and P3's current enters near the east edge.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Drop (mV)
+     - Drop (%)
+     - Worst instance
+     - Run
+   * - Top
+     - VDD
+     - 2.47
+     - 0.206
+     - ``clkbuf_6_3_0_clk_core_regs`` (1629.36, 1178.85)
+     - ir-feed-1
+   * - Top
+     - VSS
+     - 2.47
+     - 0.206
+     - ``hold21735`` (1392.2, 1122.45)
+     - ir-feed-1
+   * - Partition
+     - VDD
+     - 0.569
+     - 0.047
+     - ``clkbuf_0_clk_core`` (727.92, 672.332)
+     - ir-feed-3
+   * - Partition
+     - VSS
+     - 0.558
+     - 0.047
+     - ``clkbuf_leaf_165_clk_core_regs`` (1238.16, 374.609)
+     - ir-feed-3
+
+The top's worst drop lies in the south-west part of the top region, by the
+notch, which is farthest from the east and north edges. At the partitions'
+pins the top's drop is 1.87 mV on VDD and 1.58 mV on VSS at P1, and at most
+1.11 mV elsewhere. Added to the partition's own, the worst cell in a
+partition sees 2.44 mV on VDD (0.20%) against the rail's 36 mV. With ideal
+supplies on every pin shape, the drops were 0.073% at the top (run
+top-signoff-6) and 0.047% in the partition (run partition-signoff-7).
+
+The top's figures are from the layout of run top-final-3, which holds the
+partition of runs partition-route-7 and -8. The partition's are from the
+signed-off layout of run partition-route-11.
 
 Partition views
 ---------------

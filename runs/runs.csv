@@ -84,3 +84,7 @@ own-checks-4,both,final,7d9d6e2,0.194,,-0.570,,,,,,flat on top-final-3 and parti
 partition-route-10,tfp_partition,eco,89144b2,-0.895,-22.492,0.040,0,0,,,,no buffer on unread test_mode; ECO 2 rounds: constrained electrical clocks pass; setup -0.511 ns from a last-round fanout buffer timed without wire load
 partition-route-11,tfp_partition,eco,b9a54d6,,,,0,0,560170,,,ECO in 3 rounds with the last sizing only on partition-route-10: round 3 fixed -0.511 to +0.010; quick run: every slack item passes (setup +0.046 ns)
 partition-signoff-7,tfp_partition,signoff,a06fc61,0.045697,,0.026896,,0,560170,,,whole run with --record on partition-route-11: SIGNOFF PASS 30 passed
+ir-feed-1,tfp_top,signoff,uncommitted,,,,,,,,,--only ir on top-final-3 fed at the 95 VDD and 96 VSS strap ends on the outer edges: 0.206% (2.47 mV) on both nets against 1.5; was 0.073% over all TopMetal2 pins
+ir-feed-2,tfp_partition,signoff,be8c23b,,,,,,,,,--only ir on partition-route-11 fed at the top's TopMetal2 landings over P1: VDD 0.047% (0.568 mV) VSS 0.046% (0.555 mV)
+ir-feed-3,tfp_partition,signoff,86a430c,,,,,,,,,--only ir on partition-route-11 fed at the landings over P3 (R180): VDD 0.047% (0.569 mV) VSS 0.047% (0.558 mV); configured
+ir-feed-4,tfp_top,signoff,86a430c,,,,,,,,,ir-feed-1 with the feed points in an included file: same figures
