@@ -45,7 +45,7 @@ VIEW_FILES_tfp_top := $(BLOCK_VIEWS)/tfp_partition.lef \
 # Each stage reads the database of the one before it.
 # The partition ends with the ECO stage on its routed database; at the top that
 # stage is still a trial (make eco-trial-top).
-STAGES_tfp_partition := floorplan pdn place repair cts route final eco
+STAGES_tfp_partition := floorplan pdn place repair cts shift route final eco
 STAGES_tfp_top := floorplan pdn place repair cts shift route final
 LAST_tfp_partition := eco
 LAST_tfp_top := final
@@ -55,9 +55,7 @@ previous_place := pdn
 previous_repair := place
 previous_cts := repair
 previous_shift := cts
-previous_route := cts
-# At the top, the shift stage repairs hold in shift mode between the tree and routing.
-previous_tfp_top_route := shift
+previous_route := shift
 previous_final := route
 previous_eco := final
 SCRIPTS_floorplan := $(FLOW_DIR)/floorplan.tcl
@@ -94,16 +92,14 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/$(LAST_$(1)).odb
 	  -rd gds="$(STDCELL_GDS) $(GDS_FILES_$(1))" -rd out=$$@ > $(BUILD)/$(1)/gds.log
 endef
 
-previous = $(or $(previous_$(1)_$(2)),$(previous_$(2)))
-
 define stage_rules
-$(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(call previous,$(1),$(2)).key $(VIEW_FILES_$(1)) FORCE
+$(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(previous_$(2)).key $(VIEW_FILES_$(1)) FORCE
 	@echo "$(TOOLS)" | $(STAGE_KEY) $$@ $$(filter-out FORCE,$$^) $(COMMON_SCRIPTS) $(SCRIPTS_$(2)) \
 	  $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key | $(BUILD)/$(1)/$(call previous,$(1),$(2)).$(if $(filter floorplan,$(2)),v,odb)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key | $(BUILD)/$(1)/$(previous_$(2)).$(if $(filter floorplan,$(2)),v,odb)
 	DESIGN=$(1) BUILD=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
-	  SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) PREVIOUS=$(call previous,$(1),$(2)) \
+	  SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) PREVIOUS=$(previous_$(2)) \
 	  $(OPENROAD) -no_splash -exit -log $(BUILD)/$(1)/$(2).log $(firstword $(SCRIPTS_$(2))) > $(BUILD)/$(1)/$(2).out 2>&1
 endef
 

@@ -9,8 +9,10 @@ report_stage shift_before
 
 # HOLD IN SHIFT
 # In shift one test clock runs every domain, so paths between domains, which the
-# functional constraints leave untimed, get a hold check here. The route stage reads
-# the functional constraints again and repairs setup by sizing.
+# functional constraints leave untimed, get a hold check here. At the partition the
+# shift constraints give the test clock 0.25 ns between its two clock pins, against
+# which every input path loses the whole allowance (run shift-skew-1). The route stage
+# reads the functional constraints again and repairs setup.
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

@@ -74,10 +74,14 @@ foreach row [$block getRows] {
     set placeable($i,$j) 1
   }
 }
+# A blockage takes the cells whose centres it covers, so that the narrow entry rows
+# between the channel's blockage and the notch's stay open.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   for {set i [expr {[$box xMin] / $grid}]} {$i <= [$box xMax] / $grid} {incr i} {
+    if {($i + 0.5) * $grid < [$box xMin] || ($i + 0.5) * $grid > [$box xMax]} continue
     for {set j [expr {[$box yMin] / $grid}]} {$j <= [$box yMax] / $grid} {incr j} {
+      if {($j + 0.5) * $grid < [$box yMin] || ($j + 0.5) * $grid > [$box yMax]} continue
       unset -nocomplain placeable($i,$j)
     }
   }

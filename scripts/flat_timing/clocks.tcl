@@ -38,8 +38,12 @@ if {[catch {
   # A clock gate or the divider passes a clock on, so it is a node of the tree and
   # not one of its sinks. The divider's output reaches the clock network only through
   # the sample clock's mux, on whose output clk_smp is defined, so the search follows
-  # the output through a few gates to a pin where a clock is defined. A register that
-  # only feeds a clock gate's enable stays a sink.
+  # the output through a few gates to a pin where a clock is defined. In shift no clock
+  # is defined there, and the mux passes the test clock instead, so a gate's output
+  # that carries a clock ends the search too. The divider is then a node of the tree in
+  # both modes, which the flow keeps out of the scan chains. A register that only feeds
+  # a clock gate's enable stays a sink, since the gate's output depends on its clock
+  # pin alone.
   set clock_sources {}
   foreach defined_clock [all_clocks] {
     foreach defined_pin [get_property $defined_clock sources] {
@@ -58,6 +62,7 @@ if {[catch {
           if {$depth == 0 && [$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
           if {$depth > 0 && [$edge role] ne "combinational" && [$edge role] ne "wire"} continue
           if {($depth == 0 && [sta::is_clock [$edge to_pin]])
+              || ($depth > 0 && [$edge role] eq "combinational" && [sta::is_clock [$edge to_pin]])
               || [dict exists $clock_sources [get_full_name [$edge to_pin]]]} {
             $edges finish
             return 1
@@ -100,9 +105,24 @@ if {[catch {
   set registers {}
   set clock_pin {}
   set generators 0
+  # In shift, a divider that a scan chain runs through shifts with its neighbours, so
+  # it stays a sink there: its scan input comes from another register.
+  proc in_chain {pin} {
+    set instance [$pin instance]
+    set scan_pin [get_pins -quiet [get_full_name $instance]/SCD]
+    if {$scan_pin eq ""} {
+      return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $scan_pin] -filter "direction == output"] {
+      if {[get_full_name [$driver instance]] ne [get_full_name $instance]} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach pin [all_registers -clock_pins] {
     if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} continue
-    if {[passes_clock $pin]} {
+    if {[passes_clock $pin] && !($::env(FLAT_MODE) eq "shift" && [in_chain $pin])} {
       incr generators
       continue
     }
