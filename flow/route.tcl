@@ -52,16 +52,12 @@ if {!$overflow} {
   # Setup at global route reads about 0.6 ns worse than extraction does, and a repair
   # that may buffer splits the same long net again on every pass: it left a string of
   # some 30 rebuffer cells on a timestamp path that then missed by 0.363 ns (run
-  # top-final-4). Where route_setup_buffering is 0 the repair only sizes, and any string
-  # left is removed.
+  # top-final-4). Where route_setup_buffering is 0 the repair only sizes. Strings are
+  # counted but not removed here, since remove_buffers on global-routing parasitics
+  # crashed (segmentation fault in UnbufferMove, run partition-route-12).
   set buffering [expr {$route_setup_buffering ? {} : {-skip_buffering}}]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80 {*}$buffering
-  set strings [rebuffer_strings]
-  puts "rebuffer strings: [llength $strings] cells"
-  if {[llength $strings] > 0} {
-    remove_buffers {*}$strings
-    estimate_parasitics -global_routing
-  }
+  puts "rebuffer strings: [llength [rebuffer_strings]] cells"
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
