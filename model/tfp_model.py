@@ -3,7 +3,8 @@ import numpy as np
 WINDOW = 32
 PHASES = 32
 PHASE_STEPS = 16            # phases per sample
-TAU_MAX = 2047
+TAU_MAX = 8191
+START_LEAD = 2              # tau starts this many samples before the trigger sample
 TEMPLATE_ONE = 16384
 MATRIX_ONE = 65536
 RING_DELAY = 40
@@ -204,34 +205,40 @@ def overlap_offset(trigger, pretrigger, local_channel, dist):
     return dist - a0 + b0
 
 
-def fit(y, record, offset, tables, phases=None):
+def fit(y, trigger_index, record, offset, tables, phases=None):
     """Three Gauss-Newton iterations on one window; returns (A, tau, R).
 
-    The phases whose template and matrix words the fit reads are added to phases.
+    trigger_index is n_trig - f, and record holds the previous pulse's
+    amplitude and tau[12:6]. The phases whose template and matrix words the fit
+    reads are added to phases.
     """
     t = tables.template
     d = tables.derivative
     y = list(y)
     if phases is None:
         phases = set()
-    if record is not None and offset < WINDOW:
-        amplitude_prev, phase_prev = record
-        phases.add(phase_prev)
-        for k in range(WINDOW - offset):
-            y[k] = sat(y[k] - ((amplitude_prev * t[phase_prev][offset + k]) >> 16), 16)
+    if record is not None:
+        amplitude_prev, position_prev = record
+        phase_prev = position_prev & 31
+        shift = offset - 2 * (position_prev >> 5)
+        if shift < WINDOW:
+            phases.add(phase_prev)
+            for k in range(max(0, -shift), WINDOW - shift):
+                y[k] = sat(y[k] - ((amplitude_prev * t[phase_prev][shift + k]) >> 16), 16)
     amplitude = clamp(4 * max(y), 16, 65535)
-    tau = 1024
+    tau = clamp(1024 * (trigger_index - START_LEAD), 0, TAU_MAX)
     for _ in range(3):
-        phase = tau >> 6
+        phase = (tau >> 6) & 31
+        delay = 2 * (tau >> 11)
         phases.add(phase)
         tp = t[phase]
         dp = d[phase]
         g0 = 0
         g1 = 0
-        for k in range(WINDOW):
-            residual = y[k] - ((amplitude * tp[k]) >> 16)
-            g0 += residual * tp[k]
-            g1 += residual * dp[k]
+        for k in range(delay, WINDOW):
+            residual = y[k] - ((amplitude * tp[k - delay]) >> 16)
+            g0 += residual * tp[k - delay]
+            g1 += residual * dp[k - delay]
         big0 = sat(g0 >> 14, 24)
         big1 = sat(g1 >> 14, 24)
         m00, m01, m11 = tables.matrix[phase]
@@ -240,7 +247,7 @@ def fit(y, record, offset, tables, phases=None):
         reciprocal = (1 << 26) // amplitude
         step_tau = sat((u * reciprocal) >> 14, 16)
         amplitude = clamp(amplitude + step_amplitude, 16, 65535)
-        tau = clamp(tau + step_tau, 0, TAU_MAX)
+        tau = clamp(((tau >> 6) << 6) + step_tau, 0, TAU_MAX)
     reciprocal = (1 << 26) // amplitude
     return amplitude, tau, reciprocal
 
@@ -293,12 +300,13 @@ def expected_stream(rings, trigger_lists, first, pretrigger, overlap_enable, tab
             start = window_start(count, pretrigger, local)
             window = [int(v) for v in rings[channel][start - first:start - first + WINDOW]]
             offset = overlap_offset(count, pretrigger, local, dist)
-            depends = overlap_enable and offset < WINDOW and previous_variants
-            results = [fit(window, None, offset, tables, phases)]
+            # A previous pulse at tau[12:11] = 3 reaches 6 samples further.
+            depends = overlap_enable and offset < WINDOW + 6 and previous_variants
+            results = [fit(window, count - start, None, offset, tables, phases)]
             if depends:
                 for chain in range(1, min(len(previous_variants) + 1, max_variants)):
                     amplitude_prev, tau_prev, _ = previous_variants[chain - 1]
-                    results.append(fit(window, (amplitude_prev, tau_prev >> 6), offset, tables, phases))
+                    results.append(fit(window, count - start, (amplitude_prev, tau_prev >> 6), offset, tables, phases))
                 if len(previous_variants) + 1 > max_variants:
                     raise ValueError("overlap chain of channel %d at %d is too long" % (channel, count))
             for amplitude, tau, reciprocal in results:

@@ -13,8 +13,9 @@ module tfp_fit_control #(
     output logic [15:0] fit_count,
 
     input  logic        overlap_active,
-    input  logic [3:0]  overlap_shift,
+    input  logic signed [4:0] overlap_shift,
     input  logic [4:0]  phase,
+    input  logic [1:0]  template_shift,
 
     output logic        template_read_enable,
     output logic [8:0]  template_address,
@@ -58,6 +59,7 @@ module tfp_fit_control #(
     //
     //   cycle  work
     //   0-15   template reads of words 0 to 15, matrix reads in 0 and 1
+    //          (steps before tau[12:11] read nothing and add no product)
     //   1-16   template data registered in the lanes
     //   2-17   A * t as two byte partial products
     //   3-18   residual r, window buffer rotates
@@ -118,7 +120,9 @@ module tfp_fit_control #(
     logic       issue_half;
     logic       issue_first;
     logic       issue_last;
-    logic [4:0] overlap_word;
+    logic [4:0] first_count;
+    logic [3:0] template_word;
+    logic [5:0] overlap_word;
     logic       issue_model;
     logic [1:0] iteration;
     logic       next_iteration;
@@ -126,15 +130,22 @@ module tfp_fit_control #(
     if (LANES == 1) begin : g_one_lane
         assign issue_word = issue_count[4:1];
         assign issue_half = issue_count[0];
+        assign first_count = {2'd0, template_shift, 1'b0};
     end else begin : g_two_lanes
         assign issue_word = issue_count[3:0];
         assign issue_half = 1'b0;
+        assign first_count = {3'd0, template_shift};
     end
 
-    assign issue_first = issue_count == 5'd0;
+    // TEMPLATE WORDS
+    // An iteration reads the template tau[12:11] words late. During the load
+    // the previous pulse's words are offset by the signed overlap shift, and
+    // only words 0 to 15 exist.
+    assign template_word = issue_word - {2'd0, template_shift};
+    assign overlap_word = {2'd0, issue_word} + {overlap_shift[4], overlap_shift};
+    assign issue_first = issue_count == (issue_iterate ? first_count : 5'd0);
     assign issue_last = issue_count == 5'(STEPS - 1);
-    assign overlap_word = {1'b0, issue_word} + {1'b0, overlap_shift};
-    assign issue_model = issue_iterate || (overlap_active && !overlap_word[4]);
+    assign issue_model = issue_iterate ? issue_word >= {2'd0, template_shift} : overlap_active && overlap_word[5:4] == 2'd0;
     assign next_iteration = update_step[8] && iteration != 2'd2;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -160,9 +171,9 @@ module tfp_fit_control #(
 
     // SRAM REQUESTS
     // During the load the template is read at the previous pulse's phase,
-    // which the update unit holds in tau, offset by D/2 words.
+    // which the update unit holds in tau.
     assign template_read_enable = issue_active && !issue_half && issue_model;
-    assign template_address = {phase, issue_iterate ? issue_word : overlap_word[3:0]};
+    assign template_address = {phase, issue_iterate ? template_word : overlap_word[3:0]};
     assign matrix_read_enable = issue_active && issue_iterate && issue_count < 5'd2;
     assign matrix_address = {phase, issue_count[0]};
 
@@ -172,7 +183,7 @@ module tfp_fit_control #(
     logic [5:1] stage_first;
     logic [5:1] stage_last;
     logic [3:1] stage_half;
-    logic [2:1] stage_model;
+    logic [5:1] stage_model;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -192,7 +203,7 @@ module tfp_fit_control #(
             stage_first <= {stage_first[4:1], issue_first};
             stage_last <= {stage_last[4:1], issue_last};
             stage_half <= {stage_half[2:1], issue_half};
-            stage_model <= {stage_model[1], issue_model};
+            stage_model <= {stage_model[4:1], issue_model};
             template_capture <= template_read_enable;
             ring_capture <= ring_read;
             matrix_capture_low <= matrix_read_enable && !issue_count[0];
@@ -209,7 +220,7 @@ module tfp_fit_control #(
     assign window_shift = stage_valid[4] && !stage_iterate[4];
     assign maximum_enable = stage_valid[5] && !stage_iterate[5];
     assign maximum_first = stage_first[5];
-    assign accumulate_enable = stage_valid[5] && stage_iterate[5];
+    assign accumulate_enable = stage_valid[5] && stage_iterate[5] && stage_model[5];
     assign accumulate_first = stage_first[5];
 
     // ESTIMATE AND UPDATE STEPS

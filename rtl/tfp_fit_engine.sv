@@ -72,10 +72,10 @@ module tfp_fit_engine #(
     // DATAPATH
     logic [1:0]          fit_channel;
     logic                overlap_active;
-    logic [3:0]          overlap_shift;
+    logic signed [4:0]   overlap_shift;
     logic [4:0]          window_offset;
     logic [15:0]         previous_amplitude;
-    logic [4:0]          previous_phase;
+    logic [6:0]          previous_position;
     logic [16*LANES-1:0] window_sample;
     logic [18*LANES-1:0] residual;
     logic [15:0]         window_maximum;
@@ -83,6 +83,8 @@ module tfp_fit_engine #(
     logic [40*LANES-1:0] derivative_sums;
     logic [15:0]         amplitude;
     logic [4:0]          phase;
+    logic [1:0]          template_shift;
+    logic [6:0]          position;
     logic [22:0]         reciprocal;
 
     tfp_fit_control #(
@@ -99,6 +101,7 @@ module tfp_fit_engine #(
         .overlap_active       (overlap_active),
         .overlap_shift        (overlap_shift),
         .phase                (phase),
+        .template_shift       (template_shift),
         .template_read_enable (template_read_enable),
         .template_address     (template_address),
         .template_capture     (template_capture),
@@ -151,7 +154,7 @@ module tfp_fit_engine #(
         .overlap_shift      (overlap_shift),
         .window_offset      (window_offset),
         .previous_amplitude (previous_amplitude),
-        .previous_phase     (previous_phase),
+        .previous_position  (previous_position),
         .ring_read          (ring_read),
         .ring_capture       (ring_capture),
         .ring_read_enable   (ring_read_enable),
@@ -170,7 +173,7 @@ module tfp_fit_engine #(
         .window_maximum     (window_maximum),
         .record_write       (record_write),
         .record_amplitude   (amplitude),
-        .record_phase       (phase)
+        .record_position    (position)
     );
 
     // LANES
@@ -222,7 +225,7 @@ module tfp_fit_engine #(
         .scan_en             (scan_en),
         .handover            (handover),
         .previous_amplitude  (previous_amplitude),
-        .previous_phase      (previous_phase),
+        .previous_position   (previous_position),
         .estimate            (estimate),
         .window_maximum      (window_maximum),
         .matrix_capture_low  (matrix_capture_low),
@@ -234,6 +237,8 @@ module tfp_fit_engine #(
         .reciprocal          (reciprocal),
         .amplitude           (amplitude),
         .phase               (phase),
+        .template_shift      (template_shift),
+        .position            (position),
         .result_load         (result_load),
         .reciprocal_load     (reciprocal_load),
         .fit_channel         (fit_channel),

@@ -8,7 +8,7 @@ module tfp_fit_update #(
 
     input  logic                  handover,
     input  logic [15:0]           previous_amplitude,
-    input  logic [4:0]            previous_phase,
+    input  logic [6:0]            previous_position,
     input  logic                  estimate,
     input  logic signed [15:0]    window_maximum,
 
@@ -22,6 +22,8 @@ module tfp_fit_update #(
     input  logic [22:0]           reciprocal,
     output logic [15:0]           amplitude,
     output logic [4:0]            phase,
+    output logic [1:0]            template_shift,
+    output logic [6:0]            position,
 
     input  logic                  result_load,
     input  logic                  reciprocal_load,
@@ -146,23 +148,39 @@ module tfp_fit_update #(
     logic signed [15:0] time_step;
     logic signed [16:0] time_next;
     logic signed [17:0] estimate_scaled;
-    logic [10:0]        time_offset;
+    logic [12:0]        time_start;
+    logic [12:0]        time_offset;
 
     assign amplitude_fits = &product_sum[48:37] || !(|product_sum[48:37]);
     assign amplitude_step = amplitude_fits ? product_sum[37:14] : saturate_sign(product_sum[48]);
     assign amplitude_next = $signed({9'd0, amplitude}) + 25'(amplitude_step);
     assign time_fits = &product_sum[48:29] || !(|product_sum[48:29]);
     assign time_step = time_fits ? product_sum[29:14] : {product_sum[48], {15{!product_sum[48]}}};
-    assign time_next = $signed({6'd0, time_offset}) + 17'(time_step);
+    // The step is measured from the phase's own delay, so it is added to tau
+    // with its low six bits cleared.
+    assign time_next = $signed({4'd0, time_offset[12:6], 6'd0}) + 17'(time_step);
     assign estimate_scaled = {window_maximum, 2'b00};
+
+    // START OF TAU
+    // Two samples before the trigger sample, whose place in the window is the
+    // window offset (0 to 16).
+    always_comb begin
+        if (window_offset < 5'd2) begin
+            time_start = 13'd0;
+        end else if (window_offset >= 5'd10) begin
+            time_start = 13'd8191;
+        end else begin
+            time_start = {window_offset[2:0] - 3'd2, 10'd0};
+        end
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             amplitude <= 16'd0;
-            time_offset <= 11'd0;
+            time_offset <= 13'd0;
         end else if (handover) begin
             amplitude <= previous_amplitude;
-            time_offset <= {previous_phase, 6'd0};
+            time_offset <= {previous_position, 6'd0};
         end else if (estimate) begin
             if (estimate_scaled[17] || !(|estimate_scaled[16:4])) begin
                 amplitude <= 16'd16;
@@ -171,7 +189,7 @@ module tfp_fit_update #(
             end else begin
                 amplitude <= estimate_scaled[15:0];
             end
-            time_offset <= 11'd1024;
+            time_offset <= time_start;
         end else if (update_step[7]) begin
             if (amplitude_next[24] || !(|amplitude_next[23:4])) begin
                 amplitude <= 16'd16;
@@ -182,16 +200,18 @@ module tfp_fit_update #(
             end
         end else if (update_step[8]) begin
             if (time_next[16]) begin
-                time_offset <= 11'd0;
-            end else if (|time_next[15:11]) begin
-                time_offset <= 11'd2047;
+                time_offset <= 13'd0;
+            end else if (|time_next[15:13]) begin
+                time_offset <= 13'd8191;
             end else begin
-                time_offset <= time_next[10:0];
+                time_offset <= time_next[12:0];
             end
         end
     end
 
     assign phase = time_offset[10:6];
+    assign template_shift = time_offset[12:11];
+    assign position = time_offset[12:6];
 
     // RESULT
     logic result_clk;
@@ -215,7 +235,7 @@ module tfp_fit_update #(
         result_channel <= fit_channel;
         result_count <= fit_count;
         result_amplitude <= amplitude;
-        result_time <= {5'd0, time_offset} - {1'b0, window_offset, 10'd0};
+        result_time <= {3'd0, time_offset} - {1'b0, window_offset, 10'd0};
     end
 
     always_ff @(posedge reciprocal_clk) begin

@@ -16,10 +16,10 @@ module tfp_window_loader #(
     input  logic                     overlap_enable,
     output logic [1:0]               fit_channel,
     output logic                     overlap_active,
-    output logic [3:0]               overlap_shift,
+    output logic signed [4:0]        overlap_shift,
     output logic [4:0]               window_offset,
     output logic [15:0]              previous_amplitude,
-    output logic [4:0]               previous_phase,
+    output logic [6:0]               previous_position,
 
     input  logic                     ring_read,
     input  logic                     ring_capture,
@@ -41,7 +41,7 @@ module tfp_window_loader #(
 
     input  logic                     record_write,
     input  logic [15:0]              record_amplitude,
-    input  logic [4:0]               record_phase
+    input  logic [6:0]               record_position
 );
 
     // WINDOW POSITION
@@ -62,14 +62,14 @@ module tfp_window_loader #(
     // OVERLAP RECORDS
     logic [3:0]  record_valid;
     logic [15:0] record_amplitudes [4];
-    logic [4:0]  record_phases [4];
+    logic [6:0]  record_positions [4];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             record_valid <= 4'd0;
             for (int channel = 0; channel < 4; channel++) begin
                 record_amplitudes[channel] <= 16'd0;
-                record_phases[channel] <= 5'd0;
+                record_positions[channel] <= 7'd0;
             end
         end else begin
             for (int channel = 0; channel < 4; channel++) begin
@@ -79,26 +79,33 @@ module tfp_window_loader #(
                 if (record_write && fit_channel == 2'(channel)) begin
                     record_valid[channel] <= 1'b1;
                     record_amplitudes[channel] <= record_amplitude;
-                    record_phases[channel] <= record_phase;
+                    record_positions[channel] <= record_position;
                 end
             end
         end
     end
 
     assign previous_amplitude = record_amplitudes[trigger_channel];
-    assign previous_phase = record_phases[trigger_channel];
+    assign previous_position = record_positions[trigger_channel];
+
+    // OVERLAP OFFSET
+    // The previous pulse's template starts tau[12:11] words into its own
+    // window, so the offset in words is D/2 less those words, from -2 to 32.
+    logic signed [6:0] previous_words;
+
+    assign previous_words = $signed({1'b0, previous_offset[6:1]}) - $signed({5'd0, previous_position[6:5]});
 
     // FIT SETTINGS
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             fit_channel <= 2'd0;
             overlap_active <= 1'b0;
-            overlap_shift <= 4'd0;
+            overlap_shift <= 5'sd0;
             window_offset <= 5'd0;
         end else if (handover) begin
             fit_channel <= trigger_channel;
-            overlap_active <= overlap_enable && record_valid[trigger_channel] && !trigger_prev_lost && previous_offset < 7'd32;
-            overlap_shift <= previous_offset[4:1];
+            overlap_active <= overlap_enable && record_valid[trigger_channel] && !trigger_prev_lost && previous_words < 7'sd16;
+            overlap_shift <= previous_words[4:0];
             window_offset <= {1'b0, pretrigger} + {4'd0, start_parity};
         end
     end
