@@ -728,8 +728,87 @@ def run_commit():
     return run, finish(run)
 
 
+# ISOLATED PULSES
+# One pulse in its window, with a height from twice the threshold to the ADC's
+# full scale, at each of the stimulus's 16 sub-sample phases and on both
+# pairings of the ring. The height and the threshold together set how deep in
+# the rise the threshold is crossed.
+ISOLATED_THRESHOLDS = (16, 30, 50, 80, 120)
+ISOLATED_HEIGHTS = 64
+ISOLATED_PER_CHANNEL = 12
+ISOLATED_SPACING = 256      # samples between a channel's pulses; the partition fits one every 64
+
+
+def isolated_height(threshold, top, fraction):
+    low = 2 * threshold
+    return min(top, int(round(low * (top / low) ** fraction)))
+
+
+def crossing_depth(height, threshold):
+    """Samples from the shape's start to the threshold on its rise, without noise."""
+    low, high = 0.0, 5.0
+    for _ in range(40):
+        middle = (low + high) / 2
+        if height * model.shape(middle) < threshold:
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+def isolated_sweep(pretrigger):
+    """Fits, clamped fits and the range of crossing depths over 10,240 isolated pulses."""
+    rng = random.Random(113)
+    fits = 0
+    clamped = 0
+    depths = []
+    for threshold in ISOLATED_THRESHOLDS:
+        for channel in (0, 1):
+            for phase in range(model.PHASE_STEPS):
+                for step in range(ISOLATED_HEIGHTS):
+                    noise = 2 + (step + phase) % 3
+                    pedestal = 150 + rng.randrange(300)
+                    height = isolated_height(threshold, 4095 - pedestal - noise,
+                                             (step + rng.random()) / ISOLATED_HEIGHTS)
+                    start = 16 * (200 + rng.randrange(2)) + phase
+                    adc = model.adc_samples(channel, [(start, height)], pedestal, rng.randrange(1 << 16), noise,
+                                            100, 160, SHAPE)
+                    settings = model.CaptureSettings(pedestal, threshold, 4, True)
+                    ring, triggers = model.capture(adc, 100, [(100, settings)])
+                    first = model.window_start(triggers[0], pretrigger, channel)
+                    window = [int(v) for v in ring[first - 100:first - 100 + model.WINDOW]]
+                    _, tau, _ = model.fit(window, triggers[0] - first, None, 64, TABLES)
+                    fits += 1
+                    clamped += tau in (0, model.TAU_MAX)
+                    depths.append(crossing_depth(height, threshold))
+    return fits, clamped, min(depths), max(depths)
+
+
+def run_isolated():
+    rng = random.Random(113)
+    run = new_run("isolated", 13, 100 + ISOLATED_PER_CHANNEL * ISOLATED_SPACING + 200, 0x100 | FIT_PRETRIGGER)
+    standard_channels(run, rng)
+    for channel in range(16):
+        run.set_channel(channel, baseline=run.pedestal[channel],
+                        threshold=ISOLATED_THRESHOLDS[channel % len(ISOLATED_THRESHOLDS)])
+    run.set_register(ENABLE, 0xFFFF)
+    prologue(run, READY_HIGH, epoch_flags=EPOCH_STRICT)
+    for channel in range(16):
+        threshold = ISOLATED_THRESHOLDS[channel % len(ISOLATED_THRESHOLDS)]
+        top = 4095 - run.pedestal[channel] - run.noise[channel]
+        for index in range(ISOLATED_PER_CHANNEL):
+            fraction = (index + (channel * 7 % 16) / 16) / ISOLATED_PER_CHANNEL
+            phase = (5 * index + 3 * channel) % model.PHASE_STEPS
+            whole = 100 + ISOLATED_SPACING * index + 64 * (channel % 4) + channel // 4 + index % 2
+            run.pulse(channel, whole + phase / model.PHASE_STEPS,
+                      isolated_height(threshold, top, fraction))
+    run.op(OP_DRAIN, 0, 20000)
+    epilogue(run)
+    return run, finish(run)
+
+
 RUNS = [run_workload, run_order, run_sync, run_cluster, run_reset_core, run_reset_ro, run_reset_apb,
-        run_resets, run_loader, run_fifo, run_wrap, run_commit]
+        run_resets, run_loader, run_fifo, run_wrap, run_commit, run_isolated]
 
 
 def clamped_share(run, stream):
@@ -743,7 +822,17 @@ def clamped_share(run, stream):
     return clamped, len(stream)
 
 
+def sweep(pretrigger):
+    """Fails when an isolated pulse's fit ends with tau clamped."""
+    fits, clamped, shallow, deep = isolated_sweep(pretrigger)
+    print("isolated sweep, pretrigger %d: tau clamped in %d of %d fits (%.2f%%), threshold crossed %.2f to %.2f "
+          "samples into the rise" % (pretrigger, clamped, fits, 100.0 * clamped / fits, shallow, deep))
+    return clamped == 0
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--sweep":
+        sys.exit(0 if sweep(int(sys.argv[2])) else 1)
     os.makedirs(CASES, exist_ok=True)
     write_lines(os.path.join(CASES, "template.hex"), model.template_words(TABLES.template, TABLES.derivative), 16)
     write_lines(os.path.join(CASES, "matrix.hex"), model.matrix_words(TABLES.matrix), 16)
@@ -759,6 +848,8 @@ def main():
         print("%-11s %5d ops %6d pulses %6d triggers %2d phases, tau clamped in %4d (%.1f%%)"
               % (run.name, len(run.ops), len(run.pulses), triggers, len(run.phases), clamped,
                  100.0 * clamped / max(1, total)))
+    if not sweep(FIT_PRETRIGGER):
+        sys.exit(1)
 
 
 def watchdog_us(run):
