@@ -198,11 +198,15 @@ N-bit signed value. ``clamp(x, lo, hi)`` clamps to ``[lo, hi]``.
      - 16-bit unsigned, 16 to 65535
      - 1 LSB = 0.25 ADC LSB
    * - Time offset (tau)
-     - 11-bit unsigned, 0 to 2047
-     - 1/1024 sample, the pulse's offset from the template's origin
+     - 13-bit unsigned, 0 to 8191
+     - 1/1024 sample, the delay of the template's origin from the window's
+       first sample
    * - Phase (p)
      - 5-bit unsigned
      - ``tau[10:6]``
+   * - Word delay (w)
+     - 2-bit unsigned
+     - ``tau[12:11]``, in template words of two samples
    * - Reciprocal (R)
      - 23-bit unsigned
      - ``floor(2^26 / A)``
@@ -225,10 +229,12 @@ N-bit signed value. ``clamp(x, lo, hi)`` clamps to ``[lo, hi]``.
 Template memory
   The 512x64 template SRAM holds 32 phases of 16 words. Phase p holds the
   pulse shape delayed by p/16 sample, ``t_p[k] = s(k - p/16)``, and its
-  derivative by the delay, for k = 0 to 31. The phases span two samples
-  because the window starts on a pair boundary of the ring, so a pulse can lie
-  up to one sample later in its window than the pretrigger alone gives. The shape, its origin and the
-  scaling of the matrix are chosen by software. Word ``{p, j}``
+  derivative by the delay, for k = 0 to 31. The phases span one word of two
+  samples. The fit reaches longer delays by whole words, reading the words of
+  a phase later than the window samples that they meet (see Iteration). The
+  shape, its origin and the scaling of the matrix are chosen by software. The
+  shape should be zero before the origin, because a delayed template is taken
+  as zero in front of its first word. Word ``{p, j}``
   (address ``p*16 + j``) holds ``t_p[2j]`` in bits 15:0, ``d_p[2j]`` in bits
   31:16, ``t_p[2j+1]`` in bits 47:32 and ``d_p[2j+1]`` in bits 63:48. So one
   read feeds both lanes.
@@ -321,8 +327,9 @@ The engine serves one trigger at a time. Its schedule with two lanes:
      - 19
    * - Initial estimate of amplitude and time
      - 2
-   * - One iteration: 16 template reads, 2 cycles from a read to its product,
-       then at most 14 from the last product to the next template read
+   * - One iteration: 16 steps of one template read (no read in the first w
+       steps), 2 cycles from a read to its product, then at most 14 from the
+       last product to the next template read
      - at most 32
    * - Three iterations
      - at most 96
@@ -341,28 +348,44 @@ Window
   words. ``pretrigger`` is 0 to 15.
 
 Overlap subtraction
-  Each channel has an overlap record: the amplitude and phase of its last
-  fitted pulse, and a valid bit. The record is written at the end of each fit,
-  and cleared by a stale record, by ``prev_lost``, and by reset. When overlap
-  subtraction is enabled and the record is valid, the window offset from the
-  previous window is ``D = dist - a0 + b0``, where ``a0`` is bit 0 of
-  ``n_trig - pretrigger - c[0]`` and ``b0 = a0 xor dist[0]``. ``D`` is even. If
-  ``D < 32``, then for every ``k < 32 - D``::
+  Each channel has an overlap record: the amplitude and ``tau[12:6]`` of its
+  last fitted pulse, and a valid bit. The record is written at the end of each
+  fit, and cleared by a stale record, by ``prev_lost``, and by reset. When
+  overlap subtraction is enabled and the record is valid, the window offset
+  from the previous window is ``D = dist - a0 + b0``, where ``a0`` is bit 0 of
+  ``n_trig - pretrigger - c[0]`` and ``b0 = a0 xor dist[0]``. ``D`` is even,
+  from 2 to 64. The previous pulse's template was delayed by ``2 * w_prev``
+  samples in its own window, so it meets the current window at the offset
+  ``E = D - 2 * w_prev``, from -4 to 64. If ``E < 32``, then for every k from
+  ``max(0, -E)`` to ``31 - E``::
 
-      y[k] = sat_16(y[k] - ((A_prev * t_pprev[D + k]) >>> 16))
+      y[k] = sat_16(y[k] - ((A_prev * t_pprev[E + k]) >>> 16))
 
-  with the template read at the previous pulse's phase during the load.
+  with ``pprev = tau_prev[10:6]`` and ``w_prev = tau_prev[12:11]``, and the
+  template read at the previous pulse's phase during the load. For example, a
+  previous pulse that ended at ``tau_prev = 6,500`` (``w_prev = 3``,
+  ``pprev = 5``) and a trigger 8 samples later (``D = 8``) give ``E = 2``, so
+  ``y[0]`` to ``y[29]`` lose ``t_5[2]`` to ``t_5[31]`` scaled by ``A_prev``.
 
 Initial estimate
   ``A = clamp(4 * max(y[k]), 16, 65535)`` over the window after overlap
-  subtraction, and ``tau = 1024``.
+  subtraction, and ``tau = clamp(1024 * (n_trig - f - 2), 0, 8191)``, so the
+  fit starts with the template's origin two samples before the trigger sample.
+  ``n_trig - f`` is ``pretrigger + a0``, from 0 to 16.
+
+  The pretrigger therefore only decides how many samples before the pulse the
+  window holds. With the model's template, every isolated pulse from twice the
+  threshold to the ADC's full scale ends inside the range for a pretrigger of
+  4 to 7 (run fit-range-1 in ``runs/``).
 
 Iteration (three times)
-  With ``p = tau[10:6]``, for every k::
+  With ``p = tau[10:6]`` and ``w = tau[12:11]``, the template of phase p is
+  delayed by ``2w`` more samples, and samples before it add nothing. For k
+  from ``2w`` to 31::
 
-      r[k]  = y[k] - ((A * t_p[k]) >>> 16)          (18-bit signed)
-      g0    = sum of r[k] * t_p[k]                  (40-bit signed)
-      g1    = sum of r[k] * d_p[k]
+      r[k]  = y[k] - ((A * t_p[k - 2w]) >>> 16)     (18-bit signed)
+      g0    = sum of r[k] * t_p[k - 2w]             (40-bit signed)
+      g1    = sum of r[k] * d_p[k - 2w]
       G0    = sat_24(g0 >>> 14)
       G1    = sat_24(g1 >>> 14)
       dA    = sat_24((m00 * G0 + m01 * G1) >>> 14)
@@ -370,16 +393,27 @@ Iteration (three times)
       R     = floor(2^26 / A)                       (A of this iteration)
       dtau  = sat_16((u * R) >>> 14)
       A     = clamp(A + dA, 16, 65535)
-      tau   = clamp(tau + dtau, 0, 2047)
+      tau   = clamp(64 * tau[12:6] + dtau, 0, 8191)
 
+  The step ``dtau`` is the pulse's offset from the delay of phase p and word
+  delay w, not from tau, so it is added to tau with its low six bits cleared.
   The reciprocal R is computed while the products run, from the amplitude at
   the start of the iteration, so it is off the loop. The matrix words of phase
-  p are read at the start of the iteration.
+  p are read at the start of the iteration. The matrix is the phase's own, so
+  the tail of the template that a word delay pushes out of the window is left
+  out of the sums but not out of the matrix.
+
+  For example, with ``pretrigger = 5``, ``a0 = 1`` and a pulse whose
+  template origin lies 3.4 samples into the window, tau starts at 4,096
+  (``w = 2``, ``p = 0``): the lanes meet ``y[4]`` and ``y[5]`` with word
+  ``{0, 0}`` and skip ``y[0]`` to ``y[3]``. If the first step takes tau to
+  3,400 (``w = 1``, ``p = 21``), the next iteration reads words ``{21, 0}`` to
+  ``{21, 14}`` against ``y[2]`` to ``y[31]``.
 
 Result
   After the third update, R is computed once more from the final amplitude.
   The result holds the local channel, ``n_trig``, the final A, the final R, and
-  ``ft = (f - n_trig) * 1024 + tau`` (16-bit signed).
+  ``ft = (f - n_trig) * 1024 + tau`` (16-bit signed, from -16,384 to 8191).
 
 The bench's sustained workload measures the engine's cycles per fit and prints
 ``FIGURE fit_cycles``. The locked goal is at most 128.
@@ -567,12 +601,12 @@ reset can discard a capture whole), and the correction multipliers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5b3e6ef, the last commit that changed ``rtl/``.
-The first layout pass found no fault that needs an RTL change: its open items
-are in the floorplan, the routing and the top's clock tree. A later RTL change
-needs a reason from a report, a review finding or a failing test, and each
-such change is recorded in ``runs/`` with that reason and the tests that it
-was run against.
+The RTL is frozen at commit 5b3e6ef. The first layout pass found no fault
+that needs an RTL change: its open items are in the floorplan, the routing and
+the top's clock tree. A later RTL change needs a reason from a report, a review
+finding or a failing test, and each such change is recorded in ``runs/`` with
+that reason and the tests that it was run against. The fit units have changed
+once since the freeze, for the fit's time range (run fit-range-1).
 
 Resets
 ------

@@ -41,10 +41,10 @@ the 16-bit derivative format. The template and derivative tables hold
 32 phases cover two samples in steps of 1/16.
 
 The shape starts 0.75 sample after the template's origin. The specification
-leaves the origin to software, and we place it so that a pulse which crosses
-the threshold early in its rise, seen through a pretrigger of 2, lands near
-the middle of the fit range (``tau`` near 1024). The fit runs all use that
-pretrigger. The matrix of each
+leaves the origin to software, and we place it so that an isolated pulse's
+origin lies 0.9 to 3.7 samples before its trigger sample, around the point
+two samples before it where the fit starts. The fit runs use a pretrigger of
+5. The matrix of each
 phase is the inverse of the normal matrix of ``t`` and ``d`` over the window,
 scaled to 1.0 = 65536. With this scaling the iteration is a plain
 Gauss-Newton step (a clean pulse at any sub-sample offset within the fit range
@@ -172,8 +172,8 @@ Every run starts with a check of the reset values, programs the registers,
 checks them again, loads the template and matrix through the loader
 (``LOAD_WRITE`` to all four partitions) and reads a few words back from each
 partition. To keep runs short, only the phases that the run's fits read are
-loaded. Runs whose purpose is not the fit use a large pretrigger (6, 7 or
-12), so that most fits clamp ``tau`` at 2047 and touch only a few phases.
+loaded. Runs whose purpose is not the fit use a pretrigger of 15, so that
+every fit starts and ends with ``tau`` at 8191 and reads phase 31 only.
 
 The bench prints ``BENCH PASS`` as its last line only when no check failed
 and at least one event was checked, and ``BENCH FAIL`` with the reason, the
@@ -415,15 +415,26 @@ Weaknesses
   then, as for the engine's matrix registers, which take the SRAM output in
   the cycle after the read, simulation shows no difference, and only the
   timing analysis can find the fault.
-* In the runs that use a large pretrigger most fits clamp ``tau`` to 2047, so
-  the fit arithmetic is exercised mainly by the workload, order and commit
-  runs.
-* The pair rounding of the window start and the sample grid each spread a
-  pulse's position in its window by one sample, which already fills the
-  two-sample range of ``tau``. A pulse that crosses the threshold late in its
-  rise therefore still ends at ``tau = 0``. We draw the random heights of the
-  fit runs from 300 ADC LSB up for this reason, and the final ``tau`` is
-  still clamped in 18% of the workload's fits, 7% of the order run's and 11%
-  of the commit run's. About two fifths of the workload's clamps come from
-  pulses that pile up within one window. This is a property of the specified
-  fit, not of the bench, and the model follows it.
+* In the runs that use a pretrigger of 15 every fit clamps ``tau`` at 8191,
+  so the fit arithmetic is exercised mainly by the workload, order and commit
+  runs and by the isolated pulses.
+* The fit's range of eight samples holds every isolated pulse, but not every
+  piled-up one. The model's sweep fits 10,240 isolated pulses: five
+  thresholds from 16 to 120 LSB, 64 heights from twice the threshold to the
+  ADC's full scale, the 16 sub-sample phases of the stimulus and both ring
+  pairings, so that the threshold is crossed 0.12 to 1.90 samples into the
+  rise. No fit ends with ``tau`` clamped at a pretrigger of 4 to 7, against
+  24% in the two-sample range before (run fit-range-1). The generator runs the
+  sweep at the fit runs' pretrigger after writing the cases and fails on a
+  clamped fit, and ``python3 model/generate_cases.py --sweep 3`` shows it
+  failing (270 clamped). ``tests/cases/isolated`` holds 192 such pulses, 12
+  on each channel, for a bench run that checks them bit-exact.
+* The final ``tau`` is clamped in 20 of the workload's 1,617 fits (1.2%) and
+  in none of the order and commit runs' fits, against 18%, 7% and 11% before
+  (run fit-range-1). None of the 20 is isolated: in ten, a pulse three to
+  fifteen times larger follows 6 to 10 samples after the triggering one, and
+  the other ten are on channel 13, whose threshold of 6 LSB triggers on pulses
+  of 8 to 12 LSB and on noise in a tail. The fit runs keep the floor of 300
+  LSB on their random heights that the shorter range needed, so that these
+  shares compare. This is a property of the specified fit, not of the bench,
+  and the model follows it.
