@@ -59,7 +59,8 @@ module tfp_fit_control #(
     //
     //   cycle  work
     //   0-15   template reads of words 0 to 15, matrix reads in 0 and 1
-    //          (steps before tau[12:11] read nothing and add no product)
+    //          (steps before tau[12:11] read nothing, and the sums restart
+    //          at step tau[12:11])
     //   1-16   template data registered in the lanes
     //   2-17   A * t as two byte partial products
     //   3-18   residual r, window buffer rotates
@@ -183,7 +184,7 @@ module tfp_fit_control #(
     logic [5:1] stage_first;
     logic [5:1] stage_last;
     logic [3:1] stage_half;
-    logic [5:1] stage_model;
+    logic [2:1] stage_model;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -203,7 +204,7 @@ module tfp_fit_control #(
             stage_first <= {stage_first[4:1], issue_first};
             stage_last <= {stage_last[4:1], issue_last};
             stage_half <= {stage_half[2:1], issue_half};
-            stage_model <= {stage_model[4:1], issue_model};
+            stage_model <= {stage_model[1], issue_model};
             template_capture <= template_read_enable;
             ring_capture <= ring_read;
             matrix_capture_low <= matrix_read_enable && !issue_count[0];
@@ -220,7 +221,7 @@ module tfp_fit_control #(
     assign window_shift = stage_valid[4] && !stage_iterate[4];
     assign maximum_enable = stage_valid[5] && !stage_iterate[5];
     assign maximum_first = stage_first[5];
-    assign accumulate_enable = stage_valid[5] && stage_iterate[5] && stage_model[5];
+    assign accumulate_enable = stage_valid[5] && stage_iterate[5];
     assign accumulate_first = stage_first[5];
 
     // ESTIMATE AND UPDATE STEPS
