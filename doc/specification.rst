@@ -230,8 +230,8 @@ Template memory
   The 512x64 template SRAM holds 32 phases of 16 words. Phase p holds the
   pulse shape delayed by p/16 sample, ``t_p[k] = s(k - p/16)``, and its
   derivative by the delay, for k = 0 to 31. The phases span one word of two
-  samples. The fit reaches longer delays by whole words, reading the words of
-  a phase later than the window samples that they meet (see Iteration). The
+  samples. The fit reaches longer delays in whole words: with a word delay w,
+  word ``j - w`` of the phase meets window word j (see Iteration). The
   shape, its origin and the scaling of the matrix are chosen by software. The
   shape should be zero before the origin, because a delayed template is taken
   as zero in front of its first word. Word ``{p, j}``
