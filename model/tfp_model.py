@@ -4,7 +4,7 @@ WINDOW = 32
 PHASES = 32
 PHASE_STEPS = 16            # phases per sample
 TAU_MAX = 8191
-START_LEAD = 2              # tau starts this many samples before the trigger sample
+START_BEFORE_TRIGGER = 2    # tau starts this many samples before the trigger sample
 TEMPLATE_ONE = 16384
 MATRIX_ONE = 65536
 RING_DELAY = 40
@@ -226,7 +226,7 @@ def fit(y, trigger_index, record, offset, tables, phases=None):
             for k in range(max(0, -shift), WINDOW - shift):
                 y[k] = sat(y[k] - ((amplitude_prev * t[phase_prev][shift + k]) >> 16), 16)
     amplitude = clamp(4 * max(y), 16, 65535)
-    tau = clamp(1024 * (trigger_index - START_LEAD), 0, TAU_MAX)
+    tau = clamp(1024 * (trigger_index - START_BEFORE_TRIGGER), 0, TAU_MAX)
     for _ in range(3):
         phase = (tau >> 6) & 31
         delay = 2 * (tau >> 11)
