@@ -807,8 +807,31 @@ def run_isolated():
     return run, finish(run)
 
 
+def run_negative_offset():
+    """Pairs of triggers 2 or 4 samples apart on one channel, whose first fit ends at tau = 8191 (w = 3)."""
+    rng = random.Random(7)
+    run = new_run("negative_offset", 21, 4000, 0x100 | CLAMP_PRETRIGGER)
+    standard_channels(run, rng)
+    for channel in range(16):
+        run.noise[channel] = 0
+        run.set_channel(channel, baseline=run.pedestal[channel], threshold=198, rearm=1)
+    run.set_register(ENABLE, 0xFFFF)
+    prologue(run, READY_HIGH, epoch_flags=EPOCH_STRICT)
+    # A 200 LSB pulse is above 198 only at its peak. The second pulse starts
+    # one or two samples after that peak and crosses again 2 or 4 samples
+    # later, so the previous template meets the window at E = -4 or -2.
+    for channel in range(16):
+        for index in range(6):
+            origin = 200 + 512 * index + 128 * (channel % 4) + channel // 4 + 0.25
+            run.pulse(channel, origin, 200)
+            run.pulse(channel, origin + 6 + index % 2, 150)
+    run.op(OP_DRAIN, 0, 20000)
+    epilogue(run)
+    return run, finish(run)
+
+
 RUNS = [run_workload, run_order, run_sync, run_cluster, run_reset_core, run_reset_ro, run_reset_apb,
-        run_resets, run_loader, run_fifo, run_wrap, run_commit, run_isolated]
+        run_resets, run_loader, run_fifo, run_wrap, run_commit, run_isolated, run_negative_offset]
 
 
 def clamped_share(run, stream):

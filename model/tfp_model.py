@@ -223,7 +223,7 @@ def fit(y, trigger_index, record, offset, tables, phases=None):
         shift = offset - 2 * (position_prev >> 5)
         if shift < WINDOW:
             phases.add(phase_prev)
-            for k in range(max(0, -shift), WINDOW - shift):
+            for k in range(max(0, -shift), min(WINDOW, WINDOW - shift)):
                 y[k] = sat(y[k] - ((amplitude_prev * t[phase_prev][shift + k]) >> 16), 16)
     amplitude = clamp(4 * max(y), 16, 65535)
     tau = clamp(1024 * (trigger_index - START_BEFORE_TRIGGER), 0, TAU_MAX)
