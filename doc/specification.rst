@@ -303,14 +303,17 @@ fitted. Each trigger that enters the engine and is not stale gives one
 ``sts_trigger`` pulse. Pulses are one ``clk_core`` cycle long, at most one per
 cycle for each signal; drops that coincide are emitted in successive cycles.
 
-The drop limit keeps every ring read clear of the ring's write. A window read
-starts at most 232 + 17 = 249 samples after ``n_trig``, and its first sample is
-``n_trig - pretrigger - 1`` at the earliest. That sample is overwritten when
-the count reaches ``first + 256 + 2``. Since the read finishes within 8 sample
-cycles of the handover, the oldest word read is at least 2 samples clear of the
-word being written, and the newest word of a window is read at least 40 - 33 =
-7 samples after its write. Ring reads and writes therefore never meet on one
-address in one cycle.
+The drop limit keeps every ring read clear of the ring's write. A window's
+first sample ``f`` is ``n_trig - 16`` at the earliest (pretrigger 15 and
+``a0 = 1``), and the handover comes at most 232 samples after ``n_trig``, so at
+most 232 + 16 = 248 samples after ``f``. The loader reads the window's 16
+words from the oldest on, one in each of the 2nd to 17th core cycles after the
+handover. The oldest word is therefore read by ``f + 249`` and the last by
+``f + 257``. Sample ``f`` is overwritten when the count reaches ``f + 258``,
+and each later word of the window 2 samples after the one before it, so
+each word is read at least 9 samples before it is overwritten. The newest word
+of a window is read at least 40 - 33 = 7 samples after its write. Ring reads
+and writes therefore never meet on one address in one cycle.
 
 Fit engine
 ----------
@@ -327,16 +330,25 @@ The engine serves one trigger at a time. Its schedule with two lanes:
      - 19
    * - Initial estimate of amplitude and time
      - 2
-   * - One iteration: 16 steps of one template read (no read in the first w
-       steps), 2 cycles from a read to its product, then at most 14 from the
-       last product to the next template read
-     - at most 32
+   * - One iteration: 16 steps, one a cycle, with a template read in steps
+       w to 15, 4 cycles from a step to its product, then 11 cycles from the
+       last product to step 0 of the next iteration
+     - 30
    * - Three iterations
      - at most 96
    * - Final update and result, overlapped with the next window load
      - 4
    * - Total, against one fit per 128 cycles
      - at most 121
+
+The template read, the update and the next template address form a loop,
+which must close within 14 cycles from an iteration's last product to the next
+template read. Step 0 of the next iteration follows the last product by 11
+cycles, and its first template read comes w steps later, so the loop takes
+``11 + w`` cycles: 11, 12, 13 and 14 for w = 0 to 3, as measured in
+simulation (run fit-range-2). At w = 3 the limit is met with no cycle to
+spare. The three iterations take 90 cycles against the 96 above, and the
+bench measures 115 cycles a fit.
 
 With one lane (``LANES = 1``) each iteration needs 32 template reads, and a
 fit takes about 180 cycles. ``LANES`` is 2.
@@ -349,15 +361,21 @@ Window
 
 Overlap subtraction
   Each channel has an overlap record: the amplitude and ``tau[12:6]`` of its
-  last fitted pulse, and a valid bit. The record is written at the end of each
-  fit, and cleared by a stale record, by ``prev_lost``, and by reset. When
+  last fitted pulse, and a valid bit. The record is written at the clock edge
+  that ends a fit, in the cycle after the third update of tau, or later while
+  the previous result still waits for the result port. The engine raises
+  ``trigger_ready`` at that same edge, so the next handover comes at least one
+  cycle after the write. The load reads the record of its channel in the
+  handover cycle, so a trigger of the same channel that waits in the queue
+  always sees the record of the fit before it. The record is cleared by a
+  stale record, by ``prev_lost``, and by reset. When
   overlap subtraction is enabled and the record is valid, the window offset
   from the previous window is ``D = dist - a0 + b0``, where ``a0`` is bit 0 of
   ``n_trig - pretrigger - c[0]`` and ``b0 = a0 xor dist[0]``. ``D`` is even,
   from 2 to 64. The previous pulse's template was delayed by ``2 * w_prev``
   samples in its own window, so it meets the current window at the offset
   ``E = D - 2 * w_prev``, from -4 to 64. If ``E < 32``, then for every k from
-  ``max(0, -E)`` to ``31 - E``::
+  ``max(0, -E)`` to ``min(31, 31 - E)``::
 
       y[k] = sat_16(y[k] - ((A_prev * t_pprev[E + k]) >>> 16))
 
@@ -366,6 +384,9 @@ Overlap subtraction
   previous pulse that ended at ``tau_prev = 6,500`` (``w_prev = 3``,
   ``pprev = 5``) and a trigger 8 samples later (``D = 8``) give ``E = 2``, so
   ``y[0]`` to ``y[29]`` lose ``t_5[2]`` to ``t_5[31]`` scaled by ``A_prev``.
+  A previous fit that ended at ``tau_prev = 8191`` (``w_prev = 3``) and a
+  trigger 2 samples later (``D = 2``) give ``E = -4``, so ``y[4]`` to
+  ``y[31]`` lose ``t_31[0]`` to ``t_31[27]``.
 
 Initial estimate
   ``A = clamp(4 * max(y[k]), 16, 65535)`` over the window after overlap
@@ -373,10 +394,30 @@ Initial estimate
   fit starts with the template's origin two samples before the trigger sample.
   ``n_trig - f`` is ``pretrigger + a0``, from 0 to 16.
 
-  The pretrigger therefore only decides how many samples before the pulse the
-  window holds. With the model's template, every isolated pulse from twice the
-  threshold to the ADC's full scale ends inside the range for a pretrigger of
-  4 to 7 (run fit-range-1 in ``runs/``).
+  The pretrigger decides where a pulse lies in the window, and so whether its
+  fit stays inside the range of tau. The trigger sample is ``pretrigger + a0``
+  samples into the window. The pulse's template origin lies ``d0 + c``
+  samples before the threshold crossing, and the crossing lies up to one
+  sample before the trigger sample. Here ``d0`` is the template's lead (the
+  shape's start after its origin) and ``c`` is how far into the rise the
+  threshold is crossed. The origin must lie inside the range of tau, 0 to
+  8191/1024 samples:
+
+  * ``pretrigger - 1 - d0 - c_max >= 0``, where ``c_max`` is the rise from the
+    shape's start to half its peak, for pulses of at least twice the
+    threshold, and
+  * ``pretrigger + 1 - d0 < 8``, since ``c`` can be close to 0 for a large
+    pulse at a low threshold.
+
+  Noise needs some margin on both sides. The model's template has
+  ``d0 = 0.75`` and ``c_max = 1.90``, so the pretrigger for fits is 4 to 7.
+  In the model the final origin then lies from ``pretrigger - 3.75`` to
+  ``pretrigger + 0.19`` samples into the window, and no fit of a clean pulse
+  ends with tau clamped over thresholds of 4 to 400 LSB and heights from
+  twice the threshold to 4095 (run fit-range-2). The configuration register accepts 0 to 15 and
+  the engine does not limit it, so software must keep the pretrigger within
+  the range that its template allows. A pretrigger above that range holds tau
+  at 8191, which the bench uses in runs that do not test the fit.
 
 Iteration (three times)
   With ``p = tau[10:6]`` and ``w = tau[12:11]``, the template of phase p is
