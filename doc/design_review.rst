@@ -205,3 +205,78 @@ Second review
        template or matrix write unless the partition is idle with its
        channels disabled.
      - ``test=loader``
+
+Review of the fit's time range
+------------------------------
+
+The change to a 13-bit ``tau`` with a word delay (run fit-range-1) was
+reviewed against the requirements and the changed specification. Each case
+was checked against the RTL, the model and a simulation (run fit-range-2).
+Five were faults of the specification's text and one a fault of the model.
+The RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At a pretrigger of 7 the trigger sample can be 8 samples into the
+       window. A steep full-scale pulse at a threshold of 20, with a
+       template whose shape starts at its origin, then has its origin past
+       8191 and its fit ends clamped. The specification gave no rule.
+     - serious
+     - Text. The specification gives the rule in the template's lead and
+       rise, and the range of 4 to 7 for the model's template, whose lead of
+       0.75 sample keeps the origin at most 0.19 sample past the trigger
+       sample. The register accepts 0 to 15, so software must keep to it.
+     - model sweep of 73,728 clean fits for each pretrigger (none clamped
+       at 4 to 7, 722 at 8), generator's isolated sweep (``--sweep 8``
+       fails with 29 clamped)
+   * - T2
+     - The first w steps of an iteration read no template, so the next
+       template read may come 14 + w cycles after the last product, over
+       the limit of 14.
+     - serious
+     - Text. Step 0 of the next iteration comes 11 cycles after the last
+       product, so the read comes after 11 + w cycles, 14 at most. The
+       schedule states it.
+     - simulation of the workload, order, commit and isolated runs: 11, 12,
+       13 and 14 cycles at w = 0 to 3
+   * - T3
+     - The overlap record is written at the end of a fit while the next
+       window load already runs, so a queued trigger of the same channel (at
+       n = 100 and 108) could read the old record.
+     - moderate
+     - Text. The record is written at the edge that raises
+       ``trigger_ready``, so the handover that reads it comes at least one
+       cycle later. The specification states both cycles.
+     - simulation: 134 handovers in the cycle after their channel's record
+       write, every event bit-exact
+   * - T4
+     - With E = -4 the overlap loop ran k up to 35, past the window.
+     - moderate
+     - Text: k runs to ``min(31, 31 - E)``, as the RTL does. The model's
+       loop had the same bound and failed with an index error on such a
+       case: corrected.
+     - ``test=negative_offset`` (96 pairs at E = -4 and -2)
+   * - T5
+     - The ring clearance was given as 232 + 17 = 249 samples after
+       ``n_trig``, which mixes the trigger and the window's first sample.
+     - minor
+     - Text. The handover is at most 248 samples after the first sample,
+       the oldest word is read by 249 and overwritten at 258.
+     - derivation in the specification, ``test=order`` for stale drops
+   * - T6
+     - Every shift of the iteration rounds toward minus infinity, so small
+       pulses fit early.
+     - moderate
+     - None. The requirements set no timing precision. The bias is
+       recorded in the verification notes (-55.9/1024 sample at 40 LSB,
+       -4.4/1024 at 400 LSB), with the rounding that would remove most of
+       it.
+     - model measurement on clean pulses

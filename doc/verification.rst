@@ -438,3 +438,21 @@ Weaknesses
   LSB on their random heights that the shorter range needed, so that these
   shares compare. This is a property of the specified fit, not of the bench,
   and the model follows it.
+* No run of the twelve has an overlap offset E below 0, which needs two
+  triggers of one channel 2 or 4 samples apart after a fit that ended at
+  ``w = 2`` or 3. ``tests/cases/negative_offset`` holds 96 such pairs at
+  ``E = -4`` and -2, for a bench run by name (``+test=negative_offset``).
+  The model failed on this case before its loop bound was corrected (run
+  fit-range-2).
+* The fit's time is biased early on small pulses, because every shift in the
+  iteration (``A * t``, ``G0`` and ``G1``, ``u`` and ``dtau``) rounds toward
+  minus infinity. On clean pulses of the model's template at 256 positions,
+  the mean error of the final tau against the true origin is -55.9, -23.2,
+  -4.4 and -1.0 in 1/1024 sample at heights of 40, 100, 400 and 4,000 LSB
+  (0.93, 0.39, 0.07 and 0.02 ns), with about +0.5 LSB on the amplitude (run
+  fit-range-2). The error falls about as 1/A. The per-channel walk
+  correction cannot take it out, since it only moves small pulses earlier.
+  The requirements set no timing precision, so the fit keeps its rounding. In
+  the model, rounding each of those shifts to nearest brings the bias to -8.0,
+  +2.0 and -0.8 at 40, 100 and 400 LSB. That change would alter the lanes and
+  the update unit, and is left for a later change of the RTL.

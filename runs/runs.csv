@@ -90,3 +90,4 @@ ir-feed-2,tfp_partition,signoff,be8c23b,,,,,,,,,--only ir on partition-route-11 
 ir-feed-3,tfp_partition,signoff,86a430c,,,,,,,,,--only ir on partition-route-11 fed at the landings over P3 (R180): VDD 0.047% (0.569 mV) VSS 0.047% (0.558 mV); configured
 ir-feed-4,tfp_top,signoff,86a430c,,,,,,,,,ir-feed-1 with the feed points in an included file: same figures
 fit-range-1,tfp_partition,repair,2c7da5f,-0.030,-0.030,-1.117,,,471278,31314,55.5,fit time range of 8 samples: isolated sweep 0 of 10240 clamped; workload clamps 1.2% (17.6% before); synthesis 28213 cells (+81) and floorplan util 52.2% (+0.3); bench 12 of 12 and isolated pass; worst setup in the config port as before (-0.018)
+fit-range-2,tfp_partition,bench,b3117ca,,,,,,,,,review of the 13-bit tau: loop 11+w cycles (11 to 14) measured; pretrigger 4 to 7 with the model template (0 of 73728 clamped each); model overlap bound fixed for E<0 with case negative_offset; time bias -55.9/1024 sample at 40 LSB recorded; RTL unchanged; bench 14 of 14
