@@ -230,8 +230,8 @@ The RTL did not change.
        template whose shape starts at its origin, then has its origin past
        8191 and its fit ends clamped. The specification gave no rule.
      - serious
-     - Text. The specification gives the rule in the template's lead and
-       rise, and the range of 4 to 7 for the model's template, whose lead of
+     - Text. The specification gives the rule in the shape's delay and
+       rise, and the range of 4 to 7 for the model's template, whose delay of
        0.75 sample keeps the origin at most 0.19 sample past the trigger
        sample. The register accepts 0 to 15, so software must keep to it.
      - model sweep of 73,728 clean fits for each pretrigger (none clamped

@@ -398,8 +398,8 @@ Initial estimate
   fit stays inside the range of tau. The trigger sample is ``pretrigger + a0``
   samples into the window. The pulse's template origin lies ``d0 + c``
   samples before the threshold crossing, and the crossing lies up to one
-  sample before the trigger sample. Here ``d0`` is the template's lead (the
-  shape's start after its origin) and ``c`` is how far into the rise the
+  sample before the trigger sample. Here ``d0`` is the shape's delay (its start
+  after the template's origin) and ``c`` is how far into the rise the
   threshold is crossed. The origin must lie inside the range of tau, 0 to
   8191/1024 samples:
 

@@ -65,10 +65,10 @@ Pretriggers 5 and 6 clamp none either. The generator's noisy sweep agrees::
     isolated sweep, pretrigger 7: tau clamped in 0 of 10240 fits (0.00%), ...
     isolated sweep, pretrigger 8: tau clamped in 29 of 10240 fits (0.28%), ...
 
-The template's lead of 0.75 sample is what keeps pretrigger 7 inside the
-range. The reviewer's shape had none, so its origin could reach 8 samples.
-The specification now gives the rule in the lead and the rise, and the range
-of 4 to 7 for the model's template.
+The shape's delay of 0.75 sample after the template's origin is what keeps
+pretrigger 7 inside the range. The shape of the review had none, so its
+origin could reach 8 samples. The specification now gives the rule in that
+delay and the rise, and the range of 4 to 7 for the model's template.
 
 Overlap offset below zero
 -------------------------
