@@ -177,7 +177,9 @@ Addresses are byte addresses. Reset values are in hexadecimal.
      - ``CONTROL``
      - RW
      - 8
-     - bits 3:0 pretrigger, bit 8 overlap subtraction enable
+     - bits 3:0 pretrigger (0 to 15 are accepted; fits stay inside tau's range
+       only for the range that the specification's Fit engine section gives,
+       4 to 7 with the model's template), bit 8 overlap subtraction enable
    * - 0x00C
      - ``APPLY``
      - WO, core

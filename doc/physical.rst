@@ -525,11 +525,20 @@ register, the divider among them, to the latest of them. The top's stage
 (``flow/tfp_top/cts.tcl``) therefore builds only the register trees with the
 tree builder and gives the other clock pins branches of their own:
 
-* A trunk runs from the ``clk_core`` port up the spine and west to the
-  divider in the hub, with a repeater every 700 um along a path over the
-  rows. The partitions' ``clk_core`` branches start at its end, and their
-  ``clk_smp`` branches at a repeater beside the sample mux, so the two clocks
-  reach each partition by the same route.
+* A ``sg13g2_buf_16`` beside the ``clk_core`` port drives everything on the
+  port's net. Without it the port drove 265 fF of tree roots and test inputs,
+  and its 0.43 ns ramp cost the first stage 0.16 ns more (run
+  top-signoff-6). It goes in after the tree builder, which builds nothing
+  below a net that already holds a buffer (CTS-0105).
+* A trunk runs from the root buffer up the spine to the divider in the hub,
+  with a repeater every 700 um along a path over the rows. The sample mux's
+  test input and a repeater for ``clk_core`` hang on its end. The ``clk_core``
+  repeater is delayed to the arrival at the ``clk_smp`` repeater beside the
+  sample mux, so both clocks set out for the partitions together and each
+  partition branch only makes up for its own length. Before, every
+  ``clk_core`` branch carried seven to ten balance buffers for the divider's
+  and the mux's delay, and their extracted delay ran up to 0.2 ns over the
+  estimate.
 * The eight partition pins are balanced to the latest of them. The top's
   ``clk_core`` registers are delayed at the root of their tree until their
   mean lies in the middle of the partitions' ``clk_core`` window from the
@@ -538,15 +547,49 @@ tree builder and gives the other clock pins branches of their own:
 * ``adc_clk`` is balanced to the middle of the partitions' ``clk_smp``
   window, which holds the capture registers.
 * Each SRAM clock joins an ungated net of its register tree and is balanced
-  to 0.2 ns before its domain's mean.
+  to 0.2 ns before its domain's mean, or 0.2 ns before the earliest register
+  that launches into that SRAM port where that is earlier. The SRAM's hold
+  time is 0.95 ns at the slow corner, and the FIFO's write clock, balanced to
+  the mean alone, came 0.4 ns after the register that drives ``A_DIN[29]``
+  (hold -0.164 ns, run top-signoff-6).
 * In shift the APB and readout trees get the ``clk_core`` mean through their
   muxes' test inputs, and the sample mux's test input matches the divider's
-  output.
+  output. The divider itself stays out of the scan chains (``flow/scan.tcl``)
+  and holds its value while ``scan_en`` is high: it is clocked at the hub,
+  4.3 ns ahead of the registers, and a chain through it turned that into
+  skew in shift (run own-checks-4).
+
+Clock wire estimate
+~~~~~~~~~~~~~~~~~~~
+
+The balance is only as good as the flow's estimate of the branches. Sign-off's
+extraction of run top-signoff-6 read a 700 um repeater span at 0.17 to 0.19 ns
+where the flow's clock wire model (Metal2's resistance and 1.5 times the
+platform's capacitance, as for signals) gave 0.36 ns. The long branches were
+therefore over-estimated and padded too little, the balance chains
+under-estimated, and the partitions' ``clk_core`` pins came out 0.22 ns apart.
+Metal4's resistance and capacitance per um, without the scale, come within
+15% of the extraction on the trunk, the branches and the balance chains, so
+the top's stages estimate clock wires with them (``clock_wire_rc``).
+
+Leaf trim
+~~~~~~~~~
+
+The tree builder balances gated branches against free ones only coarsely. In
+the partition the window gate's branch arrived 0.4 ns ahead of the latest
+leaves, and ``clk_core`` spread over 0.66 ns at the tree stage, which alone
+filled the 0.6 ns that the whole block may spread. After the tree, each leaf
+net whose earliest register lies more than 0.35 ns ahead of the clock's latest
+register gets a ``sg13g2_buf_2`` in front of its early registers, in up to
+three passes (``trim_early_leaves`` in ``flow/clocks.tcl``). In the partition
+this took 132 buffers and brought ``clk_core`` from 0.66 to 0.37 ns at the
+tree stage with the insertion delay unchanged (2.725 ns). The top trims its
+``clk_core``, ``clk_apb`` and ``clk_ro`` leaves the same way.
 
 Every branch and balance buffer is found and placed by query, from the clock
 definitions, the instances and the rows, so the stage follows a change of the
-partition's outline. The figures, flat across both levels, are in run
-top-cts-1.
+partition's outline. The branch grid counts a grid cell as blocked only where
+a blockage covers its centre, so that the entry rows join the top region.
 
 Flow
 ----
@@ -579,14 +622,17 @@ views leaves the top as it is.
    * - Timing-driven global placement, scan chains, legalization
      - ``place.tcl``, ``scan.tcl``
      - ``place.odb``
-   * - Port buffers (the partition), electrical and setup repair,
-       detailed placement
+   * - Port buffers, electrical and setup repair, detailed placement
      - ``repair.tcl``
      - ``repair.odb``
-   * - Clock trees, then setup and hold repair
+   * - Clock trees and leaf trim, then setup and hold repair
      - ``cts.tcl``, with the level's own ``cts.tcl`` for the trees
      - ``cts.odb``
-   * - Global routing, repair and antenna repair on its estimates
+   * - Hold repair under the shift constraints
+     - ``shift.tcl``
+     - ``shift.odb``
+   * - Global routing, repair (setup by sizing only at the top) and antenna
+       repair on its estimates
      - ``route.tcl``, ``channels.tcl``
      - ``route.odb``
    * - Fill, detailed routing (up to 10 iterations, 30 at the top),
