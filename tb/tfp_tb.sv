@@ -9,7 +9,8 @@ module tfp_tb;
     localparam int MAX_TRIGGERS = 4096;
     localparam int MAX_VARIANTS = 8192;
     localparam int MAX_IMAGES   = 64;
-    localparam int QUIET        = 900;  // samples without an event before a drain looks at STATUS
+    localparam int QUIET        = 64;   // samples without an event before a drain looks at STATUS
+    localparam int POLL         = 16;   // samples between two looks of a drain
 
     // PORTS
     logic         clk_core = 1'b0;
@@ -375,7 +376,19 @@ module tfp_tb;
     int          ro_edges_since_core_reset = 1000;
     bit          core_flush_window = 0;
 
+    // ro_ready changes on the falling edge, which the clock makes anyway, so that
+    // the readout adds no time step of its own to the simulation.
     always @(negedge clk_ro) begin
+        if (ready_force > 0) begin
+            ready_force--;
+            ro_ready = 1'b1;
+        end else begin
+            case (ready_mode)
+                READY_HIGH: ro_ready = 1'b1;
+                READY_LOW:  ro_ready = 1'b0;
+                default:    ro_ready = (next_random() % 100) < ready_percent;
+            endcase
+        end
         sample_valid = ro_valid;
         sample_ready = ro_ready;
         sample_data = ro_data;
@@ -405,17 +418,6 @@ module tfp_tb;
         if (transfer_pending && rst_ro_n)
             check_event(transfer_data);
         transfer_pending = 0;
-        #0.5;
-        if (ready_force > 0) begin
-            ready_force--;
-            ro_ready = 1'b1;
-        end else begin
-            case (ready_mode)
-                READY_HIGH: ro_ready = 1'b1;
-                READY_LOW:  ro_ready = 1'b0;
-                default:    ro_ready = (next_random() % 100) < ready_percent;
-            endcase
-        end
     end
 
     always @(ro_valid)
@@ -723,7 +725,7 @@ module tfp_tb;
         logic [31:0] core_lost;
         logic [31:0] ro_lost;
         logic [31:0] status;
-        #1000;
+        repeat (4) @(posedge clk_apb);
         read_counters(triggers, drops, stale, core_lost, ro_lost);
         if (triggers != 0 || drops != 0 || stale != 0 || core_lost != 0)
             fail($sformatf("core counters not cleared by rst_core_n: %0d %0d %0d %0d", triggers, drops, stale, core_lost));
@@ -858,7 +860,7 @@ module tfp_tb;
                     fail($sformatf("drain timed out with %0d of %0d events read", ctx_received_count, trigger_count));
             end
             if (!done)
-                repeat (50) @(posedge adc_clk);
+                repeat (POLL) @(posedge adc_clk);
         end
         if (ctx_truncated || !ctx_open) begin
             stim_active = 0;
@@ -1115,12 +1117,26 @@ module tfp_tb;
     endtask
 
     // LOADING
+    // A missing file fails the run at once. $readmemh would only warn, and leave
+    // the tables at their start values, which are random in gate simulation.
     task automatic load_case();
         string folder;
+        string files [6];
+        int handle;
         int pulse_count;
         int variant_count;
         logic [63:0] word;
         folder = {"tests/cases/", test_name, "/"};
+        files = '{{folder, "script.hex"}, {folder, "pulses.hex"}, {folder, "triggers.hex"}, {folder, "variants.hex"},
+                  "tests/cases/template.hex", "tests/cases/matrix.hex"};
+        foreach (files[index]) begin
+            handle = $fopen(files[index], "r");
+            if (handle == 0) begin
+                fail({"case file ", files[index], " is missing"});
+                return;
+            end
+            $fclose(handle);
+        end
         $readmemh({folder, "script.hex"}, script_words);
         $readmemh({folder, "pulses.hex"}, pulse_words);
         $readmemh({folder, "triggers.hex"}, trigger_words);
@@ -1132,7 +1148,12 @@ module tfp_tb;
         trigger_count = int'(trigger_words[0]);
         variant_count = int'(variant_words[0]);
         if (op_count == 0 || template_words[0] != 512 || matrix_words[0] != 64)
-            fail({"case files of ", test_name, " missing or empty"});
+            fail({"case files of ", test_name, " empty"});
+        if (op_count > MAX_OPS || pulse_count > MAX_PULSES || trigger_count > MAX_TRIGGERS
+            || variant_count > MAX_VARIANTS)
+            fail({"case files of ", test_name, " hold more entries than the bench's tables"});
+        if (finishing)
+            return;
         for (int index = 1; index <= pulse_count; index++) begin
             word = pulse_words[index];
             pulse_start[word[63:60]].push_back(int'($signed(word[31:0])));
