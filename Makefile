@@ -170,13 +170,17 @@ runs/%_place.png: $(BUILD)/%/repair.odb $(FLOW_DIR)/picture_boxes.tcl $(FLOW_DIR
 	$(KLAYOUT) -zz -rd boxes=$(BUILD)/$*/picture.boxes -rd out=$@ -r $(FLOW_DIR)/picture.py
 
 # VERIFICATION
-.PHONY: cases bench reset-x reset-x-final check-floorplan early signoff-function ci signoff scan-shift scan-shift-bad-input
+.PHONY: cases bench soak reset-x reset-x-final check-floorplan early signoff-function ci signoff scan-shift scan-shift-bad-input
 
 cases:
 	python3 model/generate_cases.py
 
 bench:
 	tb/run_bench.sh
+
+# Bench runs too long for the sign-off list
+soak:
+	tb/run_soak.sh
 
 # Four-state check on both synthesized netlists
 reset-x: $(BUILD)/tfp_partition/synth.v $(BUILD)/tfp_top/synth.v
@@ -303,4 +307,5 @@ signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	$(MAKE) --no-print-directory flat-clocks || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x-final tm2-spacing channel-width || status=1; \
+	$(MAKE) --no-print-directory soak || status=1; \
 	exit $$status

@@ -78,7 +78,6 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=loader",
       "+test=fifo",
-      "+test=wrap",
       "+test=commit"
     ]
   },
