@@ -141,9 +141,10 @@ Correction images
   one. This catches a half-applied image across channels.
 
 Drain and counters
-  At a drain the bench waits for every expected event, or for 900 quiet
-  samples with ``STATUS`` idle and the FIFO empty. Then, relative to the start
-  of the case, the number of missing events must equal the increase of
+  At a drain the bench waits for every expected event, or until no event has
+  come for 64 samples and ``STATUS`` reads idle with the FIFO empty (see Run
+  length). Then, relative to the start of the case, the number of missing
+  events must equal the increase of
   ``DROPS + STALE + CORE_LOST + RO_LOST``, ``TRIGGERS`` must rise by the
   number of triggers less ``DROPS``, and ``STATUS`` must read idle, empty and
   applied.
@@ -271,7 +272,7 @@ Runs
        (no overlap subtraction), the FIFO full for over 2^15 samples so that
        held results are dropped as stale, and traffic across the 16-bit wrap
        with tied counts in several partitions while partition 3 is idle.
-     - M4, wide gaps, ``STALE``
+     - M4, wide gaps, ``STALE``; in ``make soak`` only (see Run length)
    * - ``+test=commit``
      - Eight APPLY commits under traffic. Channels 0 to 7, 9 and 14 (in
        every partition) switch between baseline 600, threshold 40 and
@@ -304,12 +305,56 @@ the power analysis.
 Running
 -------
 
-``tb/run_bench.sh`` builds the bench with the RTL files of
+``tb/run_bench.sh`` (``make bench``) builds the bench with the RTL files of
 ``designs/tfp_top.json`` and the kit's cell and SRAM models into
-``build/bench``, runs all twelve runs, prints each verdict and exits non-zero
-on a failure. Arguments replace the list of runs, for example
-``tb/run_bench.sh "+test=sync"``. The sync run, which spans 102,000 samples
-for its strobe spacing, is the longest at about 9 s on a loaded machine.
+``build/bench``, runs the sign-off list of runs from that file, prints each
+verdict with its time and exits non-zero on a failure. Arguments replace the
+list, for example ``tb/run_bench.sh "+test=sync"``. A missing case file fails
+its run at once.
+
+``tb/run_soak.sh`` (``make soak``) runs the wrap run, which is not in the
+sign-off list. ``make signoff`` runs it after the sign-off runs and the own
+checks, and fails when it fails.
+
+Run length
+~~~~~~~~~~
+
+Gate simulation repeats every run of the sign-off list from four starts on
+two netlists, and the mutant check repeats them for each mutant, so the list
+is kept within the 40 s of processor time that sign-off aims at. Each run's
+length is set by what its case must show, by loading the template phases that
+its fits read, and by the bench's own waits.
+
+* The stimulus span is the generator's and follows a rule of the
+  specification where one applies: the sync run's strobes are 33,000 samples
+  apart because they must be at least 32,768 apart, and the wrap run needs a
+  gap of over 2^16 samples on one channel and a FIFO held full for over 2^15
+  samples. The other runs place their traffic within 900 to 12,400 samples
+  of each case start.
+* Loading costs 13.1 us of simulated time a phase: 16 template and 2 matrix
+  words of four APB writes each, 18 ``clk_apb`` cycles a word, most of them
+  in ``LOAD_WRITE``'s wait for the core domain. The runs that fit at every
+  phase load all 32 in 420 us, over 60% of the workload, order and commit
+  runs.
+* A drain reads ``STATUS`` once 64 samples (128 core cycles) have passed
+  without an event, and again every 16 samples. ``STATUS`` shows every result
+  still in a partition, so the wait needs to cover only the merge head, the
+  correction stage, the FIFO pointer crossing and the two-entry readout
+  stage, a few tens of core cycles with ``ro_ready`` high. A wait that is too
+  short cannot pass a fault: an event that comes after the drain is an
+  unexpected event, or a count that the counters do not explain.
+* After a core reset the bench waits 4 ``clk_apb`` cycles beyond its 200 ns
+  flush window before it reads the counters, past the 3 cycles after the
+  release in which a core access may still end with ``apb_pslverr``.
+
+We left the wrap run out of the sign-off list because its two long waits
+cannot be shortened and it adds no line or branch to coverage. In the
+current draw it was the catching run of one partition mutant, bit 1 of the
+zero that starts lane 1's derivative sum. It moves the sum by 2 in 40 bits,
+and the wrap run caught it by chance, through a fine time 1 LSB off. That
+mutant now survives. The sync run stays, since it alone pulses ``sync_in`` and catches
+a timestamp mutant that no other run catches. Run bench-time-1 gives each
+run's time before and after these changes.
 
 Checks outside the testbench
 ----------------------------
@@ -415,6 +460,12 @@ Weaknesses
   then, as for the engine's matrix registers, which take the SRAM output in
   the cycle after the read, simulation shows no difference, and only the
   timing analysis can find the fault.
+* The wrap run is in ``make soak`` only, so CI, gate simulation, coverage
+  and mutants do not see the 16-bit wrap of a channel's gap or the merge's
+  stale drop. A fault there shows only in ``make signoff``.
+* A small error in the low bits of a fit lane's sums rarely changes an event,
+  so the mutant that starts lane 1's derivative sum at 2 instead of 0
+  survives every run of the sign-off list.
 * In the runs that use a large pretrigger most fits clamp ``tau`` to 2047, so
   the fit arithmetic is exercised mainly by the workload, order and commit
   runs.
