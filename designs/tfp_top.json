@@ -87,7 +87,8 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=loader",
       "+test=fifo",
-      "+test=commit"
+      "+test=commit",
+      "+test=isolated"
     ]
   },
   "spec": "doc/specification.rst",

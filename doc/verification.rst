@@ -283,6 +283,12 @@ Runs
        offsets and walk change for every channel, and channels 2 and 3 are
        disabled and enabled again. No event may be missing or spurious.
      - M5, commit rule
+   * - ``+test=isolated``
+     - Replays the model's case of isolated pulses
+       (``tests/cases/isolated``), every event bit-exact as in the other
+       runs. The run fails while the case folder or one of its four files is
+       missing.
+     -
 
 Every run ends with a ``TIME_HIGH:TIME_LOW`` read against the bench's count and
 a register check. The cases that the generator marks as free of drops are

@@ -89,8 +89,8 @@ Closed:
   (`doc/design_review.rst`), reference model and cases.
 - The RTL of every unit at full size, with `LANES = 2`, frozen at commit
   5b3e6ef (see the specification's RTL freeze section).
-- The self-checking testbench: the eleven runs of the sign-off list and the
-  wrap run of `make soak` pass, with coverage (90% lines
+- The self-checking testbench: the runs of the sign-off list but the
+  isolated run, and the wrap run of `make soak`, pass, with coverage (90% lines
   and branches at both levels) and mutants in CI.
 - Constraints for both levels in both modes, and the sign-off configuration.
 - The flow at both levels from synthesis to final.gds, made by `make`:
@@ -166,6 +166,9 @@ Open (the sign-off items and own checks among them are rows of
   of sign-off's processor time, against 40 s (run bench-time-1). The wrap
   run, which must stay long, runs in `make soak` and so in `make signoff`
   only, not in CI, gate simulation, coverage or mutants.
+- The isolated run replays `tests/cases/isolated`, which the model does not
+  write yet. Until it does, the run fails, and coverage and mutants cannot
+  run.
 - The kit's own TM2.bR check passes two wide TopMetal2 lines 4 um apart
   (found with `tests/cases/tm2_spacing_cases.py`), so the project's
   `scripts/tm2_spacing` is the check for that rule.
