@@ -227,3 +227,10 @@ What was not checked
 * ``tb/run_bench.sh "+test=isolated"``, with no such case folder, failed
   with ``BENCH FAIL case file tests/cases/isolated/script.hex is missing``
   and exit status 1, which is what ``make soak`` returns on a failing run.
+  Without this guard, the missing folder and a random start had run for
+  55 s of processor time and ended with ``script ended without END``. With
+  only ``pulses.hex`` missing, from a random start, the run now fails on
+  that file at time 0. A copy of the cluster case whose script header
+  claimed 8,192 operations failed with ``hold more entries than the bench's
+  tables``. These copies were made by hand in ``tests/cases/isolated`` for
+  the test and removed after it.

@@ -17,7 +17,7 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 # BUILD
-# Verilator's own -Os build runs the bench about a quarter slower.
+# Verilator's default -Os build runs the bench a third slower.
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY +define+FUNCTIONAL \
         -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
         --top-module tfp_tb -Mdir $out/obj -o tfp_tb \
