@@ -89,9 +89,10 @@ Closed:
   (`doc/design_review.rst`), reference model and cases.
 - The RTL of every unit at full size, with `LANES = 2`, frozen at commit
   5b3e6ef (see the specification's RTL freeze section).
-- The self-checking testbench: the runs of the sign-off list but the
-  isolated run, and the wrap run of `make soak`, pass, with coverage (90% lines
-  and branches at both levels) and mutants in CI.
+- The self-checking testbench: every run of the sign-off list but the
+  isolated run passes, and so does the wrap run of `make soak`. Coverage
+  (90% lines and branches at both levels) and mutants passed on the list
+  without the isolated run (run bench-time-1).
 - Constraints for both levels in both modes, and the sign-off configuration.
 - The flow at both levels from synthesis to final.gds, made by `make`:
   floorplan with the partition's ADC pins in bit order under the top's
