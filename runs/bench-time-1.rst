@@ -216,9 +216,13 @@ of 2.7. The commands' times include the bench's build, about 25 s.
 What was not checked
 --------------------
 
-* The gate simulation check itself (``gatesim``) was not run, since our
-  build folder holds no synthesized or final netlist. ``--only bench``
-  simulates the RTL.
+* Sign-off's gate simulation (``--only gatesim``) ran on the partition's
+  synthesized netlist only (``make synth-partition``, 34 s), with the list
+  less the isolated run: every run passed from three random starts and from
+  all ones, 44 runs in 271 s of processor time (sync 17.5 to 20.5 s each),
+  154 s on four cores. The final netlists, and the top's gate simulation,
+  which needs the partition's Liberty views, need layouts that our build
+  folder does not hold.
 * We never saw the 35 to 39 s that the README gave for the old bench. On this
   machine the old list took 28.8 s in ``make bench`` and 16.5 to 23.0 s of
   processor time in sign-off.
