@@ -136,7 +136,7 @@ eco-trial-top: $(BUILD)/tfp_top/final.odb
 
 # TARGETS
 .PHONY: synth-partition floorplan-partition place-partition cts-partition route-partition final-partition views-partition
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top ci-flow pictures
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top ci-flow pictures handoff
 
 synth-partition: $(BUILD)/tfp_partition/synth.v
 floorplan-partition: $(BUILD)/tfp_partition/pdn.odb
@@ -151,6 +151,8 @@ place-top: $(BUILD)/tfp_top/repair.odb
 cts-top: $(BUILD)/tfp_top/cts.odb
 route-top: $(BUILD)/tfp_top/route.odb
 final-top: $(BUILD)/tfp_top/final.gds
+
+include flow/handoff.mk
 
 # The CI gate: the partition through global placement, then the legality and
 # constraint checks, each of which fails the target.

@@ -1,0 +1,67 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+read_db $build/$::env(VIEW_STAGE).odb
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set handoff $::env(HANDOFF)
+
+# PARASITICS
+# Extracted as sign-off extracts, by eco_extract.tcl in a session of its own.
+set spef $handoff/${design}_$corner.spef
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
+# CLOCK PORT DRIVERS
+# write_timing_model counts the driver of a clock port into every arc (0.25 ns from
+# the sg13g2_buf_4 on clk_core at the slow corner), and the chip's own clock driver
+# comes on top of that. The SDC's drivers are kept on the data inputs only.
+rename ::set_driving_cell ::sdc_set_driving_cell
+proc ::set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set data_ports [lmap port [get_ports [lindex $args end]] {
+    if {[dict exists $clock_ports [get_full_name $port]]} continue
+    set port
+  }]
+  ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+}
+read_sdc $::env(SDC)
+rename ::set_driving_cell {}
+rename ::sdc_set_driving_cell ::set_driving_cell
+set_propagated_clock [all_clocks]
+
+# CLOCKS INSIDE THE BLOCK
+# A Liberty arc can only name a port of the block. clk_smp and clk_adc are made inside
+# it (the divider and the mux behind it), so their checks would be dropped, and
+# adc_clk would get arcs from itself. Both clocks are taken out. In functional mode the
+# sample mux is then held on its test input, which the tree balances to the divider's
+# output, so that clk_core reaches the clk_smp branches and adc_clk from the clk_core
+# port. The ADC inputs are then checked against clk_core, and the comparison with flat
+# timing (make handoff-compare) measures what the test input leaves out.
+foreach name {clk_adc clk_smp} {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} continue
+  if {$name eq "clk_smp"} {
+    set sample_mux [[lindex [get_property $clock sources] 0] instance]
+  }
+  delete_generated_clock $clock
+}
+if {$mode eq "func"} {
+  if {![info exists sample_mux]} {
+    error "handoff model: no clk_smp in $::env(SDC)"
+  }
+  set select [get_pins -of_objects $sample_mux -filter "direction == input && lib_pin_name == S"]
+  if {[llength $select] != 1} {
+    error "handoff model: no select pin on [get_full_name $sample_mux]"
+  }
+  set_case_analysis 1 $select
+}
+
+# MODEL
+set name ${design}_${mode}_$corner
+write_timing_model -scene $corner -library_name $name -cell_name $design $handoff/$name.lib
