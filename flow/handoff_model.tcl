@@ -64,4 +64,70 @@ if {$mode eq "func"} {
 
 # MODEL
 set name ${design}_${mode}_$corner
-write_timing_model -scene $corner -library_name $name -cell_name $design $handoff/$name.lib
+set raw $handoff/work/$name.lib
+write_timing_model -scene $corner -library_name $name -cell_name $design $raw
+
+# FORWARDED CLOCK
+# On an output that the clock tree drives (adc_clk), write_timing_model writes both
+# transitions under each clock edge, and the one that no edge makes is the other
+# edge's arrival less this edge's time (-4.17 ns at the slow corner). A chip timer that
+# takes clk_adc through these arcs then starts it 4.17 ns early for hold. Only the pairs
+# of clock edge and transition that the tree makes are kept.
+set made {}
+sta::worst_slack_cmd max
+foreach port [all_outputs] {
+  set pin [sta::find_pin [get_full_name $port]]
+  if {![sta::is_clock $pin]} continue
+  set vertex [lindex [$pin vertices] 0]
+  foreach rf {rise fall} {
+    set paths [$vertex path_iterator $rf max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ [\^v]max \S+ ([\^v]) \(clock prop\)} [$path tag] -> edge]} {
+        dict set made [get_full_name $port] [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}] $rf 1
+      }
+    }
+    $paths finish
+  }
+}
+set in [open $raw]
+set lines [split [read $in] \n]
+close $in
+set kept {}
+set port ""
+set timing_type ""
+set dropping 0
+set dropped 0
+foreach line $lines {
+  if {[regexp {^    pin\("([^"]+)"\) \{} $line -> found]} {
+    set port $found
+  }
+  if {[regexp {timing_type : (\S+);} $line -> found]} {
+    set timing_type $found
+  }
+  if {!$dropping && [dict exists $made $port $timing_type]
+      && [regexp {^\s+(cell|rise|fall)_?(rise|fall|transition)?\(} $line]} {
+    regexp {(rise|fall)} $line -> rf
+    if {![dict exists $made $port $timing_type $rf]} {
+      set dropping 1
+      set depth 0
+    }
+  }
+  if {$dropping} {
+    incr depth [regexp -all {\{} $line]
+    incr depth -[regexp -all {\}} $line]
+    if {$depth == 0} {
+      set dropping 0
+      incr dropped
+    }
+    continue
+  }
+  lappend kept $line
+}
+if {![dict exists $made adc_clk] || $dropped == 0} {
+  error "handoff model: adc_clk is not on the clock tree or has no opposite transition ([dict keys $made], $dropped)"
+}
+puts "handoff model: $dropped tables dropped on [dict keys $made]"
+set out [open $handoff/$name.lib w]
+puts -nonewline $out [join $kept \n]
+close $out
