@@ -4,59 +4,570 @@ Integration notes
 Wakarusa-TFP is delivered as one hardened block, ``tfp_top``, with four
 instances of the hardened partition ``tfp_partition`` inside it. The chip
 team places the block as an L around the analog front end and ADC array,
-which fill the notch in the block's north-west corner.
+which fill the notch in the block's north-west corner. This note gives what
+chip integration needs to place, connect, clock and time the block.
+
+The block is not signed off. The views below are built from the layout of
+run top-final-3, which holds the partition of runs partition-route-7 and
+-8, and every figure here is from that layout unless a row names another
+run. What is open is listed at the end.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views/`` from the signed-off
-databases:
+``make handoff`` writes the views into ``build/handoff/`` from the last
+database of each level (``final.odb`` of the top, ``eco.odb`` of the
+partition). None of them is committed. The times are from run handoff-1,
+one job at a time on four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
+     - Made by
+     - Time (s)
+   * - Layout, filled, four partitions in place
      - ``tfp_top.gds``
+     - the flow's ``final.gds`` of the top with each level's fill added
+       (``flow/handoff_fill.tcl``, ``flow/handoff_gds.py``)
+     - 58
    * - Abstract
      - ``tfp_top.lef``
-   * - Timing model, one file per corner
-     - ``tfp_top_slow.lib``, ``tfp_top_typ.lib``, ``tfp_top_fast.lib``
-   * - Netlist
+     - ``flow/handoff_lef.tcl``
+     - 5
+   * - Timing model, by mode and corner
+     - ``tfp_top_func_slow.lib``, ``_typ``, ``_fast`` and
+       ``tfp_top_shift_slow.lib``, ``_typ``, ``_fast``
+     - ``flow/handoff_model.tcl``, one session each
+     - 33 to 38 each
+   * - Netlist of the block, the partition as a module
      - ``tfp_top.v``
-   * - Parasitics
-     - ``tfp_top_slow.spef``, ``tfp_top_fast.spef``
-   * - Constraints
-     - ``tfp_top.func.sdc``, ``tfp_top.shift.sdc``
+     - the partition's netlist followed by the top's
+     - under 1
+   * - Netlist of the partition
+     - ``tfp_partition.v``
+     - the partition's ``eco.v``
+     - under 1
+   * - Parasitics of each level at each corner
+     - ``tfp_top_slow.spef``, ``_typ``, ``_fast`` and
+       ``tfp_partition_slow.spef``, ``_typ``, ``_fast``
+     - ``flow/eco_extract.tcl``, one extraction a level
+     - 26 and 15
+   * - Constraints by mode, block and partition
+     - ``tfp_top.func.sdc``, ``tfp_top.shift.sdc``,
+       ``tfp_partition.func.sdc``, ``tfp_partition.shift.sdc``
+     - ``flow/handoff_sdc.tcl``
+     - 16 to 22 each
+   * - Pin tables for this note
+     - ``tfp_top_pins.rst``
+     - ``flow/handoff_lef.tcl``
+     - with the abstract
 
-Each timing model is written in an OpenROAD session with only its own corner
-loaded, because with several corners loaded the fast view takes the slow
-delays and hides hold misses at the chip level. The README's status table
-says which views come from a signed-off run.
+The whole target took 6 min 30 s in run handoff-1. ``make handoff-compare``
+then holds the timing model to flat timing (see Timing model and constraints
+below).
+
+The parasitics are extracted as sign-off extracts: the kit's OpenRCX rules,
+its cut resistances, and the capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one. They match sign-off's own files line for line
+apart from the date, for the top at the slow corner (run top-signoff-6) and
+the partition at the fast corner (run partition-signoff-5), the two that we
+compared. The constraints are the committed SDC of each level and mode, read
+on the extracted layout and written out again, so that the port budgets,
+which the committed files place against the registers' mean clock arrival,
+stand as reference pins and need no helper. The reasons for each exception
+are in the committed files and in Timing budgets, Exceptions.
+
+Fill
+~~~~
+
+The flow places filler cells but no metal fill, so ``make handoff`` adds it.
+OpenROAD's ``density_fill`` fills each level's database with the platform's
+fill rules. The partition is filled on Metal1 to TopMetal1, since the top's
+TopMetal2 straps cross it. The top is filled on Metal1 to TopMetal2 over the
+L, 5 um clear of the notch's edges, and over the partitions on TopMetal2
+only, since their abstracts obstruct the layers below. Each level's fill goes
+into its own cell of the flow's merged GDS, so the four partition instances
+share one fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition fill shapes
+     - Share of the partition's core
+     - Top fill shapes
+     - Share of the top's fill area
+   * - Metal1
+     - 3,847
+     - 2.9%
+     - 8,191
+     - 1.1%
+   * - Metal2
+     - 4,170
+     - 3.1%
+     - 14,277
+     - 2.0%
+   * - Metal3
+     - 3,577
+     - 2.7%
+     - 15,039
+     - 2.1%
+   * - Metal4
+     - 13,544
+     - 10.1%
+     - 37,796
+     - 5.2%
+   * - Metal5
+     - 13,245
+     - 9.9%
+     - 46,796
+     - 6.5%
+   * - TopMetal1
+     - 4,018
+     - 15.0%
+     - 5,685
+     - 3.9%
+   * - TopMetal2
+     -
+     -
+     - 22,036
+     - 15.3%
+
+The shares are of fill alone (1,335,036 um2 of partition core, 7,211,201 um2
+of fill area at the top). We have not run the kit's density rules or DRC on
+the filled GDS, since sign-off's DRC reads the flow's unfilled
+``final.gds``. The parasitics and the timing model leave the fill out.
+
+Outline
+-------
+
+The block's bounding box is 4,004.16 um by 2,188.62 um (8,763,585 um2). The
+notch is 1,374.72 um wide and 1,081.08 um high, and the L without it is
+7,277,402 um2. The corners of the L, from the south-west corner
+counter-clockwise, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - x (um)
+     - y (um)
+   * - south-west
+     - 0.00
+     - 0.00
+   * - south-east
+     - 4,004.16
+     - 0.00
+   * - north-east
+     - 4,004.16
+     - 2,188.62
+   * - north-west of the east arm, the notch's north-east corner
+     - 1,374.72
+     - 2,188.62
+   * - inner corner of the notch
+     - 1,374.72
+     - 1,107.54
+   * - north-west of the south arm, the notch's south-west corner
+     - 0.00
+     - 1,107.54
+
+``flow/handoff_lef.tcl`` finds the notch as the obstruction that the
+floorplan puts on every layer in the die's north-west corner. The abstract
+states the L in three ways:
+
+* ``SIZE 4004.16 BY 2188.62``, the bounding box, as LEF requires.
+* An obstruction on the tech LEF's ``OVERLAP`` layer, a polygon through the
+  six corners above. Placers that take a block's outline from the
+  ``OVERLAP`` layer see the L, and the front end can be placed in the notch
+  without an overlap. A tool that reads ``SIZE`` alone sees a rectangle and
+  would report the front end as an overlap.
+* Routing obstructions on every layer that the block uses (Metal1 to
+  TopMetal2), each as two rectangles, the south arm below y 1,107.54 um and
+  the east arm east of x 1,374.72 um. The notch is free on every layer.
+
+The pins stand under the obstructions, as in the partition's abstract, which
+the top routed to with no violation. The supply pins are the top's
+TopMetal2 straps and TopMetal1 straps (see Power).
+
+Pins
+----
+
+The tables are written by ``make handoff`` (``flow/handoff_lef.tcl``) from
+the layout of run top-final-3 in run handoff-1. Positions are pin centres,
+along x on the notch's south edge and on the south edge, and along y on the
+notch's east edge.
+
+ADC channels 0 to 7 enter on the notch's south edge on Metal2, 1.44 um
+apart, channels 0 to 3 straight above P0 and 4 to 7 above P1. Channels 8 to
+15 enter on the notch's east edge on Metal3, 2.52 um apart, from 20 um above
+its inner corner. Within a channel the bits run from bit 0 at the first
+position, and ``adc_clk`` is at the inner corner, 5.04 um above the notch's
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Bits
+     - Edge
+     - Layer
+     - First bit (um)
+     - Last bit (um)
+   * - 0
+     - ``adc_data[11:0]``
+     - notch south
+     - Metal2
+     - 10.080
+     - 25.920
+   * - 1
+     - ``adc_data[23:12]``
+     - notch south
+     - Metal2
+     - 27.360
+     - 43.200
+   * - 2
+     - ``adc_data[35:24]``
+     - notch south
+     - Metal2
+     - 44.640
+     - 60.480
+   * - 3
+     - ``adc_data[47:36]``
+     - notch south
+     - Metal2
+     - 61.920
+     - 77.760
+   * - 4
+     - ``adc_data[59:48]``
+     - notch south
+     - Metal2
+     - 1297.440
+     - 1313.280
+   * - 5
+     - ``adc_data[71:60]``
+     - notch south
+     - Metal2
+     - 1314.720
+     - 1330.560
+   * - 6
+     - ``adc_data[83:72]``
+     - notch south
+     - Metal2
+     - 1332.000
+     - 1347.840
+   * - 7
+     - ``adc_data[95:84]``
+     - notch south
+     - Metal2
+     - 1349.280
+     - 1365.120
+   * - 8
+     - ``adc_data[107:96]``
+     - notch east
+     - Metal3
+     - 1127.540
+     - 1155.260
+   * - 9
+     - ``adc_data[119:108]``
+     - notch east
+     - Metal3
+     - 1157.780
+     - 1185.500
+   * - 10
+     - ``adc_data[131:120]``
+     - notch east
+     - Metal3
+     - 1188.020
+     - 1215.740
+   * - 11
+     - ``adc_data[143:132]``
+     - notch east
+     - Metal3
+     - 1218.260
+     - 1245.980
+   * - 12
+     - ``adc_data[155:144]``
+     - notch east
+     - Metal3
+     - 1248.500
+     - 1276.220
+   * - 13
+     - ``adc_data[167:156]``
+     - notch east
+     - Metal3
+     - 1278.740
+     - 1306.460
+   * - 14
+     - ``adc_data[179:168]``
+     - notch east
+     - Metal3
+     - 1308.980
+     - 1336.700
+   * - 15
+     - ``adc_data[191:180]``
+     - notch east
+     - Metal3
+     - 1339.220
+     - 1366.940
+
+Every other signal port is on the south edge within the spine, on Metal2,
+0.48 um apart at the closest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+   * - ``adc_clk``
+     - 1
+     - notch east
+     - Metal3
+     - 1112.580
+     - 1112.580
+   * - ``apb_paddr``
+     - 12
+     - south
+     - Metal2
+     - 2556.480
+     - 2629.920
+   * - ``apb_penable``
+     - 1
+     - south
+     - Metal2
+     - 2593.440
+     - 2593.440
+   * - ``apb_pprot``
+     - 3
+     - south
+     - Metal2
+     - 2630.400
+     - 2631.360
+   * - ``apb_prdata``
+     - 32
+     - south
+     - Metal2
+     - 2557.920
+     - 2624.640
+   * - ``apb_pready``
+     - 1
+     - south
+     - Metal2
+     - 2598.720
+     - 2598.720
+   * - ``apb_psel``
+     - 1
+     - south
+     - Metal2
+     - 2618.880
+     - 2618.880
+   * - ``apb_pslverr``
+     - 1
+     - south
+     - Metal2
+     - 2565.600
+     - 2565.600
+   * - ``apb_pstrb``
+     - 4
+     - south
+     - Metal2
+     - 2599.200
+     - 2625.120
+   * - ``apb_pwdata``
+     - 32
+     - south
+     - Metal2
+     - 2555.520
+     - 2627.520
+   * - ``apb_pwrite``
+     - 1
+     - south
+     - Metal2
+     - 2604.960
+     - 2604.960
+   * - ``clk_apb``
+     - 1
+     - south
+     - Metal2
+     - 2574.720
+     - 2574.720
+   * - ``clk_core``
+     - 1
+     - south
+     - Metal2
+     - 2631.840
+     - 2631.840
+   * - ``clk_ro``
+     - 1
+     - south
+     - Metal2
+     - 2590.560
+     - 2590.560
+   * - ``ro_data``
+     - 64
+     - south
+     - Metal2
+     - 2555.040
+     - 2628.480
+   * - ``ro_ready``
+     - 1
+     - south
+     - Metal2
+     - 2613.600
+     - 2613.600
+   * - ``ro_valid``
+     - 1
+     - south
+     - Metal2
+     - 2560.800
+     - 2560.800
+   * - ``rst_apb_n``
+     - 1
+     - south
+     - Metal2
+     - 2601.600
+     - 2601.600
+   * - ``rst_core_n``
+     - 1
+     - south
+     - Metal2
+     - 2584.320
+     - 2584.320
+   * - ``rst_ro_n``
+     - 1
+     - south
+     - Metal2
+     - 2614.080
+     - 2614.080
+   * - ``scan_en``
+     - 1
+     - south
+     - Metal2
+     - 2632.320
+     - 2632.320
+   * - ``scan_in``
+     - 8
+     - south
+     - Metal2
+     - 2632.800
+     - 2636.160
+   * - ``scan_out``
+     - 8
+     - south
+     - Metal2
+     - 2636.640
+     - 2640.000
+   * - ``sync_in``
+     - 1
+     - south
+     - Metal2
+     - 2600.160
+     - 2600.160
+   * - ``test_mode``
+     - 1
+     - south
+     - Metal2
+     - 2640.480
+     - 2640.480
 
 Clocks
 ------
 
-``clk_core`` comes from the chip's reference pad, ``clk_apb`` from the chip
-controller and ``clk_ro`` from the readout serializer. The block makes
-``clk_smp`` by dividing ``clk_core`` by two and forwards it on ``adc_clk`` to
-the ADC array. The ADC array must launch ``adc_data`` on the rising edge of
-``adc_clk`` with an output delay between 1.2 and 7.5 ns at the block pins.
-``clk_apb`` and ``clk_ro`` are asynchronous to ``clk_core``. The block's
-constraints time them as separate clocks with bounded crossings, and the
-chip's constraints must do the same.
+.. list-table::
+   :header-rows: 1
 
-In the scan shift mode (``test_mode`` and ``scan_en`` high) every register of
-the block is clocked from ``clk_core`` at up to 25 MHz. The eight chains run
-from ``scan_in[i]`` to ``scan_out[i]``.
+   * - Port
+     - Clock
+     - Period (ns)
+     - Register arrivals from the port, slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - ``clk_core``, from the chip's reference pad
+     - 8.333
+     - 4.426 to 5.242
+     - 2.838 to 3.361
+     - 1.940 to 2.323
+   * - ``clk_core`` (divided)
+     - ``clk_smp``, made inside the block
+     - 16.666
+     - 4.631 to 5.065
+     - 2.889 to 3.194
+     - 1.927 to 2.158
+   * - ``clk_apb``
+     - ``clk_apb``, from the chip controller
+     - 40.0
+     - 3.535 to 3.984
+     - 2.167 to 2.428
+     - 1.385 to 1.563
+   * - ``clk_ro``
+     - ``clk_ro``, from the readout serializer
+     - 10.0
+     - 2.860 to 3.127
+     - 1.729 to 1.923
+     - 1.068 to 1.227
+
+The arrivals are flat across both levels at every register clock pin (run
+own-checks-4), counted from the edge at the driver that the block's
+constraints put on each port (``sg13g2_buf_4``). That driver takes 0.25 ns at
+the slow corner and 0.14 ns at the typical corner on ``clk_core``, whose port
+feeds the hub's buffers directly (run handoff-1). The chip's tree should
+balance the ``clk_core`` port to the middle of its window. ``clk_apb`` and
+``clk_ro`` are asynchronous to ``clk_core`` and to each other, and the chip's
+constraints must time them as separate clocks with bounded crossings, as the
+block's do.
+
+The block divides ``clk_core`` by two in the hub. ``clk_smp`` rises with every
+second rising edge of ``clk_core``, and the two are timed as one clock. The
+divider's output passes the sample mux (``u_smp_mux``) and leaves on
+``adc_clk`` to the ADC array, through a branch balanced to the middle of the
+partitions' ``clk_smp`` window. In flat timing with no driver on
+``clk_core`` (run handoff-1), ``adc_clk`` rises 4.300 to 4.311 ns after the
+``clk_core`` edge at the slow corner, 2.714 to 2.720 ns at typical and 1.845
+to 1.850 ns at fast. The ADC array must launch ``adc_data`` on the rising
+edge of ``adc_clk``, with the data at the block pins between 1.2 and 7.5 ns
+after that edge (the specification's).
+
+In the scan shift mode every domain, ``adc_clk`` included, carries the test
+clock from ``clk_core``.
 
 Resets
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Least time low
+     - Release complete
+   * - ``rst_core_n``
+     - ``clk_core`` and ``clk_smp``, and the partitions through their own
+       ``rst_core_n`` and ``rst_smp_n``
+     - 320 ns with the clocks running
+     - 3 ``clk_core`` cycles after the pin rises
+   * - ``rst_apb_n``
+     - ``clk_apb``
+     - 320 ns with the clocks running
+     - 3 ``clk_apb`` cycles after the pin rises
+   * - ``rst_ro_n``
+     - ``clk_ro``
+     - 320 ns with the clocks running
+     - 3 ``clk_ro`` cycles after the pin rises
+
+The least time is 8 periods of the slowest clock, so that every other
+domain's synchronizers see a reset and the far side's FIFO flush completes
+(the specification's Resets section). No order is needed between the three,
+and at power-up we hold all three low together.
+
 Each of ``rst_core_n``, ``rst_apb_n`` and ``rst_ro_n`` may be asserted at any
-time, alone or together, and must be held low for at least 320 ns with the
-clocks running. After ``rst_core_n`` rises, the channels are disabled until
+time, alone or together, and is released through a synchronizer in its own
+domain. After ``rst_core_n`` rises, the channels are disabled until
 software writes ``ENABLE`` and ``APPLY``. During scan shift the tester holds
 the three resets high.
 
@@ -77,3 +588,535 @@ writes the per-channel registers, ``CONTROL`` and ``ENABLE``, and then writes
 ``APPLY``. Events are read from the readout port. The 32-bit timestamp field
 wraps every 71.6 s at 60 MS/s, so software extends it from ``TIME_HIGH`` or by
 counting wraps, since events leave in order of trigger count.
+
+Scan test
+---------
+
+``test_mode`` and ``scan_en`` are low in functional mode and both high in
+scan shift, which runs the test clock on ``clk_core`` at up to 25 MHz. In
+test mode the three clock muxes pass ``clk_core``, the divider is bypassed
+and the reset synchronizers pass the raw reset pins. Every flop is a scan
+flop and every clock gate opens with ``scan_en``. Scan capture uses the
+functional clocks with ``test_mode`` high.
+
+Chain 2k and 2k+1 begin at ``scan_in[2k]`` and ``scan_in[2k+1]``, run through
+the top's ``clk_apb``, ``clk_ro`` and ``clk_core`` flops (the top has no
+``clk_smp`` flop), and continue through ``u_partition_k``'s chains 0 and 1 to
+``scan_out[2k]`` and ``scan_out[2k+1]``. A lockup latch (``sg13g2_dllrq_1``,
+open while its clock is low) closes each clock domain's segment, so a chain
+crosses domains and partitions with half a test period of hold margin, and
+``scan_out`` changes after the falling edge. The lengths are as the scan
+shift check traced them on the final netlists in run own-checks-4, where all
+eight chains shifted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Partition segment
+     - Flops in all
+     - Lockup latches in all
+   * - 0
+     - ``u_partition_0`` chain 0 (1,606 flops, 2 latches)
+     - 2,337
+     - 5
+   * - 1
+     - ``u_partition_0`` chain 1 (1,604 flops, 2 latches)
+     - 2,335
+     - 5
+   * - 2
+     - ``u_partition_1`` chain 0
+     - 2,337
+     - 5
+   * - 3
+     - ``u_partition_1`` chain 1
+     - 2,335
+     - 5
+   * - 4
+     - ``u_partition_2`` chain 0
+     - 2,337
+     - 5
+   * - 5
+     - ``u_partition_2`` chain 1
+     - 2,335
+     - 5
+   * - 6
+     - ``u_partition_3`` chain 0
+     - 2,337
+     - 5
+   * - 7
+     - ``u_partition_3`` chain 1
+     - 2,329
+     - 5
+
+The tester shifts 2,337 cycles to load the longest chain.
+
+Timing model and constraints
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Block constraints
+     - Timing model
+     - Clocks at the block's ports
+   * - func
+     - 0, 0
+     - ``tfp_top.func.sdc``
+     - ``tfp_top_func_*.lib``
+     - ``clk_core`` 8.333 ns, ``clk_apb`` 40 ns, ``clk_ro`` 10 ns, and
+       ``clk_adc`` on ``adc_clk``
+   * - shift
+     - 1, 1
+     - ``tfp_top.shift.sdc``
+     - ``tfp_top_shift_*.lib``
+     - ``clk_scan`` 40 ns on ``clk_core``
+
+The block's constraints time the block itself, with the netlists and
+parasitics, and state its port budgets (Timing budgets, Block port budgets).
+The partition's constraints time the partition alone from
+``tfp_partition.v``. A chip timer reads one mode's three models as the
+block's corners. The two modes have different arcs and are read apart.
+
+Each model is written by ``write_timing_model`` in an OpenROAD session with
+one corner loaded, on the routed top extracted as sign-off extracts, with
+the partitions by their own timing views and the clocks propagated. It
+holds setup and hold checks on every input that reaches a register, and the
+latest arrival after the clock edge at every output. What it leaves out or
+changes:
+
+* The clock ports have no driver, since the tool adds a port's driver to
+  every arc. The data inputs keep the ``sg13g2_buf_4`` of the block's
+  constraints, so each input check already holds that buffer's delay into the
+  pin (0.01 ns at ``adc_data[108]`` at the typical corner, run handoff-1).
+* No derate, uncertainty or clock reconvergence credit is in the model. The
+  chip's constraints add them.
+* Each output has one value per arc, the latest. The chip's hold checks on the
+  block's outputs must use the earliest arrivals in the table below.
+* A Liberty arc can only name a port, and ``clk_smp`` is made inside the
+  block, so the models hold the sample mux on its test input, which the tree
+  balances to the divider's output. The ADC inputs are then checked against
+  ``clk_core``, and ``adc_clk`` has an arc from ``clk_core``.
+* On ``adc_clk`` the tool also wrote, for each clock edge, the transition that
+  the edge does not make, as the other edge's arrival less this edge's time
+  (-4.17 ns at the slow corner). A chip timer took that as the earliest
+  latency of the forwarded clock. ``flow/handoff_model.tcl`` keeps only the
+  rising output on the rising edge and the falling output on the falling
+  edge.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+  ``clk_core`` (0.56 and 2.24 ns at the slow corner) do not agree with the
+  register arrivals above. The chip's tree should take the Clocks table.
+
+In functional mode the chip's constraints therefore make ``clk_adc`` a clock
+divided by two from ``clk_core`` at the block's ``adc_clk`` pin, give the
+ADC inputs their budgets against it, and time them as the sample edge
+captures them, one ``clk_smp`` period later, against the model's
+``clk_core`` checks. We tried these lines on the slow model in a top of its
+own (run handoff-1): setup captured on the second ``clk_core`` edge and hold
+on the launching edge, with ``clk_adc`` 4.50 ns after ``clk_core``.
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_adc -source [get_pins u_tfp/clk_core] \
+     -divide_by 2 [get_pins u_tfp/adc_clk]
+   set_input_delay -clock clk_adc -max 7.5 [get_pins u_tfp/adc_data*]
+   set_input_delay -clock clk_adc -min 1.2 [get_pins u_tfp/adc_data*]
+   set_multicycle_path -setup 2 -end -from [get_clocks clk_adc] -to [get_clocks clk_core]
+   set_multicycle_path -hold 1 -end -from [get_clocks clk_adc] -to [get_clocks clk_core]
+
+In that example the input delays stand on the block's pins, where the
+specification gives them. At the chip they belong on the ADC array's outputs
+or the chip ports that the timer starts from.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` (``scripts/handoff_compare/``) times each model in a
+top that holds only the model, and both levels flat from the hand-off
+netlists and parasitics with the block's constraints, in the same terms: no
+derate, no driver on the clock ports, the inputs from an arrival of 0 against
+their group's clock, and the outputs loaded with the constraints' 30 fF.
+For each port it takes the input setup and hold as ``write_timing_model``
+counts them (data delay against the capture clock's latency, with the
+register's check time), and the earliest and latest arrival after the
+launching edge at each output. The flat side counts ``clk_smp`` as
+``clk_core`` and launches the ADC inputs on ``clk_smp``'s edges. The
+comparison fails where a port's model figure is more than 0.05 ns (the hold
+uncertainty) optimistic or more than 0.25 ns (the setup uncertainty of
+``clk_core``) pessimistic, where a port has a figure on one side only, and
+where a session cannot run or leaves a line it cannot read. The earliest
+arrival is reported only. Unread inputs (``apb_paddr[1:0]``, ``apb_pprot``)
+have no figure on either side.
+
+Run handoff-1, functional mode. Each cell gives the group's worst figure
+from the model, then from flat timing, then the largest difference at one
+port, model less flat, in ns. A larger setup, hold or arrival is the
+pessimistic one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Setup
+     - Hold
+     - Latest arrival
+     - Earliest arrival
+   * - slow
+     - ADC
+     - -2.646 / -2.101 / -0.545
+     - 4.174 / 4.004 / +0.558
+     - 4.513 / 4.311 / +0.202
+     - 4.031 / 3.875 / +0.156
+   * - slow
+     - readout
+     - 0.529 / 0.529 / +0.000
+     - 1.809 / 1.809 / +0.000
+     - 4.656 / 4.581 / +0.075
+     - 3.370 / 3.321 / +0.068
+   * - slow
+     - APB
+     - 9.442 / 9.442 / +0.000
+     - 2.705 / 2.705 / +0.000
+     - 5.418 / 5.283 / +0.135
+     - 4.480 / 4.428 / +0.119
+   * - slow
+     - sync
+     - -3.090 / -3.090 / +0.000
+     - 3.236 / 3.236 / +0.000
+     -
+     -
+   * - slow
+     - scan
+     - -2.160 / -2.160 / +0.000
+     - 2.975 / 2.975 / +0.000
+     - 6.372 / 6.307 / +0.114
+     - 4.970 / 4.875 / +0.095
+   * - typical
+     - ADC
+     - -1.461 / -1.090 / -0.371
+     - 2.638 / 2.536 / +0.367
+     - 2.842 / 2.720 / +0.122
+     - 2.598 / 2.493 / +0.105
+   * - typical
+     - readout
+     - 0.256 / 0.256 / +0.000
+     - 1.096 / 1.096 / +0.000
+     - 2.844 / 2.796 / +0.048
+     - 2.063 / 2.029 / +0.042
+   * - typical
+     - APB
+     - 5.393 / 5.393 / +0.000
+     - 1.647 / 1.647 / +0.000
+     - 3.302 / 3.215 / +0.087
+     - 2.741 / 2.708 / +0.072
+   * - typical
+     - sync
+     - -2.011 / -2.011 / +0.000
+     - 2.088 / 2.088 / +0.000
+     -
+     -
+   * - typical
+     - scan
+     - -1.334 / -1.334 / +0.000
+     - 1.838 / 1.838 / +0.000
+     - 4.078 / 4.037 / +0.079
+     - 3.218 / 3.156 / +0.062
+   * - fast
+     - ADC
+     - -0.850 / -0.607 / -0.243
+     - 1.808 / 1.737 / +0.249
+     - 1.934 / 1.850 / +0.084
+     - 1.750 / 1.683 / +0.067
+   * - fast
+     - readout
+     - 0.163 / 0.163 / +0.000
+     - 0.672 / 0.672 / +0.000
+     - 1.800 / 1.769 / +0.031
+     - 1.312 / 1.289 / +0.028
+   * - fast
+     - APB
+     - 3.240 / 3.240 / +0.001
+     - 1.062 / 1.062 / +0.001
+     - 2.113 / 2.057 / +0.056
+     - 1.783 / 1.760 / +0.049
+   * - fast
+     - sync
+     - -1.423 / -1.423 / +0.000
+     - 1.472 / 1.472 / +0.000
+     -
+     -
+   * - fast
+     - scan
+     - -0.835 / -0.835 / +0.001
+     - 1.203 / 1.203 / +0.000
+     - 2.708 / 2.683 / +0.052
+     - 2.206 / 2.162 / +0.044
+
+
+Every group but the ADC inputs is within the limits at every corner in both
+modes. The inputs that reach the top's own registers (readout, APB, sync,
+scan) agree to 1 ps. The outputs are 0.03 to 0.14 ns pessimistic, the model
+being later than flat timing at every output. We have not traced that part
+further.
+
+The ADC inputs fail at every corner, worst on ``adc_data[108]``. By partition,
+model less flat at the slow corner in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition (channels)
+     - Setup (ns)
+     - Hold (ns)
+   * - P0 (0 to 3)
+     - -0.150 to -0.120
+     - +0.119 to +0.150
+   * - P1 (4 to 7)
+     - -0.170 to -0.140
+     - +0.141 to +0.170
+   * - P2 (8 to 11)
+     - -0.545 to -0.323
+     - +0.325 to +0.558
+   * - P3 (12 to 15)
+     - -0.505 to -0.360
+     - +0.359 to +0.519
+
+There are two causes:
+
+* On every channel the model reaches the capture registers through the sample
+  mux's test input, which is 0.20 ns later than the divider at the slow
+  corner (``adc_clk`` above, 4.513 against 4.311 ns). The model's ``adc_clk``
+  arc has the same delay, so in a chip timer the launch and the capture move
+  together. On P0 and P1 the ADC setup slack that a chip timer finds with the
+  model is 0.03 to 0.08 ns below flat timing's at the slow corner, and the
+  hold slack 0.04 to 0.09 ns above it.
+* On P2 and P3 the top's repeater drives its own long wire and the
+  partition's wire to the capture flop as one net. In flat timing the flop's
+  D pin sees a slew of 1.87 ns at the typical corner (run handoff-1). The
+  partition's timing view counts its checks from an ``sg13g2_buf_4`` at its
+  pin, as scalars that no slew changes, so the model misses about 0.35 ns of
+  data delay at the slow corner. Together with the first cause, a chip timer
+  finds ADC setup on channels 8 to 15 up to 0.34 ns better than flat timing
+  at the slow corner, and hold up to 0.35 ns worse.
+
+The partition that signs off (run partition-route-11) has a buffer at every
+port, which ends the top's net at the partition's pin. The top is to be built
+again on it, and the comparison run again. Until then the chip's timing of
+``adc_data[191:96]`` must take 0.35 ns off the setup slack that the model
+gives at the slow corner, 0.25 ns at typical and 0.16 ns at fast, and the
+chip's hold on ``adc_data[95:0]`` 0.09 ns, or time the block from its
+netlists and parasitics.
+
+Run handoff-1, shift mode, in the same terms. Every input and output is timed
+against ``clk_scan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Setup
+     - Hold
+     - Latest arrival
+     - Earliest arrival
+   * - slow
+     - ADC
+     - -2.646 / -2.293 / -0.353
+     - 4.174 / 4.197 / +0.365
+     - 4.513 / 4.504 / +0.009
+     - 4.031 / 4.009 / +0.022
+   * - slow
+     - readout
+     - -1.392 / -1.392 / +0.000
+     - 3.729 / 3.729 / +0.000
+     - 6.576 / 6.502 / +0.074
+     - 5.290 / 5.242 / +0.068
+   * - slow
+     - APB
+     - 8.886 / 8.886 / +0.000
+     - 3.261 / 3.261 / +0.000
+     - 5.974 / 5.839 / +0.135
+     - 5.035 / 4.984 / +0.119
+   * - slow
+     - sync
+     - -3.090 / -3.090 / +0.000
+     - 3.236 / 3.236 / +0.000
+     -
+     -
+   * - slow
+     - scan
+     - -2.716 / -2.716 / +0.000
+     - 3.531 / 3.531 / +0.000
+     - 6.372 / 6.307 / +0.114
+     - 4.970 / 4.875 / +0.095
+   * - typical
+     - ADC
+     - -1.461 / -1.206 / -0.255
+     - 2.638 / 2.652 / +0.251
+     - 2.842 / 2.837 / +0.005
+     - 2.598 / 2.583 / +0.015
+   * - typical
+     - readout
+     - -0.951 / -0.951 / +0.000
+     - 2.303 / 2.303 / +0.000
+     - 4.051 / 4.004 / +0.047
+     - 3.270 / 3.236 / +0.042
+   * - typical
+     - APB
+     - 5.032 / 5.032 / +0.001
+     - 2.007 / 2.007 / +0.000
+     - 3.663 / 3.576 / +0.087
+     - 3.102 / 3.069 / +0.072
+   * - typical
+     - sync
+     - -2.011 / -2.011 / +0.000
+     - 2.088 / 2.088 / +0.000
+     -
+     -
+   * - typical
+     - scan
+     - -1.694 / -1.694 / +0.000
+     - 2.199 / 2.199 / +0.000
+     - 4.078 / 4.037 / +0.079
+     - 3.218 / 3.156 / +0.062
+   * - fast
+     - ADC
+     - -0.850 / -0.687 / -0.163
+     - 1.808 / 1.816 / +0.170
+     - 1.934 / 1.930 / +0.004
+     - 1.750 / 1.740 / +0.010
+   * - fast
+     - readout
+     - -0.666 / -0.666 / +0.000
+     - 1.501 / 1.501 / +0.000
+     - 2.630 / 2.599 / +0.031
+     - 2.141 / 2.118 / +0.028
+   * - fast
+     - APB
+     - 2.985 / 2.985 / +0.000
+     - 1.317 / 1.317 / +0.000
+     - 2.368 / 2.312 / +0.056
+     - 2.038 / 2.015 / +0.049
+   * - fast
+     - sync
+     - -1.423 / -1.423 / +0.000
+     - 1.472 / 1.472 / +0.000
+     -
+     -
+   * - fast
+     - scan
+     - -1.090 / -1.090 / +0.000
+     - 1.458 / 1.458 / +0.000
+     - 2.708 / 2.683 / +0.052
+     - 2.206 / 2.162 / +0.044
+
+The shift misses are the same ADC inputs, by less, since the shift model and
+flat timing both reach the partitions' ``clk_smp`` pins through the sample
+mux's test input. What is left is the slew at P2's and P3's ADC inputs.
+
+Hold buffers and hold slack
+---------------------------
+
+Hold-buffer area as a share of the standard-cell area, and the worst hold
+slack, flat across both levels with the partition's endpoints counted for the
+partition. The specification's limits are hold buffers under 10% of the cell
+area in each partition and in the top, and hold met in both modes at every
+corner. These are the latest figures. The final ones come with the top built
+on the signed-off partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Corner
+     - func (ns)
+     - shift (ns)
+     - Run
+   * - partition in the block (runs partition-route-7 and -8)
+     - 620, 1.82%
+     - slow
+     - +0.104
+     - -0.570
+     - own-checks-4
+   * -
+     -
+     - typical
+     - +0.129
+     - -0.330
+     - own-checks-4
+   * -
+     -
+     - fast
+     - +0.045
+     - -0.215
+     - own-checks-4
+   * - top (run top-final-3)
+     - 610, 1.39%
+     - slow
+     - -0.164
+     - -0.500
+     - own-checks-4, top-signoff-6
+   * -
+     -
+     - typical
+     - -0.036
+     - -0.345
+     - own-checks-4, top-signoff-6
+   * -
+     -
+     - fast
+     - -0.049
+     - -0.317
+     - own-checks-4, top-signoff-6
+   * - partition that signs off (run partition-route-11), alone
+     - not measured
+     - slow
+     - +0.109
+     - +0.110
+     - partition-signoff-7
+   * -
+     -
+     - typical
+     - +0.134
+     - +0.134
+     - partition-signoff-7
+   * -
+     -
+     - fast
+     - +0.027
+     - +0.050
+     - partition-signoff-7
+
+The functional misses at the top are at the FIFO SRAM's data and address
+pins. The shift misses are on D pins that capture nothing while ``scan_en``
+is high, since each domain's tree is balanced on its own. The signed-off
+partition's figures are its own sign-off's, timed against its port budgets,
+not flat in the block.
+
+What is not signed off
+----------------------
+
+* The top's whole sign-off run (top-signoff-6) reads ``SIGNOFF OPEN``. The
+  top holds the partition of runs partition-route-7 and -8, not
+  the signed-off one, so its ``levels`` check is open too.
+* 53 antenna nets at the top, repaired in the flow since (run top-final-4)
+  but not in this layout.
+* Hold at the top in both modes, as in the table above.
+* 130 of the top's ports meet logic with no buffer, the ADC ports among them.
+* At the slow corner, flat ``clk_core`` skew is 0.816 ns against 0.6, its
+  insertion 5.242 ns from the port against 5.1, and the skew between
+  ``clk_core`` and ``clk_smp`` at their crossing registers 0.612 ns (run
+  own-checks-4).
+* Sign-off's IR runs take ideal supplies on every supply pin of each level's
+  top layer. Runs ir-feed-1 to ir-feed-4 fed the levels at their real feed
+  points (0.206% at the top) with sign-off's IR check alone, not in a whole
+  run.
+* The filled GDS has had no DRC and no density check, and the parasitics
+  leave the fill out.
+* The timing model misses flat timing on the ADC inputs (above), gives one
+  clock-to-output value per arc, and its clock tree path arcs on ``clk_core``
+  are not the register arrivals.

@@ -84,3 +84,4 @@ own-checks-4,both,final,7d9d6e2,0.194,,-0.570,,,,,,flat on top-final-3 and parti
 partition-route-10,tfp_partition,eco,89144b2,-0.895,-22.492,0.040,0,0,,,,no buffer on unread test_mode; ECO 2 rounds: constrained electrical clocks pass; setup -0.511 ns from a last-round fanout buffer timed without wire load
 partition-route-11,tfp_partition,eco,b9a54d6,,,,0,0,560170,,,ECO in 3 rounds with the last sizing only on partition-route-10: round 3 fixed -0.511 to +0.010; quick run: every slack item passes (setup +0.046 ns)
 partition-signoff-7,tfp_partition,signoff,a06fc61,0.045697,,0.026896,,0,560170,,,whole run with --record on partition-route-11: SIGNOFF PASS 30 passed
+handoff-1,tfp_top,handoff,c1ce16a,,,,,,,,,make handoff 6 min 30 s on top-final-3; handoff-compare FAIL 10: ADC inputs of P2 and P3 setup -0.545 ns and hold +0.558 ns model less flat at slow (func); every other group within limits
