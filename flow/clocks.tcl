@@ -311,7 +311,8 @@ proc trim_early_leaves {clock window buffer_cell} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength $loads] == 0} continue
       lassign [$driver getAvgXY] found x y
-      set label [string map {/ _ . _ \[ _ \] _} $name]_trim
+      # Escapes in the net's name would reach the SPEF (STA-1670 on "slot\_0\_").
+      set label [string map {/ _ . _ \[ _ \] _ \\ {}} $name]_trim
       insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name $label -net_name $label

@@ -37,7 +37,10 @@ set balance_buffer sg13g2_buf_4
 set balance_step 0.1                    ;# ns, one balance buffer at the slow corner
 set balance_buffer_limit 12
 # Leaves more than the window ahead of the latest register get a buffer (leaf trim).
-set trim_window 0.35                    ;# ns at the slow corner, for 0.6 ns flat
+# Each register's trim moves the mean that the port budgets count from, so the window
+# is no narrower than the flat skew needs: at 0.35 ns the mean rose 0.16 ns and the
+# configuration gates' enables from the ports lost as much (run partition-route-12).
+set trim_window 0.40                    ;# ns at the slow corner, for 0.6 ns flat
 set trim_buffer sg13g2_buf_2
 set setup_margin 0.1                    ;# ns, for the hold buffers that follow
 set hold_margin 0.04

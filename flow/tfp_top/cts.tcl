@@ -479,16 +479,60 @@ dict for {name pin} $sram_pins {
 # CLOCK MUX TEST INPUTS
 # In shift the muxes pass clk_core to every domain. Each test input takes the clk_core
 # port net again, with balance buffers so that, through its mux, the domain's registers
-# get the clk_core registers' mean. The sample mux's test input matches the divider's
-# output.
+# get the clk_core registers' mean, or the mean of the clk_core registers that they
+# launch into where that is later. The APB registers launch straight into about 700
+# configuration image registers on a gated clk_core branch, which came 0.22 ns after
+# them at the fast corner and missed hold in shift (trial on run top-final-3's
+# partition). The sample mux's test input matches the divider's output.
+proc capture_mean {clock capture_clock} {
+  global block
+  set arrivals {}
+  set seen [dict create]
+  foreach cell [all_registers -clock $clock -cells] {
+    set front [list [[sta::sta_to_db_inst $cell] findITerm Q]]
+    for {set depth 0} {$depth < 2 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach output $front {
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          if {[dict exists $seen [$inst getName]]} continue
+          dict set seen [$inst getName] 1
+          set clock_pin [$inst findITerm CLK]
+          if {$clock_pin ne "NULL"} {
+            set time [arrival $clock_pin $capture_clock]
+            if {$time ne ""} {
+              lappend arrivals $time
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend next $other
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $arrivals
+}
 set core_mean [mean [register_clock_arrivals clk_core]]
 foreach iterm $mux_test_pins {
   set mux [$iterm getInst]
   set clock [lindex [lmap object [get_property [sta_pin [$mux findITerm X]] clocks] {get_property $object name}] 0]
   set domain_delay [expr {[mean [register_clock_arrivals $clock]] - [arrival [$mux findITerm A0] $clock]}]
+  set captures [capture_mean $clock clk_core]
+  set target_mean $core_mean
+  if {[llength $captures] > 0} {
+    set target_mean [expr {max($core_mean, [mean $captures])}]
+  }
+  puts "[$iterm getName]: $clock into [llength $captures] clk_core registers, shift target mean [format %.3f $target_mean] ns"
   $iterm connect $core_net
   estimate_parasitics -placement
-  pad_to [list $iterm] $iterm clk_core [expr {$core_mean - $domain_delay}]
+  pad_to [list $iterm] $iterm clk_core [expr {$target_mean - $domain_delay}]
 }
 set mux_edge [get_timing_edges -from [sta_pin $smp_test_pin] -to [sta_pin [$smp_mux findITerm X]]]
 set smp_target [expr {[arrival [$smp_mux findITerm X] clk_smp] - [get_property $mux_edge delay_max_rise]}]
