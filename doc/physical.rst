@@ -308,10 +308,13 @@ The rest of the strip keeps its placement blockage. The ADC ports of
 channels 8 to 15 get their buffers in the top region's rows beside the
 notch's east edge.
 
-The two event FIFO SRAMs stand against the notch in the top region, 260 um
-above the channel. The lower one is MX (pins up) and the upper one R0 (pins
-down), and they face each other across a 40 um pin channel. The merge and the
-FIFO write side are placed in the south part below them.
+The two event FIFO SRAMs stand against the notch at the top region's north
+edge. The lower one is MX (pins up) and the upper one R0 (pins down), and they
+face each other across a 40 um pin channel. The region below them is open for
+the traffic between the spine, the ADC ports of channels 8 to 15 and P3's
+core-side pins. With the notch at 40% and the pair 260 um above the strip, as
+before, it left a corridor of 407 um beside it on Metal2 to Metal4, and global
+routing ended with overflow (run top-final-5).
 
 Pins
 ~~~~

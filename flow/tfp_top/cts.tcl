@@ -480,10 +480,11 @@ dict for {name pin} $sram_pins {
 # In shift the muxes pass clk_core to every domain. Each test input takes the clk_core
 # port net again, with balance buffers so that, through its mux, the domain's registers
 # get the clk_core registers' mean, or the mean of the clk_core registers that they
-# launch into where that is later. The APB registers launch straight into about 700
-# configuration image registers on a gated clk_core branch, which came 0.22 ns after
-# them at the fast corner and missed hold in shift (trial on run top-final-3's
-# partition). The sample mux's test input matches the divider's output.
+# launch into where that is later, plus shift_test_lag. The APB registers launch
+# straight into about 700 configuration image registers on a gated clk_core branch,
+# level with them at the slow corner but 0.22 ns after them at the fast one, where
+# wires weigh more, and hold repair in shift took 1,188 delay cells (trial run
+# top-cts-2). The sample mux's test input matches the divider's output.
 proc capture_mean {clock capture_clock} {
   global block
   set arrivals {}
@@ -529,6 +530,7 @@ foreach iterm $mux_test_pins {
   if {[llength $captures] > 0} {
     set target_mean [expr {max($core_mean, [mean $captures])}]
   }
+  set target_mean [expr {$target_mean + $shift_test_lag}]
   puts "[$iterm getName]: $clock into [llength $captures] clk_core registers, shift target mean [format %.3f $target_mean] ns"
   $iterm connect $core_net
   estimate_parasitics -placement

@@ -139,8 +139,11 @@ proc add_level_rows {} {
 
 # EVENT FIFO
 # Both SRAMs have their pins on one long edge. The lower one (MX) faces up and the
-# upper one (R0) faces down across a pin channel, above the merge and the FIFO write
-# side in the south part of the top region.
+# upper one (R0) faces down across a pin channel. The pair stands against the notch at
+# the top region's north edge, so that the region below it is open for the traffic
+# between the spine, the notch's ADC ports and P3. With the notch at 40% of the width
+# and the pair 260 um above the channel, it left a corridor of 407 um beside it on
+# Metal2 to Metal4, and global routing ended with overflow (run top-final-5).
 set fifo_masters {}
 foreach inst [$block getInsts] {
   if {[string match *u_event_fifo* [$inst getName]] && [[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
@@ -152,8 +155,8 @@ if {[llength $fifo_masters] != 2} {
 }
 set fifo_height [expr {double([[[lindex $fifo_masters 0] getMaster] getHeight]) / $units}]
 set fifo_x [expr {$notch_x1 + $halo}]
-set fifo_low_y [expr {$p3_y + 260.0}]
-set fifo_high_y [expr {$fifo_low_y + $fifo_height + $fifo_channel + 2 * $halo}]
+set fifo_high_y [expr {$y1 - $halo - $fifo_height}]
+set fifo_low_y [expr {$fifo_high_y - $fifo_height - $fifo_channel - 2 * $halo}]
 place_macro -macro_name [[lindex $fifo_masters 0] getName] -location [list $fifo_x $fifo_low_y] -orientation MX
 place_macro -macro_name [[lindex $fifo_masters 1] getName] -location [list $fifo_x $fifo_high_y] -orientation R0
 

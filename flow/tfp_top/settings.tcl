@@ -87,6 +87,7 @@ set balance_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 # (run top-signoff-6), and the balance built on it left the partitions' pins 0.22 ns
 # apart. Metal4's resistance and capacitance per um come within 15% of the extraction.
 set clock_wire_rc {0.000631 0.000166}   ;# kohm/um, pF/um
+set shift_test_lag 0.15                 ;# ns at slow, APB and readout test clocks after clk_core
 set sram_clock_lead 0.2                 ;# ns, SRAM clocks ahead of their domain's registers
 set setup_margin 0.1                    ;# ns, for the hold buffers that follow
 set hold_margin 0.04
