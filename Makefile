@@ -321,4 +321,5 @@ signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x-final tm2-spacing channel-width || status=1; \
 	$(MAKE) --no-print-directory soak || status=1; \
+	$(MAKE) --no-print-directory handoff-compare || status=1; \
 	exit $$status

@@ -19,6 +19,13 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# A level may open rows that it kept free through global placement. The timing-driven
+# placer's buffers at P0's core-side pins stood 500 sites from the nearest row with the
+# strip's entry rows closed (DPL-0036, run top-final-6).
+if {[llength [info procs open_level_rows]] > 0} {
+  open_level_rows
+}
+
 # SCAN CHAINS
 source $flow_dir/scan.tcl
 global_connect

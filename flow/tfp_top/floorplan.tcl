@@ -133,6 +133,10 @@ proc add_level_rows {} {
         [dict get $orients [expr {$index % 2}]] HORIZONTAL $sites $site_width
       incr count
     }
+    # Global placement filled these rows with the top's logic, and the strip's east
+    # end overflowed in global routing. They stay blocked until the place stage
+    # opens them for legalization (open_level_rows).
+    create_blockage -region [list $low $strip_y0 $high $p3_y]
   }
   puts "entry rows: $count rows in [llength $entry_segments] segments"
 }

@@ -33,6 +33,25 @@ set blocked_area [expr {$notch_width * ($notch_height + $channel_y) + $channel_x
   + $channel_y * $partition_width}]
 
 # PLACEMENT
+# The entry rows in the strip above P0 and P1 are blocked through global placement and
+# opened before legalization, for the buffers that must stand there.
+proc open_level_rows {} {
+  set block [ord::get_db_block]
+  set opened 0
+  foreach row [$block getRows] {
+    if {![string match ENTRY_ROW_* [$row getName]]} continue
+    set box [$row getBBox]
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
+          && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+      }
+    }
+  }
+  puts "entry rows: $opened blockages removed"
+}
 set place_density 0.55
 set port_buffers 1
 set place_routability 0
