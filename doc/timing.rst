@@ -274,9 +274,12 @@ included.
 The allowance is 0.15 + 0.10 = 0.25 ns either way. It is set as a source
 latency on ``clk_smp`` of -0.25 ns early and +0.25 ns late. With propagated
 clocks, clock reconvergence removes the spread from paths that start and end
-on ``clk_smp``, so only paths between the two clocks see it, in setup and in
-hold. Together with at most 0.35 ns between the partition's own trees at the
-crossing registers, the skew stays within the 0.6 ns target.
+on ``clk_smp`` registers, so of the register paths only those between the two
+clocks see it, in setup and in hold. Port paths whose budgets count from
+``clk_smp`` (the ADC inputs and ``rst_smp_n``) see the whole 0.5 ns spread,
+since the timer takes no reconvergence credit against an input delay's
+reference. Together with at most 0.35 ns between the partition's own trees
+at the crossing registers, the skew stays within the 0.6 ns target.
 
 Skew between the clock pins in shift
 ------------------------------------
