@@ -3,7 +3,7 @@ partition-route-13
 
 The partition with the fit's time range, the leaf trim at a 0.40 ns window
 with escape-free names, the shift stage and the route stage of commit
-73555d1: ``make views-partition`` at commit b3117ca in a clone of its own
+73555d1: ``make views-partition`` at commit e1afc4b in a clone of its own
 (four threads, eight in detailed routing), from synthesis, since the bench's
 run list in ``designs/tfp_partition.json`` had changed the synthesis key.
 Started 04:10, views at 05:11. This is the partition that the top of run

@@ -95,5 +95,5 @@ bench-time-1,both,bench,0bf62c7,,,,,,,,,sign-off list of bench runs 28.8 s to 14
 handoff-1,tfp_top,handoff,c1ce16a,,,,,,,,,make handoff 6 min 30 s on top-final-3; handoff-compare FAIL 10: ADC inputs of P2 and P3 setup -0.545 ns and hold +0.558 ns model less flat at slow (func); every other group within limits
 top-final-5,tfp_top,route,8c41c54,-10.987,-1548.425,,yes,,738878,38793,69.5,trial: 40% notch with the FIFO pair 260 um above the strip; global routing overflowed (4901 gcells) around the FIFO pair and over the notch; shift stage 1188 hold cells
 partition-route-12,tfp_partition,eco,b3117ca,-0.985,-115.047,,0,,568067,37867,67.0,fit's time range; leaf trim at 0.35 ns raised clk_core's mean 0.16 ns; ECO stopped on STA-1670 (escaped trim net names in SPEF)
-partition-route-13,tfp_partition,eco,b3117ca,-0.056,,0.011,0,0,571964,38122,67.4,trim window 0.40 ns with escape-free names; shift stage 155 cells; sign-off setup -0.056 ns (res_ready through a shift hold cell) and port skew 0.573 ns
+partition-route-13,tfp_partition,eco,e1afc4b,-0.056,,0.011,0,0,571964,38122,67.4,trim window 0.40 ns with escape-free names; shift stage 155 cells; sign-off setup -0.056 ns (res_ready through a shift hold cell) and port skew 0.573 ns
 partition-signoff-8,tfp_partition,signoff,e49a5f3,-0.055772,,0.011413,,0,571964,,,whole run with --record on partition-route-13: SIGNOFF FAIL 28 passed; slack and clocks fail
