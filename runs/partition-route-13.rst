@@ -50,6 +50,8 @@ Stages
   nets trimmed in three passes; ``clk_core`` skew 0.432 ns and mean 2.620 ns
   after the tree (0.368 ns and 2.703 ns at the 0.35 ns window of run
   partition-route-12).
+* Hold buffers (flow): 259 after the tree (0.77% of the cell area), 761 at
+  the route stage (2.19%).
 * Shift stage: hold repair on the input paths that lose the 0.25 ns pin
   allowance in shift (155 cells).
 * Global routing without overflow; no rebuffer string at the route stage;
