@@ -19,6 +19,10 @@ FIT_PRETRIGGER = 5          # isolated pulses start about 3 to 6 samples into th
 # Runs whose purpose is not the fit start tau at 8191, where it stays, so their
 # fits read phase 31 only and the bench loads one phase.
 CLAMP_PRETRIGGER = 15
+# Every pretrigger of the fit range has bit 2 set. The resets run uses 11,
+# whose bit 2 is clear, so that a stuck pretrigger bit changes its windows.
+# Its fits read four phases.
+RESETS_PRETRIGGER = 11
 SYNC_SPACING = 33000        # strobes at least 32,768 samples apart
 RING_DELAY = model.RING_DELAY
 
@@ -500,7 +504,7 @@ def run_reset_apb():
 
 def run_resets():
     rng = random.Random(108)
-    run = new_run("resets", 8, 900, 0x100 | CLAMP_PRETRIGGER)
+    run = new_run("resets", 8, 900, 0x100 | RESETS_PRETRIGGER)
     standard_channels(run, rng)
     run.set_register(ENABLE, 0xFFFF)
     prologue(run, READY_RANDOM, 75, epoch_flags=EPOCH_STRICT)
