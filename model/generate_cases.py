@@ -788,9 +788,84 @@ def isolated_sweep(pretrigger):
     return fits, clamped, min(depths), max(depths)
 
 
+# ROUNDING EDGE OF G1
+# A fit lane's derivative sum that starts a few LSB off changes G1 only where
+# the sum lies just below a multiple of 2^14, about once in 8,192 iterations.
+# The isolated run ends with one pulse in each partition whose fit has such an
+# iteration and whose event changes with an error of 2 in every derivative sum.
+EDGE_ERROR = 2
+EDGE_CHANNELS = (1, 6, 11, 12)
+
+
+def fit_sums(y, trigger_index, tables, derivative_error=0):
+    """The model's fit of a window without an overlap record; also returns each iteration's G1 sum."""
+    t = tables.template
+    d = tables.derivative
+    amplitude = model.clamp(4 * max(y), 16, 65535)
+    tau = model.clamp(1024 * (trigger_index - model.START_BEFORE_TRIGGER), 0, model.TAU_MAX)
+    sums = []
+    for _ in range(3):
+        phase = (tau >> 6) & 31
+        delay = 2 * (tau >> 11)
+        tp = t[phase]
+        dp = d[phase]
+        g0 = 0
+        g1 = derivative_error
+        for k in range(delay, model.WINDOW):
+            residual = y[k] - ((amplitude * tp[k - delay]) >> 16)
+            g0 += residual * tp[k - delay]
+            g1 += residual * dp[k - delay]
+        sums.append(g1)
+        big0 = model.sat(g0 >> 14, 24)
+        big1 = model.sat(g1 >> 14, 24)
+        m00, m01, m11 = tables.matrix[phase]
+        step_amplitude = model.sat((m00 * big0 + m01 * big1) >> 14, 24)
+        u = model.sat((m01 * big0 + m11 * big1) >> 16, 24)
+        reciprocal = (1 << 26) // amplitude
+        step_tau = model.sat((u * reciprocal) >> 14, 16)
+        amplitude = model.clamp(amplitude + step_amplitude, 16, 65535)
+        tau = model.clamp(((tau >> 6) << 6) + step_tau, 0, model.TAU_MAX)
+    return (amplitude, tau, (1 << 26) // amplitude), sums
+
+
+def edge_pulse(run, rng, channel, first):
+    """A pulse after count first whose event changes with an error of EDGE_ERROR in the derivative sums."""
+    settings = run.capture_settings(channel)
+    image = run.registers
+    for attempt in range(200000):
+        whole = first + rng.randrange(64)
+        start = 16 * whole + rng.randrange(model.PHASE_STEPS)
+        height = rng.randrange(2 * settings.threshold, 400)
+        adc = model.adc_samples(channel, [(start, height)], run.pedestal[channel], run.seed, run.noise[channel],
+                                whole - 24, 96, SHAPE)
+        ring, triggers = model.capture(adc, whole - 24, [(whole - 24, settings)])
+        if len(triggers) != 1:
+            continue
+        window_first = model.window_start(triggers[0], run.pretrigger, channel & 3)
+        window = [int(v) for v in ring[window_first - whole + 24:window_first - whole + 24 + model.WINDOW]]
+        result, sums = fit_sums(window, triggers[0] - window_first, TABLES)
+        if not any(g1 % (1 << 14) >= (1 << 14) - EDGE_ERROR for g1 in sums):
+            continue
+        if result != model.fit(window, triggers[0] - window_first, None, 64, TABLES):
+            raise ValueError("fit_sums differs from the model's fit")
+        shifted, _ = fit_sums(window, triggers[0] - window_first, TABLES, EDGE_ERROR)
+        events = []
+        for amplitude, tau, reciprocal in (result, shifted):
+            events.append(model.correct(amplitude, reciprocal, (window_first - triggers[0]) * 1024 + tau,
+                                        image[channel_register(channel, GAIN)],
+                                        image[channel_register(channel, OFFSET)],
+                                        image[channel_register(channel, TIME_OFFSET)],
+                                        image[channel_register(channel, WALK)]))
+        if events[0] != events[1]:
+            run.pulse(channel, start / model.PHASE_STEPS, height)
+            return attempt
+    raise ValueError("no pulse on the rounding edge of G1 on channel %d" % channel)
+
+
 def run_isolated():
     rng = random.Random(113)
-    run = new_run("isolated", 13, 100 + ISOLATED_PER_CHANNEL * ISOLATED_SPACING + 200, 0x100 | FIT_PRETRIGGER)
+    edge_first = 100 + ISOLATED_PER_CHANNEL * ISOLATED_SPACING
+    run = new_run("isolated", 13, edge_first + 200 + 200, 0x100 | FIT_PRETRIGGER)
     standard_channels(run, rng)
     for channel in range(16):
         run.set_channel(channel, baseline=run.pedestal[channel],
@@ -806,6 +881,8 @@ def run_isolated():
             whole = 100 + ISOLATED_SPACING * index + 64 * (channel % 4) + channel // 4 + index % 2
             run.pulse(channel, whole + phase / model.PHASE_STEPS,
                       isolated_height(threshold, top, fraction))
+    for channel in EDGE_CHANNELS:
+        edge_pulse(run, rng, channel, edge_first + 64 * (channel // 4))
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
     return run, finish(run)
