@@ -199,7 +199,9 @@ def write_run(run, stream):
                                      image[channel_register(c, GAIN)], image[channel_register(c, OFFSET)],
                                      image[channel_register(c, TIME_OFFSET)], image[channel_register(c, WALK)])
         nominal = (model.event_word(c, energy, fine, 0) >> 32) & 0xFFFFFFF
-        triggers.append((c << 124) | (len(trigger.variants) << 112) | (len(variants) << 64)
+        index, offset = getattr(trigger, "probe", (0, 0))
+        triggers.append((c << 124) | (len(trigger.variants) << 112) | (index << 104) | ((offset & 0xFF) << 96)
+                        | (len(variants) << 64)
                         | ((trigger.count & 0xFFFFFFFF) << 32) | ((nominal >> 12) << 16) | (nominal & 0xFFF))
         for amplitude, fitted_time, reciprocal in trigger.variants:
             variants.append((amplitude << 48) | ((fitted_time & 0xFFFF) << 32) | reciprocal)
@@ -697,12 +699,80 @@ def run_wrap():
     return run, finish(run, strict=False)
 
 
+# COMMIT PROBES
+# The commit run's switched channels change baseline and threshold together,
+# with their sum kept at 640, so a probe pulse triggers on the same sample
+# whichever settings are in force. Its window holds the baseline step of 200
+# where the commit falls, and each place of the step gives another fit. Variant
+# j of a probe is the fit with the new settings from count first + j on, where
+# first is the window's start, so the first variant stands for every earlier
+# commit and the last for every later one.
+COMMIT_DELAY = 38           # samples from an APPLY's wait to the first sample on the new settings, about
+# Trigger of each probe channel against that sample. Channels 2 and 3 are
+# disabled and enabled by some commits, and channel 6 re-arms only after 255
+# quiet samples.
+PROBE_TRIGGERS = {0: -18, 1: -6, 4: -22, 5: -12, 7: -2, 9: -12, 14: -12}
+
+
+def probe_pulses(run, rng, index, at):
+    """Probe pulses around the commit of APPLY number index, which waits for count at."""
+    for channel, offset in PROBE_TRIGGERS.items():
+        start = int(round((at + COMMIT_DELAY + offset - 1.5) * model.PHASE_STEPS)) + rng.randrange(16)
+        run.kept.add(len(run.pulses))
+        run.pulses.append((channel, start, rng.randrange(800, 2000)))
+        run.probes.append((channel, start, index, at))
+
+
+def probe_variants(run, stream):
+    """Replaces each probe's variants with its fit for every place of the commit in its window."""
+    pretrigger = run.fit_settings[0]
+    for channel, start, index, at in run.probes:
+        history = run.timeline[channel]
+        step = [entry[0] for entry in history].index(at + APPLY_WINDOW // 2)
+        old = history[step - 1][1]
+        new = history[step][1]
+        pulses = [(pulse_start, height) for pulse_channel, pulse_start, height in run.pulses
+                  if pulse_channel == channel]
+        first = at - 20
+        adc = model.adc_samples(channel, pulses, run.pedestal[channel], run.seed, run.noise[channel],
+                                first, 240, SHAPE)
+        base_ring, base_triggers = model.capture(adc, first, [(first, old), (at + APPLY_WINDOW // 2, new)])
+        trigger = [t for t in stream if t.channel == channel and first <= t.count < first + 200]
+        if len(trigger) != 1 or base_triggers != [trigger[0].count]:
+            raise ValueError("commit: probe of channel %d at %d does not trigger alone" % (channel, start // 16))
+        trigger = trigger[0]
+        window_first = model.window_start(trigger.count, pretrigger, channel & 3)
+        trigger.probe = (index, window_first - trigger.count)
+        trigger.variants = []
+        for switch in range(window_first, window_first + model.WINDOW + 1):
+            ring, triggers = model.capture(adc, first, [(first, old), (switch, new)])
+            if triggers != base_triggers:
+                raise ValueError("commit: probe of channel %d triggers differently with the commit at %d"
+                                 % (channel, switch))
+            window = [int(v) for v in ring[window_first - first:window_first - first + model.WINDOW]]
+            amplitude, tau, reciprocal = model.fit(window, trigger.count - window_first, None, 64, TABLES,
+                                                   run.phases)
+            trigger.variants.append((amplitude, (window_first - trigger.count) * 1024 + tau, reciprocal))
+
+
+APPLY_PHASED = 0x200         # the bench places the setup edge at a given phase of the samples
+
+
+def phased_apply(run, at, phase):
+    """APPLY at count at, whose setup edge the bench places phase/16 sample after an even count."""
+    run.apply(at)
+    index = max(place for place, op in enumerate(run.ops) if op[0] == OP_APPLY)
+    code, x, _, d = run.ops[index]
+    run.ops[index] = (code, x | APPLY_PHASED, phase, d)
+
+
 def run_commit():
     rng = random.Random(112)
-    run = new_run("commit", 12, 9000, 0x100 | FIT_PRETRIGGER)
+    run = new_run("commit", 12, 9100, 0x100 | FIT_PRETRIGGER)
+    run.probes = []
     standard_channels(run, rng)
     quiet_a = dict(baseline=600, threshold=40)
-    quiet_b = dict(baseline=400, threshold=250)
+    quiet_b = dict(baseline=400, threshold=240)
     switched = list(range(8)) + [9, 14]
     for channel in switched:
         run.pedestal[channel] = 600
@@ -723,13 +793,18 @@ def run_commit():
             run.set_register(ENABLE, 0xFFF3)
         elif index in (3, 6):
             run.set_register(ENABLE, 0xFFFF)
-        run.apply(at)
+        # The setup edges step through two samples in quarters, the period of
+        # the sample phase that the partitions see.
+        phased_apply(run, at, 4 * ((3 * index) % 8))
+        probe_pulses(run, rng, index + 2, at)
     for channel in range(16):
         gap = 400 if channel == 6 else 300
-        train(run, rng, channel, 100, 8900, gap, 12, low=FIT_LOW)
+        train(run, rng, channel, 100, 9000, gap, 12, low=FIT_LOW)
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
-    return run, finish(run)
+    stream = finish(run)
+    probe_variants(run, stream)
+    return run, stream
 
 
 # ISOLATED PULSES

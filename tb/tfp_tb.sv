@@ -9,6 +9,7 @@ module tfp_tb;
     localparam int MAX_TRIGGERS = 4096;
     localparam int MAX_VARIANTS = 8192;
     localparam int MAX_IMAGES   = 64;
+    localparam int MAX_APPLIES  = 64;
     localparam int QUIET        = 64;   // samples without an event before a drain looks at STATUS
     localparam int POLL         = 16;   // samples between two looks of a drain
 
@@ -115,6 +116,8 @@ module tfp_tb;
     int          trigger_nvar    [MAX_TRIGGERS];
     int          trigger_first   [MAX_TRIGGERS];
     logic [27:0] trigger_nominal [MAX_TRIGGERS];
+    int          trigger_probe   [MAX_TRIGGERS];    // number of the APPLY whose commit the trigger's window spans
+    int          trigger_switch  [MAX_TRIGGERS];    // count at which variant 0 takes the new settings
     int          variant_amplitude  [MAX_VARIANTS];
     logic [15:0] variant_time       [MAX_VARIANTS];
     int          variant_reciprocal [MAX_VARIANTS];
@@ -135,6 +138,7 @@ module tfp_tb;
     longint      stim_base = 0;
     bit          stim_active = 0;
     longint      smp_count = 0;         // adc_clk rising edges since the core reset ended
+    real         adc_rise_time = 0.0;
     longint      gsample = 0;           // adc_clk rising edges since the start
     int          core_edges = 0;
 
@@ -174,6 +178,7 @@ module tfp_tb;
         core_edges = 0;
         smp_count++;
         gsample++;
+        adc_rise_time = $realtime;
         for (int channel = 0; channel < 16; channel++)
             word[12 * channel +: 12] = adc_value(channel, smp_count + 1);
         #(adc_delay);
@@ -219,6 +224,66 @@ module tfp_tb;
         end
         image_definite[image_count] = 64'h7FFF_FFFF_FFFF_FFFF;
         image_count++;
+    endfunction
+
+    // COMMIT PROBES
+    // A probe is a trigger whose window spans the commit of an APPLY. Its
+    // event tells between which counts the first sample on the new settings
+    // lies, and the probes of one APPLY must all agree.
+    localparam longint NO_LIMIT = 64'h7FFF_FFFF_FFFF_FFFF;
+    int          apply_number = 0;
+    real         apply_position [MAX_APPLIES];
+    longint      probe_low      [MAX_APPLIES];
+    longint      probe_high     [MAX_APPLIES];
+    int          probe_count    [MAX_APPLIES];
+
+    function automatic void probe_commit(int number, int channel, longint low, longint high);
+        if (number >= MAX_APPLIES) begin
+            fail($sformatf("probe of APPLY %0d beyond the bench's table", number));
+            return;
+        end
+        if (low > probe_high[number] || high < probe_low[number])
+            fail($sformatf("channel %0d puts the commit of APPLY %0d at counts %0d to %0d, the channels before it at %0d to %0d",
+                           channel, number, low, high, probe_low[number], probe_high[number]));
+        if (low > probe_low[number])
+            probe_low[number] = low;
+        if (high < probe_high[number])
+            probe_high[number] = high;
+        probe_count[number]++;
+    endfunction
+
+    // Every probed commit must lie the same time after its APPLY's setup
+    // edge, rounded up to a sample edge.
+    function automatic void check_commits();
+        real latest_early;
+        real earliest_late;
+        int probed;
+        probed = 0;
+        latest_early = -1.0e9;
+        earliest_late = 1.0e9;
+        for (int number = 1; number <= apply_number && number < MAX_APPLIES; number++) begin
+            if (probe_count[number] == 0)
+                continue;
+            if (probe_low[number] == -NO_LIMIT || probe_high[number] == NO_LIMIT) begin
+                fail($sformatf("the %0d probes of APPLY %0d do not bracket its commit (counts %0d to %0d)",
+                               probe_count[number], number, probe_low[number], probe_high[number]));
+                return;
+            end
+            probed++;
+            if (real'(probe_low[number]) - apply_position[number] > latest_early)
+                latest_early = real'(probe_low[number]) - apply_position[number];
+            if (real'(probe_high[number]) - apply_position[number] < earliest_late)
+                earliest_late = real'(probe_high[number]) - apply_position[number];
+            $display("commit of APPLY %0d: first sample on the new settings %0d to %0d, setup edge at %0.2f, %0d probes",
+                     number, probe_low[number], probe_high[number], apply_position[number], probe_count[number]);
+        end
+        if (probed == 0)
+            return;
+        $display("commit delay after the setup edge: %0.2f to %0.2f samples over %0d APPLYs",
+                 earliest_late, latest_early, probed);
+        if (latest_early - earliest_late >= 1.02)
+            fail($sformatf("commit delay after the setup edge spans %0.2f samples over %0d APPLYs",
+                           latest_early - earliest_late, probed));
     endfunction
 
     // REPLAY CONTEXT
@@ -275,6 +340,9 @@ module tfp_tb;
         int low;
         int high;
         int image_low;
+        int probe;
+        int match_low;
+        int match_high;
         longint trigger_g;
         bit matched;
         logic [27:0] value;
@@ -323,23 +391,41 @@ module tfp_tb;
         chain = ctx_chain[channel];
         low = chain < trigger_nvar[found] - 1 ? chain : trigger_nvar[found] - 1;
         high = ctx_uncertain[channel] ? trigger_nvar[found] - 1 : low;
+        probe = trigger_probe[found];
+        if (probe != 0) begin
+            low = 0;
+            high = trigger_nvar[found] - 1;
+        end
         image_low = image_current;
         for (int image = image_current; image < image_count; image++)
             if (image_definite[image] <= trigger_g)
                 image_low = image;
         matched = 0;
-        for (int image = image_low; image < image_count && !matched; image++)
-            for (int variant = low; variant <= high && !matched; variant++) begin
+        match_low = -1;
+        match_high = -1;
+        // A probe keeps looking, since every variant that matches is a count
+        // at which the commit may lie.
+        for (int image = image_low; image < image_count && (!matched || probe != 0); image++)
+            for (int variant = low; variant <= high && (!matched || probe != 0); variant++) begin
                 value = correct(variant_amplitude[trigger_first[found] + variant],
                                 variant_time[trigger_first[found] + variant],
                                 variant_reciprocal[trigger_first[found] + variant],
                                 image_gain[image][channel], image_offset[image][channel],
                                 image_time_offset[image][channel], image_walk[image][channel]);
                 if (value == word[59:32]) begin
+                    if (!matched)
+                        image_current = image;
                     matched = 1;
-                    image_current = image;
+                    if (match_low < 0 || variant < match_low)
+                        match_low = variant;
+                    if (variant > match_high)
+                        match_high = variant;
                 end
             end
+        if (matched && probe != 0)
+            probe_commit(probe, channel,
+                         match_low == 0 ? -NO_LIMIT : ctx_base + trigger_switch[found] + match_low,
+                         match_high == trigger_nvar[found] - 1 ? NO_LIMIT : ctx_base + trigger_switch[found] + match_high);
         if (!matched) begin
             value = image_low < image_count
                   ? correct(variant_amplitude[trigger_first[found] + low], variant_time[trigger_first[found] + low],
@@ -426,6 +512,8 @@ module tfp_tb;
 
     // APB MASTER
     real apb_last_end = 0.0;
+    real apb_setup_position = 0.0;     // sample count at the setup edge of the last transfer
+    real apb_stretch = 0.0;            // added once to a low phase of clk_apb
 
     // A transfer cut off by rst_apb_n returns with aborted set.
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -439,6 +527,7 @@ module tfp_tb;
         if ($realtime != apb_last_end)
             @(posedge clk_apb);
         #1;
+        apb_setup_position = real'(smp_count + 1) + ($realtime - 1.0 - adc_rise_time) / (2.0 * core_period);
         if (!rst_apb_n) begin
             aborted = 1;
             return;
@@ -634,11 +723,24 @@ module tfp_tb;
     endtask
 
     // APPLY
-    task automatic apply(input bit expect_error, output bit error, output bit aborted);
+    // With phased set, the transfer's setup edge falls phase samples after
+    // an even sample count. clk_apb is asynchronous, so its low phase is
+    // stretched once to place that edge.
+    task automatic apply(input bit expect_error, output bit error, output bit aborted,
+                         input bit phased = 0, input real phase = 0.0);
         logic [31:0] unused;
         int waits;
+        real position;
         push_image();
+        apply_number++;
+        if (phased) begin
+            @(negedge clk_apb);
+            position = real'(smp_count + 1) + ($realtime + 20.0 - adc_rise_time) / (2.0 * core_period);
+            apb_stretch = (phase - position - 2.0 * $floor((phase - position) / 2.0)) * 2.0 * core_period;
+        end
         apb_transfer(1, REG_APPLY, 32'h1, 4'hF, unused, error, waits, aborted, 200);
+        if (apply_number < MAX_APPLIES)
+            apply_position[apply_number] = apb_setup_position;
         if (aborted)
             return;
         if (error) begin
@@ -1057,7 +1159,7 @@ module tfp_tb;
                         $display("unmapped read of %h returned %h", a[11:0], data);
                 end
                 OP_APPLY: begin
-                    apply(x[8], error, aborted);
+                    apply(x[8], error, aborted, x[9], real'(a) / 16.0);
                     if (!error && !aborted) begin
                         read_status(status);
                         if (!status[16])
@@ -1098,6 +1200,7 @@ module tfp_tb;
                         fail($sformatf("FIFO fill %0d, expected %0d", status[12:4], a));
                 end
                 OP_END: begin
+                    check_commits();
                     if (errors == 0 && events_checked > 0)
                         $display("%0d events checked", events_checked);
                     if (errors == 0 && events_checked == 0)
@@ -1165,6 +1268,8 @@ module tfp_tb;
             trigger_first[index] = int'(trigger_words[index + 1][95:64]);
             trigger_rel[index] = int'(trigger_words[index + 1][63:32]);
             trigger_nominal[index] = {trigger_words[index + 1][31:16], trigger_words[index + 1][11:0]};
+            trigger_probe[index] = int'(trigger_words[index + 1][111:104]);
+            trigger_switch[index] = trigger_rel[index] + int'($signed(trigger_words[index + 1][103:96]));
         end
         for (int index = 0; index < variant_count; index++) begin
             variant_amplitude[index] = int'(variant_words[index + 1][63:48]);
@@ -1215,6 +1320,12 @@ module tfp_tb;
         end
         for (int index = 0; index < MAX_TRIGGERS; index++)
             ctx_received[index] = 0;
+        for (int number = 0; number < MAX_APPLIES; number++) begin
+            apply_position[number] = 0.0;
+            probe_low[number] = -NO_LIMIT;
+            probe_high[number] = NO_LIMIT;
+            probe_count[number] = 0;
+        end
         ctx_origins.push_back(0);
         mirror_defaults();
         load_case();
@@ -1222,7 +1333,16 @@ module tfp_tb;
             forever #(core_period / 2.0) clk_core = ~clk_core;
             begin
                 #(apb_phase);
-                forever #20.0 clk_apb = ~clk_apb;
+                forever begin
+                    #20.0;
+                    if (apb_stretch > 0.0) begin
+                        #(apb_stretch);
+                        apb_stretch = 0.0;
+                    end
+                    clk_apb = 1'b1;
+                    #20.0;
+                    clk_apb = 1'b0;
+                end
             end
             begin
                 #(ro_phase);
