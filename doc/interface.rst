@@ -303,19 +303,35 @@ matrix (bits 8:6 ignored). ``LOAD_READ`` with partition 4 reads partition 0.
 
 The register file is the image. It takes effect only on ``APPLY``: the bridge
 captures the whole image in one ``clk_core`` cycle, writes every partition's
-shadow registers, and commits them, so every channel of the block switches on
-one sample edge within each partition. The per-channel gain, offsets and walk
-coefficient take effect in the core domain 5 core cycles after the capture,
-once the capture has been held for 4 cycles without an APB reset.
-The reset image in the core domain and in the partitions has every channel
-disabled.
+shadow registers, and sends the commit write to all four partitions in one
+``clk_core`` cycle. Each partition commits at the next sample edge, so every
+channel of the block, in all four partitions, switches on one sample edge. The
+per-channel gain, offsets and walk coefficient take effect in the core domain 5
+core cycles after the capture, once the capture has been held for 4 cycles
+without an APB reset. The reset image in the core domain and in the partitions
+has every channel disabled.
+
+Outside resets and the disable sequence that follows ``rst_apb_n``, an
+``APPLY`` takes a fixed number of ``clk_apb`` and ``clk_core`` cycles from its
+setup edge to the commit write. The first sample on the new settings therefore
+lies a fixed time after that edge, rounded up to a sample edge, and two
+``APPLY`` transfers place it at delays that differ by less than one sample
+period.
+
+At the ports the commit shows as the first sample that the capture takes with
+the new baseline, threshold, re-arm count and enables:
+
+* in the triggers that the new settings decide,
+* in the fit of a window that spans it, whose earlier samples carry the old
+  baseline and later ones the new.
 
 Collisions and order
 ~~~~~~~~~~~~~~~~~~~~
 
 * Only one APB transfer is in flight at a time, so bridge requests never
   overlap.
-* ``APPLY`` while fits run: shadows change together at one sample edge.
+* ``APPLY`` while fits run: the shadows of all four partitions change together
+  at one sample edge.
   Windows already triggered are fitted with the values captured in their
   trigger record, which carries no shadow value, so a running fit is not
   affected. Correction values change between two events, never within one.
