@@ -310,6 +310,53 @@ hold-buffers-bad-input: $(BUILD)/tfp_partition/eco.odb
 	  scripts/hold_buffers/run.sh > $(BUILD)/hold-buffers-bad/run.txt
 	grep -q '^FAIL tfp_partition hold buffers' $(BUILD)/hold-buffers-bad/run.txt
 
+# PROOFS OF MUTANT SURVIVORS
+# Each proof in formal/ shows a mutant that the bench cannot catch equal to the
+# RTL. A mutant is a patch applied to a copy of its RTL file, and each proof's
+# bad_input task runs it on a faulty patch from tests/cases, where it must fail.
+.PHONY: formal formal-bad-input
+FORMAL_PROOFS := partition_6 partition_90 partition_96_sum partition_96_pass top_91 partition_99_top
+FORMAL_MUTANTS := partition_6 partition_90 partition_96 partition_99 top_91
+FORMAL_BAD := formal_sum_start formal_update_after_load formal_matrix_address_bits formal_matrix_gate_enable \
+  formal_read_select_stuck formal_pretrigger_on_channel_write
+
+$(BUILD)/formal/partition_%/mutant.sv: formal/partition_%.patch FORCE
+	mkdir -p $(@D)
+	cp $$(sed -n '1s/^--- //p' $<) $@
+	patch -s $@ $<
+
+$(BUILD)/formal/top_%/mutant.sv: formal/top_%.patch FORCE
+	mkdir -p $(@D)
+	cp $$(sed -n '1s/^--- //p' $<) $@
+	patch -s $@ $<
+
+$(BUILD)/formal/formal_%/mutant.sv: tests/cases/formal_%.patch FORCE
+	mkdir -p $(@D)
+	cp $$(sed -n '1s/^--- //p' $<) $@
+	patch -s $@ $<
+
+# sby exits with 0 only on the status that a task expects: PASS for a proof,
+# FAIL for a bad input. A time-out or an undecided proof is neither.
+formal: $(foreach mutant,$(FORMAL_MUTANTS),$(BUILD)/formal/$(mutant)/mutant.sv)
+	@status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  log=$(BUILD)/formal/$$proof.proof.log; \
+	  if sby -f -d $(BUILD)/formal/run/$$proof.proof formal/$$proof.sby proof > $$log 2>&1; then \
+	    echo "PASS $$proof"; \
+	  else status=1; echo "FAIL $$proof: $$(grep -o 'DONE (.*' $$log | tail -n 1), see $$log"; fi; \
+	done; \
+	exit $$status
+
+formal-bad-input: $(foreach bad,$(FORMAL_BAD),$(BUILD)/formal/$(bad)/mutant.sv)
+	@status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  log=$(BUILD)/formal/$$proof.bad_input.log; \
+	  if sby -f -d $(BUILD)/formal/run/$$proof.bad_input formal/$$proof.sby bad_input > $$log 2>&1; then \
+	    echo "FAIL $$proof on its bad input, as it must"; \
+	  else status=1; echo "$$proof did not fail on its bad input: $$(grep -o 'DONE (.*' $$log | tail -n 1), see $$log"; fi; \
+	done; \
+	exit $$status
+
 signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	@status=0; \
 	signoff run signoff/tfp_partition.toml || status=1; \
@@ -319,4 +366,5 @@ signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x-final tm2-spacing channel-width || status=1; \
 	$(MAKE) --no-print-directory soak || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status
