@@ -248,7 +248,8 @@ Runs
        over 14 ``clk_apb`` cycles of a core read (``rst_core_n``) and of an
        APPLY (``rst_apb_n``), and over 30 ns of a draining FIFO
        (``rst_core_n`` and ``rst_ro_n`` in turn, with exact loss counts). A
-       normal case at the end.
+       normal case at the end. The pretrigger is 11, the only run whose
+       pretrigger has bit 2 clear.
      - requirements on resets, R6, R7
    * - ``+test=loader``
      - Timed ``LOAD_READ`` under full load in every partition (at most 7
@@ -276,18 +277,21 @@ Runs
    * - ``+test=commit``
      - Eight APPLY commits under traffic. Channels 0 to 7, 9 and 14 (in
        every partition) switch between baseline 600, threshold 40 and
-       baseline 400, threshold 250, on an ADC level of 600. The bridge
+       baseline 400, threshold 240, on an ADC level of 600. The bridge
        writes a channel's baseline before its threshold, so a shadow that
        takes effect before the commit pairs baseline 400 with threshold 40,
        which fires on the quiet signal. Gains,
        offsets and walk change for every channel, and channels 2 and 3 are
        disabled and enabled again. No event may be missing or spurious.
+       Probe pulses on channels 0, 1, 4, 5, 7, 9 and 14 find the first
+       sample on the new settings of every commit (see Commit edge).
      - M5, commit rule
    * - ``+test=isolated``
      - Replays the model's case of isolated pulses
        (``tests/cases/isolated``), every event bit-exact as in the other
-       runs. The run fails while the case folder or one of its four files is
-       missing.
+       runs, and ends with one pulse in each partition on the rounding edge
+       of G1 (see Rounding edge of G1). The run fails while the case folder
+       or one of its four files is missing.
      -
 
 Every run ends with a ``TIME_HIGH:TIME_LOW`` read against the bench's count and
@@ -295,6 +299,48 @@ a register check. The cases that the generator marks as free of drops are
 checked against a schedule of 128 cycles per fit (121 in the clusters), so
 that a slower engine shows as missing events rather than as a failure of the
 case.
+
+Commit edge
+~~~~~~~~~~~
+
+The interface promises one commit edge for every channel of the block, and
+a first sample on the new settings at a fixed delay after the APPLY's setup
+edge, rounded up to a sample edge. The commit run checks both from the ports.
+
+The switched channels keep the sum of baseline and threshold at 640, so a
+pulse on them triggers on the same sample whichever settings are in force,
+while every sample from the commit on carries a baseline 200 LSB away. A
+probe is a pulse that triggers near the commit, so that its window holds
+that step. The model fits the probe's window for each place of
+the step from the window's start to its end, and these fits are the probe's
+variants. The bench matches the event against all of them, so each probe
+gives the counts at which the commit may lie, and it requires:
+
+* every probe of one APPLY, in all four partitions, to agree on one count,
+* the probes of each APPLY to pin that count (a window that the commit
+  misses fails the run),
+* the first sample on the new settings, less the sample position of the
+  APPLY's setup edge, to vary by less than one sample over the eight
+  APPLYs.
+
+The delay depends on where the setup edge falls among the samples. The
+bench places it at eight phases a quarter of a sample apart over two
+samples, which is the period of a partition's sample phase, by stretching
+one low phase of ``clk_apb``, which is asynchronous. In the commit run the
+delay is 33.50 to 34.25 samples. A partition whose sample phase followed
+the level of bit 0 of the count widens it to 33.50 to 34.75, and a single
+partition one sample late breaks the agreement (run mutants-1).
+
+Rounding edge of G1
+~~~~~~~~~~~~~~~~~~~
+
+A fit lane's derivative sum that starts a few LSB off changes G1 only where
+the sum lies just below a multiple of 2^14, about once in 8,192 iterations,
+so random pulses rarely show it. The generator searches isolated pulses
+after the case's last regular pulse, one in each partition, whose fit has
+an iteration with its derivative sum 1 or 2 below such a multiple and whose
+event changes when every derivative sum is 2 larger. Its own replay of the
+fit's sums is checked against the model's fit on every pulse it keeps.
 
 Throughput
 ~~~~~~~~~~
@@ -356,11 +402,11 @@ its fits read, and by the bench's own waits.
 We left the wrap run out of the sign-off list because its two long waits
 cannot be shortened and it adds no line or branch to coverage. In the
 current draw it was the catching run of one partition mutant, bit 1 of the
-zero that starts lane 1's derivative sum. It moves the sum by 2 in 40 bits,
-and the wrap run caught it by chance, through a fine time 1 LSB off. That
-mutant now survives. The sync run stays, since it alone pulses ``sync_in`` and catches
-a timestamp mutant that no other run catches. Run bench-time-1 gives each
-run's time before and after these changes.
+zero that starts lane 1's derivative sum, by chance, through a fine time 1
+LSB off. The isolated run now catches that mutant by design (see Rounding
+edge of G1). The sync run stays, since it alone pulses ``sync_in`` and
+catches a timestamp mutant that no other run catches. Run bench-time-1
+gives each run's time before and after these changes.
 
 Checks outside the testbench
 ----------------------------
@@ -389,6 +435,105 @@ failed there.
        flush, a single one and a 512-bit pattern through its traced length
      - ``tests/cases/scan_lockup_in_reset.sh``, which holds one lockup latch
        in reset (``make scan-shift-bad-input``)
+   * - ``formal/*.sby`` (``make formal``)
+     - SBY proofs that five mutant survivors change nothing (see Mutants)
+     - a faulty patch for each proof in ``tests/cases``
+       (``make formal-bad-input``)
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and a mutant is caught when a run of the sign-off list fails or
+hangs. The draw comes from the RTL's text, so the numbers below hold until
+the RTL changes. The survivors of this RTL, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Change
+     - Outcome
+   * - ``tfp_partition``
+     - 6
+     - the matrix low word's clock gate on the inverted clock, so m00 and m01
+       are taken half a cycle early
+     - proved equal in zero-delay semantics (``partition_6``); only the
+       timing analysis sees the half-cycle path
+   * - ``tfp_partition``
+     - 29
+     - bit 1 of the zero that starts lane 1's derivative sum
+     - caught by the isolated run
+   * - ``tfp_partition``
+     - 90
+     - the loader address taken from ``cfg_addr`` in every cycle
+     - proved equal under the configuration bus rule (``partition_90``)
+   * - ``tfp_partition``
+     - 96
+     - lane 1's derivative sum accumulating in every cycle
+     - proved equal (``partition_96_sum`` and ``partition_96_pass``)
+   * - ``tfp_partition``
+     - 99
+     - the shadow pretrigger taken on every shadow write
+     - survives. The partition's ports show it when a channel shadow is
+       written between the control word and the commit. The top's bridge
+       never does that (proved for partition 0's port,
+       ``partition_99_top``), and the partition is tested only inside the
+       top.
+   * - ``tfp_partition``
+     - 102
+     - ``count_bit_seen`` stuck at 1, so the sample phase follows the level of
+       the count's bit 0
+     - caught by the commit run (commit delay)
+   * - ``tfp_partition``
+     - 108
+     - the loader's pending flag cleared after one cycle, made or not
+     - survives. The access is started again from the held request and made
+       one or more core cycles later, which the top's ports show only as a
+       change of less than one ``clk_apb`` cycle in a ``LOAD_READ``'s wait.
+   * - ``tfp_top``
+     - 32
+     - the bridge's applied pretrigger bit 2 stuck at 1
+     - caught by the resets run (pretrigger 11)
+   * - ``tfp_top``
+     - 91
+     - partition 3's read register select taken in every cycle but the read
+       capture
+     - proved equal at the top's bridge (``top_91``)
+
+Proofs
+~~~~~~
+
+Each proof in ``formal/`` holds the RTL as written and the mutant side by
+side on shared inputs and asserts that what the rest of the design reads is
+equal. The mutant is a patch (``formal/*.patch``) that ``make`` applies to a
+copy of its RTL file, with the module renamed. The proofs share these
+conditions:
+
+* They start in reset. Registers without a reset start at zero in both
+  copies, so that the two start alike.
+* A multiplier whose product the property does not read, and the bridge's
+  bus write data, become free values. This widens what a proof covers.
+* The kit's clock gate cell is modelled in ``formal/sg13g2_slgcp_1.sv`` as a
+  latch open while ``CLK`` is low and an AND.
+* ``partition_6`` takes the matrix SRAM's output as a register on the rising
+  clock edge, which is the SRAM's timing. ``partition_90`` assumes the
+  configuration bus rule of the interface (a request holds its direction,
+  address and data until ``cfg_ready``).
+* ``partition_96_sum`` shows, for any accumulate sequence, that lane 1's
+  derivative sum with and without its enable agree from a first accumulate
+  while every later cycle accumulates. ``partition_96_pass`` shows that the
+  fit's control and update raise update step 0, the only cycle in which
+  ``tfp_fit_update`` takes the sums, only after such a run.
+* The bridge proofs connect one partition's port to the bridge and leave
+  the other three partitions' answers free.
+
+``partition_96_sum`` runs on smtbmc with z3 (k-induction) and the others on
+abc pdr with aigsmt z3. Each ``.sby`` has a ``bad_input`` task on a faulty
+patch from ``tests/cases``, where it must fail. A time-out (1,800 s, or
+3,600 s for the bridge proofs), an error or an undecided proof fails
+``make formal``.
 
 Readings of the specification
 -----------------------------
@@ -423,15 +568,25 @@ Weaknesses
 * ``APPLY`` while an earlier apply still runs cannot be produced from the
   ports, because an APPLY holds ``apb_pready`` low until it ends. The reset
   sweeps reach it only by chance, and accept either answer.
-* Settings changes are placed away from pulses, with 64 samples of margin
-  around a window of 180 samples after each APPLY, so the bench does not
-  check the exact sample edge on which a commit takes effect, only that no
-  mixed setting fires.
+* Random pulses keep 64 samples away from a window of 180 samples after each
+  APPLY. Only the commit run's probes lie in that window, and they check the
+  commit's sample against the APPLY's setup edge and across channels, not as
+  an absolute count, which the interface does not give.
+* In zero-delay simulation ``clk_smp`` rises a delta after ``clk_core``,
+  because it is the output of the divider register. A ``clk_smp`` register
+  therefore takes the value that a ``clk_core`` register takes on the same
+  edge, where the layout gives it the value from before that edge. The
+  active settings into the capture are such a path: in simulation the first
+  sample on the new settings is the one captured on the commit edge, in the
+  layout the next one. The commit run's checks are relative and hold for
+  both.
 * A partition's read of lanes 1 to 3 that follows a loader access without a
   lane 0 read of its own cannot be produced from the ports, because the bridge
   reads lanes 0 to 3 of one word back to back for every ``LOAD_READ``. A fault
   in the choice between the template and matrix read registers that shows only
-  in that order is therefore not tested.
+  in that order is therefore not tested. The top's mutant 91 is such a fault,
+  and a proof shows that the bridge never makes that order (see Mutant
+  survivors).
 * Unloaded template phases hold whatever the memory model starts with. A fault
   that reads an unused phase shows only through the fits that read it.
 * The upper 16 bits of the counter and of the origin stay 0 in every run, and
@@ -442,39 +597,43 @@ Weaknesses
   keeps the word address through all four lanes of a loader access. A loader
   address register that followed ``cfg_addr`` in every cycle, instead of
   loading it at the start of the access, would give the same SRAM address, so
-  no test at the ports can tell the two apart.
+  no test at the ports can tell the two apart. The partition's mutant 90 is
+  that register, and a proof under the configuration bus rule shows it equal.
 * A loader access that gives up its wait for the engine and is started again
   in the next cycle from the request that the bridge still holds is served at
   most one core cycle late. The bench times loader accesses in ``clk_apb``
-  cycles behind a synchronizer, so it cannot see that cycle.
+  cycles behind a synchronizer, so it cannot see that cycle. The partition's
+  mutant 108 is such a port, and it survives.
 * The bridge writes each partition's shadow control word after the channel
   shadows and just before the commit, both in ``APPLY`` and in the disable
   sequence after ``rst_apb_n``, and never reads it back. We took this order
   from the bridge itself, because the documents leave it free. A channel
   shadow write that also changed the control word would be undone before
-  every commit, so it cannot be seen at the ports.
+  every commit, so it cannot be seen at the ports. The partition's mutant 99
+  is such a write, and it survives. A proof shows that the top's bridge
+  hides it.
 * A partition whose sample phase followed the level of bit 0 of the count,
-  rather than its change, would commit one sample edge early or late for
-  half of the bridge's timings and would write half of its queue records one
-  core cycle early. Its own channels would still switch on one edge, which is
-  all that the interface promises for a commit, and the early write matters
-  only when a record meets a handover in a full queue. The documents leave that case
-  open, and its outcome looks like a stale drop from the ports, so the bench
-  cannot tell such a partition from a correct one.
+  rather than its change, would write half of its queue records one core
+  cycle early. That matters only when a record meets a handover in a full
+  queue, whose outcome looks like a stale drop from the ports. The commit run
+  catches such a partition through its commits, which move by one sample for
+  some phases of the APPLY (the partition's mutant 102).
 * A register whose clock gate is fed the inverted clock still takes one edge
   in each enabled cycle, half a cycle early. Where its data are stable by
   then, as for the engine's matrix registers, which take the SRAM output in
   the cycle after the read, simulation shows no difference, and only the
-  timing analysis can find the fault.
+  timing analysis can find the fault. For the matrix registers (the
+  partition's mutant 6) a proof shows the two equal in zero-delay semantics.
 * The wrap run is in ``make soak`` only, so CI, gate simulation, coverage
   and mutants do not see the 16-bit wrap of a channel's gap or the merge's
   stale drop. A fault there shows only in ``make signoff``.
-* A small error in the low bits of a fit lane's sums rarely changes an event,
-  so the mutant that starts lane 1's derivative sum at 2 instead of 0
-  survives every run of the sign-off list.
+* A small error in the low bits of a fit lane's sums rarely changes an
+  event. The isolated run's pulses on the rounding edge of G1 catch an error
+  of 2 in a derivative sum. The template sum has no such pulses.
 * In the runs that use a pretrigger of 15 every fit clamps ``tau`` at 8191,
-  so the fit arithmetic is exercised mainly by the workload, order and commit
-  runs and by the isolated pulses.
+  and in the resets run, at 11, 30 of 32 fits do, so the fit arithmetic is
+  exercised mainly by the workload, order and commit runs and by the
+  isolated pulses.
 * The fit's range of eight samples holds every isolated pulse, but not every
   piled-up one. The model's sweep fits 10,240 isolated pulses: five
   thresholds from 16 to 120 LSB, 64 heights from twice the threshold to the
@@ -485,7 +644,8 @@ Weaknesses
   sweep at the fit runs' pretrigger after writing the cases and fails on a
   clamped fit, and ``python3 model/generate_cases.py --sweep 3`` shows it
   failing (270 clamped). ``tests/cases/isolated`` holds 192 such pulses, 12
-  on each channel, for a bench run that checks them bit-exact.
+  on each channel, for a bench run that checks them bit-exact, and four more
+  on the rounding edge of G1.
 * The final ``tau`` is clamped in 20 of the workload's 1,617 fits (1.2%) and
   in none of the order and commit runs' fits, against 18%, 7% and 11% before
   (run fit-range-1). None of the 20 is isolated: in ten, a pulse three to
