@@ -92,3 +92,4 @@ ir-feed-4,tfp_top,signoff,86a430c,,,,,,,,,ir-feed-1 with the feed points in an i
 fit-range-1,tfp_partition,repair,2c7da5f,-0.030,-0.030,-1.117,,,471278,31314,55.5,fit time range of 8 samples: isolated sweep 0 of 10240 clamped; workload clamps 1.2% (17.6% before); synthesis 28213 cells (+81) and floorplan util 52.2% (+0.3); bench 12 of 12 and isolated pass; worst setup in the config port as before (-0.018)
 fit-range-2,tfp_partition,bench,b3117ca,,,,,,,,,review of the 13-bit tau: loop 11+w cycles (11 to 14) measured; pretrigger 4 to 7 with the model template (0 of 73728 clamped each); model overlap bound fixed for E<0 with case negative_offset; time bias -55.9/1024 sample at 40 LSB recorded; RTL unchanged; bench 14 of 14
 bench-time-1,both,bench,0bf62c7,,,,,,,,,sign-off list of bench runs 28.8 s to 14.9 s in make bench and 67.8 to 48.8 G instructions (wrap run moved to make soak); every run passes; partition mutant 29 now survives
+mutants-1,both,bench,4f5bfca,,,,,,,,,mutant survivors answered: partition 28 to 29 of 30 and 15 to 16 of 20 (29 by the isolated run, 102 by the commit run; 6, 90 and 96 proved equal; 99 and 108 remain), top 29 to 30 of 30 and 19 of 20 (32 by the resets run; 91 proved equal); make formal 6 of 6 proofs; bench 14.2 s
