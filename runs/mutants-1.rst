@@ -212,8 +212,14 @@ the commit run at 1.3 s, the isolated run at 1.1 s and the resets run at
 What was not checked
 --------------------
 
-* Gate simulation was not run with the new bench. The commit run's stretched
-  ``clk_apb`` phases and probes are new to it.
+* Sign-off's gate simulation (``--only gatesim -j 4``) ran on the
+  partition's synthesized netlist only (``make synth-partition``): every run
+  of the list passed from three random starts and from all ones, 165 s. The
+  final netlists, and the top's gate simulation, need layouts that our build
+  folder does not hold, and the check ends there with ``error final/build:
+  files.odb: there is no file build/tfp_partition/eco.odb``.
+* The wrap run (``make soak``, 2.8 s) and the negative-offset run by name
+  (0.3 s) pass with the new bench.
 * ``partition_99_top`` covers partition 0's port only. The bridge sends the
   same shadow writes and commit to all four partitions.
 * That ``tfp_fit_update`` takes the derivative sums only under
