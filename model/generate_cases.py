@@ -19,6 +19,10 @@ FIT_PRETRIGGER = 5          # isolated pulses start about 3 to 6 samples into th
 # Runs whose purpose is not the fit start tau at 8191, where it stays, so their
 # fits read phase 31 only and the bench loads one phase.
 CLAMP_PRETRIGGER = 15
+# Every pretrigger of the fit range has bit 2 set. The resets run uses 11,
+# whose bit 2 is clear, so that a stuck pretrigger bit changes its windows.
+# Its fits read four phases.
+RESETS_PRETRIGGER = 11
 SYNC_SPACING = 33000        # strobes at least 32,768 samples apart
 RING_DELAY = model.RING_DELAY
 
@@ -195,7 +199,9 @@ def write_run(run, stream):
                                      image[channel_register(c, GAIN)], image[channel_register(c, OFFSET)],
                                      image[channel_register(c, TIME_OFFSET)], image[channel_register(c, WALK)])
         nominal = (model.event_word(c, energy, fine, 0) >> 32) & 0xFFFFFFF
-        triggers.append((c << 124) | (len(trigger.variants) << 112) | (len(variants) << 64)
+        index, offset = getattr(trigger, "probe", (0, 0))
+        triggers.append((c << 124) | (len(trigger.variants) << 112) | (index << 104) | ((offset & 0xFF) << 96)
+                        | (len(variants) << 64)
                         | ((trigger.count & 0xFFFFFFFF) << 32) | ((nominal >> 12) << 16) | (nominal & 0xFFF))
         for amplitude, fitted_time, reciprocal in trigger.variants:
             variants.append((amplitude << 48) | ((fitted_time & 0xFFFF) << 32) | reciprocal)
@@ -500,7 +506,7 @@ def run_reset_apb():
 
 def run_resets():
     rng = random.Random(108)
-    run = new_run("resets", 8, 900, 0x100 | CLAMP_PRETRIGGER)
+    run = new_run("resets", 8, 900, 0x100 | RESETS_PRETRIGGER)
     standard_channels(run, rng)
     run.set_register(ENABLE, 0xFFFF)
     prologue(run, READY_RANDOM, 75, epoch_flags=EPOCH_STRICT)
@@ -693,12 +699,80 @@ def run_wrap():
     return run, finish(run, strict=False)
 
 
+# COMMIT PROBES
+# The commit run's switched channels change baseline and threshold together,
+# with their sum kept at 640, so a probe pulse triggers on the same sample
+# whichever settings are in force. Its window holds the baseline step of 200
+# where the commit falls, and each place of the step gives another fit. Variant
+# j of a probe is the fit with the new settings from count first + j on, where
+# first is the window's start, so the first variant stands for every earlier
+# commit and the last for every later one.
+COMMIT_DELAY = 38           # samples from an APPLY's wait to the first sample on the new settings, about
+# Trigger of each probe channel against that sample. Channels 2 and 3 are
+# disabled and enabled by some commits, and channel 6 re-arms only after 255
+# quiet samples.
+PROBE_TRIGGERS = {0: -18, 1: -6, 4: -22, 5: -12, 7: -2, 9: -12, 14: -12}
+
+
+def probe_pulses(run, rng, index, at):
+    """Probe pulses around the commit of APPLY number index, which waits for count at."""
+    for channel, offset in PROBE_TRIGGERS.items():
+        start = int(round((at + COMMIT_DELAY + offset - 1.5) * model.PHASE_STEPS)) + rng.randrange(16)
+        run.kept.add(len(run.pulses))
+        run.pulses.append((channel, start, rng.randrange(800, 2000)))
+        run.probes.append((channel, start, index, at))
+
+
+def probe_variants(run, stream):
+    """Replaces each probe's variants with its fit for every place of the commit in its window."""
+    pretrigger = run.fit_settings[0]
+    for channel, start, index, at in run.probes:
+        history = run.timeline[channel]
+        step = [entry[0] for entry in history].index(at + APPLY_WINDOW // 2)
+        old = history[step - 1][1]
+        new = history[step][1]
+        pulses = [(pulse_start, height) for pulse_channel, pulse_start, height in run.pulses
+                  if pulse_channel == channel]
+        first = at - 20
+        adc = model.adc_samples(channel, pulses, run.pedestal[channel], run.seed, run.noise[channel],
+                                first, 240, SHAPE)
+        base_ring, base_triggers = model.capture(adc, first, [(first, old), (at + APPLY_WINDOW // 2, new)])
+        trigger = [t for t in stream if t.channel == channel and first <= t.count < first + 200]
+        if len(trigger) != 1 or base_triggers != [trigger[0].count]:
+            raise ValueError("commit: probe of channel %d at %d does not trigger alone" % (channel, start // 16))
+        trigger = trigger[0]
+        window_first = model.window_start(trigger.count, pretrigger, channel & 3)
+        trigger.probe = (index, window_first - trigger.count)
+        trigger.variants = []
+        for switch in range(window_first, window_first + model.WINDOW + 1):
+            ring, triggers = model.capture(adc, first, [(first, old), (switch, new)])
+            if triggers != base_triggers:
+                raise ValueError("commit: probe of channel %d triggers differently with the commit at %d"
+                                 % (channel, switch))
+            window = [int(v) for v in ring[window_first - first:window_first - first + model.WINDOW]]
+            amplitude, tau, reciprocal = model.fit(window, trigger.count - window_first, None, 64, TABLES,
+                                                   run.phases)
+            trigger.variants.append((amplitude, (window_first - trigger.count) * 1024 + tau, reciprocal))
+
+
+APPLY_PHASED = 0x200         # the bench places the setup edge at a given phase of the samples
+
+
+def phased_apply(run, at, phase):
+    """APPLY at count at, whose setup edge the bench places phase/16 sample after an even count."""
+    run.apply(at)
+    index = max(place for place, op in enumerate(run.ops) if op[0] == OP_APPLY)
+    code, x, _, d = run.ops[index]
+    run.ops[index] = (code, x | APPLY_PHASED, phase, d)
+
+
 def run_commit():
     rng = random.Random(112)
-    run = new_run("commit", 12, 9000, 0x100 | FIT_PRETRIGGER)
+    run = new_run("commit", 12, 9100, 0x100 | FIT_PRETRIGGER)
+    run.probes = []
     standard_channels(run, rng)
     quiet_a = dict(baseline=600, threshold=40)
-    quiet_b = dict(baseline=400, threshold=250)
+    quiet_b = dict(baseline=400, threshold=240)
     switched = list(range(8)) + [9, 14]
     for channel in switched:
         run.pedestal[channel] = 600
@@ -719,13 +793,18 @@ def run_commit():
             run.set_register(ENABLE, 0xFFF3)
         elif index in (3, 6):
             run.set_register(ENABLE, 0xFFFF)
-        run.apply(at)
+        # The setup edges step through two samples in quarters, the period of
+        # the sample phase that the partitions see.
+        phased_apply(run, at, 4 * ((3 * index) % 8))
+        probe_pulses(run, rng, index + 2, at)
     for channel in range(16):
         gap = 400 if channel == 6 else 300
-        train(run, rng, channel, 100, 8900, gap, 12, low=FIT_LOW)
+        train(run, rng, channel, 100, 9000, gap, 12, low=FIT_LOW)
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
-    return run, finish(run)
+    stream = finish(run)
+    probe_variants(run, stream)
+    return run, stream
 
 
 # ISOLATED PULSES
@@ -784,9 +863,84 @@ def isolated_sweep(pretrigger):
     return fits, clamped, min(depths), max(depths)
 
 
+# ROUNDING EDGE OF G1
+# A fit lane's derivative sum that starts a few LSB off changes G1 only where
+# the sum lies just below a multiple of 2^14, about once in 8,192 iterations.
+# The isolated run ends with one pulse in each partition whose fit has such an
+# iteration and whose event changes with an error of 2 in every derivative sum.
+EDGE_ERROR = 2
+EDGE_CHANNELS = (1, 6, 11, 12)
+
+
+def fit_sums(y, trigger_index, tables, derivative_error=0):
+    """The model's fit of a window without an overlap record; also returns each iteration's G1 sum."""
+    t = tables.template
+    d = tables.derivative
+    amplitude = model.clamp(4 * max(y), 16, 65535)
+    tau = model.clamp(1024 * (trigger_index - model.START_BEFORE_TRIGGER), 0, model.TAU_MAX)
+    sums = []
+    for _ in range(3):
+        phase = (tau >> 6) & 31
+        delay = 2 * (tau >> 11)
+        tp = t[phase]
+        dp = d[phase]
+        g0 = 0
+        g1 = derivative_error
+        for k in range(delay, model.WINDOW):
+            residual = y[k] - ((amplitude * tp[k - delay]) >> 16)
+            g0 += residual * tp[k - delay]
+            g1 += residual * dp[k - delay]
+        sums.append(g1)
+        big0 = model.sat(g0 >> 14, 24)
+        big1 = model.sat(g1 >> 14, 24)
+        m00, m01, m11 = tables.matrix[phase]
+        step_amplitude = model.sat((m00 * big0 + m01 * big1) >> 14, 24)
+        u = model.sat((m01 * big0 + m11 * big1) >> 16, 24)
+        reciprocal = (1 << 26) // amplitude
+        step_tau = model.sat((u * reciprocal) >> 14, 16)
+        amplitude = model.clamp(amplitude + step_amplitude, 16, 65535)
+        tau = model.clamp(((tau >> 6) << 6) + step_tau, 0, model.TAU_MAX)
+    return (amplitude, tau, (1 << 26) // amplitude), sums
+
+
+def edge_pulse(run, rng, channel, first):
+    """A pulse after count first whose event changes with an error of EDGE_ERROR in the derivative sums."""
+    settings = run.capture_settings(channel)
+    image = run.registers
+    for attempt in range(200000):
+        whole = first + rng.randrange(64)
+        start = 16 * whole + rng.randrange(model.PHASE_STEPS)
+        height = rng.randrange(2 * settings.threshold, 400)
+        adc = model.adc_samples(channel, [(start, height)], run.pedestal[channel], run.seed, run.noise[channel],
+                                whole - 24, 96, SHAPE)
+        ring, triggers = model.capture(adc, whole - 24, [(whole - 24, settings)])
+        if len(triggers) != 1:
+            continue
+        window_first = model.window_start(triggers[0], run.pretrigger, channel & 3)
+        window = [int(v) for v in ring[window_first - whole + 24:window_first - whole + 24 + model.WINDOW]]
+        result, sums = fit_sums(window, triggers[0] - window_first, TABLES)
+        if not any(g1 % (1 << 14) >= (1 << 14) - EDGE_ERROR for g1 in sums):
+            continue
+        if result != model.fit(window, triggers[0] - window_first, None, 64, TABLES):
+            raise ValueError("fit_sums differs from the model's fit")
+        shifted, _ = fit_sums(window, triggers[0] - window_first, TABLES, EDGE_ERROR)
+        events = []
+        for amplitude, tau, reciprocal in (result, shifted):
+            events.append(model.correct(amplitude, reciprocal, (window_first - triggers[0]) * 1024 + tau,
+                                        image[channel_register(channel, GAIN)],
+                                        image[channel_register(channel, OFFSET)],
+                                        image[channel_register(channel, TIME_OFFSET)],
+                                        image[channel_register(channel, WALK)]))
+        if events[0] != events[1]:
+            run.pulse(channel, start / model.PHASE_STEPS, height)
+            return attempt
+    raise ValueError("no pulse on the rounding edge of G1 on channel %d" % channel)
+
+
 def run_isolated():
     rng = random.Random(113)
-    run = new_run("isolated", 13, 100 + ISOLATED_PER_CHANNEL * ISOLATED_SPACING + 200, 0x100 | FIT_PRETRIGGER)
+    edge_first = 100 + ISOLATED_PER_CHANNEL * ISOLATED_SPACING
+    run = new_run("isolated", 13, edge_first + 200 + 200, 0x100 | FIT_PRETRIGGER)
     standard_channels(run, rng)
     for channel in range(16):
         run.set_channel(channel, baseline=run.pedestal[channel],
@@ -802,6 +956,8 @@ def run_isolated():
             whole = 100 + ISOLATED_SPACING * index + 64 * (channel % 4) + channel // 4 + index % 2
             run.pulse(channel, whole + phase / model.PHASE_STEPS,
                       isolated_height(threshold, top, fraction))
+    for channel in EDGE_CHANNELS:
+        edge_pulse(run, rng, channel, edge_first + 64 * (channel // 4))
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
     return run, finish(run)
