@@ -50,7 +50,7 @@ own-checks-4), unless a row names another run. Timing is at the slow corner
 | Power on the workload | | 27.28 mW | 129.4 mW | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
 | Fits of isolated pulses with tau clamped | none | 0 of 10,240 in the model, 192 checked in the bench | | runs/fit-range-1.rst |
 | Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,303 um2 as signoff measures it) | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | pass | pass | runs/partition-signoff-8.rst, runs/bench-time-1.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/mutants-1.rst (commit 4f5bfca) |
 
 ## What is closed and what is open
 
@@ -80,6 +80,12 @@ Closed:
   the top on the layout of run top-final-3, 0.047% in the partition).
 - The hand-off views (`make handoff`) and the integration notes
   (`doc/integration.rst`).
+- Mutant survivors: tests in the isolated, commit and resets runs catch the
+  partition's mutants 29 and 102 and the top's 32, and SBY proofs (`make
+  formal`, on abc pdr or smtbmc with z3) show the partition's 6, 90 and 96
+  and the top's 91 equal to the RTL at the level's ports. The interface
+  promises one commit edge for all four partitions, and the commit run
+  tests it (run mutants-1).
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`.
 
@@ -97,6 +103,11 @@ Open (the sign-off items and own checks among them are rows of
   0.6 ns skew and 5.1 ns insertion for the top.
 - The timing model against flat timing: the ADC inputs of P2 and P3 (run
   handoff-1, on the layout of run top-final-3).
+- Two partition mutants survive every run: 99 (the shadow pretrigger taken
+  on every shadow write, which the bridge never makes visible) and 108 (the
+  loader's pending flag cleared a cycle early, which the top's ports show
+  only as a shorter wait within one `clk_apb` cycle). See
+  `doc/verification.rst`.
 - The time bias of the fit's floored shifts on small pulses (-0.93 ns at
   40 LSB), recorded in `doc/verification.rst`; the requirements set no
   timing precision.
