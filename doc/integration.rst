@@ -144,8 +144,8 @@ Outline
 -------
 
 The block's bounding box is 4,004.16 um by 2,188.62 um (8,763,585 um2). The
-notch is 1,374.72 um wide and 1,081.08 um high, and the L without it is
-7,277,402 um2. The corners of the L, from the south-west corner
+notch is 1,601.76 um wide (40.0% of the width) and 1,081.08 um high, and
+the L without it is 7,031,954 um2. The corners of the L, from the south-west corner
 counter-clockwise, are:
 
 .. list-table::
@@ -164,10 +164,10 @@ counter-clockwise, are:
      - 4,004.16
      - 2,188.62
    * - north-west of the east arm, the notch's north-east corner
-     - 1,374.72
+     - 1,601.76
      - 2,188.62
    * - inner corner of the notch
-     - 1,374.72
+     - 1,601.76
      - 1,107.54
    * - north-west of the south arm, the notch's south-west corner
      - 0.00
@@ -185,7 +185,7 @@ states the L in three ways:
   would report the front end as an overlap.
 * Routing obstructions on every layer that the block uses (Metal1 to
   TopMetal2), each as two rectangles, the south arm below y 1,107.54 um and
-  the east arm east of x 1,374.72 um. The notch is free on every layer.
+  the east arm east of x 1,601.76 um. The notch is free on every layer.
 
 The pins stand under the obstructions, as in the partition's abstract, which
 the top routed to with no violation. The supply pins are the top's
@@ -195,7 +195,9 @@ Pins
 ----
 
 The tables are written by ``make handoff`` (``flow/handoff_lef.tcl``) from
-the layout of run top-final-3 in run handoff-1. Positions are pin centres,
+the layout of run top-final-3 in run handoff-1. The floorplan script places
+the ADC pins from the partitions' pins and the notch's edges, so with the
+notch at 1,601.76 um only the x of the east edge's pins changes. Positions are pin centres,
 along x on the notch's south edge and on the south edge, and along y on the
 notch's east edge.
 
