@@ -304,9 +304,13 @@ partitions:
 * from 40 um west of the channel's mouth to the notch's east edge, which
   takes in P1's ADC pins and joins the top region's rows.
 
-The rest of the strip keeps its placement blockage. The ADC ports of
-channels 8 to 15 get their buffers in the top region's rows beside the
-notch's east edge.
+The rest of the strip keeps its placement blockage. The entry rows are
+blocked too through global placement, which otherwise filled them with the
+top's logic so that the strip's east end overflowed in global routing, and
+they open before legalization (``open_level_rows``), which then brings the
+timing-driven placer's buffers at P0's core-side pins into them. The ADC
+ports of channels 8 to 15 get their buffers in the top region's rows beside
+the notch's east edge.
 
 The two event FIFO SRAMs stand against the notch at the top region's north
 edge. The lower one is MX (pins up) and the upper one R0 (pins down), and they

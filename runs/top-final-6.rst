@@ -1,0 +1,75 @@
+top-final-6
+===========
+
+The top on the partition of run partition-route-13, with this session's
+floorplan and clock tree: ``make final-top`` at commit e49a5f3 in a clone of
+its own, four threads, eight in detailed routing, started 05:12.
+
+Changes from run top-final-3
+----------------------------
+
+* The notch at 40% of the width (1,601.76 um), the top region 1,140.0 um.
+* Entry rows in the strip above P0 and P1, kept blocked through global
+  placement and opened before legalization; a buffer at every port.
+* The FIFO SRAM pair at the top region's north edge (run top-final-5).
+* Clock tree: root buffer at ``clk_core``, a ``clk_core`` hub repeater
+  matched to the ``clk_smp`` one, the clock wire estimate from sign-off's
+  extraction, leaf trim, SRAM clocks ahead of their launching registers, the
+  APB and readout test clocks 0.15 ns after ``clk_core`` in shift, the
+  divider out of the scan chains.
+* The shift stage, and setup repair by sizing only at global route.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization
+     - Setup WNS (ns, flow, slow)
+     - Hold slow / fast (ns, flow)
+   * - place
+     - 28,674
+     - 53.9%
+     - -1.052
+     - (before the tree)
+   * - repair
+     - 29,410
+     - 54.8%
+     - 0.000
+     - (before the tree)
+   * - cts
+     - 36,776
+     - 66.2%
+     - -0.168
+     - +0.115 / +0.038
+   * - shift
+     - 37,762
+     - 67.7%
+     - (shift mode)
+     - +0.070 / +0.032
+   * - route
+     - 38,089
+     - 68.2%
+     - -0.427
+     - +0.181 / +0.040
+
+* Repair: 147 input and 108 output port buffers; ``adc_clk``'s port buffer
+  taken out again as a clock port's. Global placement kept out of the entry
+  rows, and legalization found a row for every cell.
+* Tree stage: the eight partition pins within 2.181 to 2.261 ns at the flow's
+  estimate with at most one balance buffer each (seven to ten in run
+  top-final-3); the top's ``clk_core`` registers over 0.313 ns; 90 hold
+  buffers. The flow's flat figures from the partition's view (insertion
+  5.116 ns, skew 1.166 ns) take the view's minimum clock tree path, 1.66 ns,
+  which the partition's clock gates set, and so read wider than the
+  registers.
+* Shift stage: 985 endpoints missed hold in shift, 986 hold cells (1,188 in
+  the trial of run top-final-5 before the test clocks' lag).
+* Route stage: no global-routing overflow in five minutes, no rebuffer
+  string, setup -0.427 ns on the global routes after sizing.
+* Detailed routing, violations after each iteration::
+
+    29058 14744 13787 1868
