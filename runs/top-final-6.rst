@@ -72,4 +72,28 @@ Stages
   string, setup -0.427 ns on the global routes after sizing.
 * Detailed routing, violations after each iteration::
 
-    29058 14744 13787 1868
+    29058 14744 13787 1868 664 382 346 255 82 46 4 1 1 1 1 0
+
+  16 iterations, 07:18 (34,000 violations and 25 minutes in the first two
+  iterations; 0 at iteration 16).
+* Antenna repair after detailed routing: ``Found 70 net violations``.
+  Round 1 placed diodes and routed again::
+
+    4950 802 662 142 113 67 62 62
+
+  and was still routing at 07:50, at about five minutes an iteration, when
+  this record was written. Round 2, the GDS, the sign-off run, the own
+  checks and the hand-off views on this layout had not run by then.
+
+Open at the time of writing
+---------------------------
+
+* The flow's flat estimates read the partition's window from its timing
+  view, whose minimum clock tree path (1.66 ns) the partition's clock gates
+  set; the own flat check, which counts registers only, is the judge.
+* In shift 986 hold cells against the 1,000 that would call the tree into
+  question: the APB and readout test clocks come level with the
+  configuration image registers at slow and 0.1 to 0.2 ns early at fast.
+* The partition of run partition-route-13 misses its own setup by 0.056 ns
+  and its port skew by 0.073 ns (run partition-signoff-8), so the top's
+  ``levels`` check cannot pass on it.
