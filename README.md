@@ -17,10 +17,12 @@ engine and the corridors around them](runs/tfp_partition_final.png)
 (partition-signoff-8, on the layout of run partition-route-13) passes 28
 checks and misses two: setup by 0.056 ns on two endpoints and the clock
 check's port skew by 0.073 ns on three registers. The top's last whole run
-(top-signoff-6) is on an older layout and an older partition; the top of
+(top-signoff-6) is on an older floorplan and an older partition. The top of
 this session's floorplan (notch at 40% of the width, a buffer at every port,
-the rebuilt clock tree) is described in runs/top-final-5.rst and
-runs/top-final-6.rst. Release 1.0 has not been made.
+the FIFO SRAMs at the north edge, the rebuilt clock tree), on the partition
+of run partition-route-13, routed with no violation after 16 iterations and
+was still in its antenna repair when this commit was made (run
+top-final-6), so it has no sign-off run yet. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -96,8 +98,16 @@ Open (the sign-off items and own checks among them are rows of
   delay cell that the shift stage put there for shift-mode hold; port skew
   0.573 ns against 0.5 on three registers of a late tail that the tree
   builder left and the leaf trim does not move (run partition-signoff-8).
-- Top: not yet signed off on this session's floorplan and partition; its
-  last whole run (top-signoff-6) is on the layout of run top-final-3.
+- Top: not yet signed off on this session's floorplan and partition. Run
+  top-final-6 had routed with no violation and was repairing 70 antenna
+  nets when this commit was made; its sign-off run, the own checks on it
+  and the hand-off views from it are still to run. The last whole run
+  (top-signoff-6) is on the layout of run top-final-3, and its open items
+  stand in `signoff/pending`.
+- In shift, the top's hold repair took 986 cells (run top-final-6): the
+  test clocks of the APB and readout domains come level with the
+  configuration image registers at the slow corner but 0.1 to 0.2 ns early
+  at the fast corner.
 - Flat clocks: the partition's own clock window (its registers spread over
   0.4 to 0.6 ns, and its tail reaches 2.97 ns) leaves too little of the
   0.6 ns skew and 5.1 ns insertion for the top.
