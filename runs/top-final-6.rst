@@ -81,9 +81,10 @@ Stages
 
     4950 802 662 142 113 67 62 62
 
-  and was still routing at 07:50, at about five minutes an iteration, when
-  this record was written. Round 2, the GDS, the sign-off run, the own
-  checks and the hand-off views on this layout had not run by then.
+  then ``1 1 1 0``, with 14 nets still over the ratio after it (08:03).
+  Round 2 was routing at 08:07, when this record was written; the GDS, the
+  sign-off run, the own checks and the hand-off views on this layout had not
+  run by then.
 
 Open at the time of writing
 ---------------------------

@@ -99,8 +99,8 @@ Open (the sign-off items and own checks among them are rows of
   0.573 ns against 0.5 on three registers of a late tail that the tree
   builder left and the leaf trim does not move (run partition-signoff-8).
 - Top: not yet signed off on this session's floorplan and partition. Run
-  top-final-6 had routed with no violation and was repairing 70 antenna
-  nets when this commit was made; its sign-off run, the own checks on it
+  top-final-6 had routed with no violation, and its second round of antenna
+  repair (70 nets, then 14) was routing when this commit was made; its sign-off run, the own checks on it
   and the hand-off views from it are still to run. The last whole run
   (top-signoff-6) is on the layout of run top-final-3, and its open items
   stand in `signoff/pending`.
