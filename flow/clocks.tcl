@@ -281,6 +281,7 @@ proc trim_early_leaves {clock window buffer_cell} {
   set dividers [clock_dividers]
   set trimmed 0
   for {set pass 0} {$pass < 3} {incr pass} {
+    set new_buffers {}
     sta::worst_slack_cmd max
     set leaves [dict create]
     set latest ""
@@ -310,18 +311,50 @@ proc trim_early_leaves {clock window buffer_cell} {
       set net [$block findNet $name]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength $loads] == 0} continue
-      lassign [$driver getAvgXY] found x y
+      # The buffer stands at the centre of the registers that it drives. At the
+      # driver's place, a trim buffer on a level-6 net of the partition drove
+      # 0.12 pF to three registers spread over the net, with 0.39 ns of slew, and
+      # the ECO's slew buffer behind it put them 0.57 ns after the mean (run
+      # partition-signoff-8).
+      set x 0.0
+      set y 0.0
+      foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        set x [expr {$x + double($load_x) / $units / [llength $loads]}]
+        set y [expr {$y + double($load_y) / $units / [llength $loads]}]
+      }
       # Escapes in the net's name would reach the SPEF (STA-1670 on "slot\_0\_").
       set label [string map {/ _ . _ \[ _ \] _ \\ {}} $name]_trim
-      insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
         -buffer_name $label -net_name $label
+      lappend new_buffers [[$block findNet $label] getFirstOutput]
       incr added
     }
     puts "$clock leaf trim pass $pass: latest [format %.3f $latest] ns, $added leaf nets trimmed"
     incr trimmed $added
     if {$added == 0} break
     estimate_parasitics -placement
+    puts "$clock leaf trim pass $pass: [size_trim_buffers $new_buffers] buffers sized up for slew"
   }
   return $trimmed
+}
+
+# A trim buffer whose output slew exceeds trim_slew at the first corner is sized up
+# along trim_sizes, so that the registers behind it are delayed by a buffer stage
+# and not by a slow edge.
+proc size_trim_buffers {drivers} {
+  global trim_sizes trim_slew
+  set sized 0
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    while {[get_property $pin slew_max] > $trim_slew} {
+      set index [lsearch -exact $trim_sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $trim_sizes] - 1} break
+      replace_cell [$inst getName] [lindex $trim_sizes [expr {$index + 1}]]
+      estimate_parasitics -placement
+      incr sized
+    }
+  }
+  return $sized
 }

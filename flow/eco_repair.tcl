@@ -214,8 +214,12 @@ proc repair_on_routes {first last} {
   }
   # Setup by sizing only: a sized cell keeps its nets, so the extraction still times
   # them, while a new buffer's net would have no wire load until the next round.
-  # Every buffer stays, since the port buffers must.
-  repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffering -skip_buffer_removal
+  # Every buffer stays, since the port buffers must. The margin covers the reroute
+  # that follows: the last round of run partition-route-13 repaired res_data[1] to
+  # +0.041 ns and sign-off read -0.056 ns on the rerouted database (run
+  # partition-signoff-8).
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80 \
+    -skip_buffering -skip_buffer_removal
   if {$first} {
     puts "eco: buffers after slow drivers on failing paths: [buffer_slow_drivers 0.8 sg13g2_buf_8]"
   }

@@ -42,6 +42,8 @@ set balance_buffer_limit 12
 # configuration gates' enables from the ports lost as much (run partition-route-12).
 set trim_window 0.40                    ;# ns at the slow corner, for 0.6 ns flat
 set trim_buffer sg13g2_buf_2
+set trim_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trim_slew 0.12                      ;# ns at the slow corner on placement estimates
 set setup_margin 0.1                    ;# ns, for the hold buffers that follow
 set hold_margin 0.04
 
@@ -51,3 +53,4 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.05
 set route_setup_buffering 1                 ;# setup repair at global route may buffer
 set route_threads 8
+set eco_setup_margin 0.1                ;# ns, setup repair in the ECO rounds on sign-off's extraction

@@ -80,6 +80,7 @@ set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 set route_setup_margin 0.05
 set route_setup_buffering 0                 ;# setup repair at global route may buffer
 set route_threads 8
+set eco_setup_margin 0.1                ;# ns, setup repair in the ECO rounds on sign-off's extraction
 # Detailed routing at the spine's north end needed more than ten iterations (run
 # top-dr-1: 144 violations after 10, 4 after 20).
 set droute_end_iter 30
@@ -100,6 +101,8 @@ set balance_buffer_limit 40
 # Leaves more than the window ahead of the latest register get a buffer (leaf trim).
 set trim_window 0.35                    ;# ns at the slow corner, for 0.6 ns flat
 set trim_buffer sg13g2_buf_2
+set trim_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trim_slew 0.12                      ;# ns at the slow corner on placement estimates
 set balance_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 # The top's long clock branches run on the upper layers. Sign-off's extraction read a
 # 700 um repeater span at 0.17 to 0.19 ns where the flow's clock wire estimated 0.36
