@@ -593,6 +593,15 @@ this took 132 buffers and brought ``clk_core`` from 0.66 to 0.37 ns at the
 tree stage with the insertion delay unchanged (2.725 ns). The top trims its
 ``clk_core``, ``clk_apb`` and ``clk_ro`` leaves the same way.
 
+A trim buffer first stood at the driver of its leaf net. On a level-6 net of
+the partition it then drove three registers spread over the net, 0.12 pF
+with 0.39 ns of slew once routed; the ECO put a clock-slew buffer behind it,
+and the three registers arrived 0.57 ns after the mean of the port registers,
+over sign-off's 0.5 ns (run partition-signoff-8). The buffer now stands at
+the centre of the registers that it drives, and one whose output slew passes
+0.12 ns at the slow corner on placement estimates is sized up to
+``sg13g2_buf_4`` and then ``sg13g2_buf_8`` (``size_trim_buffers``).
+
 Every branch and balance buffer is found and placed by query, from the clock
 definitions, the instances and the rows, so the stage follows a change of the
 partition's outline. The branch grid counts a grid cell as blocked only where
@@ -697,7 +706,11 @@ therefore reads the earlier rounds' new nets as routed, and the last round
 adds no buffer but hold buffers: it leaves out ``repair_design``, whose
 fanout buffers in a last round drove 295 fF from an ``sg13g2_buf_1`` and
 missed setup by 0.511 ns once routed (run partition-route-10). Setup is
-repaired by sizing only, since a sized cell keeps its nets. Port buffers
+repaired by sizing only, since a sized cell keeps its nets, and to a margin
+of 0.1 ns (``eco_setup_margin``), since the reroute after the last round
+moves the figure: run partition-route-13's last round repaired
+``res_data[1]`` to +0.041 ns, and sign-off read -0.056 ns on the rerouted
+database (run partition-signoff-8). Port buffers
 and their fanout trees are not made here but in the repair stage, where
 placement estimates time them: put in by the ECO they missed setup by 1.9
 ns once routed (run partition-eco-4). The repair stage also takes out a
