@@ -327,7 +327,9 @@ proc trim_early_leaves {clock window buffer_cell} {
       set label [string map {/ _ . _ \[ _ \] _ \\ {}} $name]_trim
       insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
         -buffer_name $label -net_name $label
-      lappend new_buffers [[$block findNet $label] getFirstOutput]
+      # insert_buffer appends a number to the names that it is given, so the new
+      # buffer is found as the driver of a load that it took.
+      lappend new_buffers [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
       incr added
     }
     puts "$clock leaf trim pass $pass: latest [format %.3f $latest] ns, $added leaf nets trimmed"
