@@ -347,16 +347,20 @@ proc trim_early_leaves {clock window buffer_cell} {
 proc size_trim_buffers {drivers} {
   global trim_sizes trim_slew
   set sized 0
-  foreach driver $drivers {
-    set inst [$driver getInst]
-    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-    while {[get_property $pin slew_max] > $trim_slew} {
+  foreach step [lrange $trim_sizes 1 end] {
+    set changed 0
+    foreach driver $drivers {
+      set inst [$driver getInst]
+      set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+      if {[get_property $pin slew_max] <= $trim_slew} continue
       set index [lsearch -exact $trim_sizes [[$inst getMaster] getName]]
-      if {$index < 0 || $index == [llength $trim_sizes] - 1} break
+      if {$index < 0 || $index == [llength $trim_sizes] - 1} continue
       replace_cell [$inst getName] [lindex $trim_sizes [expr {$index + 1}]]
-      estimate_parasitics -placement
-      incr sized
+      incr changed
     }
+    if {$changed == 0} break
+    incr sized $changed
+    estimate_parasitics -placement
   }
   return $sized
 }
