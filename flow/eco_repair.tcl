@@ -218,7 +218,7 @@ proc repair_on_routes {first last} {
   # that follows: the last round of run partition-route-13 repaired res_data[1] to
   # +0.041 ns and sign-off read -0.056 ns on the rerouted database (run
   # partition-signoff-8).
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80 \
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_utilization 80 \
     -skip_buffering -skip_buffer_removal
   if {$first} {
     puts "eco: buffers after slow drivers on failing paths: [buffer_slow_drivers 0.8 sg13g2_buf_8]"
