@@ -144,6 +144,28 @@ proc clock_pins_over_slew {limit} {
   return $pins
 }
 
+# A slow clock pin whose driver is a buffer below sg13g2_buf_16 first gets that
+# driver sized up: a buffer beside the flop moved two registers behind a trim buffer
+# 0.24 ns later, past sign-off's port skew (run partition-signoff-8). A sized driver
+# keeps its wires, so the extraction still times it.
+proc size_clock_drivers {pins} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers [dict create]
+  foreach pin $pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    dict set drivers [$inst getName] [lindex $sizes [expr {$index + 1}]]
+  }
+  dict for {name master} $drivers {
+    replace_cell $name $master
+    puts "eco: clock driver $name sized to $master"
+  }
+  return [dict size $drivers]
+}
+
 # SLOW DRIVERS
 # A gate that has no larger size can drive a long net slowly and still within its
 # slew limit: on the configuration read path an sg13g2_o21ai_1 drove 90 fF at 1.36 ns
@@ -201,6 +223,9 @@ proc repair_on_routes {first last} {
   if {$first} {
     puts "eco: clock buffers added for the fanout limit: [split_clock_fanout 8]"
     puts "eco: buffers at macro inputs over their slew limit: [buffer_pins [macro_pins_over_slew] sg13g2_buf_4 macro_slew]"
+    for {set step 0} {$step < 3} {incr step} {
+      if {[size_clock_drivers [clock_pins_over_slew 0.175]] == 0} break
+    }
     puts "eco: buffers at slow clock pins: [buffer_pins [clock_pins_over_slew 0.175] sg13g2_buf_8 clock_slew]"
   }
   # The margins are those of the route stage's repair: sign-off's extraction is read
