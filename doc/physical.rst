@@ -727,9 +727,13 @@ The first round also mends what the tree builder and repair leave:
   stage;
 * a macro input over its slew limit gets a buffer beside it (the matrix
   SRAM's ``A_ADDR[2]`` kept 0.63 ns against 0.60 through every repair);
-* a flop whose clock pin passes 175 ps at the worst corner gets a clock
-  buffer beside it (sign-off's limit is 150 ps at the typical corner, and one
-  pin on a branch net read 152 ps there and 189 ps at the slow corner);
+* a flop whose clock pin passes 175 ps at the worst corner first gets its
+  driving buffer sized up, in up to three steps to ``sg13g2_buf_16``, and
+  then, if still over, a clock buffer beside it (sign-off's limit is 150 ps
+  at the typical corner, and one pin on a branch net read 152 ps there and
+  189 ps at the slow corner). A buffer beside the flop moves it one stage
+  later: behind a trim buffer it put two port registers 0.57 ns after the
+  mean (run partition-signoff-8);
 * on each path that still fails setup after sizing, a cell output slower
   than 0.8 ns gets a buffer beside it that takes over its loads (an
   ``sg13g2_o21ai_1``, which has no larger size, drove 90 fF at 1.36 ns on
