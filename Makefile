@@ -313,14 +313,17 @@ hold-buffers-bad-input: $(BUILD)/tfp_partition/eco.odb
 	grep -q '^FAIL tfp_partition hold buffers' $(BUILD)/hold-buffers-bad/run.txt
 
 # PROOFS OF MUTANT SURVIVORS
-# Each proof in formal/ shows a mutant that the bench cannot catch equal to the
-# RTL. A mutant is a patch applied to a copy of its RTL file, and each proof's
-# bad_input task runs it on a faulty patch from tests/cases, where it must fail.
+# Most proofs in formal/ show a mutant that the bench cannot catch equal to the
+# RTL, and loader_wait holds the configuration port to the loader's wait rule.
+# A mutant is a patch applied to a copy of its RTL file. The tasks whose names
+# start with proof must pass, and those that start with bad_input run on a
+# faulty patch from tests/cases, where they must fail.
 .PHONY: formal formal-bad-input
-FORMAL_PROOFS := partition_6 partition_90 partition_96_sum partition_96_pass top_91 partition_99_top
+FORMAL_PROOFS := partition_6 partition_90 partition_96_sum partition_96_pass top_91 partition_99_top loader_wait
 FORMAL_MUTANTS := partition_6 partition_90 partition_96 partition_99 top_91
 FORMAL_BAD := formal_sum_start formal_update_after_load formal_matrix_address_bits formal_matrix_gate_enable \
-  formal_read_select_stuck formal_pretrigger_on_channel_write
+  formal_read_select_stuck formal_pretrigger_on_channel_write formal_loader_pending_one_cycle
+FORMAL_JOBS ?= 4
 
 $(BUILD)/formal/partition_%/mutant.sv: formal/partition_%.patch FORCE
 	mkdir -p $(@D)
@@ -342,20 +345,22 @@ $(BUILD)/formal/formal_%/mutant.sv: tests/cases/formal_%.patch FORCE
 formal: $(foreach mutant,$(FORMAL_MUTANTS),$(BUILD)/formal/$(mutant)/mutant.sv)
 	@status=0; \
 	for proof in $(FORMAL_PROOFS); do \
+	  tasks=$$(sby --dumptasks formal/$$proof.sby | grep '^proof'); \
 	  log=$(BUILD)/formal/$$proof.proof.log; \
-	  if sby -f -d $(BUILD)/formal/run/$$proof.proof formal/$$proof.sby proof > $$log 2>&1; then \
-	    echo "PASS $$proof"; \
-	  else status=1; echo "FAIL $$proof: $$(grep -o 'DONE (.*' $$log | tail -n 1), see $$log"; fi; \
+	  if [ -n "$$tasks" ] && sby -f -j $(FORMAL_JOBS) --prefix $(BUILD)/formal/run/$$proof formal/$$proof.sby $$tasks > $$log 2>&1; then \
+	    echo "PASS $$proof:" $$tasks; \
+	  else status=1; echo "FAIL $$proof: $$(grep -o '[a-z0-9_]*\] DONE (.*' $$log | tr '\n' ' ')see $$log"; fi; \
 	done; \
 	exit $$status
 
 formal-bad-input: $(foreach bad,$(FORMAL_BAD),$(BUILD)/formal/$(bad)/mutant.sv)
 	@status=0; \
 	for proof in $(FORMAL_PROOFS); do \
+	  tasks=$$(sby --dumptasks formal/$$proof.sby | grep '^bad_input'); \
 	  log=$(BUILD)/formal/$$proof.bad_input.log; \
-	  if sby -f -d $(BUILD)/formal/run/$$proof.bad_input formal/$$proof.sby bad_input > $$log 2>&1; then \
-	    echo "FAIL $$proof on its bad input, as it must"; \
-	  else status=1; echo "$$proof did not fail on its bad input: $$(grep -o 'DONE (.*' $$log | tail -n 1), see $$log"; fi; \
+	  if [ -n "$$tasks" ] && sby -f -j $(FORMAL_JOBS) --prefix $(BUILD)/formal/run/$$proof formal/$$proof.sby $$tasks > $$log 2>&1; then \
+	    echo "FAIL $$proof on its bad input, as it must:" $$tasks; \
+	  else status=1; echo "$$proof did not fail on its bad input: $$(grep -o '[a-z0-9_]*\] DONE (.*' $$log | tr '\n' ' ')see $$log"; fi; \
 	done; \
 	exit $$status
 
