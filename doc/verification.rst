@@ -436,7 +436,8 @@ failed there.
      - ``tests/cases/scan_lockup_in_reset.sh``, which holds one lockup latch
        in reset (``make scan-shift-bad-input``)
    * - ``formal/*.sby`` (``make formal``)
-     - SBY proofs that five mutant survivors change nothing (see Mutants)
+     - SBY proofs that five mutant survivors change nothing, and a proof of
+       the loader's wait rule (see Mutants)
      - a faulty patch for each proof in ``tests/cases``
        (``make formal-bad-input``)
 
@@ -476,11 +477,10 @@ the RTL changes. The survivors of this RTL, and what answers each:
    * - ``tfp_partition``
      - 99
      - the shadow pretrigger taken on every shadow write
-     - survives. The partition's ports show it when a channel shadow is
-       written between the control word and the commit. The top's bridge
-       never does that (proved for partition 0's port,
-       ``partition_99_top``), and the partition is tested only inside the
-       top.
+     - proved equal at each of the four partitions' ports as the top
+       connects them (``partition_99_top``, one task per port). A partition
+       alone shows it when a channel shadow is written between the control
+       word and the commit, which the top's bridge never does.
    * - ``tfp_partition``
      - 102
      - ``count_bit_seen`` stuck at 1, so the sample phase follows the level of
@@ -489,9 +489,11 @@ the RTL changes. The survivors of this RTL, and what answers each:
    * - ``tfp_partition``
      - 108
      - the loader's pending flag cleared after one cycle, made or not
-     - survives. The access is started again from the held request and made
-       one or more core cycles later, which the top's ports show only as a
-       change of less than one ``clk_apb`` cycle in a ``LOAD_READ``'s wait.
+     - survives the sign-off runs. Proof ``loader_wait`` holds the
+       configuration port to the loader's wait rule and fails on this
+       mutant. The partition's ports show it as one more core cycle on a
+       loader access whose wait for the engine is odd, inside the
+       interface's 22 cycles (see Loader wait).
    * - ``tfp_top``
      - 32
      - the bridge's applied pretrigger bit 2 stuck at 1
@@ -527,13 +529,53 @@ conditions:
   fit's control and update raise update step 0, the only cycle in which
   ``tfp_fit_update`` takes the sums, only after such a run.
 * The bridge proofs connect one partition's port to the bridge and leave
-  the other three partitions' answers free.
+  the other three partitions' answers free. ``partition_99_top`` has one
+  task for each of the four ports, on the port's own ``cfg_valid`` and
+  ``cfg_wdata`` lanes. The mutant changes all four partitions at once, and
+  the first cycle in which any mutated port differed would be a cycle in
+  which the bridge had still seen equal answers, which that port's task
+  rules out.
+* ``loader_wait`` is not a comparison. It holds the configuration port as
+  written to the loader's wait rule (see Loader wait), under the
+  configuration bus rule and with the engine's SRAM requests free.
 
 ``partition_96_sum`` runs on smtbmc with z3 (k-induction) and the others on
 abc pdr with aigsmt z3. Each ``.sby`` has a ``bad_input`` task on a faulty
-patch from ``tests/cases``, where it must fail. A time-out (1,800 s, or
-3,600 s for the bridge proofs), an error or an undecided proof fails
-``make formal``.
+patch from ``tests/cases``, where it must fail (one for each port in
+``partition_99_top``). ``loader_wait``'s bad input is the partition's
+mutant 108 itself. A time-out (1,800 s, or 3,600 s for the bridge proofs),
+an error or an undecided proof fails ``make formal``. The tasks of one
+file run in parallel, four at a time (``FORMAL_JOBS``).
+
+Loader wait
+~~~~~~~~~~~
+
+The specification serves a template or matrix access in the next cycle in
+which the engine does not use that SRAM, and the interface ends an SRAM
+access on the configuration bus within 22 cycles. We read the first as
+exact, counted from the cycle after the request's first cycle. It needs
+the engine's SRAM requests, which are not partition ports, so
+``loader_wait`` checks it at the configuration port, for any pattern of
+engine requests:
+
+* while the engine reads an SRAM, that SRAM shows the engine's address and
+  no write,
+* an owed access (a read of lane 0 or a write of lane 3 of an SRAM word) is
+  made, with its address and direction, in the first cycle from the one
+  after the request's first cycle in which the engine leaves that SRAM
+  free,
+* no other loader access reaches either SRAM.
+
+At the partition's ports the rule shows only against the engine's schedule.
+A probe in a scratch copy of the bench, which reads inside the design and
+so cannot be kept, gave these figures for the loader run (run mutants-2).
+The engine of partition 0 reads the matrix in the 22nd and 23rd core cycles
+after its ``sts_trigger`` pulse and the template from the 25th to the 37th,
+and again 30 and 60 cycles later (pretrigger 15, so ``w = 3``). A
+``LOAD_READ`` of lane 0 takes 4 cycles from ``cfg_valid`` to ``cfg_ready``
+when the SRAM is free, and up to 17 behind the engine. The specification
+does not tie the engine's reads to a port, so no figure at the ports is
+exact, and the 22 cycles are a bound that the mutant meets.
 
 Readings of the specification
 -----------------------------
@@ -602,16 +644,23 @@ Weaknesses
 * A loader access that gives up its wait for the engine and is started again
   in the next cycle from the request that the bridge still holds is served at
   most one core cycle late. The bench times loader accesses in ``clk_apb``
-  cycles behind a synchronizer, so it cannot see that cycle. The partition's
-  mutant 108 is such a port, and it survives.
+  cycles behind a synchronizer, so it cannot see that cycle, and sign-off
+  does not let a bench read the partitions' ports inside the design. The
+  partition's mutant 108 is such a port. It survives the sign-off runs, and
+  ``loader_wait`` fails on it. For a test at the partition's ports, the
+  specification would have to place the engine's SRAM reads against a port,
+  for example step 0 of iteration ``i`` in the ``22 + 30i``-th core cycle
+  after ``sts_trigger``, with the matrix read in steps 0 and 1. The test
+  would also need a bench of the partition alone, which sign-off counts for
+  mutants but not at a release.
 * The bridge writes each partition's shadow control word after the channel
   shadows and just before the commit, both in ``APPLY`` and in the disable
   sequence after ``rst_apb_n``, and never reads it back. We took this order
   from the bridge itself, because the documents leave it free. A channel
   shadow write that also changed the control word would be undone before
   every commit, so it cannot be seen at the ports. The partition's mutant 99
-  is such a write, and it survives. A proof shows that the top's bridge
-  hides it.
+  is such a write, and it survives the sign-off runs. A proof for each of
+  the four partitions' ports shows that the top's bridge hides it.
 * A partition whose sample phase followed the level of bit 0 of the count,
   rather than its change, would write half of its queue records one core
   cycle early. That matters only when a record meets a handover in a full

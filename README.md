@@ -85,9 +85,10 @@ Closed:
 - Mutant survivors: tests in the isolated, commit and resets runs catch the
   partition's mutants 29 and 102 and the top's 32, and SBY proofs (`make
   formal`, on abc pdr or smtbmc with z3) show the partition's 6, 90 and 96
-  and the top's 91 equal to the RTL at the level's ports. The interface
-  promises one commit edge for all four partitions, and the commit run
-  tests it (run mutants-1).
+  and the top's 91 equal to the RTL at the level's ports, and the
+  partition's 99 equal at each of the four partitions' ports as the top
+  connects them. The interface promises one commit edge for all four
+  partitions, and the commit run tests it (runs mutants-1 and mutants-2).
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`.
 
@@ -113,11 +114,12 @@ Open (the sign-off items and own checks among them are rows of
   0.6 ns skew and 5.1 ns insertion for the top.
 - The timing model against flat timing: the ADC inputs of P2 and P3 (run
   handoff-1, on the layout of run top-final-3).
-- Two partition mutants survive every run: 99 (the shadow pretrigger taken
-  on every shadow write, which the bridge never makes visible) and 108 (the
-  loader's pending flag cleared a cycle early, which the top's ports show
-  only as a shorter wait within one `clk_apb` cycle). See
-  `doc/verification.rst`.
+- Partition mutant 108 (the loader's pending flag cleared after one cycle)
+  survives the sign-off runs. It adds a core cycle to a loader access with
+  an odd wait for the engine, inside the interface's 22 cycles. The proof
+  `loader_wait` of the loader's wait rule fails on it, but no rule of the
+  specification places the engine's SRAM reads at a port, and a bench may
+  not read inside the design (run mutants-2).
 - The time bias of the fit's floored shifts on small pulses (-0.93 ns at
   40 LSB), recorded in `doc/verification.rst`; the requirements set no
   timing precision.
