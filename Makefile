@@ -345,9 +345,10 @@ $(BUILD)/formal/formal_%/mutant.sv: tests/cases/formal_%.patch FORCE
 formal: $(foreach mutant,$(FORMAL_MUTANTS),$(BUILD)/formal/$(mutant)/mutant.sv)
 	@status=0; \
 	for proof in $(FORMAL_PROOFS); do \
-	  tasks=$$(sby --dumptasks formal/$$proof.sby | grep '^proof'); \
+	  tasks=$$(sby --dumptasks formal/$$proof.sby 2>/dev/null | grep '^proof' || true); \
 	  log=$(BUILD)/formal/$$proof.proof.log; \
-	  if [ -n "$$tasks" ] && sby -f -j $(FORMAL_JOBS) --prefix $(BUILD)/formal/run/$$proof formal/$$proof.sby $$tasks > $$log 2>&1; then \
+	  if [ -z "$$tasks" ]; then status=1; echo "FAIL $$proof: no proof task in formal/$$proof.sby"; \
+	  elif sby -f -j $(FORMAL_JOBS) --prefix $(BUILD)/formal/run/$$proof formal/$$proof.sby $$tasks > $$log 2>&1; then \
 	    echo "PASS $$proof:" $$tasks; \
 	  else status=1; echo "FAIL $$proof: $$(grep -o '[a-z0-9_]*\] DONE (.*' $$log | tr '\n' ' ')see $$log"; fi; \
 	done; \
@@ -356,9 +357,10 @@ formal: $(foreach mutant,$(FORMAL_MUTANTS),$(BUILD)/formal/$(mutant)/mutant.sv)
 formal-bad-input: $(foreach bad,$(FORMAL_BAD),$(BUILD)/formal/$(bad)/mutant.sv)
 	@status=0; \
 	for proof in $(FORMAL_PROOFS); do \
-	  tasks=$$(sby --dumptasks formal/$$proof.sby | grep '^bad_input'); \
+	  tasks=$$(sby --dumptasks formal/$$proof.sby 2>/dev/null | grep '^bad_input' || true); \
 	  log=$(BUILD)/formal/$$proof.bad_input.log; \
-	  if [ -n "$$tasks" ] && sby -f -j $(FORMAL_JOBS) --prefix $(BUILD)/formal/run/$$proof formal/$$proof.sby $$tasks > $$log 2>&1; then \
+	  if [ -z "$$tasks" ]; then status=1; echo "$$proof has no bad_input task in formal/$$proof.sby"; \
+	  elif sby -f -j $(FORMAL_JOBS) --prefix $(BUILD)/formal/run/$$proof formal/$$proof.sby $$tasks > $$log 2>&1; then \
 	    echo "FAIL $$proof on its bad input, as it must:" $$tasks; \
 	  else status=1; echo "$$proof did not fail on its bad input: $$(grep -o '[a-z0-9_]*\] DONE (.*' $$log | tr '\n' ' ')see $$log"; fi; \
 	done; \
