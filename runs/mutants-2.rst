@@ -123,7 +123,10 @@ Results
 
 ``make formal`` passed all seven proof files in 16 min 8 s with
 ``FORMAL_JOBS=4``, and ``make formal-bad-input`` failed on every bad input,
-as it must, in 83 s. ``make bench`` passed the 12 runs of the list in
+as it must, in 83 s. After the Makefile's loop was changed to fail with its
+own line on a proof file without tasks, both ran again on commit dc6568e
+with the same outcome, in 21 min 7 s (the four lanes of ``partition_99_top``
+in 267 to 451 s) and 98 s. ``make bench`` passed the 12 runs of the list in
 16.0 s, with the loader run at 0.6 s. ``signoff run
 signoff/tfp_partition.toml --only mutants -j 4 --out
 build/signoff-mutants-partition`` on commit 633dafa gave the same draw and
