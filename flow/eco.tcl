@@ -45,8 +45,10 @@ set eco_antenna_rounds 1
 # routes the nets that lost their wires. The first round's new nets have no wires
 # while it repairs, so it times them without wire load; the next round reads them
 # as routed. In run partition-eco-3 a single round left two of its buffers over
-# 300 fF. The third and last round only sizes cells and adds hold buffers.
-set eco_rounds 3
+# 300 fF. The last round only sizes cells and adds hold buffers. With three rounds
+# the third round's reroute left a gate at 386 fF and setup 0.15 ns below the round's
+# figure (run partition-signoff-9).
+set eco_rounds 4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round == 1} {
     extract_as_signoff $build/final.odb eco

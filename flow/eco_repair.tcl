@@ -248,7 +248,18 @@ proc repair_on_routes {first last} {
   if {$first} {
     puts "eco: buffers after slow drivers on failing paths: [buffer_slow_drivers 0.8 sg13g2_buf_8]"
   }
+  # In shift the test clock may reach the two clock pins 0.25 ns apart, which every
+  # input path loses. Repaired in the functional mode alone, seven input paths to the
+  # configuration port missed shift-mode hold by up to 0.100 ns at the fast corner
+  # (run partition-signoff-9), so clk_core carries that spread while hold is repaired.
+  if {[info exists ::eco_shift_allowance]} {
+    set_clock_latency -source -early [expr {-$::eco_shift_allowance}] [get_clocks clk_core]
+    set_clock_latency -source -late $::eco_shift_allowance [get_clocks clk_core]
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 5
+  if {[info exists ::eco_shift_allowance]} {
+    unset_clock_latency -source [get_clocks clk_core]
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion

@@ -53,4 +53,5 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.05
 set route_setup_buffering 1                 ;# setup repair at global route may buffer
 set route_threads 8
-set eco_setup_margin 0.1                ;# ns, setup repair in the ECO rounds on sign-off's extraction
+set eco_setup_margin 0.15               ;# ns, setup repair in the ECO rounds on sign-off's extraction
+set eco_shift_allowance 0.125           ;# ns, clk_core source latency while the ECO repairs hold
