@@ -100,3 +100,5 @@ partition-signoff-8,tfp_partition,signoff,e49a5f3,-0.055772,,0.011413,,0,571964,
 mutants-1,both,bench,4f5bfca,,,,,,,,,mutant survivors answered: partition 28 to 29 of 30 and 15 to 16 of 20 (29 by the isolated run, 102 by the commit run; 6, 90 and 96 proved equal; 99 and 108 remain), top 29 to 30 of 30 and 19 of 20 (32 by the resets run; 91 proved equal); make formal 6 of 6 proofs; bench 14.2 s
 top-final-6,tfp_top,final,e49a5f3,-0.427,-3.515,0.040,0,,724515,38089,68.2,40% notch with FIFO pair at the north edge and entry rows; no global-routing overflow; detailed routing 0 violations at iteration 16; antenna round 1 left 14 nets, round 2 still routing when the session landed; 986 shift hold cells
 mutants-2,tfp_partition,bench,633dafa,,,,,,,,,mutants 99 and 108: 99 proved equal at all four partitions' ports (partition_99_top one task per lane); 108 still survives (29 of 30 and 16 of 20) and fails the new proof loader_wait of the loader's wait rule; make formal 7 of 7 files in 16 min 8 s; bench 16.0 s
+partition-route-14,tfp_partition,eco,102fe71,-0.073,,-0.100,0,0,572062,38120,67.4,trim buffers at their registers' centre and sized for slew; ECO sizes slow clock drivers and keeps 0.1 ns setup margin; port skew 0.479 ns
+partition-signoff-9,tfp_partition,signoff,95353cd,-0.072656,,-0.100089,,0,572062,,,whole run with --record on partition-route-14: SIGNOFF FAIL 28 passed; clocks pass (port skew 0.479 ns); slack (setup -0.073 func slow, hold -0.100 shift fast) and electrical (386 fF) fail
