@@ -690,7 +690,7 @@ ECO stage
 
 ``flow/eco.tcl`` repairs a routed database without routing it anew. It is
 the partition's last stage, and a trial at the top (``make
-eco-trial-top``). It works in three rounds. Each round reads sign-off's
+eco-trial-top``). It works in four rounds. Each round reads sign-off's
 extraction, made in a session of its own (``eco_extract.tcl``) because
 extraction in the session rewrote the wires into an order that detailed
 routing then refused (``DRT-1010``); repairs slew, capacitance, setup and
@@ -707,10 +707,20 @@ adds no buffer but hold buffers: it leaves out ``repair_design``, whose
 fanout buffers in a last round drove 295 fF from an ``sg13g2_buf_1`` and
 missed setup by 0.511 ns once routed (run partition-route-10). Setup is
 repaired by sizing only, since a sized cell keeps its nets, and to a margin
-of 0.1 ns (``eco_setup_margin``), since the reroute after the last round
+of 0.15 ns (``eco_setup_margin``), since the reroute after the last round
 moves the figure: run partition-route-13's last round repaired
 ``res_data[1]`` to +0.041 ns, and sign-off read -0.056 ns on the rerouted
-database (run partition-signoff-8). Port buffers
+database (run partition-signoff-8); with 0.1 ns, run partition-route-14's
+reached +0.080 ns on the configuration read path and sign-off read -0.073
+ns. The fourth round was added when the third round's reroute left a gate
+driving 386 fF (run partition-signoff-9).
+
+Hold is repaired in the functional mode, with ``clk_core`` given the shift
+mode's pin spread as early and late source latency (``eco_shift_allowance``,
+0.125 ns each way) while the repair runs. Without it, the rounds' sizing and
+reroutes took back the shift stage's margin on seven configuration inputs,
+which missed shift-mode hold by up to 0.100 ns at the fast corner (run
+partition-signoff-9). Port buffers
 and their fanout trees are not made here but in the repair stage, where
 placement estimates time them: put in by the ECO they missed setup by 1.9
 ns once routed (run partition-eco-4). The repair stage also takes out a
