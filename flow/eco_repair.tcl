@@ -166,6 +166,46 @@ proc size_clock_drivers {pins} {
   return [dict size $drivers]
 }
 
+# OVERLOADED DRIVERS
+# repair_design times the nets by wire load here, since the extraction is read as
+# SPEF, so it does not see a long net: an sg13g2_nor2_2 drove 386 fF against its
+# 300 fF through every round (runs partition-signoff-9 and -10). Each driver whose
+# pin, or one of whose loads, is over its capacitance or slew limit on the extraction
+# gets a buffer beside it that takes over its loads.
+proc buffer_overloaded_drivers {master} {
+  global build
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set file $build/reports/eco.overloaded.txt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [[[$driver getInst] getMaster] isBlock]} continue
+    dict set drivers [$net getName] $driver
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    set box [$driver getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $units}] \
+      [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]]
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins [sta_pin_name $driver]]] -location $location \
+      -buffer_name overload_$count -net_name overload_$count
+    puts "eco: $master after [[$driver getInst] getName] on $name"
+    incr count
+  }
+  return $count
+}
+
 # SLOW DRIVERS
 # A gate that has no larger size can drive a long net slowly and still within its
 # slew limit: on the configuration read path an sg13g2_o21ai_1 drove 90 fF at 1.36 ns
@@ -236,6 +276,7 @@ proc repair_on_routes {first last} {
   # sizing sees the earlier rounds' buffers on their extraction.
   if {!$last} {
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    puts "eco: buffers after overloaded drivers: [buffer_overloaded_drivers sg13g2_buf_8]"
   }
   # Setup by sizing only: a sized cell keeps its nets, so the extraction still times
   # them, while a new buffer's net would have no wire load until the next round.
