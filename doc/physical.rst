@@ -715,6 +715,14 @@ reached +0.080 ns on the configuration read path and sign-off read -0.073
 ns. The fourth round was added when the third round's reroute left a gate
 driving 386 fF (run partition-signoff-9).
 
+``repair_design`` times the nets by wire load in the ECO, because the
+extraction is read as SPEF, so it does not see a long net: an
+``sg13g2_nor2_2`` drove 386 fF against its 300 fF limit through every round
+of runs partition-route-14 and -15. In every round but the last, a driver
+whose output or one of whose loads is over its capacitance or slew limit on
+the extraction therefore gets an ``sg13g2_buf_8`` beside it that takes over
+its loads.
+
 Hold is repaired in the functional mode, with ``clk_core`` given the shift
 mode's pin spread as early and late source latency (``eco_shift_allowance``,
 0.125 ns each way) while the repair runs. Without it, the rounds' sizing and
