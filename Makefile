@@ -46,9 +46,9 @@ VIEW_FILES_tfp_top := $(BLOCK_VIEWS)/tfp_partition.lef \
 # The partition ends with the ECO stage on its routed database; at the top that
 # stage is still a trial (make eco-trial-top).
 STAGES_tfp_partition := floorplan pdn place repair cts shift route final eco
-STAGES_tfp_top := floorplan pdn place repair cts shift route final
+STAGES_tfp_top := floorplan pdn place repair cts shift route final patch
 LAST_tfp_partition := eco
-LAST_tfp_top := final
+LAST_tfp_top := patch
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
@@ -58,6 +58,7 @@ previous_shift := cts
 previous_route := shift
 previous_final := route
 previous_eco := final
+previous_patch := final
 SCRIPTS_floorplan := $(FLOW_DIR)/floorplan.tcl
 SCRIPTS_pdn := $(FLOW_DIR)/pdn.tcl
 SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clocks.tcl
@@ -67,6 +68,7 @@ SCRIPTS_shift := $(FLOW_DIR)/shift.tcl
 SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/channels.tcl
 SCRIPTS_final := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/antennas.tcl
 SCRIPTS_eco := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
+SCRIPTS_patch := $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
 COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
 
 define level_rules
@@ -217,13 +219,13 @@ ci:
 	test $$failed -eq 0
 
 # Shift through every chain of the final netlists
-scan-shift: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
+scan-shift: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
 	scripts/scan_shift/run.sh tfp_partition $(BUILD)/tfp_partition/eco.v
-	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/eco.v
+	scripts/scan_shift/run.sh tfp_top $(BUILD)/tfp_top/patch.v $(BUILD)/tfp_partition/eco.v
 
 # Four-state check on the final netlists
-reset-x-final: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
-	scripts/reset_x/run.sh $(BUILD)/tfp_top/final.v $(BUILD)/tfp_partition/eco.v
+reset-x-final: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
+	scripts/reset_x/run.sh $(BUILD)/tfp_top/patch.v $(BUILD)/tfp_partition/eco.v
 
 # The same check on a partition netlist with one lockup latch held in reset must fail.
 scan-shift-bad-input: $(BUILD)/tfp_partition/repair.odb
@@ -253,8 +255,8 @@ tm2-spacing-bad-input:
 	  $(KLAYOUT) -b -r scripts/tm2_spacing/check.py -rd gds=$(BUILD)/tm2-spacing-cases/$$case.gds -rd top=$$case; \
 	done
 
-channel-width: $(BUILD)/tfp_top/final.odb
-	ODB=$(BUILD)/tfp_top/final.odb scripts/channel_width
+channel-width: $(BUILD)/tfp_top/patch.odb
+	ODB=$(BUILD)/tfp_top/patch.odb scripts/channel_width
 
 # The check passes on the top's grid database and fails on a copy with u_partition_1
 # moved 20 um east.
@@ -275,7 +277,7 @@ flat-timing:
 flat-clocks:
 	scripts/flat_timing/run.sh clocks
 
-hold-buffers: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
+hold-buffers: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
 	scripts/hold_buffers/run.sh
 
 flat-timing-bad-input:

@@ -56,10 +56,10 @@ $(HANDOFF)/tfp_top.gds: $(BUILD)/tfp_top/final.gds $(HANDOFF)/work/tfp_partition
 	  -rd fills="tfp_partition=$(HANDOFF)/work/tfp_partition.fill tfp_top=$(HANDOFF)/work/tfp_top.fill" \
 	  -rd out=$@ > $(HANDOFF)/work/gds.log
 
-$(HANDOFF)/tfp_top.lef $(HANDOFF)/tfp_top_pins.rst &: $(BUILD)/tfp_top/final.odb $(FLOW_DIR)/handoff_lef.tcl \
+$(HANDOFF)/tfp_top.lef $(HANDOFF)/tfp_top_pins.rst &: $(BUILD)/tfp_top/patch.odb $(FLOW_DIR)/handoff_lef.tcl \
   $(VIEW_FILES_tfp_top)
 	mkdir -p $(HANDOFF)/work
-	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top VIEW_STAGE=final CORNER=typ $(HANDOFF_LEVEL_ENV) \
+	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top VIEW_STAGE=patch CORNER=typ $(HANDOFF_LEVEL_ENV) \
 	  $(OPENROAD) -no_splash -exit -log $(HANDOFF)/work/lef.log $(FLOW_DIR)/handoff_lef.tcl >/dev/null
 
 # NETLISTS
@@ -68,9 +68,9 @@ $(HANDOFF)/tfp_partition.v: $(BUILD)/tfp_partition/eco.odb
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/tfp_partition/eco.v $@
 
-$(HANDOFF)/tfp_top.v: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/final.odb
+$(HANDOFF)/tfp_top.v: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
 	mkdir -p $(HANDOFF)
-	cat $(BUILD)/tfp_partition/eco.v $(BUILD)/tfp_top/final.v > $@
+	cat $(BUILD)/tfp_partition/eco.v $(BUILD)/tfp_top/patch.v > $@
 
 # TIMING MODELS
 # One session per mode and corner, since a session with several corners writes the slow
@@ -79,7 +79,7 @@ $(HANDOFF)/tfp_top_%.lib: $(HANDOFF)/tfp_top_slow.spef $(FLOW_DIR)/handoff_model
   $(SDC_SHIFT_tfp_top) $(HANDOFF_BLOCK_LIBS)
 	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
 	sdc=$$([[ $$mode == func ]] && echo $(SDC_FUNC_tfp_top) || echo $(SDC_SHIFT_tfp_top)); \
-	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top VIEW_STAGE=final CORNER=$$corner MODE=$$mode SDC=$$sdc $(HANDOFF_LEVEL_ENV) \
+	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top VIEW_STAGE=patch CORNER=$$corner MODE=$$mode SDC=$$sdc $(HANDOFF_LEVEL_ENV) \
 	  $(OPENROAD) -no_splash -exit -log $(HANDOFF)/work/model_$*.log $(FLOW_DIR)/handoff_model.tcl >/dev/null
 
 .PHONY: handoff handoff-compare handoff-compare-bad-input

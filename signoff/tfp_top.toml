@@ -3,7 +3,7 @@ design = "designs/tfp_top.json"
 
 [files]
 synth = "build/tfp_top/synth.v"
-odb = "build/tfp_top/final.odb"
+odb = "build/tfp_top/patch.odb"
 gds = "build/tfp_top/final.gds"
 
 # MODES

@@ -3,7 +3,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 partition_odb=${HOLD_PARTITION_ODB:-build/tfp_partition/eco.odb}
-top_odb=${HOLD_TOP_ODB:-build/tfp_top/final.odb}
+top_odb=${HOLD_TOP_ODB:-build/tfp_top/patch.odb}
 slack=${HOLD_SLACK:-build/flat_timing/slack}
 out=${HOLD_OUT:-build/hold_buffers}
 timeout_s=${HOLD_TIMEOUT:-1200}

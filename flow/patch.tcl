@@ -1,0 +1,141 @@
+# The top's last stage, on its routed database: the supply rails that the notch
+# cut off the strip's entry rows, and clock pins over the slew limit. Only the new
+# buffers are placed, and detailed routing routes the nets that they touch.
+set ::clock_tree_built 1
+set ::env(CORNER) {slow typ fast}
+source $::env(FLOW_DIR)/setup.tcl
+source $flow_dir/eco_repair.tcl
+source $flow_dir/antennas.tcl
+load_stage final
+set_propagated_clock [all_clocks]
+set_thread_count $route_threads
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# STRIP RAILS
+# The notch clips the followpin on the top edge of the strip's rows, so the cells of
+# the west entry segment, under the notch, had their VSS pins on no rail: 119 pins
+# and shapes cut off (run top-signoff-7). Each entry row edge without a rail gets a
+# Metal1 rail from its row to the nearest rail on the same edge, of that rail's net.
+proc rails_at {y} {
+  set rails {}
+  foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+        if {[$box yMin] < $y && [$box yMax] > $y} {
+          lappend rails [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $net]
+        }
+      }
+    }
+  }
+  return $rails
+}
+
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set joined 0
+foreach row [$block getRows] {
+  if {![string match ENTRY_ROW_* [$row getName]]} continue
+  set box [$row getBBox]
+  foreach y [list [$box yMin] [$box yMax]] {
+    set rails [rails_at $y]
+    set covered 0
+    set nearest ""
+    foreach rail $rails {
+      lassign $rail low high
+      if {$low <= [$box xMin] && $high >= [$box xMax]} {
+        set covered 1
+        break
+      }
+      set gap [expr {$low >= [$box xMax] ? $low - [$box xMax] : ($high <= [$box xMin] ? [$box xMin] - $high : 0)}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap $rail]
+      }
+    }
+    if {$covered || $nearest eq ""} continue
+    lassign [lindex $nearest 1] low high rail_y0 rail_y1 net
+    set width [expr {$rail_y1 - $rail_y0}]
+    if {$low >= [$box xMax]} {
+      set x0 [$box xMin]
+      set x1 [expr {$low + $width}]
+    } else {
+      set x0 [expr {$high - $width}]
+      set x1 [$box xMax]
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $metal1 $x0 $rail_y0 $x1 $rail_y1 FOLLOWPIN
+    puts "patch: [$net getName] rail on [$row getName] at [expr {$y / 1000.0}] um from [expr {$x0 / 1000.0}] to [expr {$x1 / 1000.0}] um"
+    incr joined
+  }
+}
+puts "patch: strip rails added: $joined"
+
+# CLOCK PINS
+# The scan stitching hangs each lockup latch on a clock net of its segment, and the
+# tree builder left one on a level-3 net of clk_ro's tree, 0.8 mm from its driver:
+# 341.5 ps at the typical corner against 150 (run top-signoff-7). A clock pin over
+# 175 ps at the slow corner gets its driver sized up, or else a buffer beside it, as
+# in the partition's ECO.
+extract_as_signoff $build/final.odb patch
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $flow_dir/channels.tcl
+global_route -start_incremental -allow_congestion
+set before [cell_places]
+for {set step 0} {$step < 3} {incr step} {
+  if {[size_clock_drivers [clock_pins_over_slew 0.175]] == 0} break
+}
+puts "patch: buffers at slow clock pins: [buffer_pins [clock_pins_over_slew 0.175] sg13g2_buf_8 clock_slew]"
+
+# Every other cell stays where it is.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+set nets [dict create]
+dict for {name place} [cell_places] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "patch: [dict size $nets] nets to route again"
+
+# ROUTING
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+detailed_route -output_drc $build/reports/patch.route_drc.rpt -droute_end_iter 20 -verbose 1
+repair_routed_antennas patch 1 2 20
+check_antennas -report_file $build/reports/patch.antennas.txt
+global_connect
+
+# OUTPUTS
+write_db $build/patch.odb
+write_def $build/patch.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+  $build/patch.v
+estimate_parasitics -global_routing
+report_stage patch
