@@ -91,6 +91,60 @@ for {set step 0} {$step < 3} {incr step} {
 }
 puts "patch: buffers at slow clock pins: [buffer_pins [clock_pins_over_slew 0.175] sg13g2_buf_8 clock_slew]"
 
+# ELECTRICAL
+# Case analysis holds test_mode and scan_en in both modes, so no repair saw their
+# nets: the clock muxes' select pins read 5.6 ns of slew at the slow corner, and the
+# clk_ro mux drove 390 fF against 300 (run top-signoff-7). With the case analysis
+# lifted, each driver over a limit on the extraction gets a buffer beside it, and a
+# clock mux over its capacitance the larger size.
+set held [get_ports -quiet {test_mode scan_en}]
+unset_case_analysis $held
+puts "patch: buffers after overloaded drivers: [buffer_overloaded_drivers sg13g2_buf_8]"
+set stream [open $build/reports/eco.overloaded.txt]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^(\S+)/X\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
+    replace_cell $name sg13g2_mux2_2
+    puts "patch: $name sized to sg13g2_mux2_2"
+  }
+}
+close $stream
+set_case_analysis 0 $held
+
+# SHIFT-MODE HOLD
+# The shift stage repairs hold on placement estimates. On the routed layout, 19
+# endpoints missed at the slow corner, by up to 0.586 ns on a FIFO synchronizer's
+# first stage, and 94 at the fast corner (run top-signoff-7). A session of its own
+# reads the shift constraints and this extraction and lists the endpoints, and each
+# gets a delay cell at its pin, sized to its miss at the worst corner.
+set ::env(PATCH_HOLD) $build/reports/patch.shift_hold.txt
+set ::env(PATCH_HOLD_MARGIN) 0.03
+exec [info nameofexecutable] -no_splash -exit -log $build/patch_shift.log $flow_dir/patch_shift.tcl >@ stdout 2>@ stderr
+set stream [open $::env(PATCH_HOLD)]
+set lines [split [string trim [read $stream]] "\n"]
+close $stream
+set delays {0.12 sg13g2_dlygate4sd1_1 0.3 sg13g2_dlygate4sd2_1 100 sg13g2_dlygate4sd3_1}
+set units [$block getDbUnitsPerMicron]
+set added 0
+foreach line $lines {
+  if {$line eq ""} continue
+  lassign $line name slack
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "patch: no pin $name"
+  }
+  set need [expr {$::env(PATCH_HOLD_MARGIN) - $slack}]
+  foreach {limit master} $delays {
+    if {$need <= $limit} break
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name shift_hold -net_name shift_hold
+  incr added
+}
+puts "patch: shift-mode hold cells: $added"
+
 # Every other cell stays where it is.
 set locked {}
 foreach inst [$block getInsts] {
