@@ -98,7 +98,8 @@ partition-route-12,tfp_partition,eco,b3117ca,-0.985,-115.047,,0,,568067,37867,67
 partition-route-13,tfp_partition,eco,e1afc4b,-0.056,,0.011,0,0,571964,38122,67.4,trim window 0.40 ns with escape-free names; shift stage 155 cells; sign-off setup -0.056 ns (res_ready through a shift hold cell) and port skew 0.573 ns
 partition-signoff-8,tfp_partition,signoff,e49a5f3,-0.055772,,0.011413,,0,571964,,,whole run with --record on partition-route-13: SIGNOFF FAIL 28 passed; slack and clocks fail
 mutants-1,both,bench,4f5bfca,,,,,,,,,mutant survivors answered: partition 28 to 29 of 30 and 15 to 16 of 20 (29 by the isolated run, 102 by the commit run; 6, 90 and 96 proved equal; 99 and 108 remain), top 29 to 30 of 30 and 19 of 20 (32 by the resets run; 91 proved equal); make formal 6 of 6 proofs; bench 14.2 s
-top-final-6,tfp_top,final,e49a5f3,-0.427,-3.515,0.040,0,,724515,38089,68.2,40% notch with FIFO pair at the north edge and entry rows; no global-routing overflow; detailed routing 0 violations at iteration 16; antenna round 1 left 14 nets, round 2 still routing when the session landed; 986 shift hold cells
+top-final-6,tfp_top,final,e49a5f3,-0.125,-0.273,-0.154,0,,725330,38239,68.2,40% notch with FIFO pair at the north edge and entry rows; no global-routing overflow; detailed routing 0 violations; final stage run again in the next session, antenna rounds left 14 then 4 nets; 986 shift hold cells; sign-off in run top-signoff-7
 mutants-2,tfp_partition,bench,633dafa,,,,,,,,,mutants 99 and 108: 99 proved equal at all four partitions' ports (partition_99_top one task per lane); 108 still survives (29 of 30 and 16 of 20) and fails the new proof loader_wait of the loader's wait rule; make formal 7 of 7 files in 16 min 8 s; bench 16.0 s
 partition-route-14,tfp_partition,eco,102fe71,-0.073,,-0.100,0,0,572062,38120,67.4,trim buffers at their registers' centre and sized for slew; ECO sizes slow clock drivers and keeps 0.1 ns setup margin; port skew 0.479 ns
 partition-signoff-9,tfp_partition,signoff,95353cd,-0.072656,,-0.100089,,0,572062,,,whole run with --record on partition-route-14: SIGNOFF FAIL 28 passed; clocks pass (port skew 0.479 ns); slack (setup -0.073 func slow, hold -0.100 shift fast) and electrical (386 fF) fail
+top-signoff-7,tfp_top,signoff,e49a5f3,0.4819,,-0.58612,,,725330,,,whole run without --record on top-final-6: SIGNOFF FAIL 23 passed; drc lvs setup pass; grid (notch cut the strip rail), clocks (lockup latch slew), shift hold, test_mode slew, 4 antenna nets

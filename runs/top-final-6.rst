@@ -82,12 +82,25 @@ Stages
     4950 802 662 142 113 67 62 62
 
   then ``1 1 1 0``, with 14 nets still over the ratio after it (08:03).
-  Round 2 was routing at 08:07, when this record was written; the GDS, the
-  sign-off run, the own checks and the hand-off views on this layout had not
-  run by then.
+  The session ended in round 2. The final stage was run again from the
+  routed database in the next session (08:21 to 11:41, the same commit and
+  thread count): detailed routing again ended at 0 violations, the first
+  antenna round left 14 nets and the second 4 (``Found 4 net violations``).
+* Final database: 38,239 cells, 68.2%; the flow's figures on global-route
+  estimates are setup -0.125 ns and hold -0.154 / -0.336 ns at slow / fast,
+  which sign-off does not confirm (run top-signoff-7).
 
-Open at the time of writing
----------------------------
+Sign-off of this layout
+-----------------------
+
+Run top-signoff-7, a whole run in a folder of its own, without
+``--record``: SIGNOFF FAIL, 23 checks passed. DRC and LVS pass, and setup
+passes by 0.482 ns. It found the faults that the patch stage answers (the
+notch's cut rail, a lockup latch on a long clock net, the ``test_mode``
+net's slew, shift-mode hold after routing). See runs/top-signoff-7.rst.
+
+Open after this run
+------------------
 
 * The flow's flat estimates read the partition's window from its timing
   view, whose minimum clock tree path (1.66 ns) the partition's clock gates
