@@ -145,10 +145,15 @@ foreach line $lines {
 }
 puts "patch: shift-mode hold cells: $added"
 
-# Every other cell stays where it is.
+# Every other cell stays where it is. A resized cell may move, fixed or not.
 set locked {}
+set now [cell_places]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [dict get $now $name]} {
+    $inst setPlacementStatus PLACED
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
