@@ -763,6 +763,38 @@ spine's north end, and the routing violations rose from 144 to 348 (run
 top-eco-1). Shift-mode hold repair took 1,112 delay cells on D pins that
 capture nothing in shift, and is left out.
 
+Patch stage
+~~~~~~~~~~~
+
+The top ends with ``flow/patch.tcl`` on its routed database, which writes
+``patch.odb``, ``patch.def`` and ``patch.v``; the top's GDS, views, own
+checks and sign-off read those. Only the cells that it adds or resizes are
+placed, every other cell is locked, and detailed routing routes the nets
+that they touch, followed by up to two rounds of antenna repair. Run
+top-signoff-7 on the layout of run top-final-6 found each of these:
+
+* The notch's routing obstruction clips the followpin on the strip's top row
+  edge west of the notch's east edge. The cells of the west entry segment
+  (the ADC input buffers of P0) then had their VSS pins on no rail, 119 pins
+  and shapes. Each entry row edge without a rail gets a Metal1 rail of the
+  nearest rail's net, from its row to that rail.
+* A lockup latch hung on a level-3 net of ``clk_ro``'s tree, 0.8 mm from its
+  driver, at 341.5 ps of clock-pin slew. Clock pins over 175 ps at the slow
+  corner get a larger driver, or else a buffer beside them, as in the
+  partition's ECO.
+* Case analysis holds ``test_mode`` and ``scan_en`` in both modes, so no
+  repair saw their nets, and the clock muxes' select pins read 5.6 ns of
+  slew at the slow corner. With the case analysis lifted, each driver over a
+  limit on sign-off's extraction gets an ``sg13g2_buf_8`` beside it, and a
+  clock mux over its capacitance (the ``clk_ro`` mux, 390 fF) the larger
+  size.
+* The shift stage repairs hold on placement estimates, and on the routed
+  layout 19 endpoints missed at the slow corner, by up to 0.586 ns on a FIFO
+  synchronizer's first stage, and 94 at the fast one. A session of its own
+  (``flow/patch_shift.tcl``) reads the shift constraints and the extraction
+  and lists every endpoint within 0.03 ns, and each gets a delay cell at its
+  pin, ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` by the size of its miss.
+
 ``make ci-flow`` fails on an unconstrained or unclocked endpoint
 (``check_setup``), an SDC name that matches nothing in either mode, a macro
 outside the core, off the manufacturing grid or overlapping another, an
