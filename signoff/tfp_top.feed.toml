@@ -1,11 +1,6 @@
 # Written by flow/feed_points.tcl from build/tfp_top/final.odb. Do not edit.
 [power]
 sources.VDD = [
-  ["TopMetal1", 1393.600, 2186.620],
-  ["TopMetal1", 1444.000, 2186.620],
-  ["TopMetal1", 1494.400, 2186.620],
-  ["TopMetal1", 1544.800, 2186.620],
-  ["TopMetal1", 1595.200, 2186.620],
   ["TopMetal1", 1645.600, 2186.620],
   ["TopMetal1", 1696.000, 2186.620],
   ["TopMetal1", 1746.400, 2186.620],
@@ -99,10 +94,6 @@ sources.VDD = [
 ]
 sources.VSS = [
   ["TopMetal1", 1276.800, 2.000],
-  ["TopMetal1", 1428.000, 2186.620],
-  ["TopMetal1", 1478.400, 2186.620],
-  ["TopMetal1", 1528.800, 2186.620],
-  ["TopMetal1", 1579.200, 2186.620],
   ["TopMetal1", 1629.600, 2186.620],
   ["TopMetal1", 1680.000, 2186.620],
   ["TopMetal1", 1730.400, 2186.620],
