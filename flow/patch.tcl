@@ -116,34 +116,41 @@ set_case_analysis 0 $held
 # The shift stage repairs hold on placement estimates. On the routed layout, 19
 # endpoints missed at the slow corner, by up to 0.586 ns on a FIFO synchronizer's
 # first stage, and 94 at the fast corner (run top-signoff-7). A session of its own
-# reads the shift constraints and this extraction and lists the endpoints, and each
-# gets a delay cell at its pin, sized to its miss at the worst corner.
+# reads the shift constraints, this session's database so far and the extraction,
+# and lists the endpoints, and each gets a delay cell at its pin, sized to its miss
+# at the worst corner. A second pass takes what the first left, since the edits
+# above move clocks too: the larger clk_ro mux brought its domain earlier in shift.
 set ::env(PATCH_HOLD) $build/reports/patch.shift_hold.txt
 set ::env(PATCH_HOLD_MARGIN) 0.03
-exec [info nameofexecutable] -no_splash -exit -log $build/patch_shift.log $flow_dir/patch_shift.tcl >@ stdout 2>@ stderr
-set stream [open $::env(PATCH_HOLD)]
-set lines [split [string trim [read $stream]] "\n"]
-close $stream
+set ::env(PATCH_STAGE) patch_edit
 set delays {0.12 sg13g2_dlygate4sd1_1 0.3 sg13g2_dlygate4sd2_1 100 sg13g2_dlygate4sd3_1}
 set units [$block getDbUnitsPerMicron]
-set added 0
-foreach line $lines {
-  if {$line eq ""} continue
-  lassign $line name slack
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "patch: no pin $name"
+for {set pass 1} {$pass <= 2} {incr pass} {
+  write_db $build/patch_edit.odb
+  exec [info nameofexecutable] -no_splash -exit -log $build/patch_shift_$pass.log $flow_dir/patch_shift.tcl >@ stdout 2>@ stderr
+  set stream [open $::env(PATCH_HOLD)]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set added 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name slack
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "patch: no pin $name"
+    }
+    set need [expr {$::env(PATCH_HOLD_MARGIN) - $slack}]
+    foreach {limit master} $delays {
+      if {$need <= $limit} break
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name shift_hold -net_name shift_hold
+    incr added
   }
-  set need [expr {$::env(PATCH_HOLD_MARGIN) - $slack}]
-  foreach {limit master} $delays {
-    if {$need <= $limit} break
-  }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name shift_hold -net_name shift_hold
-  incr added
+  puts "patch: shift-mode hold cells, pass $pass: $added"
 }
-puts "patch: shift-mode hold cells: $added"
+file delete $build/patch_edit.odb
 
 # Every other cell stays where it is. A resized cell may move, fixed or not.
 set locked {}
@@ -190,6 +197,28 @@ detailed_route -output_drc $build/reports/patch.route_drc.rpt -droute_end_iter 2
 repair_routed_antennas patch 1 2 20
 check_antennas -report_file $build/reports/patch.antennas.txt
 global_connect
+
+# NAMES
+# insert_buffer numbers buffers and nets from one counter, and Verilog gives a
+# module's nets and instances one name space, so sign-off's Yosys refused a
+# shift_hold net named as a cell. Such nets are renamed, as in the final stage.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "patch: nets renamed apart from instances: $renamed"
 
 # OUTPUTS
 write_db $build/patch.odb
