@@ -103,3 +103,5 @@ mutants-2,tfp_partition,bench,633dafa,,,,,,,,,mutants 99 and 108: 99 proved equa
 partition-route-14,tfp_partition,eco,102fe71,-0.073,,-0.100,0,0,572062,38120,67.4,trim buffers at their registers' centre and sized for slew; ECO sizes slow clock drivers and keeps 0.1 ns setup margin; port skew 0.479 ns
 partition-signoff-9,tfp_partition,signoff,95353cd,-0.072656,,-0.100089,,0,572062,,,whole run with --record on partition-route-14: SIGNOFF FAIL 28 passed; clocks pass (port skew 0.479 ns); slack (setup -0.073 func slow, hold -0.100 shift fast) and electrical (386 fF) fail
 top-signoff-7,tfp_top,signoff,e49a5f3,0.4819,,-0.58612,,,725330,,,whole run without --record on top-final-6: SIGNOFF FAIL 23 passed; drc lvs setup pass; grid (notch cut the strip rail), clocks (lockup latch slew), shift hold, test_mode slew, 4 antenna nets
+partition-route-15,tfp_partition,eco,ac25858,0.095,,0.024,0,0,,38311,67.7,ECO in four rounds with 0.15 ns setup margin and the shift pin spread in hold repair; setup +0.095 hold +0.024 port skew 0.499 ns at sign-off; one 386 fF net left
+partition-signoff-10,tfp_partition,signoff,2c3bb7c,0.095455,,0.024248,,0,,,,whole run with --record on partition-route-15: SIGNOFF FAIL 29 passed; only electrical fails (one net 386 fF that repair_design never saw)
