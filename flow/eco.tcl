@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 # Repair at the three corners that sign-off times.
 set ::env(CORNER) {slow typ fast}
 source $::env(FLOW_DIR)/setup.tcl
+source $flow_dir/clocks.tcl
 source $flow_dir/eco_repair.tcl
 source $flow_dir/antennas.tcl
 load_stage final
@@ -39,6 +40,10 @@ if {[llength [get_clocks -quiet clk_adc]] > 0} {
 set eco_route_iterations 20
 # Rounds of antenna repair on the routed wires.
 set eco_antenna_rounds 1
+
+# A lockup latch further than this ahead of its clock's register mean gets a clock
+# buffer (ns at the slow corner), against sign-off's 0.5 ns at the port registers.
+set early_lockup_limit 0.3
 
 # ROUNDS
 # Each round extracts the database as sign-off does, repairs on that extraction, and

@@ -166,6 +166,30 @@ proc size_clock_drivers {pins} {
   return [dict size $drivers]
 }
 
+# EARLY LOCKUP LATCHES
+# The scan stitching hangs each lockup latch on its chain's clock net where it
+# finds it, and the tree leaves it there: scan_lockup_1_3, which sign-off counts
+# among the port registers, arrived 0.502 ns ahead of their mean, over the 0.5 ns
+# limit (run partition-signoff-11). A lockup latch more than the limit ahead of its
+# clock's register mean gets a buffer beside its clock pin.
+proc early_lockup_pins {limit} {
+  set pins {}
+  foreach clock [get_clocks *] {
+    set name [get_property $clock name]
+    set arrivals [register_clock_arrivals $name]
+    if {[llength $arrivals] == 0} continue
+    set mean [mean $arrivals]
+    set source [clock_source_arrival $name]
+    foreach pin [get_pins -quiet scan_lockup_*/GATE_N] {
+      set arrival [clock_pin_arrival $pin $name]
+      if {$arrival ne "" && $arrival - $source < $mean - $limit} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # OVERLOADED DRIVERS
 # repair_design times the nets by wire load here, since the extraction is read as
 # SPEF, so it does not see a long net: an sg13g2_nor2_2 drove 386 fF against its
@@ -267,6 +291,7 @@ proc repair_on_routes {first last} {
       if {[size_clock_drivers [clock_pins_over_slew 0.175]] == 0} break
     }
     puts "eco: buffers at slow clock pins: [buffer_pins [clock_pins_over_slew 0.175] sg13g2_buf_8 clock_slew]"
+    puts "eco: buffers at early lockup latches: [buffer_pins [early_lockup_pins $::early_lockup_limit] sg13g2_buf_4 early_lockup]"
   }
   # The margins are those of the route stage's repair: sign-off's extraction is read
   # here, so they only keep the pins clear of the limits. The last round leaves out
