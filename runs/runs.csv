@@ -105,3 +105,5 @@ partition-signoff-9,tfp_partition,signoff,95353cd,-0.072656,,-0.100089,,0,572062
 top-signoff-7,tfp_top,signoff,e49a5f3,0.4819,,-0.58612,,,725330,,,whole run without --record on top-final-6: SIGNOFF FAIL 23 passed; drc lvs setup pass; grid (notch cut the strip rail), clocks (lockup latch slew), shift hold, test_mode slew, 4 antenna nets
 partition-route-15,tfp_partition,eco,ac25858,0.095,,0.024,0,0,,38311,67.7,ECO in four rounds with 0.15 ns setup margin and the shift pin spread in hold repair; setup +0.095 hold +0.024 port skew 0.499 ns at sign-off; one 386 fF net left
 partition-signoff-10,tfp_partition,signoff,2c3bb7c,0.095455,,0.024248,,0,,,,whole run with --record on partition-route-15: SIGNOFF FAIL 29 passed; only electrical fails (one net 386 fF that repair_design never saw)
+partition-route-16,tfp_partition,eco,5a02c0e,0.1055,,0.025182,0,0,574590,,,ECO buffers drivers over their limit on the extraction (the 386 fF net); electrical and slack pass; port skew 0.502 ns on a lockup latch
+partition-signoff-11,tfp_partition,signoff,13d770e,0.1055,,0.025182,,0,574590,,,whole run with --record on partition-route-16: SIGNOFF FAIL 29 passed; only clocks fails (port skew 0.50242 ns on scan_lockup_1_3, 2 ps over)
