@@ -9,50 +9,54 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed partition (run partition-route-13): the template SRAM on the south
+![Routed partition (run partition-route-16): the template SRAM on the south
 edge, the matrix SRAM and the two ring SRAMs off the west edge, the fit
 engine and the corridors around them](runs/tfp_partition_final.png)
 
-**Neither level is signed off at this commit.** The partition's whole run
-(partition-signoff-8, on the layout of run partition-route-13) passes 28
-checks and misses two: setup by 0.056 ns on two endpoints and the clock
-check's port skew by 0.073 ns on three registers. The top's last whole run
-(top-signoff-6) is on an older floorplan and an older partition. The top of
-this session's floorplan (notch at 40% of the width, a buffer at every port,
-the FIFO SRAMs at the north edge, the rebuilt clock tree), on the partition
-of run partition-route-13, routed with no violation after 16 iterations and
-was still in its antenna repair when this commit was made (run
-top-final-6), so it has no sign-off run yet. Release 1.0 has not been made.
+**Neither level is signed off at this commit.** The partition's last whole
+run (partition-signoff-11, on the layout of run partition-route-16) passes
+29 checks and misses one by 2 ps: the clock check's port skew, 0.502 ns
+against 0.5 on one lockup latch. Run partition-route-17, whose ECO gives
+such a latch a clock buffer, was running when this commit was made. The
+top's last whole run (top-signoff-7, on the layout of run top-final-6 with
+this session's floorplan and the partition of run partition-route-13)
+passes DRC, LVS and setup and fails on faults that the top's new patch
+stage answers; on that layout the patch stage cleared grid, clocks,
+electrical, antennas, slack and IR drop in a partial sign-off (run
+top-patch-1). Run top-final-7, the same floorplan on the views of run
+partition-route-14 (whose abstract is the same as -16's), was in its final
+stage's antenna repair, with its patch stage and sign-off to follow. Release
+1.0 has not been made.
 
 ## Targets and results
 
-Partition figures are from its whole sign-off run partition-signoff-8 at
-commit e49a5f3, on the layout of run partition-route-13 (flow of commit
-e1afc4b), unless a row names a flow stage or another run. Top figures are
-from its whole run top-signoff-6 at commit 7d9d6e2 on the layout of run
-top-final-3 (an older floorplan, with the partition of runs
-partition-route-7 and -8) and from the project's own checks on it (run
-own-checks-4), unless a row names another run. Timing is at the slow corner
-(1.08 V, 125 C) unless a row says otherwise.
+Partition figures are from its whole sign-off run partition-signoff-11 at
+commit 13d770e, on the layout of run partition-route-16 (flow of commit
+5a02c0e), unless a row names a flow stage or another run. Top figures are
+from run top-signoff-7 (a whole run without ``--record``, commit e49a5f3,
+layout of run top-final-6) and the partial run top-signoff-9 on the patch
+stage's result (run top-patch-1, commit 13d770e), or from the project's own
+checks of run own-checks-4 on an older layout, as each row says. Timing is
+at the slow corner (1.08 V, 125 C) unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | -0.056 ns (2 endpoints from `res_ready`) | +0.194 ns | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | pass (+0.011 ns) | func -0.164 ns, shift -0.500 ns | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | +0.106 ns | +0.383 ns after the patch stage (+0.482 ns before) | runs/partition-route-16.rst, runs/top-patch-1.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.025 ns | +0.026 ns after the patch stage (shift -0.586 ns before) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 2.19% at the route stage (761 cells, flow) | 1.39% | runs/partition-route-13.rst, runs/own-checks-4.rst |
-| Port skew at port registers | 0.5 ns (sign-off's limit) | 0.573 ns on 3 of 744 | pass | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
-| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.432 ns clk_core after the tree (flow) | flat 0.816 ns clk_core, 4.324 ns clk_scan | runs/partition-route-13.rst, runs/own-checks-4.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.242 ns | same |
+| Hold-buffer area | under 10% of cell area | 2.26% at the route stage (785 cells, flow) | 1.39% (own-checks-4, older layout) | runs/partition-route-14.rst, runs/own-checks-4.rst |
+| Port skew at port registers | 0.5 ns (sign-off's limit) | 0.502 ns on 1 of 744 (a lockup latch) | pass | runs/partition-route-16.rst, runs/top-patch-1.rst |
+| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.816 ns clk_core, 4.324 ns clk_scan (own-checks-4, older layout) | runs/partition-route-14.rst, runs/own-checks-4.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.242 ns (own-checks-4, older layout) | same |
 | Starting utilization | 52% | 52.2% | | runs/fit-range-1.rst |
-| Notch | about 40% of the width, half the height | | 40.0% and 49.4% in this session's floorplan (34.3% in run top-final-3) | doc/physical.rst |
-| Plain channels | under 30 um | | 29.76 and 26.46 um | runs/own-checks-4.rst |
-| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | top-final-3: 0, pass, pass, 53 antenna nets | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
-| Static IR drop with the real feed | 1.5% a level (3% in all) | 0.047% | 0.206% (layout of run top-final-3) | runs/ir-feed-1.rst to -4.rst |
-| Power on the workload | | 27.28 mW | 129.4 mW | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
+| Notch | about 40% of the width, half the height | | 40.0% and 49.4% | doc/physical.rst |
+| Plain channels | under 30 um | | 29.76 and 26.46 um (own-checks-4) | runs/own-checks-4.rst |
+| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | top-final-6: 0, pass, pass, 4 antenna nets; 0 antenna nets after the patch stage | runs/partition-route-16.rst, runs/top-signoff-7.rst, runs/top-patch-1.rst |
+| Static IR drop with the real feed | 1.5% a level (3% in all) | 0.081% | pass after the patch stage | runs/partition-route-16.rst, runs/top-patch-1.rst |
+| Power on the workload | | 27.39 mW | 134.1 mW | runs/partition-route-16.rst, runs/top-signoff-7.rst |
 | Fits of isolated pulses with tau clamped | none | 0 of 10,240 in the model, 192 checked in the bench | | runs/fit-range-1.rst |
-| Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,303 um2 as signoff measures it) | runs/partition-signoff-8.rst, runs/top-signoff-6.rst |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/mutants-1.rst (commit 4f5bfca) |
+| Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,303 um2 as signoff measures it) | runs/partition-route-16.rst, runs/top-signoff-7.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-route-16.rst, runs/mutants-1.rst |
 
 ## What is closed and what is open
 
@@ -71,15 +75,21 @@ Closed:
   run in `make soak`.
 - Constraints for both levels in both modes, with the shift-mode allowance
   between the partition's two clock pins (run shift-skew-1).
-- The flow at both levels from synthesis to final.gds, made by `make`, now
-  with a shift-mode hold stage, the leaf trim after the tree, and at the top
-  the notch at 40% of the width, entry rows for the buffers that must stand
-  in the strip above P0 and P1, a buffer at every port, the FIFO SRAM pair
-  at the top region's north edge, and the clock tree rebuilt around a root
-  buffer, a hub repeater for each clock and a clock wire estimate from
-  sign-off's extraction (`doc/physical.rst`).
-- The IR drop with the chip's real feed points at both levels (0.206% at
-  the top on the layout of run top-final-3, 0.047% in the partition).
+- The flow at both levels from synthesis to final.gds, made by `make`, with
+  a shift-mode hold stage, the leaf trim after the tree (its buffers now at
+  their registers' centre and sized for slew), the partition's ECO stage in
+  four rounds on sign-off's extraction, and at the top the notch at 40% of
+  the width, entry rows in the strip above P0 and P1, a buffer at every
+  port, the FIFO SRAM pair at the top region's north edge, the clock tree
+  rebuilt around a root buffer and a hub repeater for each clock, and the
+  patch stage on the routed database (`doc/physical.rst`).
+- The partition's setup, hold in both modes, electrical limits, antennas,
+  DRC, LVS and IR drop with the real feed, 0.081% (run
+  partition-signoff-11).
+- The top's DRC, LVS and setup on this session's floorplan (run
+  top-signoff-7), and its grid, clock-pin slew, electrical limits,
+  antennas, hold in both modes and IR drop with the real feed after the
+  patch stage (partial run top-signoff-9, run top-patch-1).
 - The hand-off views (`make handoff`) and the integration notes
   (`doc/integration.rst`).
 - Mutant survivors: tests in the isolated, commit and resets runs catch the
@@ -95,20 +105,22 @@ Closed:
 Open (the sign-off items and own checks among them are rows of
 `signoff/pending`):
 
-- Partition: setup -0.056 ns on two endpoints from `res_ready`, through a
-  delay cell that the shift stage put there for shift-mode hold; port skew
-  0.573 ns against 0.5 on three registers of a late tail that the tree
-  builder left and the leaf trim does not move (run partition-signoff-8).
-- Top: not yet signed off on this session's floorplan and partition. Run
-  top-final-6 had routed with no violation, and its second round of antenna
-  repair (70 nets, then 14) was routing when this commit was made; its sign-off run, the own checks on it
-  and the hand-off views from it are still to run. The last whole run
-  (top-signoff-6) is on the layout of run top-final-3, and its open items
-  stand in `signoff/pending`.
-- In shift, the top's hold repair took 986 cells (run top-final-6): the
-  test clocks of the APB and readout domains come level with the
-  configuration image registers at the slow corner but 0.1 to 0.2 ns early
-  at the fast corner.
+- Partition: the clock check's port skew, 0.502 ns against 0.5 on the
+  lockup latch `scan_lockup_1_3`, which the scan stitching hangs on an early
+  clock net (run partition-signoff-11). Run partition-route-17 gives such a
+  latch a clock buffer in the ECO.
+- Top: no whole sign-off run on a layout with the patch stage and a
+  partition that passes. Run top-final-7 (the views of run
+  partition-route-14, the abstract of -16) was in its final stage when this
+  commit was made. DRC and LVS have not run on a patched layout.
+- The own checks (flat timing and clocks, hold-buffer share, scan shift,
+  four-state reset, TopMetal2 spacing, channel width) and the hand-off
+  views have not run on this session's layouts; their last figures are
+  from run own-checks-4 on an older layout.
+- In shift, the top's shift stage took 986 hold cells (run top-final-6) and
+  the patch stage 222 more after routing (run top-patch-1): the test clocks
+  of the APB and readout domains come level with the configuration image
+  registers at the slow corner but 0.1 to 0.2 ns early at the fast corner.
 - Flat clocks: the partition's own clock window (its registers spread over
   0.4 to 0.6 ns, and its tail reaches 2.97 ns) leaves too little of the
   0.6 ns skew and 5.1 ns insertion for the top.
