@@ -1,4 +1,4 @@
-# Written by flow/feed_points.tcl from build/tfp_top/final.odb, instance u_partition_3. Do not edit.
+# Written by flow/feed_points.tcl from build/tfp_top/patch.odb, instance u_partition_3. Do not edit.
 [power]
 sources.VDD = [
   ["TopMetal1", 32.800, 36.260],

@@ -1,4 +1,4 @@
-# Written by flow/feed_points.tcl from build/tfp_top/final.odb. Do not edit.
+# Written by flow/feed_points.tcl from build/tfp_top/patch.odb. Do not edit.
 [power]
 sources.VDD = [
   ["TopMetal1", 1645.600, 2186.620],
