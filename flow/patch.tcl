@@ -115,13 +115,16 @@ set_case_analysis 0 $held
 # SHIFT-MODE HOLD
 # The shift stage repairs hold on placement estimates. On the routed layout, 19
 # endpoints missed at the slow corner, by up to 0.586 ns on a FIFO synchronizer's
-# first stage, and 94 at the fast corner (run top-signoff-7). A session of its own
+# first stage, and 94 at the fast corner (run top-signoff-7). With a margin of
+# 0.03 ns one synchronizer stage still missed by 0.010 ns at the fast corner after
+# the reroute, and two antenna nets were left after two rounds (run
+# top-signoff-10), so the margin is 0.06 ns and the rounds three. A session of its own
 # reads the shift constraints, this session's database so far and the extraction,
 # and lists the endpoints, and each gets a delay cell at its pin, sized to its miss
 # at the worst corner. A second pass takes what the first left, since the edits
 # above move clocks too: the larger clk_ro mux brought its domain earlier in shift.
 set ::env(PATCH_HOLD) $build/reports/patch.shift_hold.txt
-set ::env(PATCH_HOLD_MARGIN) 0.03
+set ::env(PATCH_HOLD_MARGIN) 0.06
 set ::env(PATCH_STAGE) patch_edit
 set delays {0.12 sg13g2_dlygate4sd1_1 0.3 sg13g2_dlygate4sd2_1 100 sg13g2_dlygate4sd3_1}
 set units [$block getDbUnitsPerMicron]
@@ -194,7 +197,7 @@ puts "patch: [dict size $nets] nets to route again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 detailed_route -output_drc $build/reports/patch.route_drc.rpt -droute_end_iter 20 -verbose 1
-repair_routed_antennas patch 1 2 20
+repair_routed_antennas patch 1 3 20
 check_antennas -report_file $build/reports/patch.antennas.txt
 global_connect
 
