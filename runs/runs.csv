@@ -110,3 +110,5 @@ partition-signoff-11,tfp_partition,signoff,13d770e,0.1055,,0.025182,,0,574590,,,
 top-patch-1,tfp_top,patch,13d770e,0.383,,0.026,0,,,38470,68.5,patch stage trials on top-final-6: rail where the notch cut the strip, lockup latch clock buffer, test_mode buffer, clk_ro mux sized, shift hold cells in two passes; partial sign-offs top-signoff-8 and -9: grid clocks electrical antenna slack ir clear on trial 3
 top-final-7,tfp_top,final,95353cd,-0.188,,-0.421,0,,,38143,68.1,this floorplan on the views of partition-route-14; no GR overflow; detailed routing 0 violations; antenna rounds 78 to 7 to 3 nets; 1040 shift hold cells; patch stage at ae13fe8 with 155 shift hold cells
 top-signoff-10,tfp_top,signoff,2274265,0.390976,,-0.0098,,0,725980,,,whole run with --record on top-final-7 with the patch stage and partition-route-16: SIGNOFF FAIL 27 passed; DRC LVS IR electrical clocks pass; 2 antenna nets and shift hold -0.0098 ns at fast fail; levels open
+partition-route-17,tfp_partition,eco,ae13fe8,0.054991,,0.021397,0,0,574602,,,ECO gives the early lockup latch scan_lockup_1_3 a clock buffer; port skew 0.450 ns; SIGNOFF PASS in partition-signoff-12
+partition-signoff-12,tfp_partition,signoff,2274265,0.054991,,0.021397,,0,574602,,,whole run with --record on partition-route-17: SIGNOFF PASS 30 passed
