@@ -9,54 +9,50 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed partition (run partition-route-16): the template SRAM on the south
+![Routed partition (run partition-route-17): the template SRAM on the south
 edge, the matrix SRAM and the two ring SRAMs off the west edge, the fit
 engine and the corridors around them](runs/tfp_partition_final.png)
 
-**Neither level is signed off at this commit.** The partition's last whole
-run (partition-signoff-11, on the layout of run partition-route-16) passes
-29 checks and misses one by 2 ps: the clock check's port skew, 0.502 ns
-against 0.5 on one lockup latch. Run partition-route-17, whose ECO gives
-such a latch a clock buffer, was running when this commit was made. The
-top's last whole run (top-signoff-7, on the layout of run top-final-6 with
-this session's floorplan and the partition of run partition-route-13)
-passes DRC, LVS and setup and fails on faults that the top's new patch
-stage answers; on that layout the patch stage cleared grid, clocks,
-electrical, antennas, slack and IR drop in a partial sign-off (run
-top-patch-1). Run top-final-7, the same floorplan on the views of run
-partition-route-14 (whose abstract is the same as -16's), was in its final
-stage's antenna repair, with its patch stage and sign-off to follow. Release
-1.0 has not been made.
+**The partition is signed off; the top is not, at this commit.** The
+partition's whole run partition-signoff-12, on the layout of run
+partition-route-17, reads SIGNOFF PASS with all 30 checks. The top's last
+whole run (top-signoff-10, on the layout of run top-final-7 with its patch
+stage, holding the partition of run partition-route-16) passes 27 checks,
+DRC, LVS and IR drop among them, and fails two: two antenna nets (ratios
+235 and 245 against 200) and shift-mode hold by 0.010 ns on one endpoint at
+the fast corner; its level check was open on that partition. Run
+top-final-8, the same layout with the patch stage's margin and antenna
+rounds raised and the partition of run partition-route-17, was in its patch
+stage when this commit was made. Release 1.0 has not been made.
 
 ## Targets and results
 
-Partition figures are from its whole sign-off run partition-signoff-11 at
-commit 13d770e, on the layout of run partition-route-16 (flow of commit
-5a02c0e), unless a row names a flow stage or another run. Top figures are
-from run top-signoff-7 (a whole run without ``--record``, commit e49a5f3,
-layout of run top-final-6) and the partial run top-signoff-9 on the patch
-stage's result (run top-patch-1, commit 13d770e), or from the project's own
-checks of run own-checks-4 on an older layout, as each row says. Timing is
-at the slow corner (1.08 V, 125 C) unless a row says otherwise.
+Partition figures are from its whole sign-off run partition-signoff-12 at
+commit 2274265, on the layout of run partition-route-17 (flow of commit
+ae13fe8), unless a row names a flow stage or another run. Top figures are
+from its whole run top-signoff-10 at commit 2274265, on the layout of run
+top-final-7 with its patch stage, and from the project's own checks on that
+layout (run own-checks-5), unless a row names another run. Timing is at the
+slow corner (1.08 V, 125 C) unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | +0.106 ns | +0.383 ns after the patch stage (+0.482 ns before) | runs/partition-route-16.rst, runs/top-patch-1.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | +0.025 ns | +0.026 ns after the patch stage (shift -0.586 ns before) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | +0.055 ns | +0.391 ns; flat +0.339 ns | runs/partition-signoff-12.rst, runs/top-signoff-10.rst, runs/own-checks-5.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | -0.0098 ns in shift at fast on 1 endpoint, all else pass; flat the same (-0.010 ns) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 2.26% at the route stage (785 cells, flow) | 1.39% (own-checks-4, older layout) | runs/partition-route-14.rst, runs/own-checks-4.rst |
-| Port skew at port registers | 0.5 ns (sign-off's limit) | 0.502 ns on 1 of 744 (a lockup latch) | pass | runs/partition-route-16.rst, runs/top-patch-1.rst |
-| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.816 ns clk_core, 4.324 ns clk_scan (own-checks-4, older layout) | runs/partition-route-14.rst, runs/own-checks-4.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.242 ns (own-checks-4, older layout) | same |
+| Hold-buffer area | under 10% of cell area | 2.26% at the route stage (785 cells, flow) | 3.07% (1,367 cells) | runs/partition-route-14.rst, runs/own-checks-5.rst |
+| Port skew at port registers | 0.5 ns (sign-off's limit) | 0.450 ns | 0.124 ns | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
+| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.871 ns clk_core, 0.930 ns crossing, 0.978 ns clk_scan | runs/partition-route-14.rst, runs/own-checks-5.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.194 ns clk_core, 5.254 ns clk_smp | same |
 | Starting utilization | 52% | 52.2% | | runs/fit-range-1.rst |
 | Notch | about 40% of the width, half the height | | 40.0% and 49.4% | doc/physical.rst |
-| Plain channels | under 30 um | | 29.76 and 26.46 um (own-checks-4) | runs/own-checks-4.rst |
-| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | top-final-6: 0, pass, pass, 4 antenna nets; 0 antenna nets after the patch stage | runs/partition-route-16.rst, runs/top-signoff-7.rst, runs/top-patch-1.rst |
-| Static IR drop with the real feed | 1.5% a level (3% in all) | 0.081% | pass after the patch stage | runs/partition-route-16.rst, runs/top-patch-1.rst |
-| Power on the workload | | 27.39 mW | 134.1 mW | runs/partition-route-16.rst, runs/top-signoff-7.rst |
+| Plain channels | under 30 um | | 29.76 and 26.46 um (own-checks-4, same channels) | runs/own-checks-4.rst |
+| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, 2 antenna nets | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
+| Static IR drop with the real feed | 1.5% a level (3% in all) | 0.081% | 0.515% | same |
+| Power on the workload | | 27.39 mW | 133.6 mW | same |
 | Fits of isolated pulses with tau clamped | none | 0 of 10,240 in the model, 192 checked in the bench | | runs/fit-range-1.rst |
-| Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,303 um2 as signoff measures it) | runs/partition-route-16.rst, runs/top-signoff-7.rst |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-route-16.rst, runs/mutants-1.rst |
+| Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,585 um2 as signoff measures it) | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
 
 ## What is closed and what is open
 
@@ -83,13 +79,10 @@ Closed:
   port, the FIFO SRAM pair at the top region's north edge, the clock tree
   rebuilt around a root buffer and a hub repeater for each clock, and the
   patch stage on the routed database (`doc/physical.rst`).
-- The partition's setup, hold in both modes, electrical limits, antennas,
-  DRC, LVS and IR drop with the real feed, 0.081% (run
-  partition-signoff-11).
-- The top's DRC, LVS and setup on this session's floorplan (run
-  top-signoff-7), and its grid, clock-pin slew, electrical limits,
-  antennas, hold in both modes and IR drop with the real feed after the
-  patch stage (partial run top-signoff-9, run top-patch-1).
+- The partition: SIGNOFF PASS (run partition-signoff-12).
+- The top's DRC, LVS, IR drop with the real feed, electrical limits,
+  clocks, grid and setup on this session's floorplan with the patch stage
+  (run top-signoff-10).
 - The hand-off views (`make handoff`) and the integration notes
   (`doc/integration.rst`).
 - Mutant survivors: tests in the isolated, commit and resets runs catch the
@@ -105,25 +98,23 @@ Closed:
 Open (the sign-off items and own checks among them are rows of
 `signoff/pending`):
 
-- Partition: the clock check's port skew, 0.502 ns against 0.5 on the
-  lockup latch `scan_lockup_1_3`, which the scan stitching hangs on an early
-  clock net (run partition-signoff-11). Run partition-route-17 gives such a
-  latch a clock buffer in the ECO.
-- Top: no whole sign-off run on a layout with the patch stage and a
-  partition that passes. Run top-final-7 (the views of run
-  partition-route-14, the abstract of -16) was in its final stage when this
-  commit was made. DRC and LVS have not run on a patched layout.
-- The own checks (flat timing and clocks, hold-buffer share, scan shift,
-  four-state reset, TopMetal2 spacing, channel width) and the hand-off
-  views have not run on this session's layouts; their last figures are
-  from run own-checks-4 on an older layout.
-- In shift, the top's shift stage took 986 hold cells (run top-final-6) and
-  the patch stage 222 more after routing (run top-patch-1): the test clocks
+- Top: two antenna nets (Metal4, ratios 235 and 245) and shift-mode hold
+  at the fast corner by 0.010 ns on
+  `u_event_fifo.u_release_pointer_sync.stage1[7]` (run top-signoff-10).
+  The patch stage now keeps 0.06 ns of hold margin and runs three antenna
+  rounds; run top-final-8 carries that with the signed-off partition.
+- Flat clocks (run own-checks-5): `clk_core` skew 0.871 ns and crossing
+  skew 0.930 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.254 ns
+  (`clk_smp`) against 5.1, `clk_scan` 0.978 ns in shift (4.324 ns before).
+  The top's trunk spends 0.65 ns matching `clk_core` to the divider, and
+  the partitions' registers spread from 2.4 to 2.97 ns inside them.
+- The rest of the own checks and the hand-off views on this layout were
+  running when this commit was made (run own-checks-5).
+- In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
+  over the thousand at which the tree is the thing to fix) and the patch
+  stage 155 more after routing: the test clocks
   of the APB and readout domains come level with the configuration image
   registers at the slow corner but 0.1 to 0.2 ns early at the fast corner.
-- Flat clocks: the partition's own clock window (its registers spread over
-  0.4 to 0.6 ns, and its tail reaches 2.97 ns) leaves too little of the
-  0.6 ns skew and 5.1 ns insertion for the top.
 - The timing model against flat timing: the ADC inputs of P2 and P3 (run
   handoff-1, on the layout of run top-final-3).
 - Partition mutant 108 (the loader's pending flag cleared after one cycle)
