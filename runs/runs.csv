@@ -112,3 +112,4 @@ top-final-7,tfp_top,final,95353cd,-0.188,,-0.421,0,,,38143,68.1,this floorplan o
 top-signoff-10,tfp_top,signoff,2274265,0.390976,,-0.0098,,0,725980,,,whole run with --record on top-final-7 with the patch stage and partition-route-16: SIGNOFF FAIL 27 passed; DRC LVS IR electrical clocks pass; 2 antenna nets and shift hold -0.0098 ns at fast fail; levels open
 partition-route-17,tfp_partition,eco,ae13fe8,0.054991,,0.021397,0,0,574602,,,ECO gives the early lockup latch scan_lockup_1_3 a clock buffer; port skew 0.450 ns; SIGNOFF PASS in partition-signoff-12
 partition-signoff-12,tfp_partition,signoff,2274265,0.054991,,0.021397,,0,574602,,,whole run with --record on partition-route-17: SIGNOFF PASS 30 passed
+top-final-8,tfp_top,patch,e0e89c6,,,,0,,,38361,68.4,top-final-7's final database with the patch stage at 0.06 ns hold margin and three antenna rounds, holding partition-route-17; 206 shift hold cells; 0 routing violations; 0 antenna nets
