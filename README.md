@@ -13,46 +13,50 @@ hardened partitions (`tfp_partition`, four channels each) and a top level
 edge, the matrix SRAM and the two ring SRAMs off the west edge, the fit
 engine and the corridors around them](runs/tfp_partition_final.png)
 
-**The partition is signed off; the top is not, at this commit.** The
-partition's whole run partition-signoff-12, on the layout of run
-partition-route-17, reads SIGNOFF PASS with all 30 checks. The top's last
-whole run (top-signoff-10, on the layout of run top-final-7 with its patch
-stage, holding the partition of run partition-route-16) passes 27 checks,
-DRC, LVS and IR drop among them, and fails two: two antenna nets (ratios
-235 and 245 against 200) and shift-mode hold by 0.010 ns on one endpoint at
-the fast corner; its level check was open on that partition. Run
-top-final-8, the same layout with the patch stage's margin and antenna
-rounds raised and the partition of run partition-route-17, was in its patch
-stage when this commit was made. Release 1.0 has not been made.
+**Both levels are signed off by the `signoff` command; the own checks are
+not all passing, and release 1.0 has not been made.** The partition's whole
+run partition-signoff-12 (layout of run partition-route-17) and the top's
+whole run top-signoff-11 (layout of run top-final-8, holding that
+partition) both read SIGNOFF PASS, 30 checks each. The top's stages up to
+its final one were built on the views of run partition-route-14, whose
+abstract equals the signed-off partition's, and only its patch stage and
+GDS ran with the signed-off partition (`make -o`); a fresh `make` of the
+whole top on those views has not been run. The own checks on the previous
+top layout (run own-checks-5) fail flat clocks (skew and insertion), the
+timing model's ADC group and one shift-hold endpoint, see below.
+
+![Routed block (run top-final-8): the four partitions, the notch at the
+north-west, the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
 ## Targets and results
 
 Partition figures are from its whole sign-off run partition-signoff-12 at
 commit 2274265, on the layout of run partition-route-17 (flow of commit
 ae13fe8), unless a row names a flow stage or another run. Top figures are
-from its whole run top-signoff-10 at commit 2274265, on the layout of run
-top-final-7 with its patch stage, and from the project's own checks on that
-layout (run own-checks-5), unless a row names another run. Timing is at the
-slow corner (1.08 V, 125 C) unless a row says otherwise.
+from its whole run top-signoff-11 at commit dce4cdb, on the layout of run
+top-final-8, and the flat figures from the project's own checks of run
+own-checks-5 on the layout of run top-final-7 with its patch stage, unless
+a row names another run. Timing is at the slow corner (1.08 V, 125 C)
+unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | +0.055 ns | +0.391 ns; flat +0.339 ns | runs/partition-signoff-12.rst, runs/top-signoff-10.rst, runs/own-checks-5.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | -0.0098 ns in shift at fast on 1 endpoint, all else pass; flat the same (-0.010 ns) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | +0.055 ns | +0.408 ns; flat +0.339 ns (own-checks-5) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-5.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | +0.045 ns; flat -0.010 ns in shift at fast on 1 endpoint (own-checks-5, before the raised margin) | same |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
 | Hold-buffer area | under 10% of cell area | 2.26% at the route stage (785 cells, flow) | 3.07% (1,367 cells) | runs/partition-route-14.rst, runs/own-checks-5.rst |
-| Port skew at port registers | 0.5 ns (sign-off's limit) | 0.450 ns | 0.124 ns | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
+| Port skew at port registers | 0.5 ns (sign-off's limit) | 0.450 ns | pass | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.871 ns clk_core, 0.930 ns crossing, 0.978 ns clk_scan | runs/partition-route-14.rst, runs/own-checks-5.rst |
 | Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.194 ns clk_core, 5.254 ns clk_smp | same |
 | Starting utilization | 52% | 52.2% | | runs/fit-range-1.rst |
 | Notch | about 40% of the width, half the height | | 40.0% and 49.4% | doc/physical.rst |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (own-checks-4, same channels) | runs/own-checks-4.rst |
-| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, 2 antenna nets | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
-| Static IR drop with the real feed | 1.5% a level (3% in all) | 0.081% | 0.515% | same |
-| Power on the workload | | 27.39 mW | 133.6 mW | same |
+| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, pass | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
+| Static IR drop with the real feed | 1.5% a level (3% in all) | 0.081% | 0.515% | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
+| Power on the workload | | 27.39 mW | 133.6 mW | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Fits of isolated pulses with tau clamped | none | 0 of 10,240 in the model, 192 checked in the bench | | runs/fit-range-1.rst |
-| Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,585 um2 as signoff measures it) | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-signoff-12.rst, runs/top-signoff-10.rst |
+| Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,585 um2 as signoff measures it) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 
 ## What is closed and what is open
 
@@ -80,9 +84,8 @@ Closed:
   rebuilt around a root buffer and a hub repeater for each clock, and the
   patch stage on the routed database (`doc/physical.rst`).
 - The partition: SIGNOFF PASS (run partition-signoff-12).
-- The top's DRC, LVS, IR drop with the real feed, electrical limits,
-  clocks, grid and setup on this session's floorplan with the patch stage
-  (run top-signoff-10).
+- The top: SIGNOFF PASS (run top-signoff-11), with the patch stage on its
+  routed database (`flow/patch.tcl`).
 - The hand-off views (`make handoff`) and the integration notes
   (`doc/integration.rst`).
 - Mutant survivors: tests in the isolated, commit and resets runs catch the
@@ -98,18 +101,22 @@ Closed:
 Open (the sign-off items and own checks among them are rows of
 `signoff/pending`):
 
-- Top: two antenna nets (Metal4, ratios 235 and 245) and shift-mode hold
-  at the fast corner by 0.010 ns on
-  `u_event_fifo.u_release_pointer_sync.stage1[7]` (run top-signoff-10).
-  The patch stage now keeps 0.06 ns of hold margin and runs three antenna
-  rounds; run top-final-8 carries that with the signed-off partition.
+- The top's signed-off layout was not built by one `make` from synthesis:
+  its stages to the final one ran on the views of run partition-route-14
+  (the same abstract), and the patch stage and GDS with the signed-off
+  partition (run top-final-8). A fresh `make signoff` has not been run.
 - Flat clocks (run own-checks-5): `clk_core` skew 0.871 ns and crossing
   skew 0.930 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.254 ns
   (`clk_smp`) against 5.1, `clk_scan` 0.978 ns in shift (4.324 ns before).
   The top's trunk spends 0.65 ns matching `clk_core` to the divider, and
   the partitions' registers spread from 2.4 to 2.97 ns inside them.
-- The rest of the own checks and the hand-off views on this layout were
-  running when this commit was made (run own-checks-5).
+- Own checks of run own-checks-5 (layout of run top-final-7 with its patch
+  stage): flat hold in shift at fast -0.010 ns on one endpoint (before the
+  raised margin of run top-final-8), hold-buffer share 2.89% and 3.07%
+  (pass), scan chains all shift but the check flags the divider, which is
+  off the chains by design, reset, TopMetal2 spacing and channel width
+  pass. The flat checks on the signed-off layout were running when this
+  commit was made.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 155 more after routing: the test clocks
