@@ -770,7 +770,7 @@ The top ends with ``flow/patch.tcl`` on its routed database, which writes
 ``patch.odb``, ``patch.def`` and ``patch.v``; the top's GDS, views, own
 checks and sign-off read those. Only the cells that it adds or resizes are
 placed, every other cell is locked, and detailed routing routes the nets
-that they touch, followed by up to two rounds of antenna repair. Run
+that they touch, followed by up to three rounds of antenna repair. Run
 top-signoff-7 on the layout of run top-final-6 found each of these:
 
 * The notch's routing obstruction clips the followpin on the strip's top row
@@ -792,8 +792,13 @@ top-signoff-7 on the layout of run top-final-6 found each of these:
   layout 19 endpoints missed at the slow corner, by up to 0.586 ns on a FIFO
   synchronizer's first stage, and 94 at the fast one. A session of its own
   (``flow/patch_shift.tcl``) reads the shift constraints and the extraction
-  and lists every endpoint within 0.03 ns, and each gets a delay cell at its
-  pin, ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` by the size of its miss.
+  and lists every endpoint within 0.06 ns, and each gets a delay cell at its
+  pin, ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` by the size of its miss, in two
+  passes, since the stage's own edits move clocks too (the larger ``clk_ro``
+  mux brought its domain earlier in shift). With 0.03 ns and two antenna
+  rounds, one endpoint missed by 0.010 ns at the fast corner and two
+  antenna nets were left (run top-signoff-10); with 0.06 ns and three
+  rounds the top signed off (run top-signoff-11).
 
 ``make ci-flow`` fails on an unconstrained or unclocked endpoint
 (``check_setup``), an SDC name that matches nothing in either mode, a macro
