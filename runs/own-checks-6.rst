@@ -17,8 +17,11 @@ parasitics they read. ``make -o ...`` kept the layouts as built. 15:43 to
        func +0.061, +0.106 and +0.042 ns and in shift +0.061, +0.106 and
        +0.006 ns at slow, typical and fast
    * - ``make hold-buffers``
-     - PASS: shares under 10% at both levels (table in the build); worst
-       hold at fast +0.042 ns in the partition and +0.006 ns at the top
+     - PASS: shares 2.88% in the partition (1,012 cells) and 3.07% at the
+       top (1,367 cells), against 10%; worst hold at fast +0.042 ns in the
+       partition and +0.006 ns at the top. The check counts cells named
+       ``hold*``, so the patch stage's 206 ``shift_hold`` delay cells are
+       not in the top's share; they add roughly half a point
    * - ``make flat-clocks``
      - FAIL on 10 items: at slow ``clk_core`` skew 0.909 ns, insertion from
        the port 5.194 ns (``clk_core``) and 5.288 ns (``clk_smp``),

@@ -23,7 +23,8 @@ abstract equals the signed-off partition's, and only its patch stage and
 GDS ran with the signed-off partition (`make -o`); a fresh `make` of the
 whole top on those views has not been run. The own checks on the previous
 top layout (run own-checks-5) fail flat clocks (skew and insertion), the
-timing model's ADC group and one shift-hold endpoint, see below.
+timing model's ADC group, see below; on the signed-off layouts flat timing
+and the hold-buffer check pass and flat clocks fail (run own-checks-6).
 
 ![Routed block (run top-final-8): the four partitions, the notch at the
 north-west, the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
@@ -41,13 +42,13 @@ unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Setup at 120 MHz, both modes | WNS >= 0 | +0.055 ns | +0.408 ns; flat +0.339 ns (own-checks-5) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-5.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | +0.045 ns; flat -0.010 ns in shift at fast on 1 endpoint (own-checks-5, before the raised margin) | same |
+| Setup at 120 MHz, both modes | WNS >= 0 | +0.055 ns | +0.408 ns; flat +0.336 ns (own-checks-6) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-6.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | +0.045 ns; flat +0.006 ns (own-checks-6) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-6.rst |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 2.26% at the route stage (785 cells, flow) | 3.07% (1,367 cells) | runs/partition-route-14.rst, runs/own-checks-5.rst |
+| Hold-buffer area | under 10% of cell area | 2.88% (1,012 cells) | 3.07% (1,367 cells, without 206 shift_hold cells) | runs/own-checks-6.rst |
 | Port skew at port registers | 0.5 ns (sign-off's limit) | 0.450 ns | pass | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
-| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.871 ns clk_core, 0.930 ns crossing, 0.978 ns clk_scan | runs/partition-route-14.rst, runs/own-checks-5.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.194 ns clk_core, 5.254 ns clk_smp | same |
+| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.909 ns clk_core, 1.003 ns crossing, 1.048 ns clk_scan | runs/partition-route-14.rst, runs/own-checks-6.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.194 ns clk_core, 5.288 ns clk_smp | same |
 | Starting utilization | 52% | 52.2% | | runs/fit-range-1.rst |
 | Notch | about 40% of the width, half the height | | 40.0% and 49.4% | doc/physical.rst |
 | Plain channels | under 30 um | | 29.76 and 26.46 um (own-checks-4, same channels) | runs/own-checks-4.rst |
@@ -105,18 +106,18 @@ Open (the sign-off items and own checks among them are rows of
   its stages to the final one ran on the views of run partition-route-14
   (the same abstract), and the patch stage and GDS with the signed-off
   partition (run top-final-8). A fresh `make signoff` has not been run.
-- Flat clocks (run own-checks-5): `clk_core` skew 0.871 ns and crossing
-  skew 0.930 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.254 ns
-  (`clk_smp`) against 5.1, `clk_scan` 0.978 ns in shift (4.324 ns before).
+- Flat clocks (run own-checks-6): `clk_core` skew 0.909 ns and crossing
+  skew 1.003 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.288 ns
+  (`clk_smp`) against 5.1, `clk_scan` 1.048 ns in shift (4.324 ns before).
   The top's trunk spends 0.65 ns matching `clk_core` to the divider, and
   the partitions' registers spread from 2.4 to 2.97 ns inside them.
-- Own checks of run own-checks-5 (layout of run top-final-7 with its patch
-  stage): flat hold in shift at fast -0.010 ns on one endpoint (before the
-  raised margin of run top-final-8), hold-buffer share 2.89% and 3.07%
-  (pass), scan chains all shift but the check flags the divider, which is
-  off the chains by design, reset, TopMetal2 spacing and channel width
-  pass. The flat checks on the signed-off layout were running when this
-  commit was made.
+- Own checks on the signed-off layouts (run own-checks-6): flat timing and
+  the hold-buffer check pass (worst flat hold +0.006 ns, shares 2.88% and
+  3.07%, the latter without the patch stage's 206 `shift_hold` cells,
+  which the check does not count). Scan shift, reset, TopMetal2 spacing,
+  channel width and the hand-off views ran on the previous patched layout
+  only (run own-checks-5): every chain shifts but the check flags the
+  divider, which is off the chains by design, and the rest pass.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 155 more after routing: the test clocks
