@@ -21,10 +21,11 @@ partition) both read SIGNOFF PASS, 30 checks each. The top's stages up to
 its final one were built on the views of run partition-route-14, whose
 abstract equals the signed-off partition's, and only its patch stage and
 GDS ran with the signed-off partition (`make -o`); a fresh `make` of the
-whole top on those views has not been run. The own checks on the previous
-top layout (run own-checks-5) fail flat clocks (skew and insertion), the
-timing model's ADC group, see below; on the signed-off layouts flat timing
-and the hold-buffer check pass and flat clocks fail (run own-checks-6).
+whole top on those views has not been run. On the signed-off layouts flat
+timing and the hold-buffer check pass and flat clocks fail on skew and
+insertion (run own-checks-6); the timing model misses flat timing on the
+ADC group and the scan check flags the divider (run own-checks-5, previous
+patched layout). See below.
 
 ![Routed block (run top-final-8): the four partitions, the notch at the
 north-west, the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
@@ -36,8 +37,7 @@ commit 2274265, on the layout of run partition-route-17 (flow of commit
 ae13fe8), unless a row names a flow stage or another run. Top figures are
 from its whole run top-signoff-11 at commit dce4cdb, on the layout of run
 top-final-8, and the flat figures from the project's own checks of run
-own-checks-5 on the layout of run top-final-7 with its patch stage, unless
-a row names another run. Timing is at the slow corner (1.08 V, 125 C)
+own-checks-6 on the same layouts, unless a row names another run. Timing is at the slow corner (1.08 V, 125 C)
 unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
