@@ -159,7 +159,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make cases` | Writes `tests/cases` again from the model. |
 | `make place-partition`, `make place-top` | The flow through placement and repair, with the partition's views for the top. |
 | `make cts-partition`, `make cts-top` | The clock tree with setup and hold repair. |
-| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing and final.odb; at the partition the ECO stage (eco.odb, eco.v); final.gds. |
+| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing and final.odb; at the partition the ECO stage (eco.odb, eco.v), at the top the patch stage (patch.odb, patch.v); final.gds. |
 | `make eco-trial-top` | The ECO script on the top's routed database, writing eco.odb beside final.odb (a trial, not a stage of the top). |
 | `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its ECO database (eco.odb). |
 | `make scan-shift` | Shifts through every chain of the final netlists (`make scan-shift-bad-input` shows it failing). |
