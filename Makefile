@@ -228,9 +228,16 @@ reset-x-final: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
 	scripts/reset_x/run.sh $(BUILD)/tfp_top/patch.v $(BUILD)/tfp_partition/eco.v
 
 # The same check on a partition netlist with one lockup latch held in reset must fail.
+# A scan flop off the chains passes only when it holds its value in shift.
+SCAN_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 scan-shift-bad-input: $(BUILD)/tfp_partition/repair.odb
 	tests/cases/scan_lockup_in_reset.sh
 	! scripts/scan_shift/run.sh tfp_partition build/scan-shift/lockup_in_reset/tfp_partition.v
+	mkdir -p $(BUILD)/scan-shift/off_chain
+	python3 scripts/scan_shift/trace_chains.py scan_off_chain_holds $(BUILD)/scan-shift/off_chain/holds.plusargs \
+	  tests/cases/scan_off_chain_holds.v -- $(SCAN_CELLS)
+	! python3 scripts/scan_shift/trace_chains.py scan_off_chain_free $(BUILD)/scan-shift/off_chain/free.plusargs \
+	  tests/cases/scan_off_chain_free.v -- $(SCAN_CELLS)
 
 # TOPMETAL2 AND CHANNELS
 # The partition's grid ends at TopMetal1, so it may have no TopMetal2 at all.
@@ -313,6 +320,11 @@ hold-buffers-bad-input: $(BUILD)/tfp_partition/eco.odb
 	! HOLD_PARTITION_ODB=$(BUILD)/hold-buffers-bad/tfp_partition.odb HOLD_OUT=$(BUILD)/hold-buffers-bad/run \
 	  scripts/hold_buffers/run.sh > $(BUILD)/hold-buffers-bad/run.txt
 	grep -q '^FAIL tfp_partition hold buffers' $(BUILD)/hold-buffers-bad/run.txt
+	ODB=$(BUILD)/tfp_partition/eco.odb BAD_ODB=$(BUILD)/hold-buffers-bad/shift/tfp_partition.odb PREFIX=shift_hold \
+	  $(OPENROAD) -no_splash -exit tests/cases/hold_renamed_buffers.tcl
+	! HOLD_PARTITION_ODB=$(BUILD)/hold-buffers-bad/shift/tfp_partition.odb HOLD_OUT=$(BUILD)/hold-buffers-bad/shift/run \
+	  scripts/hold_buffers/run.sh > $(BUILD)/hold-buffers-bad/shift/run.txt
+	grep -q '^FAIL tfp_partition hold buffers' $(BUILD)/hold-buffers-bad/shift/run.txt
 
 # PROOFS OF MUTANT SURVIVORS
 # Most proofs in formal/ show a mutant that the bench cannot catch equal to the

@@ -3,7 +3,8 @@ if {[catch {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
-  # Hold buffers are the resizer's hold* instances. Macros, fillers, decaps (CORE SPACER
+  # Hold buffers are the resizer's hold* instances and the top patch stage's shift_hold*
+  # delay cells. Macros, fillers, decaps (CORE SPACER
   # in this kit), well taps and end caps are left out of the standard-cell area.
   set cells 0
   set cell_area 0.0
@@ -24,7 +25,7 @@ if {[catch {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match shift_hold* [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       dict incr hold_masters [$master getName]
     }

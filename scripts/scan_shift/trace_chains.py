@@ -134,6 +134,28 @@ def from_scan_enable(module, net, seen):
     return result
 
 
+def holds_in_shift(module, inst, enable_seen):
+    """Whether a scan flop off the chains keeps its value in shift: its scan input comes
+    from its own Q through buffers, and its scan enable is scan_en"""
+    pins = module.pins[inst]
+    if "SCD" not in pins or "SCE" not in pins or "Q" not in pins:
+        return False
+    if not from_scan_enable(module, pins["SCE"][0], enable_seen):
+        return False
+    net = pins["SCD"][0]
+    for _ in range(16):
+        found = net_drivers(module, net)
+        if len(found) != 1:
+            return False
+        driver, pin = found[0]
+        if driver == inst:
+            return pin == "Q"
+        if driver == "port" or not is_buffer(module.cells[driver]):
+            return False
+        net = module.pins[driver]["A"][0]
+    return False
+
+
 def describe(module, driver):
     inst, pin = driver
     return f"port {pin}" if inst == "port" else f"{inst} ({module.cells[inst]} {pin})"
@@ -235,6 +257,11 @@ for name in [name for name in modules if name != top] + [top]:
 
     missed = [inst for inst, cell in module.cells.items()
               if re.match(r"^sg13g2_(sdf|dllrq)", cell) and (("flop", inst) not in reached and ("latch", inst) not in reached)]
+    # A clock divider stays off the chains and holds in shift (flow/scan.tcl)
+    holding = [inst for inst in missed if holds_in_shift(module, inst, enable_seen)]
+    for inst in holding:
+        print(f"{name}: {inst} is on no chain and holds its value in shift")
+    missed = [inst for inst in missed if inst not in holding]
     if missed:
         print(f"{name}: {len(missed)} scan cells on no chain, first {missed[0]}")
         failures += 1
