@@ -81,6 +81,11 @@ generated clock so that the forwarded clock is not timed as data.
 between them has one ``clk_core`` period. ``clk_apb`` and ``clk_ro`` are
 asynchronous to ``clk_core`` and to each other.
 
+The constraints set no slew limit on clock paths (no ``set_max_transition
+-clock_path``). Clock pins are held to Liberty's limits, and sign-off's
+clocks check holds every register clock pin to sharp edges (0.15 ns at the
+typical corner), so no own check of clock slew is needed.
+
 Block port budgets
 ------------------
 

@@ -116,3 +116,4 @@ top-final-8,tfp_top,patch,e0e89c6,,,,0,,,38361,68.4,top-final-7's final database
 own-checks-5,both,own checks,2274265,0.339,,-0.010,,,,,,own checks on top-final-7 with patch and partition-route-16: flat timing fails only shift hold at fast -0.010; flat clocks fail (clk_core skew 0.871 insertion 5.194 clk_scan 0.978); hold shares 2.89%/3.07%; scan chains shift (divider off-chain flagged); reset, TM2, channels pass; handoff-compare ADC group off by 0.50 ns
 top-signoff-11,tfp_top,signoff,dce4cdb,0.408447,,0.044913,,0,726718,,,whole run with --record on top-final-8 holding partition-route-17: SIGNOFF PASS 30 passed
 own-checks-6,both,own checks,dce4cdb,0.336,,0.006,,,,,,flat checks on the signed-off layouts: flat timing and hold buffers pass (worst hold +0.006 ns shift fast); flat clocks fail (clk_core skew 0.909 insertion 5.194 crossing 1.003 clk_scan 1.048)
+own-checks-7,both,own checks,370aaf8,,,0.006,,,,,,own checks on the signed-off layouts: hold buffers (shift_hold now counted) 2.88%/3.48%; scan shift passes with the divider held in shift; reset TM2 channels pass; handoff-compare fails on ADC (setup model 0.50 ns optimistic at adc_data[98])

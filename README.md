@@ -22,10 +22,9 @@ its final one were built on the views of run partition-route-14, whose
 abstract equals the signed-off partition's, and only its patch stage and
 GDS ran with the signed-off partition (`make -o`); a fresh `make` of the
 whole top on those views has not been run. On the signed-off layouts flat
-timing and the hold-buffer check pass and flat clocks fail on skew and
-insertion (run own-checks-6); the timing model misses flat timing on the
-ADC group and the scan check flags the divider (run own-checks-5, previous
-patched layout). See below.
+clocks fail on skew and insertion (run own-checks-6) and the timing model
+misses flat timing on the ADC group (run own-checks-7); the other own
+checks pass. See below.
 
 ![Routed block (run top-final-8): the four partitions, the notch at the
 north-west, the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
@@ -45,7 +44,7 @@ unless a row says otherwise.
 | Setup at 120 MHz, both modes | WNS >= 0 | +0.055 ns | +0.408 ns; flat +0.336 ns (own-checks-6) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-6.rst |
 | Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | +0.045 ns; flat +0.006 ns (own-checks-6) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-6.rst |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
-| Hold-buffer area | under 10% of cell area | 2.88% (1,012 cells) | 3.07% (1,367 cells, without 206 shift_hold cells) | runs/own-checks-6.rst |
+| Hold-buffer area | under 10% of cell area | 2.88% (1,012 cells) | 3.48% (1,573 cells) | runs/own-checks-7.rst |
 | Port skew at port registers | 0.5 ns (sign-off's limit) | 0.450 ns | pass | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.909 ns clk_core, 1.003 ns crossing, 1.048 ns clk_scan | runs/partition-route-14.rst, runs/own-checks-6.rst |
 | Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.194 ns clk_core, 5.288 ns clk_smp | same |
@@ -111,20 +110,20 @@ Open (the sign-off items and own checks among them are rows of
   (`clk_smp`) against 5.1, `clk_scan` 1.048 ns in shift (4.324 ns before).
   The top's trunk spends 0.65 ns matching `clk_core` to the divider, and
   the partitions' registers spread from 2.4 to 2.97 ns inside them.
-- Own checks on the signed-off layouts (run own-checks-6): flat timing and
-  the hold-buffer check pass (worst flat hold +0.006 ns, shares 2.88% and
-  3.07%, the latter without the patch stage's 206 `shift_hold` cells,
-  which the check does not count). Scan shift, reset, TopMetal2 spacing,
-  channel width and the hand-off views ran on the previous patched layout
-  only (run own-checks-5): every chain shifts but the check flags the
-  divider, which is off the chains by design, and the rest pass.
+- Own checks on the signed-off layouts (runs own-checks-6 and -7): flat
+  timing, hold buffers (2.88% and 3.48%, the patch stage's 206 `shift_hold`
+  cells now counted; worst flat hold +0.006 ns), scan shift through every
+  chain, four-state reset, TopMetal2 spacing and channel width pass.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 155 more after routing: the test clocks
   of the APB and readout domains come level with the configuration image
   registers at the slow corner but 0.1 to 0.2 ns early at the fast corner.
-- The timing model against flat timing: the ADC inputs of P2 and P3 (run
-  handoff-1, on the layout of run top-final-3).
+- The timing model against flat timing (run own-checks-7): on the ADC
+  inputs of P2 and P3 the model's setup is up to 0.50 ns optimistic at the
+  slow corner. The top's repeater drives 0.68 pF of wire into a hold delay
+  cell that the partition put ahead of its input buffer, and the
+  partition's view does not tie that cell's delay to its input slew.
 - Partition mutant 108 (the loader's pending flag cleared after one cycle)
   survives the sign-off runs. It adds a core cycle to a loader access with
   an odd wait for the engine, inside the interface's 22 cycles. The proof
