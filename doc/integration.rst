@@ -4,21 +4,27 @@ Integration notes
 Wakarusa-TFP is delivered as one hardened block, ``tfp_top``, with four
 instances of the hardened partition ``tfp_partition`` inside it. The chip
 team places the block as an L around the analog front end and ADC array,
-which fill the notch in the block's north-west corner. This note gives what
-chip integration needs to place, connect, clock and time the block.
+which fill the notch in the block's north-west corner. Both levels are
+signed off. The partition of run partition-route-17 reads SIGNOFF PASS in
+run partition-signoff-12, and the top of run top-final-8, which holds that
+partition, reads SIGNOFF PASS in run top-signoff-11. Two of our own checks
+on these layouts do not pass. Flat clock skew and insertion delay are over
+their limits (run own-checks-6), and the block's timing model misses flat
+timing on the ADC inputs of P2 and P3 (run own-checks-7). Both are
+described in the last section, What is not signed off or not passing.
 
-The block is not signed off. The views below are built from the layout of
-run top-final-3, which holds the partition of runs partition-route-7 and
--8, and every figure here is from that layout unless a row names another
-run. What is open is listed at the end.
+This note gives what chip integration needs to place, connect, clock and
+time the block. Every figure is from the two signed-off layouts, as the
+sign-off runs and our own checks in runs own-checks-6 and own-checks-7
+measured them, and each table names its run.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the last
-database of each level (``final.odb`` of the top, ``eco.odb`` of the
-partition). None of them is committed. The times are from run handoff-1,
-one job at a time on four threads.
+database of each level, ``patch.odb`` of the top and ``eco.odb`` of the
+partition. None of them is committed. The views described here were built
+by run own-checks-7 from the signed-off layouts.
 
 .. list-table::
    :header-rows: 1
@@ -26,58 +32,55 @@ one job at a time on four threads.
    * - View
      - File
      - Made by
-     - Time (s)
    * - Layout, filled, four partitions in place
      - ``tfp_top.gds``
-     - the flow's ``final.gds`` of the top with each level's fill added
-       (``flow/handoff_fill.tcl``, ``flow/handoff_gds.py``)
-     - 58
+     - the top's ``final.gds``, written after its patch stage, with each
+       level's fill added (``flow/handoff_fill.tcl``,
+       ``flow/handoff_gds.py``)
    * - Abstract
      - ``tfp_top.lef``
      - ``flow/handoff_lef.tcl``
-     - 5
-   * - Timing model, by mode and corner
-     - ``tfp_top_func_slow.lib``, ``_typ``, ``_fast`` and
-       ``tfp_top_shift_slow.lib``, ``_typ``, ``_fast``
-     - ``flow/handoff_model.tcl``, one session each
-     - 33 to 38 each
+   * - Pin tables for this note
+     - ``tfp_top_pins.rst``
+     - ``flow/handoff_lef.tcl``, with the abstract
    * - Netlist of the block, the partition as a module
      - ``tfp_top.v``
-     - the partition's netlist followed by the top's
-     - under 1
+     - the partition's ``eco.v`` followed by the top's ``patch.v``
    * - Netlist of the partition
      - ``tfp_partition.v``
      - the partition's ``eco.v``
-     - under 1
    * - Parasitics of each level at each corner
      - ``tfp_top_slow.spef``, ``_typ``, ``_fast`` and
        ``tfp_partition_slow.spef``, ``_typ``, ``_fast``
      - ``flow/eco_extract.tcl``, one extraction a level
-     - 26 and 15
    * - Constraints by mode, block and partition
      - ``tfp_top.func.sdc``, ``tfp_top.shift.sdc``,
        ``tfp_partition.func.sdc``, ``tfp_partition.shift.sdc``
-     - ``flow/handoff_sdc.tcl``
-     - 16 to 22 each
-   * - Pin tables for this note
-     - ``tfp_top_pins.rst``
-     - ``flow/handoff_lef.tcl``
-     - with the abstract
+     - ``flow/handoff_sdc.tcl``, one session each
+   * - Timing model, by mode and corner
+     - ``tfp_top_func_slow.lib``, ``_typ``, ``_fast`` and
+       ``tfp_top_shift_slow.lib``, ``_typ``, ``_fast``
+     - ``flow/handoff_model.tcl``, one session each
 
-The whole target took 6 min 30 s in run handoff-1. ``make handoff-compare``
-then holds the timing model to flat timing (see Timing model and constraints
-below).
+The target fills each level, merges the fill into the GDS, writes the
+abstract with its pin tables and the two netlists, extracts both levels,
+writes the four constraint files on the slow extraction, and then runs the
+six model sessions. Each OpenROAD and KLayout step leaves its log in
+``build/handoff/work/``. The whole target took 480 s in
+run own-checks-7. ``make handoff-compare`` then holds the timing model to
+flat timing (see Model against flat timing below).
 
-The parasitics are extracted as sign-off extracts: the kit's OpenRCX rules,
-its cut resistances, and the capacitance scaled by 1.12 at the slow corner
-and 0.88 at the fast one. They match sign-off's own files line for line
-apart from the date, for the top at the slow corner (run top-signoff-6) and
-the partition at the fast corner (run partition-signoff-5), the two that we
-compared. The constraints are the committed SDC of each level and mode, read
-on the extracted layout and written out again, so that the port budgets,
-which the committed files place against the registers' mean clock arrival,
-stand as reference pins and need no helper. The reasons for each exception
-are in the committed files and in Timing budgets, Exceptions.
+The parasitics are extracted as sign-off extracts them, with the kit's
+OpenRCX rules, its cut resistances, and the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one. The six files of run own-checks-7
+equal those that runs top-signoff-11 and partition-signoff-12 extracted,
+line for line, apart from the date and, at the typical corner, the
+capacitance unit written as ``1.0 PF`` in place of ``1 PF``. The
+constraints are the committed SDC of each level and mode, read on the
+extracted layout and written out again, so that the port budgets, which the
+committed files place against the registers' mean clock arrival, stand as
+reference pins and need no helper. The reasons for each exception are in
+the committed files and in Timing budgets, Exceptions.
 
 Fill
 ~~~~
@@ -86,10 +89,10 @@ The flow places filler cells but no metal fill, so ``make handoff`` adds it.
 OpenROAD's ``density_fill`` fills each level's database with the platform's
 fill rules. The partition is filled on Metal1 to TopMetal1, since the top's
 TopMetal2 straps cross it. The top is filled on Metal1 to TopMetal2 over the
-L, 5 um clear of the notch's edges, and over the partitions on TopMetal2
-only, since their abstracts obstruct the layers below. Each level's fill goes
-into its own cell of the flow's merged GDS, so the four partition instances
-share one fill.
+L, 5 um clear of the notch's edges and of the seam between the two arms, and
+over the partitions on TopMetal2 only, since their abstracts obstruct the
+layers below. Each level's fill goes into its own cell of the flow's merged
+GDS, so the four partition instances share one fill.
 
 .. list-table::
    :header-rows: 1
@@ -102,43 +105,44 @@ share one fill.
    * - Metal1
      - 3,847
      - 2.9%
-     - 8,191
-     - 1.1%
+     - 8,039
+     - 1.2%
    * - Metal2
-     - 4,170
-     - 3.1%
-     - 14,277
-     - 2.0%
+     - 3,871
+     - 2.9%
+     - 9,586
+     - 1.4%
    * - Metal3
-     - 3,577
-     - 2.7%
-     - 15,039
-     - 2.1%
+     - 3,374
+     - 2.5%
+     - 10,039
+     - 1.4%
    * - Metal4
-     - 13,544
-     - 10.1%
-     - 37,796
-     - 5.2%
-   * - Metal5
-     - 13,245
+     - 13,216
      - 9.9%
-     - 46,796
-     - 6.5%
+     - 27,191
+     - 3.9%
+   * - Metal5
+     - 12,036
+     - 9.0%
+     - 37,721
+     - 5.4%
    * - TopMetal1
      - 4,018
      - 15.0%
-     - 5,685
-     - 3.9%
+     - 4,939
+     - 3.5%
    * - TopMetal2
      -
      -
-     - 22,036
+     - 21,291
      - 15.3%
 
-The shares are of fill alone (1,335,036 um2 of partition core, 7,211,201 um2
-of fill area at the top). We have not run the kit's density rules or DRC on
-the filled GDS, since sign-off's DRC reads the flow's unfilled
-``final.gds``. The parasitics and the timing model leave the fill out.
+The shapes and shares are those of run own-checks-7, of fill alone
+(1,335,036 um2 of partition core and 6,966,611 um2 of fill area at the
+top). We have not run the kit's density rules or DRC on the filled GDS,
+since sign-off's DRC reads the flow's unfilled ``final.gds``. The
+parasitics and the timing model leave the fill out.
 
 Outline
 -------
