@@ -147,10 +147,11 @@ parasitics and the timing model leave the fill out.
 Outline
 -------
 
-The block's bounding box is 4,004.16 um by 2,188.62 um (8,763,585 um2). The
-notch is 1,601.76 um wide (40.0% of the width) and 1,081.08 um high, and
-the L without it is 7,031,954 um2. The corners of the L, from the south-west corner
-counter-clockwise, are:
+The block's bounding box is 4,004.16 um by 2,188.62 um (8,763,585 um2, as
+run top-signoff-11 measured the die). The notch is 1,601.76 um wide (40.0%
+of the width) and 1,081.08 um high, and the L without it is 7,031,954 um2.
+The abstract of run own-checks-7 gives these corners of the L, from the
+south-west corner counter-clockwise:
 
 .. list-table::
    :header-rows: 1
@@ -199,18 +200,18 @@ Pins
 ----
 
 The tables are written by ``make handoff`` (``flow/handoff_lef.tcl``) from
-the layout of run top-final-3 in run handoff-1. The floorplan script places
-the ADC pins from the partitions' pins and the notch's edges, so with the
-notch at 1,601.76 um only the x of the east edge's pins changes. Positions are pin centres,
-along x on the notch's south edge and on the south edge, and along y on the
-notch's east edge.
+the layout of run top-final-8, in run own-checks-7. The floorplan script
+places the ADC pins from the partitions' pins and the notch's edges.
+Positions are pin centres, along x on the notch's south edge and on the
+south edge, and along y on the notch's east edge.
 
-ADC channels 0 to 7 enter on the notch's south edge on Metal2, 1.44 um
-apart, channels 0 to 3 straight above P0 and 4 to 7 above P1. Channels 8 to
-15 enter on the notch's east edge on Metal3, 2.52 um apart, from 20 um above
-its inner corner. Within a channel the bits run from bit 0 at the first
-position, and ``adc_clk`` is at the inner corner, 5.04 um above the notch's
-south edge.
+ADC channels 0 to 7 enter on the notch's south edge on Metal2, in order from
+west to east, with pins 1.44 um apart. Channels 0 to 3 stand straight above
+P0 and 4 to 7 above P1. Channels 8 to 15 enter on the notch's east edge on
+Metal3, in order from south to north, with pins 2.52 um apart, from 20 um
+above the notch's inner corner. Within a channel the bits run from bit 0 at
+the first position. ``adc_clk`` is on the east edge next to the inner
+corner, 5.04 um above the notch's south edge.
 
 .. list-table::
    :header-rows: 1
