@@ -485,6 +485,12 @@ Every other signal port is on the south edge within the spine, on Metal2,
 Clocks
 ------
 
+The block takes three clocks. ``clk_core`` comes from the chip's reference
+pad, ``clk_apb`` from the chip controller and ``clk_ro`` from the readout
+serializer. The block makes the sample clock from ``clk_core`` and forwards
+it to the ADC array on ``adc_clk``. In shift the test clock enters on
+``clk_core`` and reaches every domain.
+
 .. list-table::
    :header-rows: 1
 
@@ -495,53 +501,73 @@ Clocks
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - ``clk_core``, from the chip's reference pad
+     - ``clk_core``
      - 8.333
-     - 4.426 to 5.242
-     - 2.838 to 3.361
-     - 1.940 to 2.323
+     - 4.285 to 5.194
+     - 2.761 to 3.384
+     - 1.902 to 2.400
    * - ``clk_core`` (divided)
      - ``clk_smp``, made inside the block
      - 16.666
-     - 4.631 to 5.065
-     - 2.889 to 3.194
-     - 1.927 to 2.158
+     - 4.962 to 5.288
+     - 3.140 to 3.376
+     - 2.126 to 2.315
    * - ``clk_apb``
-     - ``clk_apb``, from the chip controller
+     - ``clk_apb``
      - 40.0
-     - 3.535 to 3.984
-     - 2.167 to 2.428
-     - 1.385 to 1.563
+     - 2.993 to 3.170
+     - 1.841 to 1.998
+     - 1.211 to 1.332
    * - ``clk_ro``
-     - ``clk_ro``, from the readout serializer
+     - ``clk_ro``
      - 10.0
-     - 2.860 to 3.127
-     - 1.729 to 1.923
-     - 1.068 to 1.227
+     - 2.579 to 2.951
+     - 1.570 to 1.853
+     - 1.014 to 1.246
+   * - ``clk_core`` in shift
+     - ``clk_scan``
+     - 40.0
+     - 4.285 to 5.333
+     - 2.663 to 3.401
+     - 1.752 to 2.400
 
 The arrivals are flat across both levels at every register clock pin (run
-own-checks-4), counted from the edge at the driver that the block's
-constraints put on each port (``sg13g2_buf_4``). That driver takes 0.25 ns at
-the slow corner and 0.14 ns at the typical corner on ``clk_core``, whose port
-feeds the hub's buffers directly (run handoff-1). The chip's tree should
-balance the ``clk_core`` port to the middle of its window. ``clk_apb`` and
-``clk_ro`` are asynchronous to ``clk_core`` and to each other, and the chip's
-constraints must time them as separate clocks with bounded crossings, as the
-block's do.
+own-checks-6), counted from the edge at the driver that the block's
+constraints put on each port (``sg13g2_buf_4``). The latest arrival is the
+block's insertion delay. The specification allows 5.1 ns from the block's
+clock port, and at the slow corner ``clk_core``, ``clk_smp`` and
+``clk_scan`` are over it (see the last section). The SRAM clock pins, which
+the table leaves out, see ``clk_core`` up to 5.397 ns after the port at the
+slow corner. Inside each partition the insertion delay is at most 2.580 ns
+on ``clk_core`` and 2.770 ns on ``clk_smp`` at the slow corner, against
+3.0 ns. The chip's tree should balance the ``clk_core`` port to the middle
+of its window.
+
+``clk_apb`` and ``clk_ro`` are asynchronous to ``clk_core`` and to each
+other, and the chip's constraints must time them as separate clocks with
+bounded crossings, as the block's do.
 
 The block divides ``clk_core`` by two in the hub. ``clk_smp`` rises with every
 second rising edge of ``clk_core``, and the two are timed as one clock. The
 divider's output passes the sample mux (``u_smp_mux``) and leaves on
-``adc_clk`` to the ADC array, through a branch balanced to the middle of the
-partitions' ``clk_smp`` window. In flat timing with no driver on
-``clk_core`` (run handoff-1), ``adc_clk`` rises 4.300 to 4.311 ns after the
-``clk_core`` edge at the slow corner, 2.714 to 2.720 ns at typical and 1.845
-to 1.850 ns at fast. The ADC array must launch ``adc_data`` on the rising
-edge of ``adc_clk``, with the data at the block pins between 1.2 and 7.5 ns
-after that edge (the specification's).
+``adc_clk`` to the ADC array, through a branch that the top's clock tree
+balances to the middle of the partitions' ``clk_smp`` window. In flat timing
+with no driver on ``clk_core`` (run own-checks-7, ``make handoff-compare``),
+``adc_clk`` rises 4.794 to 4.802 ns after the ``clk_core`` edge at the slow
+corner, 3.012 to 3.018 ns at typical and 2.047 to 2.053 ns at fast. These
+figures leave out the port driver that the register arrivals above count,
+so the two sets are not compared directly. The ADC array must launch
+``adc_data`` on the rising edge of ``adc_clk``, with the data at the block
+pins between 1.2 and 7.5 ns after that edge (the specification's).
 
-In the scan shift mode every domain, ``adc_clk`` included, carries the test
-clock from ``clk_core``.
+In the scan shift mode every domain carries the test clock from
+``clk_core``, and so does ``adc_clk``, which then rises 4.836 to 4.845 ns
+after the ``clk_core`` edge at the slow corner (run own-checks-7). The
+partitions' ``clk_core`` and ``clk_smp`` pins see the test clock 2.254 to
+2.588 ns after the port at the slow corner, with the driver. The two pins of
+one partition are at most 0.180 ns apart, inside the 0.25 ns that the
+partition's shift constraints allow (run own-checks-6, and Timing budgets,
+Skew between the clock pins in shift).
 
 Resets
 ------
