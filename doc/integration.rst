@@ -611,7 +611,9 @@ The block has one supply, VDD at 1.2 V, with VSS. The chip grid connects to
 the block's TopMetal2 straps at the east edge and at the south arm's west
 edge, and to its TopMetal1 straps at the south edge and at the east arm's
 north edge. The notch's edges carry no supply connection. Every strap is
-4 um wide and ends on the block's edge:
+4 um wide and ends on the block's edge. The feed points are the strap ends
+in the top's sign-off configuration, 90 on VDD and 92 on VSS, which run
+top-signoff-11 used:
 
 .. list-table::
    :header-rows: 1
@@ -634,14 +636,54 @@ north edge. The notch's edges carry no supply connection. Every strap is
      - 4, x = 1,276.8 and 2,587.2 to 2,688.0
    * - East arm's north, y = 2,188.62
      - TopMetal1
-     - 27, x = 1,393.6 to 2,704.0
-     - 26, x = 1,428.0 to 2,688.0
+     - 22, x = 1,645.6 to 2,704.0
+     - 22, x = 1,629.6 to 2,688.0
 
 Straps of one net are 50.4 um apart. On the workload the block draws
-129.4 mW at the typical corner, 108 mA (run top-signoff-6). Sign-off holds
-every strap end at the supply, and from there the static drop inside the
-block is at most 2.47 mV, 0.21% (runs ir-feed-1 and ir-feed-3). The chip
-grid's own drop up to the block's edges is not part of that figure.
+133.6 mW at the typical corner in functional mode, 111 mA (run
+top-signoff-11).
+
+The specification allows a static drop of 3% of the supply on each rail,
+36 mV, inside the block. A cell in a partition sees the top's drop at the
+partition's pins plus the partition's own, so the block's limits give each
+level 1.5% (18 mV). Sign-off holds each level's feed points at the supply.
+For the top these are the strap ends above, and for the partition the 525
+VDD and 575 VSS points where the top's TopMetal2 straps land on its
+TopMetal1 pins. The chip's own drop up to the block's edges is outside
+these figures, so the chip's IR budget must leave the block 3% of each rail
+below the voltage at the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Drop (mV)
+     - Drop (%)
+     - Run
+   * - Top
+     - VDD
+     - 2.81
+     - 0.234
+     - top-signoff-11
+   * - Top
+     - VSS
+     - 6.18
+     - 0.515
+     - top-signoff-11
+   * - Partition
+     - VDD
+     - 0.582
+     - 0.049
+     - partition-signoff-12
+   * - Partition
+     - VSS
+     - 0.974
+     - 0.081
+     - partition-signoff-12
+
+The worst drops of the two levels added together come to 3.39 mV (0.28%) on
+VDD and 7.15 mV (0.60%) on VSS, so the block uses about a fifth of its 3%.
 
 Software
 --------
