@@ -711,9 +711,15 @@ the top's ``clk_apb``, ``clk_ro`` and ``clk_core`` flops (the top has no
 ``scan_out[2k]`` and ``scan_out[2k+1]``. A lockup latch (``sg13g2_dllrq_1``,
 open while its clock is low) closes each clock domain's segment, so a chain
 crosses domains and partitions with half a test period of hold margin, and
-``scan_out`` changes after the falling edge. The lengths are as the scan
-shift check traced them on the final netlists in run own-checks-4, where all
-eight chains shifted.
+``scan_out`` changes after the falling edge. The clock divider
+(``u_clock_reset.u_smp_divider``) is on no chain. Its scan input comes from
+its own output and its scan enable from ``scan_en``, so it holds its value
+in shift.
+
+The lengths are as the scan shift check traced them on the signed-off
+netlists in run own-checks-7, where all eight chains shifted and compared.
+Each partition has two chains, of 1,611 and 1,610 flops with 2 lockup
+latches each.
 
 .. list-table::
    :header-rows: 1
@@ -723,39 +729,39 @@ eight chains shifted.
      - Flops in all
      - Lockup latches in all
    * - 0
-     - ``u_partition_0`` chain 0 (1,606 flops, 2 latches)
-     - 2,337
+     - ``u_partition_0`` chain 0 (1,611 flops, 2 latches)
+     - 2,342
      - 5
    * - 1
-     - ``u_partition_0`` chain 1 (1,604 flops, 2 latches)
-     - 2,335
+     - ``u_partition_0`` chain 1 (1,610 flops, 2 latches)
+     - 2,341
      - 5
    * - 2
      - ``u_partition_1`` chain 0
-     - 2,337
+     - 2,342
      - 5
    * - 3
      - ``u_partition_1`` chain 1
-     - 2,335
+     - 2,341
      - 5
    * - 4
      - ``u_partition_2`` chain 0
-     - 2,337
+     - 2,342
      - 5
    * - 5
      - ``u_partition_2`` chain 1
-     - 2,335
+     - 2,341
      - 5
    * - 6
      - ``u_partition_3`` chain 0
-     - 2,337
+     - 2,342
      - 5
    * - 7
      - ``u_partition_3`` chain 1
-     - 2,329
+     - 2,334
      - 5
 
-The tester shifts 2,337 cycles to load the longest chain.
+The tester shifts 2,342 cycles to load the longest chain.
 
 Timing model and constraints
 ----------------------------
