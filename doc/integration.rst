@@ -802,7 +802,7 @@ changes:
 * The clock ports have no driver, since the tool adds a port's driver to
   every arc. The data inputs keep the ``sg13g2_buf_4`` of the block's
   constraints, so each input check already holds that buffer's delay into the
-  pin (0.01 ns at ``adc_data[108]`` at the typical corner, run handoff-1).
+  pin.
 * No derate, uncertainty or clock reconvergence credit is in the model. The
   chip's constraints add them.
 * Each output has one value per arc, the latest. The chip's hold checks on the
@@ -811,23 +811,27 @@ changes:
   block, so the models hold the sample mux on its test input, which the tree
   balances to the divider's output. The ADC inputs are then checked against
   ``clk_core``, and ``adc_clk`` has an arc from ``clk_core``.
-* On ``adc_clk`` the tool also wrote, for each clock edge, the transition that
-  the edge does not make, as the other edge's arrival less this edge's time
-  (-4.17 ns at the slow corner). A chip timer took that as the earliest
-  latency of the forwarded clock. ``flow/handoff_model.tcl`` keeps only the
-  rising output on the rising edge and the falling output on the falling
-  edge.
+* On ``adc_clk`` the tool also writes, for each clock edge, the transition
+  that the edge does not make, as the other edge's arrival less this edge's
+  time. A chip timer would take that negative delay as the earliest latency
+  of the forwarded clock. ``flow/handoff_model.tcl`` keeps only the rising
+  output on the rising edge and the falling output on the falling edge, and
+  each of the six sessions of run own-checks-7 dropped four tables there.
 * The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-  ``clk_core`` (0.56 and 2.24 ns at the slow corner) do not agree with the
-  register arrivals above. The chip's tree should take the Clocks table.
+  ``clk_core`` (0.888 and 2.404 ns for the rising edge at the slow corner,
+  run own-checks-7) do not agree with the register arrivals above. The
+  chip's tree should take the Clocks table.
 
 In functional mode the chip's constraints therefore make ``clk_adc`` a clock
 divided by two from ``clk_core`` at the block's ``adc_clk`` pin, give the
 ADC inputs their budgets against it, and time them as the sample edge
 captures them, one ``clk_smp`` period later, against the model's
-``clk_core`` checks. We tried these lines on the slow model in a top of its
-own (run handoff-1): setup captured on the second ``clk_core`` edge and hold
-on the launching edge, with ``clk_adc`` 4.50 ns after ``clk_core``.
+``clk_core`` checks. The models of run own-checks-7 put the rising edge of
+``adc_clk`` 4.854 ns after ``clk_core`` at the slow corner, 3.048 ns at
+typical and 2.077 ns at fast. We tried the lines below on the slow model of
+an earlier layout in a top of its own (run handoff-1), where setup was
+captured on the second ``clk_core`` edge and hold on the launching edge. They
+have not been run again on the current models.
 
 .. code-block:: tcl
 
@@ -862,10 +866,10 @@ where a session cannot run or leaves a line it cannot read. The earliest
 arrival is reported only. Unread inputs (``apb_paddr[1:0]``, ``apb_pprot``)
 have no figure on either side.
 
-Run handoff-1, functional mode. Each cell gives the group's worst figure
+Run own-checks-7, functional mode. Each cell gives the group's worst figure
 from the model, then from flat timing, then the largest difference at one
 port, model less flat, in ns. A larger setup, hold or arrival is the
-pessimistic one.
+pessimistic one. The ADC group's only output is ``adc_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -878,104 +882,107 @@ pessimistic one.
      - Earliest arrival
    * - slow
      - ADC
-     - -2.646 / -2.101 / -0.545
-     - 4.174 / 4.004 / +0.558
-     - 4.513 / 4.311 / +0.202
-     - 4.031 / 3.875 / +0.156
+     - -2.043 / -1.556 / -0.498
+     - 3.562 / 3.524 / +0.455
+     - 4.854 / 4.802 / +0.052
+     - 4.336 / 4.325 / +0.011
    * - slow
      - readout
-     - 0.529 / 0.529 / +0.000
-     - 1.809 / 1.809 / +0.000
-     - 4.656 / 4.581 / +0.075
-     - 3.370 / 3.321 / +0.068
+     - 1.656 / 1.656 / +0.000
+     - 0.868 / 0.868 / +0.000
+     - 4.013 / 3.873 / +0.140
+     - 3.389 / 3.272 / +0.123
    * - slow
      - APB
-     - 9.442 / 9.442 / +0.000
-     - 2.705 / 2.705 / +0.000
-     - 5.418 / 5.283 / +0.135
-     - 4.480 / 4.428 / +0.119
+     - 10.441 / 10.441 / +0.000
+     - 2.038 / 2.038 / +0.000
+     - 4.577 / 4.438 / +0.143
+     - 4.041 / 3.924 / +0.125
    * - slow
      - sync
-     - -3.090 / -3.090 / +0.000
-     - 3.236 / 3.236 / +0.000
+     - -2.718 / -2.718 / +0.000
+     - 2.836 / 2.836 / +0.000
      -
      -
    * - slow
      - scan
-     - -2.160 / -2.160 / +0.000
-     - 2.975 / 2.975 / +0.000
-     - 6.372 / 6.307 / +0.114
-     - 4.970 / 4.875 / +0.095
+     - -1.627 / -1.627 / +0.000
+     - 2.043 / 2.043 / +0.000
+     - 6.926 / 6.891 / +0.146
+     - 5.722 / 5.596 / +0.126
    * - typical
      - ADC
-     - -1.461 / -1.090 / -0.371
-     - 2.638 / 2.536 / +0.367
-     - 2.842 / 2.720 / +0.122
-     - 2.598 / 2.493 / +0.105
+     - -1.229 / -0.877 / -0.355
+     - 2.296 / 2.276 / +0.293
+     - 3.048 / 3.018 / +0.030
+     - 2.792 / 2.774 / +0.018
    * - typical
      - readout
-     - 0.256 / 0.256 / +0.000
-     - 1.096 / 1.096 / +0.000
-     - 2.844 / 2.796 / +0.048
-     - 2.063 / 2.029 / +0.042
+     - 0.942 / 0.942 / +0.000
+     - 0.592 / 0.592 / +0.000
+     - 2.491 / 2.401 / +0.090
+     - 2.133 / 2.062 / +0.076
    * - typical
      - APB
-     - 5.393 / 5.393 / +0.000
-     - 1.647 / 1.647 / +0.000
-     - 3.302 / 3.215 / +0.087
-     - 2.741 / 2.708 / +0.072
+     - 5.918 / 5.918 / +0.000
+     - 1.244 / 1.244 / +0.000
+     - 2.794 / 2.707 / +0.092
+     - 2.482 / 2.410 / +0.077
    * - typical
      - sync
-     - -2.011 / -2.011 / +0.000
-     - 2.088 / 2.088 / +0.000
+     - -1.827 / -1.827 / +0.000
+     - 1.891 / 1.891 / +0.000
      -
      -
    * - typical
      - scan
-     - -1.334 / -1.334 / +0.000
-     - 1.838 / 1.838 / +0.000
-     - 4.078 / 4.037 / +0.079
-     - 3.218 / 3.156 / +0.062
+     - -1.037 / -1.037 / +0.000
+     - 1.282 / 1.282 / +0.000
+     - 4.498 / 4.518 / +0.092
+     - 3.653 / 3.579 / +0.074
    * - fast
      - ADC
-     - -0.850 / -0.607 / -0.243
-     - 1.808 / 1.737 / +0.249
-     - 1.934 / 1.850 / +0.084
-     - 1.750 / 1.683 / +0.067
+     - -0.795 / -0.561 / -0.240
+     - 1.603 / 1.585 / +0.192
+     - 2.077 / 2.053 / +0.024
+     - 1.883 / 1.870 / +0.013
    * - fast
      - readout
-     - 0.163 / 0.163 / +0.000
-     - 0.672 / 0.672 / +0.000
-     - 1.800 / 1.769 / +0.031
-     - 1.312 / 1.289 / +0.028
+     - 0.549 / 0.549 / +0.000
+     - 0.445 / 0.445 / +0.000
+     - 1.638 / 1.581 / +0.057
+     - 1.439 / 1.391 / +0.051
    * - fast
      - APB
-     - 3.240 / 3.240 / +0.001
-     - 1.062 / 1.062 / +0.001
-     - 2.113 / 2.057 / +0.056
-     - 1.783 / 1.760 / +0.049
+     - 3.524 / 3.524 / +0.000
+     - 0.817 / 0.817 / +0.000
+     - 1.806 / 1.750 / +0.059
+     - 1.631 / 1.582 / +0.052
    * - fast
      - sync
-     - -1.423 / -1.423 / +0.000
-     - 1.472 / 1.472 / +0.000
+     - -1.337 / -1.337 / +0.000
+     - 1.378 / 1.378 / +0.000
      -
      -
    * - fast
      - scan
-     - -0.835 / -0.835 / +0.001
-     - 1.203 / 1.203 / +0.000
-     - 2.708 / 2.683 / +0.052
-     - 2.206 / 2.162 / +0.044
-
+     - -0.684 / -0.684 / +0.000
+     - 0.859 / 0.859 / +0.000
+     - 3.101 / 3.113 / +0.057
+     - 2.479 / 2.430 / +0.049
 
 Every group but the ADC inputs is within the limits at every corner in both
 modes. The inputs that reach the top's own registers (readout, APB, sync,
-scan) agree to 1 ps. The outputs are 0.03 to 0.14 ns pessimistic, the model
-being later than flat timing at every output. We have not traced that part
-further.
+scan) agree to 1 ps. The readout and APB outputs are 0.047 to 0.143 ns
+pessimistic, and the scan outputs between 0.027 ns optimistic and 0.146 ns
+pessimistic. The model's ``adc_clk`` is at most 0.052 ns later than flat
+timing, so the sample mux's test input, which the model takes in place of
+the divider, follows the divider to within that.
 
-The ADC inputs fail at every corner, worst on ``adc_data[108]``. By partition,
-model less flat at the slow corner in functional mode:
+The ADC inputs of P2 and P3 fail at the slow and typical corners on setup
+and hold, and at the fast corner on setup. Those of P0 and P1 stay within
+the limits. By partition, model less flat in functional mode at the slow
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -984,46 +991,43 @@ model less flat at the slow corner in functional mode:
      - Setup (ns)
      - Hold (ns)
    * - P0 (0 to 3)
-     - -0.150 to -0.120
-     - +0.119 to +0.150
+     - -0.034 to -0.022
+     - +0.024 to +0.039
    * - P1 (4 to 7)
-     - -0.170 to -0.140
-     - +0.141 to +0.170
+     - -0.050 to -0.036
+     - +0.038 to +0.055
    * - P2 (8 to 11)
-     - -0.545 to -0.323
-     - +0.325 to +0.558
+     - -0.498 to -0.215
+     - +0.222 to +0.455
    * - P3 (12 to 15)
-     - -0.505 to -0.360
-     - +0.359 to +0.519
+     - -0.496 to -0.291
+     - +0.255 to +0.427
 
-There are two causes:
+Run own-checks-7 traced the cause on one path, ``adc_data[98]`` into P2 at
+the slow corner. The top's repeater drives 0.68 pF of wire from the notch's
+east edge to the partition's pin, and the partition's hold repair put a
+delay cell (``sg13g2_dlygate4sd3_1``) between that pin and the port's input
+buffer. The delay cell's delay grows with its input slew, and there it takes
+1.885 ns in flat timing, against 0.663 ns for the same cell behind a buffer.
+The partition's timing view gives its pin a scalar check that no slew
+changes, so the model misses that delay. A chip timer that reads the model
+then finds up to 0.498 ns more setup slack on these inputs than flat timing
+does, and hold slack up to 0.455 ns less.
 
-* On every channel the model reaches the capture registers through the sample
-  mux's test input, which is 0.20 ns later than the divider at the slow
-  corner (``adc_clk`` above, 4.513 against 4.311 ns). The model's ``adc_clk``
-  arc has the same delay, so in a chip timer the launch and the capture move
-  together. On P0 and P1 the ADC setup slack that a chip timer finds with the
-  model is 0.03 to 0.08 ns below flat timing's at the slow corner, and the
-  hold slack 0.04 to 0.09 ns above it.
-* On P2 and P3 the top's repeater drives its own long wire and the
-  partition's wire to the capture flop as one net. In flat timing the flop's
-  D pin sees a slew of 1.87 ns at the typical corner (run handoff-1). The
-  partition's timing view counts its checks from an ``sg13g2_buf_4`` at its
-  pin, as scalars that no slew changes, so the model misses about 0.35 ns of
-  data delay at the slow corner. Together with the first cause, a chip timer
-  finds ADC setup on channels 8 to 15 up to 0.34 ns better than flat timing
-  at the slow corner, and hold up to 0.35 ns worse.
+The fix needs a new build of each level. The partition is to keep its hold
+cells behind its input buffers, and the top is to give its ADC nets to P2
+and P3 a repeater near the partition's pin. Until then, a chip timer that
+reads the model must take 0.498 ns off the setup slack of
+``adc_data[191:96]`` at the slow corner, 0.355 ns at typical and 0.240 ns
+at fast, and 0.050, 0.026 and 0.021 ns off that of ``adc_data[95:0]``,
+where the model is within the comparison's limits. These are the functional
+figures, which also cover shift. The model's hold on the ADC inputs is
+pessimistic in functional mode, which costs the chip margin but hides no
+miss. The chip can also time the block from its netlists and parasitics,
+as flat timing does.
 
-The partition that signs off (run partition-route-11) has a buffer at every
-port, which ends the top's net at the partition's pin. The top is to be built
-again on it, and the comparison run again. Until then the chip's timing of
-``adc_data[191:96]`` must take 0.35 ns off the setup slack that the model
-gives at the slow corner, 0.25 ns at typical and 0.16 ns at fast, and the
-chip's hold on ``adc_data[95:0]`` 0.09 ns, or time the block from its
-netlists and parasitics.
-
-Run handoff-1, shift mode, in the same terms. Every input and output is timed
-against ``clk_scan``.
+Run own-checks-7, shift mode, in the same terms. Every input and output is
+timed against ``clk_scan``.
 
 .. list-table::
    :header-rows: 1
@@ -1036,98 +1040,98 @@ against ``clk_scan``.
      - Earliest arrival
    * - slow
      - ADC
-     - -2.646 / -2.293 / -0.353
-     - 4.174 / 4.197 / +0.365
-     - 4.513 / 4.504 / +0.009
-     - 4.031 / 4.009 / +0.022
+     - -2.043 / -1.598 / -0.456
+     - 3.562 / 3.567 / +0.412
+     - 4.854 / 4.845 / +0.009
+     - 4.336 / 4.312 / +0.024
    * - slow
      - readout
-     - -1.392 / -1.392 / +0.000
-     - 3.729 / 3.729 / +0.000
-     - 6.576 / 6.502 / +0.074
-     - 5.290 / 5.242 / +0.068
+     - 0.000 / 0.000 / +0.000
+     - 2.523 / 2.523 / +0.000
+     - 5.669 / 5.528 / +0.141
+     - 5.044 / 4.928 / +0.123
    * - slow
      - APB
-     - 8.886 / 8.886 / +0.000
-     - 3.261 / 3.261 / +0.000
-     - 5.974 / 5.839 / +0.135
-     - 5.035 / 4.984 / +0.119
+     - 8.747 / 8.747 / +0.001
+     - 3.732 / 3.732 / +0.000
+     - 6.271 / 6.132 / +0.143
+     - 5.735 / 5.618 / +0.125
    * - slow
      - sync
-     - -3.090 / -3.090 / +0.000
-     - 3.236 / 3.236 / +0.000
+     - -2.718 / -2.718 / +0.000
+     - 2.836 / 2.836 / +0.000
      -
      -
    * - slow
      - scan
-     - -2.716 / -2.716 / +0.000
-     - 3.531 / 3.531 / +0.000
-     - 6.372 / 6.307 / +0.114
-     - 4.970 / 4.875 / +0.095
+     - -3.321 / -3.321 / +0.000
+     - 3.738 / 3.738 / +0.000
+     - 6.926 / 6.891 / +0.146
+     - 5.722 / 5.596 / +0.126
    * - typical
      - ADC
-     - -1.461 / -1.206 / -0.255
-     - 2.638 / 2.652 / +0.251
-     - 2.842 / 2.837 / +0.005
-     - 2.598 / 2.583 / +0.015
+     - -1.229 / -0.900 / -0.332
+     - 2.296 / 2.300 / +0.270
+     - 3.048 / 3.042 / +0.006
+     - 2.792 / 2.777 / +0.015
    * - typical
      - readout
-     - -0.951 / -0.951 / +0.000
-     - 2.303 / 2.303 / +0.000
-     - 4.051 / 4.004 / +0.047
-     - 3.270 / 3.236 / +0.042
+     - -0.081 / -0.081 / +0.000
+     - 1.615 / 1.615 / +0.000
+     - 3.514 / 3.424 / +0.090
+     - 3.156 / 3.085 / +0.076
    * - typical
      - APB
-     - 5.032 / 5.032 / +0.001
-     - 2.007 / 2.007 / +0.000
-     - 3.663 / 3.576 / +0.087
-     - 3.102 / 3.069 / +0.072
+     - 4.873 / 4.873 / +0.000
+     - 2.289 / 2.289 / +0.000
+     - 3.838 / 3.752 / +0.091
+     - 3.526 / 3.455 / +0.077
    * - typical
      - sync
-     - -2.011 / -2.011 / +0.000
-     - 2.088 / 2.088 / +0.000
+     - -1.827 / -1.827 / +0.000
+     - 1.891 / 1.891 / +0.000
      -
      -
    * - typical
      - scan
-     - -1.694 / -1.694 / +0.000
-     - 2.199 / 2.199 / +0.000
-     - 4.078 / 4.037 / +0.079
-     - 3.218 / 3.156 / +0.062
+     - -2.082 / -2.082 / +0.000
+     - 2.327 / 2.327 / +0.000
+     - 4.498 / 4.518 / +0.092
+     - 3.653 / 3.579 / +0.074
    * - fast
      - ADC
-     - -0.850 / -0.687 / -0.163
-     - 1.808 / 1.816 / +0.170
-     - 1.934 / 1.930 / +0.004
-     - 1.750 / 1.740 / +0.010
+     - -0.795 / -0.582 / -0.220
+     - 1.603 / 1.606 / +0.172
+     - 2.077 / 2.073 / +0.004
+     - 1.883 / 1.872 / +0.011
    * - fast
      - readout
-     - -0.666 / -0.666 / +0.000
-     - 1.501 / 1.501 / +0.000
-     - 2.630 / 2.599 / +0.031
-     - 2.141 / 2.118 / +0.028
+     - -0.143 / -0.143 / +0.000
+     - 1.137 / 1.137 / +0.000
+     - 2.330 / 2.273 / +0.057
+     - 2.131 / 2.083 / +0.051
    * - fast
      - APB
-     - 2.985 / 2.985 / +0.000
-     - 1.317 / 1.317 / +0.000
-     - 2.368 / 2.312 / +0.056
-     - 2.038 / 2.015 / +0.049
+     - 2.817 / 2.817 / +0.000
+     - 1.524 / 1.524 / +0.000
+     - 2.513 / 2.457 / +0.059
+     - 2.338 / 2.289 / +0.052
    * - fast
      - sync
-     - -1.423 / -1.423 / +0.000
-     - 1.472 / 1.472 / +0.000
+     - -1.337 / -1.337 / +0.000
+     - 1.378 / 1.378 / +0.000
      -
      -
    * - fast
      - scan
-     - -1.090 / -1.090 / +0.000
-     - 1.458 / 1.458 / +0.000
-     - 2.708 / 2.683 / +0.052
-     - 2.206 / 2.162 / +0.044
+     - -1.391 / -1.391 / +0.001
+     - 1.566 / 1.566 / +0.000
+     - 3.101 / 3.113 / +0.057
+     - 2.479 / 2.431 / +0.048
 
-The shift misses are the same ADC inputs, by less, since the shift model and
-flat timing both reach the partitions' ``clk_smp`` pins through the sample
-mux's test input. What is left is the slew at P2's and P3's ADC inputs.
+The shift misses are the same ADC inputs of P2 and P3, by a little less.
+In shift the model's hold on ``adc_data[95:0]`` is at most 0.019 ns
+optimistic, at the slow corner, within the limits.
 
 Hold buffers and hold slack
 ---------------------------
