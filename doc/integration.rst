@@ -1136,12 +1136,18 @@ optimistic, at the slow corner, within the limits.
 Hold buffers and hold slack
 ---------------------------
 
-Hold-buffer area as a share of the standard-cell area, and the worst hold
-slack, flat across both levels with the partition's endpoints counted for the
-partition. The specification's limits are hold buffers under 10% of the cell
-area in each partition and in the top, and hold met in both modes at every
-corner. These are the latest figures. The final ones come with the top built
-on the signed-off partition.
+The specification's limits are hold buffers under 10% of the standard-cell
+area in each partition and in the top, and hold met in both modes at the
+slow, typical and fast corners. The shares are those of run own-checks-7.
+At the top they count the 206 ``shift_hold`` delay cells of the patch stage
+with the resizer's hold buffers. The flat figures time both levels flat
+from the sign-off netlists and parasitics (run own-checks-6), with the
+partition's endpoints counted for the partition. The sign-off figures are
+each level's own whole run, the partition alone against its port budgets
+(run partition-signoff-12) and the top with the partitions by their timing
+views (run top-signoff-11). Those views are an abstract model of the
+partition, so the top's sign-off figures are estimates, and the flat ones
+are the figures to take.
 
 .. list-table::
    :header-rows: 1
@@ -1149,90 +1155,138 @@ on the signed-off partition.
    * - Level
      - Hold buffers
      - Corner
-     - func (ns)
-     - shift (ns)
-     - Run
-   * - partition in the block (runs partition-route-7 and -8)
-     - 620, 1.82%
+     - Flat, func (ns)
+     - Flat, shift (ns)
+     - Sign-off, func (ns)
+     - Sign-off, shift (ns)
+   * - partition (run partition-route-17)
+     - 1,012 cells, 2.88%
      - slow
-     - +0.104
-     - -0.570
-     - own-checks-4
+     - +0.061
+     - +0.061
+     - +0.061
+     - +0.061
    * -
      -
      - typical
-     - +0.129
-     - -0.330
-     - own-checks-4
+     - +0.106
+     - +0.106
+     - +0.106
+     - +0.106
    * -
      -
      - fast
-     - +0.045
-     - -0.215
-     - own-checks-4
-   * - top (run top-final-3)
-     - 610, 1.39%
+     - +0.042
+     - +0.042
+     - +0.042
+     - +0.021
+   * - top (run top-final-8)
+     - 1,573 cells, 3.48%
      - slow
-     - -0.164
-     - -0.500
-     - own-checks-4, top-signoff-6
+     - +0.113
+     - +0.113
+     - +0.113
+     - +0.113
    * -
      -
      - typical
-     - -0.036
-     - -0.345
-     - own-checks-4, top-signoff-6
-   * -
-     -
-     - fast
-     - -0.049
-     - -0.317
-     - own-checks-4, top-signoff-6
-   * - partition that signs off (run partition-route-11), alone
-     - not measured
-     - slow
      - +0.109
-     - +0.110
-     - partition-signoff-7
-   * -
-     -
-     - typical
-     - +0.134
-     - +0.134
-     - partition-signoff-7
+     - +0.108
+     - +0.109
+     - +0.109
    * -
      -
      - fast
-     - +0.027
-     - +0.050
-     - partition-signoff-7
+     - +0.060
+     - +0.006
+     - +0.060
+     - +0.045
 
-The functional misses at the top are at the FIFO SRAM's data and address
-pins. The shift misses are on D pins that capture nothing while ``scan_en``
-is high, since each domain's tree is balanced on its own. The signed-off
-partition's figures are its own sign-off's, timed against its port budgets,
-not flat in the block.
+Every figure meets its limit. The worst flat hold is +0.006 ns at the top
+in shift at the fast corner.
 
-What is not signed off
-----------------------
+What is not signed off or not passing
+-------------------------------------
 
-* The top's whole sign-off run (top-signoff-6) reads ``SIGNOFF OPEN``. The
-  top holds the partition of runs partition-route-7 and -8, not
-  the signed-off one, so its ``levels`` check is open too.
-* 53 antenna nets at the top, repaired in the flow since (run top-final-4)
-  but not in this layout.
-* Hold at the top in both modes, as in the table above.
-* 130 of the top's ports meet logic with no buffer, the ADC ports among them.
-* At the slow corner, flat ``clk_core`` skew is 0.816 ns against 0.6, its
-  insertion 5.242 ns from the port against 5.1, and the skew between
-  ``clk_core`` and ``clk_smp`` at their crossing registers 0.612 ns (run
-  own-checks-4).
-* Sign-off's IR runs take ideal supplies on every supply pin of each level's
-  top layer. Runs ir-feed-1 to ir-feed-4 fed the levels at their real feed
-  points (0.206% at the top) with sign-off's IR check alone, not in a whole
-  run.
+Both levels read SIGNOFF PASS, 30 checks each (runs partition-signoff-12
+and top-signoff-11). What remains open:
+
+* The top's signed-off layout was not made by one ``make`` from synthesis.
+  Its stages up to the final one were built on the views of run
+  partition-route-14, whose abstract is the same as the signed-off
+  partition's, and only its patch stage and GDS ran with the signed-off
+  partition (run top-final-8). A fresh ``make signoff`` of the whole block
+  has not been run.
+* Flat clocks fail on ten figures (run own-checks-6, table below). Flat
+  setup and hold pass in both modes at every corner on the same layouts
+  (run own-checks-6), so the skew costs no timing check.
+* The timing model misses flat timing on the ADC inputs of P2 and P3 (run
+  own-checks-7), on ten figures. The chip must derate the model's setup
+  slack on those inputs as given in Model against flat timing, or time the
+  block from its netlists and parasitics.
+* The timing model gives one clock-to-output value per arc, and its clock
+  tree path arcs on ``clk_core`` are not the register arrivals.
 * The filled GDS has had no DRC and no density check, and the parasitics
   leave the fill out.
-* The timing model misses flat timing on the ADC inputs (above), gives one
-  clock-to-output value per arc, and its clock tree path arcs on ``clk_core``
-  are not the register arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Figure
+     - Measured (ns)
+     - Limit (ns)
+   * - func
+     - slow
+     - ``clk_core`` skew
+     - 0.909
+     - 0.6
+   * - func
+     - slow
+     - ``clk_core`` insertion from the port
+     - 5.194
+     - 5.1
+   * - func
+     - slow
+     - ``clk_smp`` insertion from the port
+     - 5.288
+     - 5.1
+   * - func
+     - slow
+     - skew between ``clk_core`` and ``clk_smp`` at their crossing registers
+     - 1.003
+     - 0.6
+   * - func
+     - typical
+     - ``clk_core`` skew
+     - 0.623
+     - 0.6
+   * - func
+     - typical
+     - skew between ``clk_core`` and ``clk_smp`` at their crossing registers
+     - 0.615
+     - 0.6
+   * - shift
+     - slow
+     - ``clk_scan`` skew
+     - 1.048
+     - 0.6
+   * - shift
+     - slow
+     - ``clk_scan`` insertion from the port
+     - 5.333
+     - 5.1
+   * - shift
+     - typical
+     - ``clk_scan`` skew
+     - 0.737
+     - 0.6
+   * - shift
+     - fast
+     - ``clk_scan`` skew
+     - 0.648
+     - 0.6
+
+Both failing own checks stand as open items, with these figures, in the
+sign-off configuration's list of pending items.
