@@ -14,9 +14,9 @@ timing on the ADC inputs of P2 and P3 (run own-checks-7). Both are
 described in the last section, What is not signed off or not passing.
 
 This note gives what chip integration needs to place, connect, clock and
-time the block. Every figure is from the two signed-off layouts, as the
-sign-off runs and our own checks in runs own-checks-6 and own-checks-7
-measured them, and each table names its run.
+time the block. Every layout and timing figure is from the two signed-off
+layouts, as the sign-off runs and our own checks in runs own-checks-6 and
+own-checks-7 measured them, and the text names the run of each.
 
 Hand-off views
 --------------
@@ -66,9 +66,9 @@ The target fills each level, merges the fill into the GDS, writes the
 abstract with its pin tables and the two netlists, extracts both levels,
 writes the four constraint files on the slow extraction, and then runs the
 six model sessions. Each OpenROAD and KLayout step leaves its log in
-``build/handoff/work/``. The whole target took 480 s in
-run own-checks-7. ``make handoff-compare`` then holds the timing model to
-flat timing (see Model against flat timing below).
+``build/handoff/work/``. The whole target took 480 s in run own-checks-7.
+``make handoff-compare`` then holds the timing model to flat timing (see
+Model against flat timing below).
 
 The parasitics are extracted as sign-off extracts them, with the kit's
 OpenRCX rules, its cut resistances, and the capacitance scaled by 1.12 at
@@ -641,7 +641,8 @@ top-signoff-11 used:
 
 Straps of one net are 50.4 um apart. On the workload the block draws
 133.6 mW at the typical corner in functional mode, 111 mA (run
-top-signoff-11).
+top-signoff-11). That figure counts each partition with the 27.39 mW of
+its own run (partition-signoff-12).
 
 The specification allows a static drop of 3% of the supply on each rail,
 36 mV, inside the block. A cell in a partition sees the top's drop at the
