@@ -386,9 +386,10 @@ its edges. The integration notes (Power) name the edges:
 
 * At the top, the TopMetal2 straps at the east edge and at the south arm's
   west edge, and the TopMetal1 straps at the south edge and at the east arm's
-  north edge. These are the strap ends that lie on the die's edge, 95 on VDD
-  and 96 on VSS. TopMetal1 reaches the south edge only in the spine (three
-  straps of each net) and in the channel between P0 and P1 (one VSS strap).
+  north edge. These are the strap ends that lie on the die's edge, 90 on VDD
+  and 92 on VSS (run top-signoff-11). TopMetal1 reaches the south edge only
+  in the spine (three straps of each net) and in the channel between P0 and
+  P1 (one VSS strap).
   The notch's edges lie inside the die and carry no feed.
 * In a partition, each crossing of a top TopMetal2 strap with a TopMetal1 pin
   of the same net. P0, P1 and P2 see the same points, 525 on VDD and 550 on
