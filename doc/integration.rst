@@ -79,8 +79,9 @@ capacitance unit written as ``1.0 PF`` in place of ``1 PF``. The
 constraints are the committed SDC of each level and mode, read on the
 extracted layout and written out again, so that the port budgets, which the
 committed files place against the registers' mean clock arrival, stand as
-reference pins and need no helper. The reasons for each exception are in
-the committed files and in Timing budgets, Exceptions.
+reference pins and the written files read without the layout. The reasons
+for each exception are in the committed files and in Timing budgets,
+Exceptions.
 
 Fill
 ~~~~
