@@ -59,6 +59,8 @@ if {$mode eq "func"} {
   if {[llength $select] != 1} {
     error "handoff model: no select pin on [get_full_name $sample_mux]"
   }
+  # The functional constraints hold test_mode at 0, which reaches this pin too, so
+  # OpenSTA warns with STA-1521 here. The pin's own value of 1 is the one timed.
   set_case_analysis 1 $select
 }
 

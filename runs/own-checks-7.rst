@@ -69,7 +69,7 @@ The ADC group, model less flat at the worst port, in ns:
    * - func
      - fast
      - -0.240
-     - +0.172 (passes)
+     - +0.192 (passes)
    * - shift
      - slow
      - -0.456
@@ -81,7 +81,7 @@ The ADC group, model less flat at the worst port, in ns:
    * - shift
      - fast
      - -0.220
-     - within limits
+     - +0.172 (passes)
 
 A negative setup difference is optimistic: a chip timer that reads the
 model finds up to 0.50 ns more setup slack on these inputs than flat timing
