@@ -1210,15 +1210,17 @@ in shift at the fast corner.
 What is not signed off or not passing
 -------------------------------------
 
-Both levels read SIGNOFF PASS, 30 checks each (runs partition-signoff-12
-and top-signoff-11). What remains open:
+Both levels read SIGNOFF PASS in their whole runs (runs
+partition-signoff-12 and top-signoff-11) and in their release runs (runs
+partition-signoff-13 and top-signoff-12). What remains open:
 
 * The top's signed-off layout was not made by one ``make`` from synthesis.
   Its stages up to the final one were built on the views of run
   partition-route-14, whose abstract is the same as the signed-off
   partition's, and only its patch stage and GDS ran with the signed-off
-  partition (run top-final-8). A fresh ``make signoff`` of the whole block
-  has not been run.
+  partition (run top-final-8). A fresh ``make`` of the partition gives its
+  databases byte for byte, and the fresh build of the whole top on the
+  signed-off partition had not finished at release 1.0 (run rebuild-1).
 * Flat clocks fail on ten figures (run own-checks-6, table below). Flat
   setup and hold pass in both modes at every corner on the same layouts
   (run own-checks-6), so the skew costs no timing check.

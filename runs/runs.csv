@@ -118,3 +118,5 @@ top-signoff-11,tfp_top,signoff,dce4cdb,0.408447,,0.044913,,0,726718,,,whole run 
 own-checks-6,both,own checks,dce4cdb,0.336,,0.006,,,,,,flat checks on the signed-off layouts: flat timing and hold buffers pass (worst hold +0.006 ns shift fast); flat clocks fail (clk_core skew 0.909 insertion 5.194 crossing 1.003 clk_scan 1.048)
 own-checks-7,both,own checks,370aaf8,,,0.006,,,,,,own checks on the signed-off layouts: hold buffers (shift_hold now counted) 2.88%/3.48%; scan shift passes with the divider held in shift; reset TM2 channels pass; handoff-compare fails on ADC (setup model 0.50 ns optimistic at adc_data[98])
 partition-signoff-13,tfp_partition,signoff,ceda249,0.055,,0.021,,0,574602,,,whole run and release run (--release) in the closing rebuild: SIGNOFF PASS 31 passed both; figures equal partition-signoff-12
+top-signoff-12,tfp_top,signoff,370aaf8,0.408,,0.045,,0,726720,,,release run (--release) on top-final-8 with partition-route-17: SIGNOFF PASS 31 passed; figures equal top-signoff-11
+rebuild-1,both,final,ceda249,,,,,,,,,fresh clones: the partition rebuilt from an empty build equals partition-route-17 byte for byte (GDS apart from dates); the top on the signed-off partition in detailed routing at the release

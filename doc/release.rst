@@ -1,0 +1,130 @@
+Release 1.0
+===========
+
+Release 1.0 of Wakarusa-TFP is the block ``tfp_top`` with its four
+``tfp_partition`` instances, on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Flow
+     - Sign-off runs
+   * - ``tfp_partition``
+     - run partition-route-17, ECO stage included
+     - commit ae13fe8
+     - partition-signoff-12 (whole run, recorded figures) and
+       partition-signoff-13 (whole run and release run)
+   * - ``tfp_top``
+     - run top-final-8: the final database of run top-final-7 with the patch
+       stage, holding the partition of run partition-route-17
+     - commit 95353cd to the final stage, e0e89c6 for the patch stage
+     - top-signoff-11 (whole run, recorded figures) and top-signoff-12
+       (release run)
+
+The release's commit is the one that adds this note. Its RTL, constraints
+and stage scripts are those of the patch stage's commit, apart from a
+comment in the hand-off model script. ``make`` builds the partition's layout
+from it byte for byte. The top's layout was built in two steps (see
+Reproducibility below).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - partition-signoff-12
+     - ``signoff run signoff/tfp_partition.toml --record``
+     - SIGNOFF PASS, 30 passed
+   * - partition-signoff-13
+     - ``signoff run signoff/tfp_partition.toml``, then with ``--release``
+     - SIGNOFF PASS, 31 passed, both
+   * - top-signoff-11
+     - ``signoff run signoff/tfp_top.toml --record``
+     - SIGNOFF PASS, 30 passed
+   * - top-signoff-12
+     - ``signoff run signoff/tfp_top.toml --release``
+     - SIGNOFF PASS, 31 passed
+
+Own checks on the same layouts
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Flat timing, both modes, slow, typical and fast
+     - pass: setup +0.336 ns, hold +0.006 ns at worst
+     - own-checks-6
+   * - Hold buffers and worst hold per level
+     - pass: 2.88% and 3.48% of cell area
+     - own-checks-7
+   * - Scan shift through every chain
+     - pass: 2 chains in the partition, 8 in the block
+     - own-checks-7
+   * - Four-state reset
+     - pass
+     - own-checks-7
+   * - TopMetal2 spacing, channel width
+     - pass
+     - own-checks-7
+   * - Soak (wrap run) and the mutant proofs
+     - pass: the wrap run, and the seven proofs of ``make formal``
+     - rebuild-1 (no RTL change since)
+   * - Flat clocks
+     - fail, listed below
+     - own-checks-6
+   * - Timing model against flat timing
+     - fail on the ADC inputs, listed below
+     - own-checks-7
+
+Listed misses
+-------------
+
+Each stands in ``signoff/pending`` or in the README's open list with its
+figure.
+
+* Flat clock skew and insertion delay (run own-checks-6). At the slow corner
+  ``clk_core`` skew is 0.909 ns against 0.6, the skew between ``clk_core``
+  and ``clk_smp`` at their crossing registers 1.003 ns, insertion from the
+  port 5.194 ns (``clk_core``) and 5.288 ns (``clk_smp``) against 5.1, and
+  ``clk_scan`` skew in shift 1.048 ns. Inside each partition the registers'
+  ``clk_core`` arrivals spread by 0.79 ns. A clock-gated branch of the
+  configuration port arrives about 0.25 ns early, and one level-6 net of
+  the partition's tree runs 1,500 um to four leaf buffers, whose registers
+  arrive about 0.3 ns late. The top's trunk spends 0.65 ns matching
+  ``clk_core`` to the divider. Flat setup and hold pass on these layouts,
+  so the skew costs no timing check.
+* The timing model against flat timing (run own-checks-7). On the ADC inputs
+  of P2 and P3 the model's setup is up to 0.498 ns optimistic at the slow
+  corner, 0.355 ns at typical and 0.240 ns at fast. The top's repeater
+  drives 0.68 pF of wire into a hold delay cell that the partition's repair
+  put ahead of its input buffer, and the partition's view does not tie that
+  cell's delay to its input slew. The integration notes give the derate
+  that the chip's timing must take until the next build.
+* Partition mutant 108 survives the sign-off runs. It adds one core cycle
+  to a loader access that waits an odd number of cycles for the engine,
+  inside the interface's bound of 22 cycles, and no port rule of the
+  specification can see it (run mutants-2).
+* The top's shift stage took 1,040 hold cells (run top-final-7), over the
+  thousand at which the shift tree is the thing to fix, and the patch stage
+  206 more after routing.
+
+Reproducibility
+---------------
+
+A ``make`` of the partition from a fresh clone with an empty build folder,
+at commit ceda249, gave databases equal byte for byte to those of run
+partition-route-17 (run rebuild-1). The top's own stages up to the final
+one were built on the views of run partition-route-14, whose abstract
+equals the signed-off partition's while its timing views differ, and only
+the patch stage and the GDS ran with the signed-off partition. A fresh
+build of the whole top on the signed-off partition was started in run
+rebuild-1 and had not finished when this release was made.

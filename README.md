@@ -9,25 +9,22 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed partition (run partition-route-17): the template SRAM on the south
-edge, the matrix SRAM and the two ring SRAMs off the west edge, the fit
-engine and the corridors around them](runs/tfp_partition_final.png)
-
-**Both levels are signed off by the `signoff` command; the own checks are
-not all passing, and release 1.0 has not been made.** The partition's whole
-run partition-signoff-12 (layout of run partition-route-17) and the top's
-whole run top-signoff-11 (layout of run top-final-8, holding that
-partition) both read SIGNOFF PASS, 30 checks each. The top's stages up to
-its final one were built on the views of run partition-route-14, whose
-abstract equals the signed-off partition's, and only its patch stage and
-GDS ran with the signed-off partition (`make -o`); a fresh `make` of the
-whole top on those views has not been run. On the signed-off layouts flat
-clocks fail on skew and insertion (run own-checks-6) and the timing model
-misses flat timing on the ADC group (run own-checks-7); the other own
-checks pass. See below.
-
 ![Routed block (run top-final-8): the four partitions, the notch at the
-north-west, the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
+north-west for the analog front end, the FIFO SRAM pair at the top region's
+north edge](runs/tfp_top_final.png)
+
+**Release 1.0. Both levels are signed off by the `signoff` command, with
+the release bars; two of the project's own checks do not pass.** The
+partition (layout of run partition-route-17) reads SIGNOFF PASS in its
+whole runs partition-signoff-12 and -13 and in its release run (-13). The
+top (layout of run top-final-8, holding that partition) reads SIGNOFF PASS
+in its whole run top-signoff-11 and SIGNOFF PASS in its release
+run top-signoff-12. Flat clock skew and insertion delay are over their
+limits (run own-checks-6), and the block's timing model is optimistic on
+the ADC inputs of P2 and P3 against flat timing (run own-checks-7). The
+top's stages before its patch stage were built on the views of an earlier
+partition with the same abstract, and a fresh build of the whole top was
+not finished (run rebuild-1). The release note is `doc/release.rst`.
 
 ## Targets and results
 
@@ -35,9 +32,9 @@ Partition figures are from its whole sign-off run partition-signoff-12 at
 commit 2274265, on the layout of run partition-route-17 (flow of commit
 ae13fe8), unless a row names a flow stage or another run. Top figures are
 from its whole run top-signoff-11 at commit dce4cdb, on the layout of run
-top-final-8, and the flat figures from the project's own checks of run
-own-checks-6 on the same layouts, unless a row names another run. Timing is at the slow corner (1.08 V, 125 C)
-unless a row says otherwise.
+top-final-8, and the flat figures from the project's own checks of runs
+own-checks-6 and -7 on the same layouts, unless a row names another run.
+Timing is at the slow corner (1.08 V, 125 C) unless a row says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
@@ -45,18 +42,37 @@ unless a row says otherwise.
 | Hold, both modes, slow, typical and fast | >= 0 | +0.021 ns | +0.045 ns; flat +0.006 ns (own-checks-6) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst, runs/own-checks-6.rst |
 | Throughput | at most 128 core cycles a fit | 115 | | bench workload, `FIGURE fit_cycles` |
 | Hold-buffer area | under 10% of cell area | 2.88% (1,012 cells) | 3.48% (1,573 cells) | runs/own-checks-7.rst |
+| Worst hold, flat, func / shift, at slow, typical, fast | >= 0 | +0.061 / +0.061, +0.106 / +0.106, +0.042 / +0.042 ns | +0.113 / +0.113, +0.109 / +0.108, +0.060 / +0.006 ns | runs/own-checks-7.rst |
 | Port skew at port registers | 0.5 ns (sign-off's limit) | 0.450 ns | pass | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
-| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | 0.431 ns clk_core after the tree (flow) | flat 0.909 ns clk_core, 1.003 ns crossing, 1.048 ns clk_scan | runs/partition-route-14.rst, runs/own-checks-6.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | 2.955 ns clk_core after the tree (flow) | flat 5.194 ns clk_core, 5.288 ns clk_smp | same |
+| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | flat 0.786 ns clk_core inside each partition (0.431 ns at the tree stage) | flat 0.909 ns clk_core, 1.003 ns crossing, 1.048 ns clk_scan | runs/own-checks-6.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | flat 2.580 ns clk_core, 2.770 ns clk_smp | flat 5.194 ns clk_core, 5.288 ns clk_smp | runs/own-checks-6.rst |
 | Starting utilization | 52% | 52.2% | | runs/fit-range-1.rst |
 | Notch | about 40% of the width, half the height | | 40.0% and 49.4% | doc/physical.rst |
-| Plain channels | under 30 um | | 29.76 and 26.46 um (own-checks-4, same channels) | runs/own-checks-4.rst |
+| Plain channels | under 30 um | | 29.76 and 26.46 um | runs/own-checks-7.rst |
 | Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, pass | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Static IR drop with the real feed | 1.5% a level (3% in all) | 0.081% | 0.515% | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Power on the workload | | 27.39 mW | 133.6 mW | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Fits of isolated pulses with tau clamped | none | 0 of 10,240 in the model, 192 checked in the bench | | runs/fit-range-1.rst |
 | Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,585 um2 as signoff measures it) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
+
+## Hand-off views
+
+`make handoff` builds the views from the last database of each level into
+`build/handoff/`, and `make handoff-compare` holds the timing model to flat
+timing. None of them is committed. `doc/integration.rst` describes each
+view and gives what chip integration needs: outline and notch, pins, supply
+feed points, clocks, resets, scan chains, the timing model and the hold
+figures of each level.
+
+| View | Files |
+|---|---|
+| Block layout, filled, with the four partitions | `tfp_top.gds` |
+| Block abstract, the notch left free | `tfp_top.lef`, with the pin tables `tfp_top_pins.rst` |
+| Timing model, functional and shift mode, slow, typical and fast | `tfp_top_func_slow.lib` to `tfp_top_shift_fast.lib` |
+| Netlists | `tfp_top.v` (the partition as a module), `tfp_partition.v` |
+| Parasitics of each level at each corner | `tfp_top_slow.spef` to `tfp_partition_fast.spef` |
+| Constraints of both modes | `tfp_top.func.sdc`, `tfp_top.shift.sdc`, `tfp_partition.func.sdc`, `tfp_partition.shift.sdc` |
 
 ## What is closed and what is open
 
@@ -83,11 +99,17 @@ Closed:
   port, the FIFO SRAM pair at the top region's north edge, the clock tree
   rebuilt around a root buffer and a hub repeater for each clock, and the
   patch stage on the routed database (`doc/physical.rst`).
-- The partition: SIGNOFF PASS (run partition-signoff-12).
-- The top: SIGNOFF PASS (run top-signoff-11), with the patch stage on its
-  routed database (`flow/patch.tcl`).
+- The partition: SIGNOFF PASS in its whole runs and its release run (runs
+  partition-signoff-12 and -13). A `make` from a fresh clone with an empty
+  build folder gives its databases byte for byte (run rebuild-1).
+- The top: SIGNOFF PASS (run top-signoff-11), and with the release bars (run top-signoff-12), with the
+  patch stage on its routed database (`flow/patch.tcl`).
+- Own checks on the released layouts (runs own-checks-6 and -7): flat
+  timing in both modes at three corners, hold buffers (2.88% and 3.48%;
+  worst flat hold +0.006 ns), scan shift through every chain, four-state
+  reset, TopMetal2 spacing and channel width pass.
 - The hand-off views (`make handoff`) and the integration notes
-  (`doc/integration.rst`).
+  (`doc/integration.rst`), with each level's hold figures.
 - Mutant survivors: tests in the isolated, commit and resets runs catch the
   partition's mutants 29 and 102 and the top's 32, and SBY proofs (`make
   formal`, on abc pdr or smtbmc with z3) show the partition's 6, 90 and 96
@@ -103,20 +125,21 @@ Open (the sign-off items and own checks among them are rows of
 
 - The top's signed-off layout was not built by one `make` from synthesis:
   its stages to the final one ran on the views of run partition-route-14
-  (the same abstract), and the patch stage and GDS with the signed-off
-  partition (run top-final-8). A fresh `make signoff` has not been run.
+  (the same abstract, other timing views), and the patch stage and GDS with
+  the signed-off partition (run top-final-8). The fresh build of the whole
+  top on the signed-off partition (run rebuild-1) had not finished at the
+  release.
 - Flat clocks (run own-checks-6): `clk_core` skew 0.909 ns and crossing
   skew 1.003 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.288 ns
   (`clk_smp`) against 5.1, `clk_scan` 1.048 ns in shift (4.324 ns before).
-  The top's trunk spends 0.65 ns matching `clk_core` to the divider, and
-  the partitions' registers spread from 2.4 to 2.97 ns inside them.
-- Own checks on the signed-off layouts (runs own-checks-6 and -7): flat
-  timing, hold buffers (2.88% and 3.48%, the patch stage's 206 `shift_hold`
-  cells now counted; worst flat hold +0.006 ns), scan shift through every
-  chain, four-state reset, TopMetal2 spacing and channel width pass.
+  The top's trunk spends 0.65 ns matching `clk_core` to the divider. Inside
+  each partition the registers spread by 0.79 ns: a gated branch of the
+  configuration port arrives about 0.25 ns early, and one level-6 net of the
+  tree runs 1,500 um to four leaf buffers whose registers arrive about
+  0.3 ns late.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
-  stage 155 more after routing: the test clocks
+  stage 206 more after routing (run top-final-8): the test clocks
   of the APB and readout domains come level with the configuration image
   registers at the slow corner but 0.1 to 0.2 ns early at the fast corner.
 - The timing model against flat timing (run own-checks-7): on the ADC
