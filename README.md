@@ -18,8 +18,7 @@ the release bars; two of the project's own checks do not pass.** The
 partition (layout of run partition-route-17) reads SIGNOFF PASS in its
 whole runs partition-signoff-12 and -13 and in its release run (-13). The
 top (layout of run top-final-8, holding that partition) reads SIGNOFF PASS
-in its whole run top-signoff-11 and SIGNOFF PASS in its release
-run top-signoff-12. Flat clock skew and insertion delay are over their
+in its whole run top-signoff-11 and in its release run top-signoff-12. Flat clock skew and insertion delay are over their
 limits (run own-checks-6), and the block's timing model is optimistic on
 the ADC inputs of P2 and P3 against flat timing (run own-checks-7). The
 top's stages before its patch stage were built on the views of an earlier
