@@ -101,7 +101,9 @@ figure.
   the partition's tree runs 1,500 um to four leaf buffers, whose registers
   arrive about 0.3 ns late. The top's trunk spends 0.65 ns matching
   ``clk_core`` to the divider. Flat setup and hold pass on these layouts,
-  so the skew costs no timing check.
+  so the skew costs no timing check. A trial on the partition (run
+  partition-clock-1) brought its spread to 0.280 ns, but missed sign-off
+  setup on the configuration read path, so the flow does not take it up.
 * The timing model against flat timing (run own-checks-7). On the ADC inputs
   of P2 and P3 the model's setup is up to 0.498 ns optimistic at the slow
   corner, 0.355 ns at typical and 0.240 ns at fast. The top's repeater

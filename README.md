@@ -135,7 +135,10 @@ Open (the sign-off items and own checks among them are rows of
   each partition the registers spread by 0.79 ns: a gated branch of the
   configuration port arrives about 0.25 ns early, and one level-6 net of the
   tree runs 1,500 um to four leaf buffers whose registers arrive about
-  0.3 ns late.
+  0.3 ns late. A trial (run partition-clock-1, not taken up) routed the
+  partition's inner clock nets on Metal4 and Metal5 and balanced the early
+  branches in the ECO on the extraction: the spread fell to 0.280 ns, but
+  sign-off setup missed by 0.199 ns on the configuration read path.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 206 more after routing (run top-final-8): the test clocks
