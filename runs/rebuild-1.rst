@@ -28,9 +28,15 @@ partition's whole run and its release run (partition-signoff-13), ``make
 formal`` (all seven proofs pass) and ``make soak`` (the wrap run passes,
 3.3 s) ran in the same clone meanwhile.
 
-The top's stages up to routing ran from 16:15 to 16:51, and its final stage
-was in detailed routing at the release (iteration 6, 563 violations left
-at 18:36). Its layout differs from that of run top-final-8, whose stages
-before the patch stage ran on the views of run partition-route-14: the
-views' timing differs, so the repairs do. What this run reaches is
-recorded here when it ends.
+The top's stages up to routing ran from 16:15 to 16:51. In the final stage
+detailed routing took 29,086 violations after the first pass to none in
+1 h 53 min. The first antenna round then found 73 nets, and its reroute
+went from 5,255 violations to 1,053, 782, 148, 104 and 85 in five
+iterations of 0.75 to 6.7 minutes each. The sixth iteration had run for
+over an hour at 20:55, with 82 violations left and one worker routing
+alone for most of that time. Run top-final-7, from the same scripts on
+the views of run partition-route-14, had come to 23, 2, 1 and none at this
+point. The layout differs from that of run top-final-8, since the views'
+timing differs and the repairs with it, and we have not yet read where these
+violations lie. The run had not ended when this record was last written,
+and the top's whole sign-off on a fresh build is still to be run.
