@@ -129,4 +129,7 @@ one were built on the views of run partition-route-14, whose abstract
 equals the signed-off partition's while its timing views differ, and only
 the patch stage and the GDS ran with the signed-off partition. A fresh
 build of the whole top on the signed-off partition was started in run
-rebuild-1 and had not finished when this release was made.
+rebuild-1 and had not finished when this release was made. Its final
+stage routed clean once, but the reroute after the first antenna round
+still had 82 violations after five iterations and an hour in the sixth,
+where run top-final-7 had come to none.

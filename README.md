@@ -127,7 +127,8 @@ Open (the sign-off items and own checks among them are rows of
   (the same abstract, other timing views), and the patch stage and GDS with
   the signed-off partition (run top-final-8). The fresh build of the whole
   top on the signed-off partition (run rebuild-1) had not finished at the
-  release.
+  release: the reroute after its first antenna round still had 82
+  violations after five iterations and an hour in the sixth.
 - Flat clocks (run own-checks-6): `clk_core` skew 0.909 ns and crossing
   skew 1.003 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.288 ns
   (`clk_smp`) against 5.1, `clk_scan` 1.048 ns in shift (4.324 ns before).
