@@ -103,7 +103,11 @@ figure.
   ``clk_core`` to the divider. Flat setup and hold pass on these layouts,
   so the skew costs no timing check. A trial on the partition (run
   partition-clock-1) brought its spread to 0.280 ns, but missed sign-off
-  setup on the configuration read path, so the flow does not take it up.
+  setup on the configuration read path. Its second ECO (run
+  partition-clock-2) held 0.329 ns with that setup at -0.052 ns and shift
+  hold at -0.008 ns at the fast corner, so the flow does not take it up
+  yet. The next step is on the read path itself, whose two long wires take
+  1.7 ns.
 * The timing model against flat timing (run own-checks-7). On the ADC inputs
   of P2 and P3 the model's setup is up to 0.498 ns optimistic at the slow
   corner, 0.355 ns at typical and 0.240 ns at fast. The top's repeater

@@ -139,7 +139,9 @@ Open (the sign-off items and own checks among them are rows of
   0.3 ns late. A trial (run partition-clock-1, not taken up) routed the
   partition's inner clock nets on Metal4 and Metal5 and balanced the early
   branches in the ECO on the extraction: the spread fell to 0.280 ns, but
-  sign-off setup missed by 0.199 ns on the configuration read path.
+  sign-off setup missed by 0.199 ns on the configuration read path. Its
+  second ECO (run partition-clock-2) held the spread at 0.329 ns with setup
+  at -0.052 ns there and shift hold at -0.008 ns at the fast corner.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 206 more after routing (run top-final-8): the test clocks
