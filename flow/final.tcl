@@ -1,10 +1,21 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/antennas.tcl
-load_stage route
+# The stage saves its database after the first detailed route (final_routed.odb).
+# FINAL_RESUME=routed starts the antenna rounds from that database, for a stage whose
+# later part stopped; make never sets it.
+set resume [expr {[info exists ::env(FINAL_RESUME)] ? $::env(FINAL_RESUME) : ""}]
+if {$resume eq "routed"} {
+  load_stage final_routed
+} elseif {$resume ne ""} {
+  error "final: FINAL_RESUME=$resume is not a known starting point"
+} else {
+  load_stage route
+}
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 
+if {$resume eq ""} {
 # FILLER CELLS
 # Plain fill only, since the kit's decap cells break Metal1 spacing beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -20,16 +31,29 @@ if {![info exists droute_end_iter]} {
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route -output_drc $build/reports/final.route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+write_db $build/final_routed.odb
+}
 
 # ANTENNAS
 # Rounds of antenna repair on the routed wires, where a level's settings ask for them
 # (final_antenna_rounds). The partition leaves them to its ECO stage. At the top, 57
 # nets broke the ratio after detailed routing (run top-signoff-5), with diodes placed
 # at global route only.
+# Each round's reroute stops after the ordinary iterations, and the nets that its
+# report names are routed again from their guides (mend passes, flow/antennas.tcl).
+# In run rebuild-1 the first round's reroute, allowed the stage's 30 iterations,
+# reached 85 violations in six iterations and then spent over an hour on each further
+# one. The partition has no rounds here, so it is not changed.
 if {![info exists final_antenna_rounds]} {
   set final_antenna_rounds 0
 }
-repair_routed_antennas final 1 $final_antenna_rounds $droute_end_iter
+if {![info exists final_antenna_route_iter]} {
+  set final_antenna_route_iter 5
+}
+if {![info exists final_mend_passes]} {
+  set final_mend_passes 3
+}
+repair_routed_antennas final 1 $final_antenna_rounds $final_antenna_route_iter $final_mend_passes
 check_antennas -report_file $build/reports/final.antennas.txt
 global_connect
 

@@ -197,7 +197,8 @@ puts "patch: [dict size $nets] nets to route again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 detailed_route -output_drc $build/reports/patch.route_drc.rpt -droute_end_iter 20 -verbose 1
-repair_routed_antennas patch 1 3 20
+# Capped reroutes with mend passes, as in the final stage (flow/final.tcl).
+repair_routed_antennas patch 1 3 5 3
 check_antennas -report_file $build/reports/patch.antennas.txt
 global_connect
 
