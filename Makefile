@@ -45,6 +45,10 @@ VIEW_FILES_tfp_top := $(BLOCK_VIEWS)/tfp_partition.lef \
 # Each stage reads the database of the one before it.
 # The partition ends with the ECO stage on its routed database; at the top that
 # stage is still a trial (make eco-trial-top).
+# The top's final stage runs in two sessions, detailed routing and then the antenna
+# rounds on its saved database (flow/final.tcl).
+SPLIT_FINAL := tfp_top
+split_final = $(and $(filter final,$(2)),$(filter $(1),$(SPLIT_FINAL)))
 STAGES_tfp_partition := floorplan pdn place repair cts shift route final eco
 STAGES_tfp_top := floorplan pdn place repair cts shift route final patch
 LAST_tfp_partition := eco
@@ -100,7 +104,10 @@ $(BUILD)/$(1)/$(2).key: $(BUILD)/$(1)/$(previous_$(2)).key $(VIEW_FILES_$(1)) FO
 	  $(wildcard $(FLOW_DIR)/$(1)/*.tcl) $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key | $(BUILD)/$(1)/$(previous_$(2)).$(if $(filter floorplan,$(2)),v,odb)
-	DESIGN=$(1) BUILD=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	$(if $(call split_final,$(1),$(2)),DESIGN=$(1) BUILD=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+	  SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) PREVIOUS=$(previous_$(2)) FINAL_PART=route \
+	  $(OPENROAD) -no_splash -exit -log $(BUILD)/$(1)/$(2)_route.log $(firstword $(SCRIPTS_$(2))) > $(BUILD)/$(1)/$(2)_route.out 2>&1)
+	$(if $(call split_final,$(1),$(2)),FINAL_PART=antennas) DESIGN=$(1) BUILD=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) \
 	  SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) PREVIOUS=$(previous_$(2)) \
 	  $(OPENROAD) -no_splash -exit -log $(BUILD)/$(1)/$(2).log $(firstword $(SCRIPTS_$(2))) > $(BUILD)/$(1)/$(2).out 2>&1
 endef

@@ -30,8 +30,12 @@ proc repair_routed_antennas {stage tag rounds iterations {mend_passes 0}} {
 }
 
 # The violations counted in a routing report of detailed_route (-output_drc), and the
-# signal nets that it names. Lines of other forms are printed, not read.
+# signal nets that it names. Fails on a report that is missing; lines of other forms
+# are printed, not read.
 proc routed_violation_nets {report} {
+  if {![file exists $report]} {
+    error "antennas: no routing report $report"
+  }
   set block [ord::get_db_block]
   set in [open $report]
   set nets [dict create]
@@ -61,28 +65,32 @@ proc routed_violation_nets {report} {
   return [list $violations $nets]
 }
 
-# Where a capped reroute leaves violations, the wires of every signal net that the
-# report names are taken out and those nets are routed again from their guides, up
-# to the given number of passes. In run rebuild-1 the reroute after the top's first
-# antenna round went from 104 to 85 violations in ordinary iterations, and then
-# spent over an hour an iteration on 80-odd shorts with one worker. Returns the
-# violations left; the last report is the one that the routing wrote last.
+# Where a capped reroute leaves violations, detailed routing runs again, up to the
+# given number of passes. Each call starts again from its first iteration, whose work
+# stays near the violations. In run rebuild-2 the top's first antenna round's capped
+# reroute left 39 shorts, its last iteration one, and further calls with every wire
+# kept left that one, on Metal2 at P1's north-east corner. So a pass that follows one
+# without progress first takes the wires off the nets that the report names, where
+# they are few (at most 10). Taking the wires off all 61 named nets at once, the same
+# round went from 85 violations to 160. Returns the violations left.
 proc mend_routed_violations {report iterations passes} {
   lassign [routed_violation_nets $report] violations nets
   set pass 0
+  set before -1
   while {$violations > 0 && $pass < $passes} {
     incr pass
-    if {[dict size $nets] == 0} {
-      puts "mend: $violations violations name no signal net; nothing to route again"
-      break
-    }
-    puts "mend pass $pass: $violations violations, [dict size $nets] signal nets routed again"
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$violations >= $before && $before >= 0 && [dict size $nets] <= 10} {
+      dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
+      puts "mend pass $pass: $violations violations, wires taken off [dict size $nets] nets: [dict keys $nets]"
+    } else {
+      puts "mend pass $pass: $violations violations, wires kept"
     }
+    set before $violations
     set report [file rootname $report]_m$pass.rpt
     detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
     lassign [routed_violation_nets $report] violations nets

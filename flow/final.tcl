@@ -1,21 +1,26 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/antennas.tcl
-# The stage saves its database after the first detailed route (final_routed.odb).
-# FINAL_RESUME=routed starts the antenna rounds from that database, for a stage whose
-# later part stopped; make never sets it.
-set resume [expr {[info exists ::env(FINAL_RESUME)] ? $::env(FINAL_RESUME) : ""}]
-if {$resume eq "routed"} {
+# The stage may run in two sessions (FINAL_PART, set by make for the levels in
+# SPLIT_FINAL): "route" places the fill, routes in detail and saves final_routed.odb;
+# "antennas" reads that database and goes on with the antenna rounds. Without
+# FINAL_PART one session does both. From the saved database, in a session of its own,
+# the top's first antenna round went from 1,565 violations to 39 in five iterations
+# and to none in two more; run on in the session that had routed, the same round went
+# from 5,255 to 85 and then took over an hour an iteration (runs rebuild-1 and
+# rebuild-2).
+set part [expr {[info exists ::env(FINAL_PART)] ? $::env(FINAL_PART) : ""}]
+if {$part eq "antennas"} {
   load_stage final_routed
-} elseif {$resume ne ""} {
-  error "final: FINAL_RESUME=$resume is not a known starting point"
-} else {
+} elseif {$part in {"" route}} {
   load_stage route
+} else {
+  error "final: FINAL_PART=$part is not a known part"
 }
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 
-if {$resume eq ""} {
+if {$part ne "antennas"} {
 # FILLER CELLS
 # Plain fill only, since the kit's decap cells break Metal1 spacing beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -32,6 +37,9 @@ if {![info exists droute_end_iter]} {
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route -output_drc $build/reports/final.route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 write_db $build/final_routed.odb
+if {$part eq "route"} {
+  exit
+}
 }
 
 # ANTENNAS
@@ -39,11 +47,12 @@ write_db $build/final_routed.odb
 # (final_antenna_rounds). The partition leaves them to its ECO stage. At the top, 57
 # nets broke the ratio after detailed routing (run top-signoff-5), with diodes placed
 # at global route only.
-# Each round's reroute stops after the ordinary iterations, and the nets that its
-# report names are routed again from their guides (mend passes, flow/antennas.tcl).
-# In run rebuild-1 the first round's reroute, allowed the stage's 30 iterations,
-# reached 85 violations in six iterations and then spent over an hour on each further
-# one. The partition has no rounds here, so it is not changed.
+# Each round's reroute stops after five iterations, and detailed routing then runs
+# again with every wire kept while violations are left, up to three more times (mend
+# passes, flow/antennas.tcl). In run rebuild-1 the first round's reroute, allowed the
+# stage's 30 iterations, reached 85 violations in six iterations and then spent over
+# an hour on each further one. The partition has no rounds here, so it is not
+# changed.
 if {![info exists final_antenna_rounds]} {
   set final_antenna_rounds 0
 }
