@@ -69,6 +69,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   repair_routed_antennas eco $round $eco_antenna_rounds $eco_route_iterations
 }
+
+# ROUTING VIOLATIONS LEFT
+# The final stage leaves what its detailed routing could not mend to the rounds'
+# routing. On trial partition-clock-3 one net's two shorts against an SRAM's VDD pin
+# on Metal4 lasted through every round and reached sign-off's LVS. Where the last
+# routing report lists violations, detailed routing runs again, and a pass without
+# progress first takes the wires off the few nets named (flow/antennas.tcl). A clean
+# last round leaves this step nothing to do.
+puts "eco: routing violations left: [mend_routed_violations $build/reports/eco.route_drc.rpt $eco_route_iterations 3]"
 check_antennas -report_file $build/reports/eco.antennas.txt
 global_connect
 file delete $build/eco_round.odb
