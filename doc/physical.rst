@@ -368,6 +368,24 @@ keeps cells out of a square 40 um beyond P1's north-east corner and its
 halos (``corner_keepout``), so that the turning nets meet no pins there, and
 its final stage allows 30 iterations.
 
+The antenna rounds after that routing meet the same corner. Each round puts
+diodes beside the gates of the nets over the ratio, and detailed routing
+reroutes those nets, many of which cross the corner. In the session that
+had routed the block, the first round's reroute came to 85 violations in six
+iterations, all within 200 um of P1's north-east corner, and then took over
+an hour an iteration (run rebuild-1). From the database saved after routing,
+in a session of its own, the same round came to one violation in six
+iterations (run rebuild-2), a Metal2 short at the corner between two nets
+that turn there, which further passes did not remove. The top's final stage therefore runs in two
+sessions (``SPLIT_FINAL`` in the Makefile): detailed routing, which saves
+``final_routed.odb``, and the antenna rounds. Each round's reroute stops
+after five iterations, and detailed routing then runs again while
+violations are left, up to three times. A pass that follows one without
+progress first takes the wires off the nets that the routing report names,
+where they are at most ten; taking them off all 61 named nets at once gave
+160 violations for 85 (run rebuild-2). The partition's ECO stage ends with
+the same passes where its last round leaves violations.
+
 IR drop
 -------
 
@@ -653,9 +671,10 @@ views leaves the top as it is.
      - ``route.tcl``, ``channels.tcl``
      - ``route.odb``
    * - Fill, detailed routing (up to 10 iterations, 30 at the top),
-       antenna repair on the routed wires (two rounds at the top), netlist
+       antenna repair on the routed wires (two rounds at the top, in a
+       session of their own), netlist
      - ``final.tcl``, ``antennas.tcl``
-     - ``final.odb``, ``final.def``, ``final.v``
+     - ``final_routed.odb``, ``final.odb``, ``final.def``, ``final.v``
    * - ECO on sign-off's extraction (the partition only), in three rounds:
        clock nets over the fanout limit split, buffers at slow macro inputs
        and clock pins, slew, capacitance, setup (by sizing) and hold repair,

@@ -137,3 +137,10 @@ rebuild-1 and had not finished when this release was made. Its final
 stage routed clean once, but the reroute after the first antenna round
 still had 82 violations after five iterations and an hour in the sixth,
 where run top-final-7 had come to none.
+
+After the release, a ``make`` of the partition from an empty build folder
+at commit 1155f93 again gave the signed-off databases byte for byte, and
+the top's final stage was split so that its antenna rounds run in a session
+of their own (commit 0fdd726). On the signed-off partition that stage now
+ends, but with one Metal2 short at P1's north-east corner, so a fresh build
+of the top does not yet reproduce a signed-off layout (run rebuild-2).

@@ -122,3 +122,6 @@ top-signoff-12,tfp_top,signoff,370aaf8,0.408,,0.045,,0,726720,,,release run (--r
 rebuild-1,both,final,ceda249,,,,,,,,,fresh clones: the partition rebuilt from an empty build equals partition-route-17 byte for byte (GDS apart from dates); the top on the signed-off partition in detailed routing at the release
 partition-clock-1,tfp_partition,eco,e8aee0e,-0.199131,,0.034968,0,0,564754,37547,66.6,inner clock nets on Metal4-Metal5 with Metal4 RC and ECO balance on the extraction: clk_core spread 0.280 ns slow (0.795 before); sign-off setup misses on cfg_addr[0] to cfg_rdata[4] and 11 nets lack parasitics; second ECO at 47f58fc stopped with DRT-0352
 partition-clock-2,tfp_partition,eco,ff58efa,-0.051884,-0.052,-0.007758,0,0,566156,37672,66.7,late-capture step in every round at 0.30 ns and a guard for DRT-0352 after antenna repair: sign-off setup -0.052 on cfg_addr[0] to cfg_rdata[4] (-0.199 before); shift hold -0.008 at fast on cfg_wdata[9]; clk_core spread 0.329 ns slow; parasitics pass; guard not exercised
+rebuild-2,both,final,1155f93,,,,,,,,,fresh clone and empty build: the partition equals partition-route-17 byte for byte again; the top's first antenna round with wires taken off 61 nets went from 85 to 160 violations at P1's north-east corner
+rebuild-2,tfp_top,final,0fdd726,,,,,,,,,antenna rounds in a session of their own from final_routed.odb: first round 1565 to 1 violation in six iterations; one Metal2 short at P1's north-east corner (net9779 and net12078) left through every mend pass
+partition-clock-3,tfp_partition,eco,b98085e,0.1772,,0.0407,0,12,,,,balance window 0.40 ns and hold behind the input buffers: sign-off setup +0.177 ns and hold +0.041 ns; clk_core spread 0.387 ns slow; GRT-0183 with jumpers at global route (diodes only passed); first ECO left net6197 shorted to an SRAM VDD pin (LVS fails)

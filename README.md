@@ -125,10 +125,15 @@ Open (the sign-off items and own checks among them are rows of
 - The top's signed-off layout was not built by one `make` from synthesis:
   its stages to the final one ran on the views of run partition-route-14
   (the same abstract, other timing views), and the patch stage and GDS with
-  the signed-off partition (run top-final-8). The fresh build of the whole
-  top on the signed-off partition (run rebuild-1) had not finished at the
-  release: the reroute after its first antenna round still had 82
-  violations after five iterations and an hour in the sixth.
+  the signed-off partition (run top-final-8). A fresh build of the top on
+  the signed-off partition routes clean, but its antenna rounds leave one
+  Metal2 short at P1's north-east corner, where the spine, the channel
+  along the partitions' tops and the top region meet (run rebuild-2). The
+  final stage now runs its antenna rounds in a session of their own, which
+  took the first round from a stall at 85 violations to one; the short
+  stays, so the top's fresh build does not yet sign off. The partition's
+  fresh build equals the signed-off one byte for byte (runs rebuild-1 and
+  rebuild-2).
 - Flat clocks (run own-checks-6): `clk_core` skew 0.909 ns and crossing
   skew 1.003 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.288 ns
   (`clk_smp`) against 5.1, `clk_scan` 1.048 ns in shift (4.324 ns before).
@@ -141,7 +146,13 @@ Open (the sign-off items and own checks among them are rows of
   branches in the ECO on the extraction: the spread fell to 0.280 ns, but
   sign-off setup missed by 0.199 ns on the configuration read path. Its
   second ECO (run partition-clock-2) held the spread at 0.329 ns with setup
-  at -0.052 ns there and shift hold at -0.008 ns at the fast corner.
+  at -0.052 ns there and shift hold at -0.008 ns at the fast corner. Trial
+  partition-clock-3 (a 0.40 ns balance window, hold repair behind the input
+  buffers, on a branch of its own) reached a spread of 0.387 ns with
+  sign-off setup at +0.177 ns and hold at +0.046 ns, its latest `clk_core`
+  and `clk_smp` registers 0.21 and 0.48 ns earlier, but its first ECO left
+  one net shorted to an SRAM's VDD pin (LVS). The top has not yet been built
+  on it.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 206 more after routing (run top-final-8): the test clocks
@@ -151,7 +162,9 @@ Open (the sign-off items and own checks among them are rows of
   inputs of P2 and P3 the model's setup is up to 0.50 ns optimistic at the
   slow corner. The top's repeater drives 0.68 pF of wire into a hold delay
   cell that the partition put ahead of its input buffer, and the
-  partition's view does not tie that cell's delay to its input slew.
+  partition's view does not tie that cell's delay to its input slew. In
+  trial partition-clock-3 no input port drives a delay cell (55 before);
+  the model has not been compared on a top built with it.
 - Partition mutant 108 (the loader's pending flag cleared after one cycle)
   survives the sign-off runs. It adds a core cycle to a loader access with
   an odd wait for the engine, inside the interface's 22 cycles. The proof
@@ -186,7 +199,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make cases` | Writes `tests/cases` again from the model. |
 | `make place-partition`, `make place-top` | The flow through placement and repair, with the partition's views for the top. |
 | `make cts-partition`, `make cts-top` | The clock tree with setup and hold repair. |
-| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing and final.odb; at the partition the ECO stage (eco.odb, eco.v), at the top the patch stage (patch.odb, patch.v); final.gds. |
+| `make final-partition`, `make final-top` | Global routing with repair, fill, detailed routing and final.odb (the top in two sessions, the antenna rounds on final_routed.odb); at the partition the ECO stage (eco.odb, eco.v), at the top the patch stage (patch.odb, patch.v); final.gds. |
 | `make eco-trial-top` | The ECO script on the top's routed database, writing eco.odb beside final.odb (a trial, not a stage of the top). |
 | `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its ECO database (eco.odb). |
 | `make scan-shift` | Shifts through every chain of the final netlists (`make scan-shift-bad-input` shows it failing). |
