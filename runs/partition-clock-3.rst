@@ -116,5 +116,13 @@ Mend
 
 The ECO now ends with the final stage's mend passes where its last round
 leaves routing violations (commit 1159458). The branch took that commit in
-(commit 13e38ca), and the ECO ran again on the same ``final.odb``. Results
-below.
+(commit 13e38ca), and the ECO ran again on the same ``final.odb``
+(02:00 to 03:33). Its four rounds changed the same cells as before (1,019,
+176, 40 and 18) and left the same 12 violations. Pass 1, with every wire
+kept, left 14; passes 2 and 3 took the wires off ``net6197`` and left 14,
+all of them shorts of ``net6197`` against the SRAM's VDD on Metal4. The
+net runs from ``place6197`` (568, 724) past the SRAM's pins, and its
+reroute from its guides meets the same pin each time, so the mend does not
+reach the cause, which lies in where global routing puts the net. Sign-off
+was not run on this result, since its routing report already lists the
+short.

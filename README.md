@@ -150,9 +150,9 @@ Open (the sign-off items and own checks among them are rows of
   partition-clock-3 (a 0.40 ns balance window, hold repair behind the input
   buffers, on a branch of its own) reached a spread of 0.387 ns with
   sign-off setup at +0.177 ns and hold at +0.046 ns, its latest `clk_core`
-  and `clk_smp` registers 0.21 and 0.48 ns earlier, but its first ECO left
-  one net shorted to an SRAM's VDD pin (LVS). The top has not yet been built
-  on it.
+  and `clk_smp` registers 0.21 and 0.48 ns earlier, but its ECO leaves
+  one net shorted to an SRAM's VDD pin (LVS), which the new mend passes do
+  not remove. The top has not yet been built on it.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 206 more after routing (run top-final-8): the test clocks
