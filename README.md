@@ -149,7 +149,7 @@ Open (the sign-off items and own checks among them are rows of
   at -0.052 ns there and shift hold at -0.008 ns at the fast corner. Trial
   partition-clock-3 (a 0.40 ns balance window, hold repair behind the input
   buffers, on a branch of its own) reached a spread of 0.387 ns with
-  sign-off setup at +0.177 ns and hold at +0.046 ns, its latest `clk_core`
+  sign-off setup at +0.177 ns and hold at +0.041 ns, its latest `clk_core`
   and `clk_smp` registers 0.21 and 0.48 ns earlier, but its ECO leaves
   one net shorted to an SRAM's VDD pin (LVS), which the new mend passes do
   not remove. The top has not yet been built on it.
