@@ -138,13 +138,31 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   foreach line $lines {
     if {$line eq ""} continue
     lassign $line name slack
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "patch: no pin $name"
-    }
     set need [expr {$::env(PATCH_HOLD_MARGIN) - $slack}]
     foreach {limit master} $delays {
       if {$need <= $limit} break
+    }
+    if {[string first / $name] < 0} {
+      # An output port (ro_data[29] at +0.009 ns in run rebuild-2): the delay cell
+      # goes after the port's driver, beside it, and takes over the port's net.
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "patch: no port $name"
+      }
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "patch: port $name has no driver"
+      }
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins [sta_pin_name $driver]]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name shift_hold -net_name shift_hold
+      incr added
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "patch: no pin $name"
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
