@@ -37,7 +37,7 @@ estimate_parasitics -placement
 # their hold repair too. Both trees are the same in shift, and hold does not depend
 # on the period.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+repair_hold_behind_ports -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

@@ -45,6 +45,23 @@ set eco_antenna_rounds 1
 # buffer (ns at the slow corner), against sign-off's 0.5 ns at the port registers.
 set early_lockup_limit 0.3
 
+# Registers more than this ahead of their clock's latest on the extraction get a clock
+# buffer in front (delay_early_branches), in every round but the last. The window keeps
+# some room under the 0.35 ns that the partition may spread, since the later rounds
+# reroute the new buffers' nets.
+# At 0.30 ns the balance raised the mean that the port budgets count from, and the
+# configuration read path, whose two wires cross the SRAM stack twice, missed setup by
+# 0.052 ns (run partition-clock-2). At 0.40 ns the partition leaves 0.2 ns of the
+# block's 0.6 ns to the top's registers and the pins' spread.
+set eco_clock_window 0.40               ;# ns at the slow corner
+set eco_clock_buffers {sg13g2_buf_2 sg13g2_buf_4}   ;# for one pin, for several
+
+# A capture register whose setup slack stays under this after sizing gets a clock buffer
+# (delay_failing_captures). Wider than the sizing margin, because the configuration read
+# path moved by up to 0.3 ns from round to round as its nets were rerouted (run
+# partition-clock-1).
+set eco_capture_margin 0.30             ;# ns at the slow corner
+
 # ROUNDS
 # Each round extracts the database as sign-off does, repairs on that extraction, and
 # routes the nets that lost their wires. The first round's new nets have no wires
@@ -64,10 +81,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_on_routes [expr {$round == 1}] [expr {$round == $eco_rounds}]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
-  set_routing_layers -signal $signal_layers -clock $signal_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $build/reports/eco.route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 
-  repair_routed_antennas eco $round $eco_antenna_rounds $eco_route_iterations
+  # The last round of run partition-clock-1's second ECO ended its incremental global
+  # routing with congestion (GRT-0115), and its first detailed routing finished clean on
+  # those guides. The antenna repair then saved every net's guides again, and detailed
+  # routing refused them (DRT-0352), so the stage wrote no database. On that error the
+  # marks are cleared and the antenna round's detailed routing runs again.
+  if {[catch {repair_routed_antennas eco $round $eco_antenna_rounds $eco_route_iterations} message]} {
+    if {![string match *DRT-0352* $message]} {
+      error $message $::errorInfo
+    }
+    puts "eco: round $round: congested guides cleared after the antenna repair: [clear_guide_congestion]"
+    detailed_route -output_drc $build/reports/eco.route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  }
 }
 check_antennas -report_file $build/reports/eco.antennas.txt
 global_connect

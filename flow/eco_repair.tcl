@@ -265,17 +265,223 @@ proc buffer_slow_drivers {slew_limit master} {
   return $count
 }
 
+# EARLY BRANCHES
+# The tree stage balances the branches on placement estimates, and on the extraction a
+# gated branch can still come 0.4 ns ahead of the registers' bulk: the configuration
+# port's active clock gate drove its 414 um of Metal5 faster than estimated, and its
+# 137 registers arrived at 2.04 to 2.16 ns for a mean of 2.51 (run partition-clock-1).
+# Every register more than the window ahead of its clock's latest register is delayed
+# by one buffer per pass. The buffer goes in front of the highest pin of the tree whose
+# registers all stay within the latest arrival after one more stage, so that a whole
+# gated branch gets one buffer before its gate and a leaf net one in front of its
+# early registers. A buffer for one pin is the smaller master, one for several the
+# larger, to keep the registers' clock slew. Returns the number of buffers.
+proc delay_early_branches {clock window masters passes} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  # One stage at the slow corner, with margin, against an overshoot past the latest
+  set stage 0.15
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set arrival [clock_pin_arrival $pin $clock]
+      if {$arrival ne ""} {
+        dict set arrivals $iterm $arrival
+      }
+    }
+    set latest [lmax [dict values $arrivals]]
+    set bound [expr {$latest - $window}]
+
+    # Earliest and latest register below each pin of the tree. The SRAMs' clock pins
+    # keep their place ahead of the registers, so no pin above one is delayed.
+    set low [dict create]
+    set high [dict create]
+    set parent [dict create]
+    set sinks $arrivals
+    foreach pin [sram_clock_pins $clock] {
+      dict set sinks [sta::sta_to_db_pin $pin] 1e3
+    }
+    dict for {iterm arrival} $sinks {
+      set pin $iterm
+      while {1} {
+        if {![dict exists $low $pin] || $arrival < [dict get $low $pin]} {
+          dict set low $pin $arrival
+        }
+        if {![dict exists $high $pin] || $arrival > [dict get $high $pin]} {
+          dict set high $pin $arrival
+        }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [[$driver getInst] getMaster]
+        set input ""
+        foreach candidate [[$driver getInst] getITerms] {
+          if {![$candidate isInputSignal] || [$candidate getNet] eq "NULL"} continue
+          set name [[$candidate getMTerm] getName]
+          if {$name eq "CLK" || ($name eq "A" && [string match sg13g2_buf_* [$cell getName]])} {
+            set input $candidate
+          }
+        }
+        if {$input eq ""} break
+        dict set parent $pin $input
+        set pin $input
+      }
+    }
+
+    # The highest pin above each early register that can take one more stage
+    set chosen [dict create]
+    dict for {iterm arrival} $arrivals {
+      if {$arrival >= $bound} continue
+      set pin $iterm
+      set best ""
+      while {[dict get $high $pin] + $stage <= $latest && [dict get $low $pin] < $bound} {
+        set best $pin
+        if {![dict exists $parent $pin]} break
+        set pin [dict get $parent $pin]
+      }
+      if {$best ne ""} {
+        dict set chosen $best 1
+      }
+    }
+
+    # One buffer per net, at the centre of its chosen pins
+    set groups [dict create]
+    foreach pin [dict keys $chosen] {
+      dict lappend groups [[$pin getNet] getName] $pin
+    }
+    dict for {name pins} $groups {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / $units / [llength $pins]}]
+        set y [expr {$y + double($pin_y) / $units / [llength $pins]}]
+      }
+      set master [lindex $masters [expr {[llength $pins] > 1}]]
+      insert_buffer -buffer_cell $master -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] \
+        -location [list $x $y] -buffer_name clock_delay -net_name clock_delay_net
+      incr added
+    }
+    puts "eco: $clock pass $pass: latest [format %.3f $latest] ns, [dict size $chosen] pins in [dict size $groups] groups delayed"
+    if {[dict size $groups] == 0} break
+  }
+  return $added
+}
+
+# LATE CAPTURE
+# With the registers' spread cut to the window, the configuration read path lost the
+# 0.1 ns by which its capture registers had come after the mean, and missed setup by
+# 0.199 ns at sign-off on cfg_addr[0] to cfg_rdata[4] (run partition-clock-1). A
+# register that still misses the margin after sizing gets one clock buffer in front,
+# where its arrival stays within the latest after one more stage, and its own paths
+# keep the stage as setup slack and as hold slack. Returns the number of buffers.
+proc delay_failing_captures {clock margin masters} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set stage 0.15
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [clock_pin_arrival $pin $clock]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  # The path ends are read before any other query, which would leave them stale.
+  set endpoints [lmap end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    get_property $end endpoint
+  }]
+  set groups [dict create]
+  foreach endpoint $endpoints {
+    set inst [$endpoint instance]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] isBlock]} continue
+    set clock_pin [lindex [get_pins -quiet -of_objects $inst -filter "is_clock == 1"] 0]
+    if {$clock_pin eq ""} continue
+    set arrival [clock_pin_arrival $clock_pin $clock]
+    if {$arrival eq "" || $arrival + $stage > $latest} continue
+    set room 1
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $stage + $margin} {
+        set room 0
+      }
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $stage} {
+        set room 0
+      }
+    }
+    if {!$room} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    dict set groups [[$iterm getNet] getName] $iterm 1
+  }
+  dict for {name members} $groups {
+    set pins [dict keys $members]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set x [expr {$x + double($pin_x) / $units / [llength $pins]}]
+      set y [expr {$y + double($pin_y) / $units / [llength $pins]}]
+    }
+    set master [lindex $masters [expr {[llength $pins] > 1}]]
+    insert_buffer -buffer_cell $master -load_pins [lmap pin $pins {sta::find_pin [$pin getName]}] \
+      -location [list $x $y] -buffer_name capture_delay -net_name capture_delay_net
+    puts "eco: $master in front of [llength $pins] capture registers on $name"
+  }
+  return [dict size $groups]
+}
+
+# CONGESTED GUIDES
+# The guides that global routing marked congested, which detailed routing refuses.
+proc congested_guides {} {
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend guides $guide
+      }
+    }
+  }
+  return $guides
+}
+
+# Each congested guide is written again without the mark, with its layers, box and
+# flags. Returns the number of guides.
+proc clear_guide_congestion {} {
+  set guides [congested_guides]
+  foreach guide $guides {
+    set net [$guide getNet]
+    set layer [$guide getLayer]
+    set via_layer [$guide getViaLayer]
+    set box [$guide getBox]
+    set jumper [$guide isJumper]
+    set term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $term
+  }
+  return [llength $guides]
+}
+
 # Slew, capacitance, setup and hold repair, legalization, and the wires taken off
 # every net of a cell that is new, moved or changed. The first round also splits clock
 # nets over the fanout limit and buffers slow pins; the last round repairs no slew or
 # capacitance. Returns the number of nets to route again.
 proc repair_on_routes {first last} {
-  global build hold_margin flow_dir signal_layers layer_adjustments electrical_margin
+  global build hold_margin flow_dir signal_layers clock_layers layer_adjustments electrical_margin
   set block [ord::get_db_block]
   remove_fillers
   # Incremental global routing gives the new and moved cells' nets their guides, with
   # the route stage's layers and reserves.
-  set_routing_layers -signal $signal_layers -clock $signal_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -284,6 +490,19 @@ proc repair_on_routes {first last} {
   set before [cell_places]
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco.electrical_before.txt
   report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/eco.hold_before.txt
+  # Every round but the last, whose new buffers no later round would time. From the
+  # second round on, the earlier rounds' buffers are timed with their wires, and a
+  # slow clock pin below them gets its driver sized up.
+  if {!$last && [info exists ::eco_clock_window]} {
+    foreach clock [tree_clocks] {
+      puts "eco: buffers at early branches of $clock: [delay_early_branches $clock $::eco_clock_window $::eco_clock_buffers 3]"
+    }
+    if {!$first} {
+      for {set step 0} {$step < 3} {incr step} {
+        if {[size_clock_drivers [clock_pins_over_slew 0.175]] == 0} break
+      }
+    }
+  }
   if {$first} {
     puts "eco: clock buffers added for the fanout limit: [split_clock_fanout 8]"
     puts "eco: buffers at macro inputs over their slew limit: [buffer_pins [macro_pins_over_slew] sg13g2_buf_4 macro_slew]"
@@ -311,6 +530,15 @@ proc repair_on_routes {first last} {
   # partition-signoff-8).
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_utilization 80 \
     -skip_buffering -skip_buffer_removal
+  # The last round delays capture registers too: the second ECO of run partition-clock-1
+  # began its last round at -0.251 ns on cfg_rdata[4] after a third round at the margin,
+  # and sizing alone left -0.072 ns. A buffer beside one register drives a short net,
+  # so the round's timing without its wire is close.
+  if {[info exists ::eco_clock_window]} {
+    foreach clock [tree_clocks] {
+      puts "eco: capture registers of $clock delayed: [delay_failing_captures $clock $::eco_capture_margin $::eco_clock_buffers]"
+    }
+  }
   if {$first} {
     puts "eco: buffers after slow drivers on failing paths: [buffer_slow_drivers 0.8 sg13g2_buf_8]"
   }
@@ -322,13 +550,14 @@ proc repair_on_routes {first last} {
     set_clock_latency -source -early [expr {-$::eco_shift_allowance}] [get_clocks clk_core]
     set_clock_latency -source -late $::eco_shift_allowance [get_clocks clk_core]
   }
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 5
+  repair_hold_behind_ports -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 5
   if {[info exists ::eco_shift_allowance]} {
     unset_clock_latency -source [get_clocks clk_core]
   }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion
+  puts "eco: guides marked congested after incremental global routing: [llength [congested_guides]]"
   set after [cell_places]
   set nets [dict create]
   set changed 0

@@ -29,7 +29,7 @@ check_placement -verbose
 if {![info exists droute_end_iter]} {
   set droute_end_iter 10
 }
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/reports/final.route_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 write_db $build/final_routed.odb
 }

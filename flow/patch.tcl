@@ -79,7 +79,7 @@ puts "patch: strip rails added: $joined"
 # in the partition's ECO.
 extract_as_signoff $build/final.odb patch
 remove_fillers
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -18,7 +18,7 @@ if {[llength [get_clocks -quiet clk_adc]] > 0} {
 }
 
 # GLOBAL ROUTE
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -58,7 +58,7 @@ if {!$overflow} {
   set buffering [expr {$route_setup_buffering ? {} : {-skip_buffering}}]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80 {*}$buffering
   puts "rebuffer strings: [llength [rebuffer_strings]] cells"
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+  repair_hold_behind_ports -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repaired.congestion.rpt

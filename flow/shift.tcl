@@ -13,7 +13,7 @@ report_stage shift_before
 # shift constraints give the test clock 0.25 ns between its two clock pins, against
 # which every input path loses the whole allowance (run shift-skew-1). The route stage
 # reads the functional constraints again and repairs setup.
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+repair_hold_behind_ports -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 

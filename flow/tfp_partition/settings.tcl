@@ -36,6 +36,11 @@ set cts_buffer_distance 100
 set balance_buffer sg13g2_buf_4
 set balance_step 0.1                    ;# ns, one balance buffer at the slow corner
 set balance_buffer_limit 12
+# Inner clock nets are estimated with Metal4's resistance and capacitance per um. With
+# the signal model the tree builder put no delay buffer before the active gate, whose
+# 414 um branch runs on Metal5, and its registers came 0.47 ns ahead of the mean on
+# the extraction (run partition-clock-1).
+set clock_wire_rc {0.000631 0.000166}   ;# kohm/um, pF/um
 # Leaves more than the window ahead of the latest register get a buffer (leaf trim).
 # Each register's trim moves the mean that the port budgets count from, so the window
 # is no narrower than the flat skew needs: at 0.35 ns the mean rose 0.16 ns and the
@@ -49,9 +54,16 @@ set hold_margin 0.04
 
 # ROUTING
 set signal_layers Metal2-Metal5
+# The tree's inner nets run on Metal4 and Metal5, as the clock wire estimate assumes.
+# The level-6 net across the west channel still kept 832 um on Metal3 (run
+# partition-clock-1).
+set clock_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.05
 set route_setup_buffering 1                 ;# setup repair at global route may buffer
 set route_threads 8
 set eco_setup_margin 0.15               ;# ns, setup repair in the ECO rounds on sign-off's extraction
-set eco_shift_allowance 0.125           ;# ns, clk_core source latency while the ECO repairs hold
+# 0.125 ns left one input path to the configuration port 0.008 ns short of shift-mode
+# hold at the fast corner, behind a balance buffer of the ECO (run partition-clock-2).
+set eco_shift_allowance 0.15            ;# ns, clk_core source latency while the ECO repairs hold
+set hold_behind_input_buffers 1         ;# delay cells behind the input buffers (flow/setup.tcl)

@@ -76,6 +76,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # overflowed in every channel and then over the partitions (run top-route-1), so the
 # top keeps less in reserve.
 set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 set route_setup_margin 0.05
 set route_setup_buffering 0                 ;# setup repair at global route may buffer
