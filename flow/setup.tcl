@@ -100,8 +100,9 @@ set ::capacitance_scale 1.5
 source $flow_dir/report.tcl
 
 # Hold repair puts its delay cell on the net of the path's driver, and for an input
-# port that is the net from the port to its input buffer: 55 ADC inputs of the
-# partition met a delay cell before their buffer (run own-checks-7). The top's long
+# port that is the net from the port to its input buffer: 55 inputs of the
+# partition, most of them ADC inputs, met a delay cell before their buffer (run
+# own-checks-7). The top's long
 # wire then drives the delay cell, whose delay the partition's view does not tie to
 # the slow slew, and the block's model read ADC setup up to 0.498 ns optimistic.
 # Where a level sets hold_behind_input_buffers, the input ports' nets are don't-touch
@@ -109,8 +110,8 @@ source $flow_dir/report.tcl
 proc repair_hold_behind_ports {args} {
   set nets {}
   if {[info exists ::hold_behind_input_buffers] && $::hold_behind_input_buffers} {
-    foreach port [get_ports -quiet [all_inputs -no_clocks]] {
-      set net [get_nets -quiet -of_objects $port]
+    foreach port [all_inputs -no_clocks] {
+      set net [get_nets -quiet [get_full_name $port]]
       if {[llength $net] > 0} {
         lappend nets {*}$net
       }
