@@ -67,7 +67,16 @@ if {!$overflow} {
   # ANTENNAS
   # Diodes go beside the gates of each net whose global route breaks the ratio, with a
   # margin, and the net is routed again.
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
+  # This OpenROAD can stop the reroute after its diodes with GRT-0183 (heap underflow
+  # in the 3D maze router), as on the partition of trial partition-clock-3 after 24
+  # jumpers and 42 diodes. The repair then runs again with diodes only.
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message $::errorInfo
+    }
+    puts "route: antenna repair stopped ($message); repaired again with diodes only"
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion -diode_only
+  }
 }
 check_placement -verbose
 
