@@ -70,17 +70,14 @@ if {!$overflow} {
   # This OpenROAD can stop the reroute after its diodes with GRT-0183 (heap underflow
   # in the 3D maze router), as on the partition of trial partition-clock-3 after 24
   # jumpers and 42 diodes. Repaired again at once with diodes only, the stage wrote a
-  # database whose routes the final stage could not estimate (EST-0005). The nets are
-  # therefore routed globally again, with the diodes already in, and then repaired
-  # with diodes only.
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion} message]} {
-    if {![string match *GRT-0183* $message]} {
-      error $message $::errorInfo
-    }
-    puts "route: antenna repair stopped ($message); routed again and repaired with diodes only"
-    global_route -congestion_iterations 50 -allow_congestion
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion -diode_only
+  # database whose routes the final stage could not estimate (EST-0005), and a new
+  # global route in the same session stopped with GRT-0171. A level may therefore
+  # leave jumpers out (route_antenna_jumpers 0).
+  set antenna_options {}
+  if {[info exists route_antenna_jumpers] && !$route_antenna_jumpers} {
+    set antenna_options {-diode_only}
   }
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion {*}$antenna_options
 }
 check_placement -verbose
 

@@ -59,6 +59,7 @@ set signal_layers Metal2-Metal5
 # partition-clock-1).
 set clock_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_antenna_jumpers 0              ;# diodes only at global route (flow/route.tcl)
 set route_setup_margin 0.05
 set route_setup_buffering 1                 ;# setup repair at global route may buffer
 set route_threads 8
