@@ -18,7 +18,7 @@ if {[llength [get_clocks -quiet clk_adc]] > 0} {
 }
 
 # GLOBAL ROUTE
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -58,7 +58,7 @@ if {!$overflow} {
   set buffering [expr {$route_setup_buffering ? {} : {-skip_buffering}}]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80 {*}$buffering
   puts "rebuffer strings: [llength [rebuffer_strings]] cells"
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
+  repair_hold_behind_ports -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repaired.congestion.rpt
@@ -67,7 +67,17 @@ if {!$overflow} {
   # ANTENNAS
   # Diodes go beside the gates of each net whose global route breaks the ratio, with a
   # margin, and the net is routed again.
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion
+  # This OpenROAD can stop the reroute after its diodes with GRT-0183 (heap underflow
+  # in the 3D maze router), as on the partition of trial partition-clock-3 after 24
+  # jumpers and 42 diodes. Repaired again at once with diodes only, the stage wrote a
+  # database whose routes the final stage could not estimate (EST-0005), and a new
+  # global route in the same session stopped with GRT-0171. A level may therefore
+  # leave jumpers out (route_antenna_jumpers 0).
+  set antenna_options {}
+  if {[info exists route_antenna_jumpers] && !$route_antenna_jumpers} {
+    set antenna_options {-diode_only}
+  }
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20 -allow_congestion {*}$antenna_options
 }
 check_placement -verbose
 
