@@ -745,10 +745,11 @@ its loads.
 
 Hold is repaired in the functional mode, with ``clk_core`` given the shift
 mode's pin spread as early and late source latency (``eco_shift_allowance``,
-0.125 ns each way) while the repair runs. Without it, the rounds' sizing and
+0.15 ns each way) while the repair runs. Without it, the rounds' sizing and
 reroutes took back the shift stage's margin on seven configuration inputs,
 which missed shift-mode hold by up to 0.100 ns at the fast corner (run
-partition-signoff-9). Port buffers
+partition-signoff-9); at 0.125 ns one configuration input behind a balance
+buffer of the ECO missed by 0.008 ns (run partition-clock-2). Port buffers
 and their fanout trees are not made here but in the repair stage, where
 placement estimates time them: put in by the ECO they missed setup by 1.9
 ns once routed (run partition-eco-4). The repair stage also takes out a
@@ -782,6 +783,46 @@ A single round closed hold and the antennas and took setup from -0.591 to
 spine's north end, and the routing violations rose from 144 to 348 (run
 top-eco-1). Shift-mode hold repair took 1,112 delay cells on D pins that
 capture nothing in shift, and is left out.
+
+Partition clock balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage balances on placement estimates. On sign-off's extraction
+the partition's ``clk_core`` registers spread over 0.795 ns at the slow
+corner (run partition-route-17), more than the 0.6 ns that the whole block
+may spread: the configuration port's active clock gate drove its 414 um
+branch on Metal5 faster than estimated, and its registers came about 0.4 ns
+ahead of the bulk. Since the merge of trial partition-clock-3 (runs
+partition-clock-1 to -3):
+
+* The partition's inner clock nets are routed on Metal4 and Metal5
+  (``clock_layers``) and estimated with Metal4's resistance and capacitance
+  per um (``clock_wire_rc``), as at the top.
+* In every ECO round but the last, each register more than 0.40 ns
+  (``eco_clock_window``) ahead of its clock's latest register on the
+  extraction gets one clock buffer in front, at the highest pin of the tree
+  whose registers all stay within the latest arrival after one more stage
+  (``delay_early_branches``, up to three passes). At 0.30 ns the balance
+  raised the mean that the port budgets count from, and the configuration
+  read path missed setup by 0.052 ns (run partition-clock-2).
+* A capture register that still misses 0.30 ns of setup after sizing gets
+  one clock buffer in front (``delay_failing_captures``), in every round.
+* Hold repair in the shift and route stages and the ECO's rounds holds the
+  input ports' nets (``hold_behind_input_buffers``,
+  ``repair_hold_behind_ports`` in ``flow/setup.tcl``), so that a delay cell
+  goes behind an input buffer and not between the port and it: 55 inputs of
+  run partition-route-17 drove a delay cell, which the block's timing model
+  did not tie to the top's input slew.
+* The route stage repairs antennas with diodes only
+  (``route_antenna_jumpers 0``): with jumpers the incremental global route
+  stopped with ``GRT-0183``, a heap underflow of this OpenROAD's 3D maze
+  router.
+
+On the result (run partition-signoff-14, SIGNOFF PASS) the ``clk_core``
+registers spread over 0.387, 0.268 and 0.249 ns at slow, typical and fast,
+the latest ``clk_core`` and ``clk_smp`` registers come 0.21 and 0.48 ns
+earlier than in run partition-route-17, no input port drives a delay cell,
+and sign-off reads setup +0.177 ns and hold +0.041 ns.
 
 Patch stage
 ~~~~~~~~~~~

@@ -6,8 +6,9 @@ The third clock trial on the partition: the flow of run partition-clock-2
 balance of early branches and its late-capture step), with four changes. It
 ran on the trial's branch (``clock-trial-3``, commit b98085e), from the
 floorplan, in a clone of its own with four threads (eight in detailed
-routing), beside other runs. The flow does not take the trial up yet; its
-changes against commit 1159458 stand in ``runs/partition-clock-3.patch``.
+routing), beside other runs. Its changes against commit 1159458 stand in
+``runs/partition-clock-3.patch``; the flow takes them up with the merge
+after commit 3bfb5a1 (see the end).
 
 Changes
 -------
@@ -123,6 +124,32 @@ kept, left 14; passes 2 and 3 took the wires off ``net6197`` and left 14,
 all of them shorts of ``net6197`` against the SRAM's VDD on Metal4. The
 net runs from ``place6197`` (568, 724) past the SRAM's pins, and its
 reroute from its guides meets the same pin each time, so the mend does not
-reach the cause, which lies in where global routing puts the net. Sign-off
-was not run on this result, since its routing report already lists the
-short.
+reach the cause, which lies in where global routing puts the net.
+
+The database that the mended ECO wrote does not hold that short, though. Its
+DEF routes ``net6197`` on Metal5 at y = 653.10 um, above the SRAM's edge at
+651.55 um, and no wire of the net lies on Metal4 between x = 579 and 588 um;
+the first ECO's route (build ``wk-t2``) came down on Metal4 at x = 585.12 um
+to a Via4 at y = 648.06 um, onto the SRAM's VDDARRAY pin. The router's last
+report still counts the 14 shorts; what it counts there was not found out.
+
+Sign-off of the mended ECO (run partition-signoff-14)
+-----------------------------------------------------
+
+``signoff run signoff/tfp_partition.toml`` on the mended ECO and its views
+(output in the build folder, ``signoff``, 04:22 to 04:58)::
+
+   SIGNOFF PASS tfp_partition: 31 passed; not applicable: frozen, rebuilt, levels
+
+Routing and LVS pass (12 of 12 items), and the timing equals the first
+ECO's to the last digit: setup +0.177 / +1.750 / +2.577 ns, hold +0.108 /
++0.097 / +0.046 ns in the functional mode and +0.108 / +0.097 / +0.041 ns
+in shift, at slow / typical / fast. Figures: 34,368 cells after synthesis,
+cell area 567,080 um2, die 1,354,800 um2, wire 1,791,500 um, power
+26.852 mW.
+
+The trial is taken into the flow (merge b0c9d8a). The
+partition's final stage of this result ran at commit b98085e; the flow at
+the merge differs from it in the final stage's antenna rounds (commit
+0fdd726) and in the ECO's mend (commit 1159458), so a fresh build of the
+merge was not yet shown to give this database.

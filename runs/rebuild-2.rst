@@ -104,9 +104,34 @@ turns. The first detailed route had left that corner clean after 13
 iterations with every net free; rerouting a few nets there with the rest in
 place did not.
 
-The patch stage was started on this database after these figures were
-taken. What it does to the short, and the top's sign-off on this fresh
-build, are still to come. The short needs routing room at that corner
-(for example the strip's buffers kept further from the spine, or fewer
-nets between the spine and the strip), which is a change of the top's
-floorplan.
+Patch stage
+-----------
+
+The patch stage at commit 0fdd726 stopped on this database before its
+reroute (``invalid command name "NULL"``): one of the 179 shift-mode hold
+endpoints under its 0.06 ns margin was the output port ``ro_data[29]``
+(+0.009 ns), and the stage looked for an instance pin behind it. With the
+port case of commit aeabdf0 (a delay cell after the port's driver, on the
+port's net), the stage ran again in the same clone, 04:13 to 04:56 on the
+next day:
+
+* Shift-mode hold cells: 179 in pass 1, 41 in pass 2; two buffers after
+  overloaded drivers; the ``clk_ro`` mux sized up.
+* Detailed routing of the 406 nets touched and their neighbours: 1,719,
+  852, 780, 81, 13, 13 and 0 violations. The reroute took the corner's
+  short with it.
+* Antenna round 1: 89, 23, 20, 3 and 0 violations; the antenna check after
+  it finds no net over the ratio, and the stage's last routing report is
+  empty.
+* The stage's own estimates: setup +0.814 ns, hold -0.080 ns at slow and
+  -0.005 ns at fast (functional constraints; sign-off's extraction decides).
+
+So at commit aeabdf0 a fresh top on the partition of run
+partition-route-17 ends the flow with no routing violation, although its
+final stage alone leaves one. Sign-off was not run on it, since main then
+took up the partition of trial partition-clock-3 (merge b0c9d8a), on which
+the top is built next (run top-final-9). The corner stays the place where
+a reroute with the rest of the routing in place can stall; a global-route
+trial that took 40% of the routing capacity on Metal2 to Metal5 from a
+120 x 100 um box around it (on this run's shift-stage database, by
+hand) left overflow at the corner and over P1, so it was not taken further.

@@ -125,3 +125,6 @@ partition-clock-2,tfp_partition,eco,ff58efa,-0.051884,-0.052,-0.007758,0,0,56615
 rebuild-2,both,final,1155f93,,,,,,,,,fresh clone and empty build: the partition equals partition-route-17 byte for byte again; the top's first antenna round with wires taken off 61 nets went from 85 to 160 violations at P1's north-east corner
 rebuild-2,tfp_top,final,0fdd726,,,,,,,,,antenna rounds in a session of their own from final_routed.odb: first round 1565 to 1 violation in six iterations; one Metal2 short at P1's north-east corner (net9779 and net12078) left through every mend pass
 partition-clock-3,tfp_partition,eco,b98085e,0.1772,,0.0407,0,12,,,,balance window 0.40 ns and hold behind the input buffers: sign-off setup +0.177 ns and hold +0.041 ns; clk_core spread 0.387 ns slow; GRT-0183 with jumpers at global route (diodes only passed); first ECO left net6197 shorted to an SRAM VDD pin (LVS fails)
+partition-clock-3,tfp_partition,eco,13e38ca,0.1772,,0.0407,0,0,567080,,,ECO run again with the mend passes: the router's last report still counts 14 shorts of net6197 against VDD but the written route keeps the net on Metal5 above the SRAM's edge; SIGNOFF PASS in partition-signoff-14
+partition-signoff-14,tfp_partition,signoff,13e38ca,0.17723,,0.040747,,0,567080,,,whole run on the mended ECO of trial partition-clock-3: SIGNOFF PASS 31 passed; timing equals the first ECO's; the trial is merged into main (b0c9d8a)
+rebuild-2,tfp_top,patch,aeabdf0,0.814,,-0.080,0,0,725424,84971,68.2,patch stage with the port case: 179 + 41 shift hold cells; reroute 1719 to 0 violations took the corner short; antenna round clean; flow estimates, not sign-off
