@@ -144,3 +144,13 @@ the top's final stage was split so that its antenna rounds run in a session
 of their own (commit 0fdd726). On the signed-off partition that stage now
 ends, but with one Metal2 short at P1's north-east corner, so a fresh build
 of the top does not yet reproduce a signed-off layout (run rebuild-2).
+
+With the patch stage's port case (commit aeabdf0), the patch stage on that
+database reroutes the short away and ends with no routing violation; that
+top was not signed off. Main then took up the partition of trial
+partition-clock-3 (merge b0c9d8a), which reads SIGNOFF PASS in its whole,
+record and release runs (run partition-signoff-14), so ``make`` on main no
+longer builds release 1.0's partition. The top built on it (run
+top-final-9) is not signed off: its patch stage's antenna reroute stalled
+at the spine's north end. Release 1.0 stays as stated above until a top
+on main's partition signs off.

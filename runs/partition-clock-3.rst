@@ -148,6 +148,12 @@ in shift, at slow / typical / fast. Figures: 34,368 cells after synthesis,
 cell area 567,080 um2, die 1,354,800 um2, wire 1,791,500 um, power
 26.852 mW.
 
+In a clone of the merge b0c9d8a with these databases copied in, the same
+configuration ran twice more: ``--record -j 4`` (05:31 to 06:12), which
+wrote the partition's figures to ``runs/signoff.csv``, and the release run
+``--release -j 4`` (06:13 to 06:43). Both read SIGNOFF PASS with the same
+figures, the release run with 31 passed and no bar failed.
+
 The trial is taken into the flow (merge b0c9d8a). The
 partition's final stage of this result ran at commit b98085e; the flow at
 the merge differs from it in the final stage's antenna rounds (commit

@@ -126,5 +126,6 @@ rebuild-2,both,final,1155f93,,,,,,,,,fresh clone and empty build: the partition 
 rebuild-2,tfp_top,final,0fdd726,,,,,,,,,antenna rounds in a session of their own from final_routed.odb: first round 1565 to 1 violation in six iterations; one Metal2 short at P1's north-east corner (net9779 and net12078) left through every mend pass
 partition-clock-3,tfp_partition,eco,b98085e,0.1772,,0.0407,0,12,,,,balance window 0.40 ns and hold behind the input buffers: sign-off setup +0.177 ns and hold +0.041 ns; clk_core spread 0.387 ns slow; GRT-0183 with jumpers at global route (diodes only passed); first ECO left net6197 shorted to an SRAM VDD pin (LVS fails)
 partition-clock-3,tfp_partition,eco,13e38ca,0.1772,,0.0407,0,0,567080,,,ECO run again with the mend passes: the router's last report still counts 14 shorts of net6197 against VDD but the written route keeps the net on Metal5 above the SRAM's edge; SIGNOFF PASS in partition-signoff-14
-partition-signoff-14,tfp_partition,signoff,13e38ca,0.17723,,0.040747,,0,567080,,,whole run on the mended ECO of trial partition-clock-3: SIGNOFF PASS 31 passed; timing equals the first ECO's; the trial is merged into main (b0c9d8a)
+partition-signoff-14,tfp_partition,signoff,13e38ca,0.17723,,0.040747,,0,567080,,,whole run on the mended ECO of trial partition-clock-3: SIGNOFF PASS 31 passed; timing equals the first ECO's; the trial is merged into main (b0c9d8a); --record and --release runs at b0c9d8a: SIGNOFF PASS both
 rebuild-2,tfp_top,patch,aeabdf0,0.814,,-0.080,0,0,725424,84971,68.2,patch stage with the port case: 179 + 41 shift hold cells; reroute 1719 to 0 violations took the corner short; antenna round clean; flow estimates, not sign-off
+top-final-9,tfp_top,final,9d8232c,-0.778,-2.754,-0.332,0,0,711111,37418,66.9,top on the partition of partition-signoff-14: shift stage 223 hold cells (1040 before); first detailed route 28809 to 0 in 13 iterations; antenna rounds clean; flat clocks on final.odb pass every functional limit (clk_core skew 0.536 insertion 4.975 crossing 0.460 at slow); clk_scan shift 0.962 and 5.401 at slow fail; patch stage stalled at the spine north end with 14 violations

@@ -1,17 +1,17 @@
 name,figure,value
 tfp_partition,bench_fit_cycles,115
-tfp_partition,cell_area_um2,574602
+tfp_partition,cell_area_um2,567083
 tfp_partition,core_area_um2,1.33504e+06
 tfp_partition,die_area_um2,1.35481e+06
 tfp_partition,excepted_endpoints,0
 tfp_partition,exceptions,4
-tfp_partition,hold_slack_ns,0.021397
+tfp_partition,hold_slack_ns,0.040747
 tfp_partition,period_ns,8.333
-tfp_partition,power_mw,27.3906
-tfp_partition,setup_slack_ns,0.054991
+tfp_partition,power_mw,26.8515
+tfp_partition,setup_slack_ns,0.177229
 tfp_partition,synth_cells,34368
 tfp_partition,timed_endpoints,14297
-tfp_partition,wire_length_um,1.81171e+06
+tfp_partition,wire_length_um,1.79148e+06
 tfp_top,bench_fit_cycles,115
 tfp_top,cell_area_um2,726718
 tfp_top,core_area_um2,8.71238e+06

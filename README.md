@@ -25,6 +25,19 @@ top's stages before its patch stage were built on the views of an earlier
 partition with the same abstract, and a fresh build of the whole top was
 not finished (run rebuild-1). The release note is `doc/release.rst`.
 
+**Main has moved on from release 1.0, and its top is not signed off.**
+Since merge b0c9d8a the flow builds the partition of trial
+partition-clock-3, which reads SIGNOFF PASS in its whole, record and
+release runs (run partition-signoff-14): setup +0.177 ns, hold +0.041 ns,
+its `clk_core` registers within 0.387 ns (0.795 ns in release 1.0). The top
+built on it routes clean through its final stage (run top-final-9), and on
+that database the functional clocks pass every flat limit at every corner
+for the first time (`clk_core` skew 0.536 ns, insertion 4.975 ns,
+crossing skew 0.460 ns at slow); `clk_scan` in shift still fails at slow
+(0.962 ns skew, 5.401 ns insertion). Its patch stage was still rerouting
+14 violations at the spine's north end at the time of writing, so this top
+has no sign-off run yet. The figures in the table below are release 1.0's.
+
 ## Targets and results
 
 Partition figures are from its whole sign-off run partition-signoff-12 at
@@ -100,7 +113,11 @@ Closed:
   patch stage on the routed database (`doc/physical.rst`).
 - The partition: SIGNOFF PASS in its whole runs and its release run (runs
   partition-signoff-12 and -13). A `make` from a fresh clone with an empty
-  build folder gives its databases byte for byte (run rebuild-1).
+  build folder gives its databases byte for byte (run rebuild-1). Main's
+  partition since merge b0c9d8a (trial partition-clock-3) reads SIGNOFF
+  PASS in its whole, record and release runs (run partition-signoff-14);
+  its final stage ran at the trial's commit b98085e, and a fresh build of
+  the merge has not yet been compared with it.
 - The top: SIGNOFF PASS (run top-signoff-11), and with the release bars (run top-signoff-12), with the
   patch stage on its routed database (`flow/patch.tcl`).
 - Own checks on the released layouts (runs own-checks-6 and -7): flat
@@ -122,49 +139,50 @@ Closed:
 Open (the sign-off items and own checks among them are rows of
 `signoff/pending`):
 
-- The top's signed-off layout was not built by one `make` from synthesis:
-  its stages to the final one ran on the views of run partition-route-14
-  (the same abstract, other timing views), and the patch stage and GDS with
-  the signed-off partition (run top-final-8). A fresh build of the top on
-  the signed-off partition routes clean, but its antenna rounds leave one
-  Metal2 short at P1's north-east corner, where the spine, the channel
-  along the partitions' tops and the top region meet (run rebuild-2). The
-  final stage now runs its antenna rounds in a session of their own, which
-  took the first round from a stall at 85 violations to one; the short
-  stays, so the top's fresh build does not yet sign off. The partition's
-  fresh build equals the signed-off one byte for byte (runs rebuild-1 and
-  rebuild-2).
-- Flat clocks (run own-checks-6): `clk_core` skew 0.909 ns and crossing
-  skew 1.003 ns against 0.6, insertion 5.194 ns (`clk_core`) and 5.288 ns
-  (`clk_smp`) against 5.1, `clk_scan` 1.048 ns in shift (4.324 ns before).
-  The top's trunk spends 0.65 ns matching `clk_core` to the divider. Inside
-  each partition the registers spread by 0.79 ns: a gated branch of the
-  configuration port arrives about 0.25 ns early, and one level-6 net of the
-  tree runs 1,500 um to four leaf buffers whose registers arrive about
-  0.3 ns late. A trial (run partition-clock-1, not taken up) routed the
-  partition's inner clock nets on Metal4 and Metal5 and balanced the early
-  branches in the ECO on the extraction: the spread fell to 0.280 ns, but
-  sign-off setup missed by 0.199 ns on the configuration read path. Its
-  second ECO (run partition-clock-2) held the spread at 0.329 ns with setup
-  at -0.052 ns there and shift hold at -0.008 ns at the fast corner. Trial
-  partition-clock-3 (a 0.40 ns balance window, hold repair behind the input
-  buffers, on a branch of its own) reached a spread of 0.387 ns with
-  sign-off setup at +0.177 ns and hold at +0.041 ns, its latest `clk_core`
-  and `clk_smp` registers 0.21 and 0.48 ns earlier, but its ECO leaves
-  one net shorted to an SRAM's VDD pin (LVS), which the new mend passes do
-  not remove. The top has not yet been built on it.
+- The top on main's partition (run top-final-9): built from the floorplan
+  by `make` on the partition of run partition-signoff-14, its final stage
+  ends with no routing violation, but its patch stage's antenna reroute
+  stalled at the spine's north end (about x 2,632 to 2,656 um, y 1,096 to
+  1,103 um, above P1's north-east corner) with 14 violations, which the
+  mend passes were still working on when this was written. No sign-off run
+  and no own check has run on this top's patch database yet. The corner
+  at P1's north-east and the spine's north end, where every net between
+  the spine and the top region turns, is where each of the last three top
+  builds' reroutes has stalled (runs rebuild-1, rebuild-2, top-final-9);
+  taking routing capacity from a box around it at global route left
+  overflow (run rebuild-2). The release's top was not built by one `make`
+  from synthesis either (run top-final-8); the fresh top of run rebuild-2
+  on release 1.0's partition ends its patch stage clean but was not signed
+  off, since main had moved on.
+- Flat clocks: on release 1.0's layouts (run own-checks-6) `clk_core` skew
+  0.909 ns and crossing skew 1.003 ns against 0.6, insertion 5.194 ns
+  (`clk_core`) and 5.288 ns (`clk_smp`) against 5.1, `clk_scan` 1.048 ns
+  in shift. On main's partition (trial partition-clock-3: inner clock nets
+  on Metal4 and Metal5, an ECO balance of early branches on the
+  extraction with a 0.40 ns window, hold repair behind the input buffers)
+  the top's final database (run top-final-9) passes every functional limit
+  at every corner: `clk_core` skew 0.536 / 0.337 / 0.295 ns, insertion
+  4.975 ns, `clk_smp` insertion 4.823 ns, crossing skew 0.460 ns at slow.
+  In shift `clk_scan` fails at slow, 0.962 ns skew and 5.401 ns insertion:
+  the top's own registers spread from 4.562 to 5.401 ns, since the APB and
+  readout domains' test clocks trail `clk_core`. These are figures before
+  the patch stage and not from a signed-off layout.
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
-  stage 206 more after routing (run top-final-8): the test clocks
-  of the APB and readout domains come level with the configuration image
-  registers at the slow corner but 0.1 to 0.2 ns early at the fast corner.
+  stage 206 more after routing (run top-final-8). On main's partition the
+  shift stage takes 223 (run top-final-9), but the patch stage 941 and 32
+  on sign-off's extraction, 1,196 in all, over the thousand again; where
+  the 941 endpoints lie was not read (the stage's list keeps only its last
+  pass). On release 1.0's top the test clocks of the APB and readout
+  domains come level with the configuration image registers at the slow
+  corner but 0.1 to 0.2 ns early at the fast corner.
 - The timing model against flat timing (run own-checks-7): on the ADC
   inputs of P2 and P3 the model's setup is up to 0.50 ns optimistic at the
   slow corner. The top's repeater drives 0.68 pF of wire into a hold delay
   cell that the partition put ahead of its input buffer, and the
   partition's view does not tie that cell's delay to its input slew. In
-  trial partition-clock-3 no input port drives a delay cell (55 before);
-  the model has not been compared on a top built with it.
+  main's partition (run partition-signoff-14) no input port drives a delay
+  cell (55 before); the model has not been compared on a top built with it.
 - Partition mutant 108 (the loader's pending flag cleared after one cycle)
   survives the sign-off runs. It adds a core cycle to a loader access with
   an odd wait for the engine, inside the interface's 22 cycles. The proof
