@@ -128,4 +128,6 @@ partition-clock-3,tfp_partition,eco,b98085e,0.1772,,0.0407,0,12,,,,balance windo
 partition-clock-3,tfp_partition,eco,13e38ca,0.1772,,0.0407,0,0,567080,,,ECO run again with the mend passes: the router's last report still counts 14 shorts of net6197 against VDD but the written route keeps the net on Metal5 above the SRAM's edge; SIGNOFF PASS in partition-signoff-14
 partition-signoff-14,tfp_partition,signoff,13e38ca,0.17723,,0.040747,,0,567080,,,whole run on the mended ECO of trial partition-clock-3: SIGNOFF PASS 31 passed; timing equals the first ECO's; the trial is merged into main (b0c9d8a); --record and --release runs at b0c9d8a: SIGNOFF PASS both
 rebuild-2,tfp_top,patch,aeabdf0,0.814,,-0.080,0,0,725424,84971,68.2,patch stage with the port case: 179 + 41 shift hold cells; reroute 1719 to 0 violations took the corner short; antenna round clean; flow estimates, not sign-off
-top-final-9,tfp_top,final,9d8232c,-0.778,-2.754,-0.332,0,0,711111,37418,66.9,top on the partition of partition-signoff-14: shift stage 223 hold cells (1040 before); first detailed route 28809 to 0 in 13 iterations; antenna rounds clean; flat clocks on final.odb pass every functional limit (clk_core skew 0.536 insertion 4.975 crossing 0.460 at slow); clk_scan shift 0.962 and 5.401 at slow fail; patch stage stalled at the spine north end with 14 violations
+top-final-9,tfp_top,final,9d8232c,-0.778,-2.754,-0.332,0,0,711111,37418,66.9,top on the partition of partition-signoff-14: shift stage 223 hold cells (1040 before); first detailed route 28809 to 0 in 13 iterations; antenna rounds clean; flat clocks on final.odb pass every functional limit (clk_core skew 0.536 insertion 4.975 crossing 0.460 at slow); clk_scan shift 0.962 and 5.401 at slow fail
+top-final-9,tfp_top,patch,9d8232c,0.495,,-0.190,0,14,725337,38400,68.2,patch stage: 941 + 32 shift hold cells; reroute clean; antenna round's reroute and mend passes end with 14 counted violations at the spine's north end that sign-off's routing check does not find; flow estimates
+top-signoff-13,tfp_top,signoff,9d8232c,0.28909,,0.058314,,0,725340,,,whole run with --record on top-final-9 holding the partition of partition-signoff-14: SIGNOFF PASS 30 passed; IR 0.486% VSS and 0.209% VDD on the feed points

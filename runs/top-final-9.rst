@@ -122,3 +122,30 @@ partitions' from 4.439 to 4.867), since the test clocks of the APB and
 readout domains trail ``clk_core``. The partitions' ``clk_smp`` and
 ``clk_core`` pins keep within the shift constraints' 0.25 ns either way at
 every corner (0.234 ns at most).
+
+Patch stage
+-----------
+
+``make`` in ``wk-v`` from the copied final stage, 07:10 to 09:31 (patch
+stage and GDS):
+
+* Two clock-slew buffers (``clk_ro`` leaves of the event FIFO), one buffer
+  after an overloaded driver.
+* Shift-mode hold cells on sign-off's extraction: 941 in pass 1 and 32 in
+  pass 2 (136 and 19 in run top-final-8). With the shift stage's 223 that
+  is 1,196 cells for shift-mode hold. The first pass's endpoint list is
+  overwritten by the second's, so where the 941 lie was not read.
+* Detailed routing of the 1,919 nets touched: ``4589 2236 2160 53 17 17 0``.
+* Antenna round 1: diodes, then ``443 124 110 44 14`` in five iterations
+  of 8 to 14 minutes each; the mend passes left 14 (pass 1 with the wires
+  kept: 28 and back to 14; passes 2 and 3 with the wires of nine named
+  nets taken off: 239, 77, 73 and back to 14). The report names
+  ``cfg_addr[5]`` on Metal5 at y 1,096.1 to 1,096.7 um against two nets
+  and VDD, and ``net19008`` on Metal3 at x 2,643.9 um against five nets,
+  all within x 2,632 to 2,656 um at the spine's north end. No antenna
+  violation was left.
+
+Sign-off's own routing check finds no short, open or rule violation on the
+written database, and DRC and LVS pass (run top-signoff-13), so what the
+router counted at the end was not in the database that it wrote, as with
+``net6197`` in the partition's mended ECO (run partition-clock-3).

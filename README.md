@@ -25,18 +25,21 @@ top's stages before its patch stage were built on the views of an earlier
 partition with the same abstract, and a fresh build of the whole top was
 not finished (run rebuild-1). The release note is `doc/release.rst`.
 
-**Main has moved on from release 1.0, and its top is not signed off.**
+**Main has moved on from release 1.0: both levels sign off on main's
+layouts, and the project's own checks on them are still to be recorded.**
 Since merge b0c9d8a the flow builds the partition of trial
 partition-clock-3, which reads SIGNOFF PASS in its whole, record and
 release runs (run partition-signoff-14): setup +0.177 ns, hold +0.041 ns,
 its `clk_core` registers within 0.387 ns (0.795 ns in release 1.0). The top
-built on it routes clean through its final stage (run top-final-9), and on
-that database the functional clocks pass every flat limit at every corner
-for the first time (`clk_core` skew 0.536 ns, insertion 4.975 ns,
-crossing skew 0.460 ns at slow); `clk_scan` in shift still fails at slow
-(0.962 ns skew, 5.401 ns insertion). Its patch stage was still rerouting
-14 violations at the spine's north end at the time of writing, so this top
-has no sign-off run yet. The figures in the table below are release 1.0's.
+built on it (run top-final-9) reads SIGNOFF PASS in its whole run
+top-signoff-13 (setup +0.289 ns, hold +0.058 ns, IR drop 0.486% on the
+feed points), and on its final database the functional clocks pass every
+flat limit at every corner for the first time (`clk_core` skew 0.536 ns,
+insertion 4.975 ns, crossing skew 0.460 ns at slow); `clk_scan` in shift
+still fails at slow (0.962 ns skew, 5.401 ns insertion). The top's
+release run, the own checks on the patch database and a fresh build of
+both levels from the merge have not been run. The figures in the table
+below are release 1.0's.
 
 ## Targets and results
 
@@ -120,6 +123,9 @@ Closed:
   the merge has not yet been compared with it.
 - The top: SIGNOFF PASS (run top-signoff-11), and with the release bars (run top-signoff-12), with the
   patch stage on its routed database (`flow/patch.tcl`).
+- Main's top (run top-final-9, on main's partition): SIGNOFF PASS in its
+  whole run top-signoff-13, with the partition's release run passing too
+  (run partition-signoff-14); the top's release run was not run.
 - Own checks on the released layouts (runs own-checks-6 and -7): flat
   timing in both modes at three corners, hold buffers (2.88% and 3.48%;
   worst flat hold +0.006 ns), scan shift through every chain, four-state
@@ -139,21 +145,20 @@ Closed:
 Open (the sign-off items and own checks among them are rows of
 `signoff/pending`):
 
-- The top on main's partition (run top-final-9): built from the floorplan
-  by `make` on the partition of run partition-signoff-14, its final stage
-  ends with no routing violation, but its patch stage's antenna reroute
-  stalled at the spine's north end (about x 2,632 to 2,656 um, y 1,096 to
-  1,103 um, above P1's north-east corner) with 14 violations, which the
-  mend passes were still working on when this was written. No sign-off run
-  and no own check has run on this top's patch database yet. The corner
-  at P1's north-east and the spine's north end, where every net between
-  the spine and the top region turns, is where each of the last three top
-  builds' reroutes has stalled (runs rebuild-1, rebuild-2, top-final-9);
-  taking routing capacity from a box around it at global route left
-  overflow (run rebuild-2). The release's top was not built by one `make`
-  from synthesis either (run top-final-8); the fresh top of run rebuild-2
-  on release 1.0's partition ends its patch stage clean but was not signed
-  off, since main had moved on.
+- The top on main's partition (run top-final-9, SIGNOFF PASS in run
+  top-signoff-13) was built by `make` from the floorplan in one clone,
+  with its final stage run by hand in a second clone whose databases up to
+  the route stage were equal byte for byte, and copied in; a fresh build of
+  the merge from synthesis has not been run. Its patch stage's antenna
+  reroute stalled at the spine's north end (x 2,632 to 2,656 um, y 1,096 to
+  1,103 um) and its router still counted 14 violations after the mend
+  passes, which sign-off's routing check, DRC and LVS do not find in the
+  written database. That corner region is where each of the last three top
+  builds' reroutes has stalled (runs rebuild-1, rebuild-2, top-final-9).
+  The release's top was not built by one `make` from synthesis either (run
+  top-final-8); the fresh top of run rebuild-2 on release 1.0's partition
+  ends its patch stage clean but was not signed off, since main had moved
+  on.
 - Flat clocks: on release 1.0's layouts (run own-checks-6) `clk_core` skew
   0.909 ns and crossing skew 1.003 ns against 0.6, insertion 5.194 ns
   (`clk_core`) and 5.288 ns (`clk_smp`) against 5.1, `clk_scan` 1.048 ns
