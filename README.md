@@ -9,9 +9,9 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed block (run top-final-8): the four partitions, the notch at the
-north-west for the analog front end, the FIFO SRAM pair at the top region's
-north edge](runs/tfp_top_final.png)
+![Routed block on main (run top-final-9, signed off in run top-signoff-13):
+the four partitions, the notch at the north-west for the analog front end,
+the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
 **Release 1.0. Both levels are signed off by the `signoff` command, with
 the release bars; two of the project's own checks do not pass.** The
@@ -26,7 +26,8 @@ partition with the same abstract, and a fresh build of the whole top was
 not finished (run rebuild-1). The release note is `doc/release.rst`.
 
 **Main has moved on from release 1.0: both levels sign off on main's
-layouts, and the project's own checks on them are still to be recorded.**
+layouts; of the project's own checks on them, flat clocks fail in shift
+(run own-checks-8).**
 Since merge b0c9d8a the flow builds the partition of trial
 partition-clock-3, which reads SIGNOFF PASS in its whole, record and
 release runs (run partition-signoff-14): setup +0.177 ns, hold +0.041 ns,
@@ -36,9 +37,10 @@ top-signoff-13 (setup +0.289 ns, hold +0.058 ns, IR drop 0.486% on the
 feed points), and on its final database the functional clocks pass every
 flat limit at every corner for the first time (`clk_core` skew 0.536 ns,
 insertion 4.975 ns, crossing skew 0.460 ns at slow); `clk_scan` in shift
-still fails at slow (0.962 ns skew, 5.401 ns insertion). The top's
-release run, the own checks on the patch database and a fresh build of
-both levels from the merge have not been run. The figures in the table
+still fails at slow (0.994 ns skew, 5.418 ns insertion on the patch
+database, run own-checks-8), while flat timing and the hold-buffer share
+pass. The top's release run and a fresh build of both levels from the
+merge have not been completed. The figures in the table
 below are release 1.0's.
 
 ## Targets and results
