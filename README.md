@@ -167,13 +167,14 @@ Open (the sign-off items and own checks among them are rows of
   in shift. On main's partition (trial partition-clock-3: inner clock nets
   on Metal4 and Metal5, an ECO balance of early branches on the
   extraction with a 0.40 ns window, hold repair behind the input buffers)
-  the top's final database (run top-final-9) passes every functional limit
-  at every corner: `clk_core` skew 0.536 / 0.337 / 0.295 ns, insertion
-  4.975 ns, `clk_smp` insertion 4.823 ns, crossing skew 0.460 ns at slow.
-  In shift `clk_scan` fails at slow, 0.962 ns skew and 5.401 ns insertion:
-  the top's own registers spread from 4.562 to 5.401 ns, since the APB and
-  readout domains' test clocks trail `clk_core`. These are figures before
-  the patch stage and not from a signed-off layout.
+  the signed-off top (runs top-signoff-13 and own-checks-8) passes every
+  functional limit at every corner: `clk_core` skew 0.543 / 0.339 /
+  0.292 ns, insertion 4.980 ns, `clk_smp` insertion 4.805 ns, crossing
+  skew 0.480 ns at slow. In shift `clk_scan` fails: 0.994 ns skew and
+  5.418 ns insertion at slow, 0.621 ns skew at typical. On the final
+  database the top's own registers spread from 4.562 to 5.401 ns against
+  the partitions' 4.439 to 4.867 ns, since the APB and readout domains'
+  test clocks are set to trail `clk_core` (run top-final-9).
 - In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
   over the thousand at which the tree is the thing to fix) and the patch
   stage 206 more after routing (run top-final-8). On main's partition the
