@@ -31,3 +31,17 @@ output of its record run stands in ``build/signoff/tfp_partition``.
        ``shift_hold`` cells counted); worst hold at slow / typical / fast
        +0.108 / +0.099 / +0.048 ns in the partition and +0.100 / +0.103 /
        +0.058 ns at the top
+   * - ``make scan-shift``
+     - PASS: both chains of the partition and all eight of the block shift
+       through (the block's chain 7, 2,334 cells long, compared 2,910
+       bits); the divider's flop is on no chain and holds its value in
+       shift
+   * - ``make reset-x-final``
+     - PASS on the final netlists
+   * - ``make tm2-spacing``
+     - PASS: 5,816 TopMetal2 shapes at the top, none wider than 5 um; none
+       in the partition
+   * - ``make channel-width``
+     - PASS on the patch database: the channels along the notch and
+       between P2 and P3 26.46 um wide, between P0 and P1 29.76 um; the
+       spine (192 um) and the top region beside the notch count as gaps
