@@ -73,6 +73,28 @@ Timing is at the slow corner (1.08 V, 125 C) unless a row says otherwise.
 | Die | 1,360,000 um2 for the partition, 8,800,000 um2 for the block's bounding box | 1,257.6 x 1,077.30 um (1,354,812 um2) | 4,004.16 x 2,188.62 um (8,763,585 um2 as signoff measures it) | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 in control | 16 of 16; 99.3% and 98.2%; 29 of 30 and 16 of 20 | 17 of 17; 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-signoff-12.rst, runs/top-signoff-11.rst |
 
+### Main's layouts (after release 1.0)
+
+Figures of main's partition (run partition-signoff-14 on the mended ECO of
+trial partition-clock-3, flow of merge b0c9d8a) and of the top built on it
+(run top-final-9, signed off in run top-signoff-13 at commit 9d8232c), with
+the own checks of run own-checks-8 on the same layouts. Slow corner unless
+a row says otherwise.
+
+| Target | Limit | `tfp_partition` | `tfp_top` | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (whole, record and release runs) | PASS (whole run; release run not recorded) | runs/partition-clock-3.rst, runs/top-signoff-13.rst |
+| Setup at 120 MHz, both modes | WNS >= 0 | +0.177 ns | +0.289 ns; flat +0.112 ns | runs/partition-clock-3.rst, runs/top-signoff-13.rst, runs/own-checks-8.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.041 ns | +0.058 ns; flat +0.048 ns | same |
+| Hold-buffer area | under 10% of cell area | 2.24% (778 cells) | 3.16% (1,515 cells) | runs/own-checks-8.rst |
+| Worst hold, flat, func / shift, at slow, typical, fast | >= 0 | +0.108 / +0.108, +0.099 / +0.099, +0.048 / +0.048 ns | +0.131 / +0.100, +0.121 / +0.103, +0.061 / +0.058 ns | runs/own-checks-8.rst |
+| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | flat 0.380 ns clk_core inside each partition | flat 0.543 ns clk_core, 0.480 ns crossing; clk_scan in shift 0.994 ns (fails) | runs/own-checks-8.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | flat 2.392 ns clk_core, 2.288 ns clk_smp | flat 4.980 ns clk_core, 4.805 ns clk_smp; clk_scan in shift 5.418 ns (fails) | runs/own-checks-8.rst |
+| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, pass | runs/partition-clock-3.rst, runs/top-signoff-13.rst |
+| Static IR drop | 1.5% a level | 0.071% | 0.486% on the feed points | same |
+| Power on the workload | | 26.85 mW | 131 mW | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.3% and 98.2%; 29 of 30 and 16 of 20 | 99.3% and 97.4%; 30 of 30 and 19 of 20 | same |
+
 ## Hand-off views
 
 `make handoff` builds the views from the last database of each level into
