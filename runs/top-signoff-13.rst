@@ -42,5 +42,12 @@ rules, the extra decks left out at the top as the configuration says) and
 LVS pass. Static IR drop on the feed points of ``signoff/tfp_top.feed.toml``
 (92 VSS and 90 VDD points): 0.486% on VSS and 0.209% on VDD, against 1.5%.
 
-The project's own checks on this layout were started after the run; their
-results are recorded where they came in (run own-checks-8).
+The release run on the same layout, ``signoff run signoff/tfp_top.toml
+--release -j 6`` (output in the build folder, ``signoff-release-top``),
+started at 09:59 beside the own checks and read::
+
+   SIGNOFF PASS tfp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the same figures (the record check passing against the figures that
+the first run wrote). The project's own checks on this layout are in run
+own-checks-8.
