@@ -151,6 +151,11 @@ top was not signed off. Main then took up the partition of trial
 partition-clock-3 (merge b0c9d8a), which reads SIGNOFF PASS in its whole,
 record and release runs (run partition-signoff-14), so ``make`` on main no
 longer builds release 1.0's partition. The top built on it (run
-top-final-9) is not signed off: its patch stage's antenna reroute stalled
-at the spine's north end. Release 1.0 stays as stated above until a top
-on main's partition signs off.
+top-final-9) reads SIGNOFF PASS in its whole run and its release run (run
+top-signoff-13), and of the project's own checks on the two layouts only
+the flat clocks fail, on ``clk_scan`` in shift (run own-checks-8); the
+functional clocks, over their limits in release 1.0, now pass. These
+layouts were not made by one ``make`` from a fresh clone (the top's final
+stage was copied between two clones whose earlier databases were equal,
+and the partition's final stage ran at the trial's commit), so they are
+not yet a release. Release 1.0 stays as stated above.
