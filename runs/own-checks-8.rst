@@ -45,3 +45,8 @@ output of its record run stands in ``build/signoff/tfp_partition``.
      - PASS on the patch database: the channels along the notch and
        between P2 and P3 26.46 um wide, between P0 and P1 29.76 um; the
        spine (192 um) and the top region beside the notch count as gaps
+   * - ``make formal``
+     - PASS: every proof task of the seven proof files (RTL unchanged since
+       run mutants-2), 06:17 to about 06:43 with four jobs
+   * - ``make soak``
+     - PASS: the wrap run, 3.1 s
