@@ -50,3 +50,12 @@ output of its record run stands in ``build/signoff/tfp_partition``.
        run mutants-2), 06:17 to about 06:43 with four jobs
    * - ``make soak``
      - PASS: the wrap run, 3.1 s
+   * - ``make handoff-compare``
+     - FAIL on 7 of 84 items, all on ADC inputs: the model's setup is
+       optimistic by up to 0.276 / 0.179 / 0.124 ns at slow / typical /
+       fast in the functional mode (0.263 / 0.173 / 0.114 ns in shift), at
+       ``adc_data[100]`` (P2), against the 0.05 ns allowed; its hold at
+       slow is pessimistic by 0.259 ns at ``adc_data[108]`` against
+       0.25 ns. On release 1.0's layouts the setup was optimistic by up to
+       0.498 ns (run own-checks-7). Readout, APB, sync and scan agree
+       within 1 ps on setup and hold

@@ -27,7 +27,7 @@ not finished (run rebuild-1). The release note is `doc/release.rst`.
 
 **Main has moved on from release 1.0: both levels sign off on main's
 layouts; of the project's own checks on them, flat clocks fail in shift
-(run own-checks-8).**
+and the timing model's ADC inputs miss flat timing (run own-checks-8).**
 Since merge b0c9d8a the flow builds the partition of trial
 partition-clock-3, which reads SIGNOFF PASS in its whole, record and
 release runs (run partition-signoff-14): setup +0.177 ns, hold +0.041 ns,
@@ -38,8 +38,9 @@ feed points), and on its final database the functional clocks pass every
 flat limit at every corner for the first time (`clk_core` skew 0.536 ns,
 insertion 4.975 ns, crossing skew 0.460 ns at slow); `clk_scan` in shift
 still fails at slow (0.994 ns skew, 5.418 ns insertion on the patch
-database, run own-checks-8), while flat timing and the hold-buffer share
-pass. Both levels also pass their release runs. A fresh build of both
+database, run own-checks-8), and the timing model's ADC setup is up to
+0.276 ns optimistic against flat timing, while flat timing, the hold-buffer
+share, scan shift, reset, TopMetal2 spacing and channel width pass. Both levels also pass their release runs. A fresh build of both
 levels from the merge has not been run. The figures in the table
 below are release 1.0's.
 
@@ -212,7 +213,10 @@ Open (the sign-off items and own checks among them are rows of
   cell that the partition put ahead of its input buffer, and the
   partition's view does not tie that cell's delay to its input slew. In
   main's partition (run partition-signoff-14) no input port drives a delay
-  cell (55 before); the model has not been compared on a top built with it.
+  cell (55 before), and on main's layouts the model's ADC setup is still
+  optimistic by up to 0.276 ns at slow (adc_data[100]) and its hold at slow
+  0.259 ns pessimistic, both just outside their bounds; the other port
+  groups agree within 1 ps (run own-checks-8).
 - Partition mutant 108 (the loader's pending flag cleared after one cycle)
   survives the sign-off runs. It adds a core cycle to a loader access with
   an odd wait for the engine, inside the interface's 22 cycles. The proof
