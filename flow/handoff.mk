@@ -75,8 +75,8 @@ $(HANDOFF)/tfp_top.v: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
 # TIMING MODELS
 # One session per mode and corner, since a session with several corners writes the slow
 # clock-to-output into every view.
-$(HANDOFF)/tfp_top_%.lib: $(HANDOFF)/tfp_top_slow.spef $(FLOW_DIR)/handoff_model.tcl $(SDC_FUNC_tfp_top) \
-  $(SDC_SHIFT_tfp_top) $(HANDOFF_BLOCK_LIBS)
+$(HANDOFF)/tfp_top_%.lib: $(HANDOFF)/tfp_top_slow.spef $(FLOW_DIR)/handoff_model.tcl $(FLOW_DIR)/clock_port_drivers.tcl \
+  $(SDC_FUNC_tfp_top) $(SDC_SHIFT_tfp_top) $(HANDOFF_BLOCK_LIBS)
 	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
 	sdc=$$([[ $$mode == func ]] && echo $(SDC_FUNC_tfp_top) || echo $(SDC_SHIFT_tfp_top)); \
 	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top VIEW_STAGE=patch CORNER=$$corner MODE=$$mode SDC=$$sdc $(HANDOFF_LEVEL_ENV) \

@@ -5,29 +5,14 @@ if {[catch {
   # CONSTRAINTS AS THE MODEL WAS WRITTEN
   # The clock ports get no driver, as in flow/handoff_model.tcl. The port budgets are
   # left out, since each group is timed from an arrival of 0 below.
-  rename ::set_driving_cell ::sdc_set_driving_cell
-  proc ::set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        dict set clock_ports [get_full_name $source] 1
-      }
-    }
-    set data_ports [lmap port [get_ports [lindex $args end]] {
-      if {[dict exists $clock_ports [get_full_name $port]]} continue
-      set port
-    }]
-    ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
-  }
+  source [file join $here .. .. flow clock_port_drivers.tcl]
   foreach command {set_input_delay set_output_delay} {
     rename ::$command ::sdc_$command
     proc ::$command {args} {}
   }
-
-  source [file join $::env(FLAT_SCRIPTS) load.tcl]
-
-  rename ::set_driving_cell {}
-  rename ::sdc_set_driving_cell ::set_driving_cell
+  without_clock_port_drivers {
+    source [file join $::env(FLAT_SCRIPTS) load.tcl]
+  }
   foreach command {set_input_delay set_output_delay} {
     rename ::$command {}
     rename ::sdc_$command ::$command
