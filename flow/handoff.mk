@@ -7,7 +7,6 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVEL_ENV = FLOW_DIR=$(FLOW_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS) HANDOFF=$(HANDOFF)
-HANDOFF_BLOCK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_VIEWS)/tfp_partition_$(corner).lib)
 FILL_RULES := $(PLATFORM)/fill.json
 
 HANDOFF_VIEWS := $(HANDOFF)/tfp_top.gds $(HANDOFF)/tfp_top.lef $(HANDOFF)/tfp_top_pins.rst \
@@ -73,14 +72,39 @@ $(HANDOFF)/tfp_top.v: $(BUILD)/tfp_partition/eco.odb $(BUILD)/tfp_top/patch.odb
 	cat $(BUILD)/tfp_partition/eco.v $(BUILD)/tfp_top/patch.v > $@
 
 # TIMING MODELS
-# One session per mode and corner, since a session with several corners writes the slow
+# From the block's netlists and both levels' parasitics, linked flat as flat timing
+# links them (scripts/flat_timing/load.tcl). This needs the sta binary, since
+# OpenROAD links a hierarchy only with link_design -hier, which it marks as in
+# development, and a trial there left most partition nets unannotated. One session per
+# mode and corner, since a session with several corners writes the slow
 # clock-to-output into every view.
-$(HANDOFF)/tfp_top_%.lib: $(HANDOFF)/tfp_top_slow.spef $(FLOW_DIR)/handoff_model.tcl $(FLOW_DIR)/clock_port_drivers.tcl \
-  $(SDC_FUNC_tfp_top) $(SDC_SHIFT_tfp_top) $(HANDOFF_BLOCK_LIBS)
-	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
-	sdc=$$([[ $$mode == func ]] && echo $(SDC_FUNC_tfp_top) || echo $(SDC_SHIFT_tfp_top)); \
-	DESIGN=tfp_top BUILD=$(BUILD)/tfp_top VIEW_STAGE=patch CORNER=$$corner MODE=$$mode SDC=$$sdc $(HANDOFF_LEVEL_ENV) \
-	  $(OPENROAD) -no_splash -exit -log $(HANDOFF)/work/model_$*.log $(FLOW_DIR)/handoff_model.tcl >/dev/null
+STA ?= sta
+HANDOFF_SDC_func := $(SDC_FUNC_tfp_top)
+HANDOFF_SDC_shift := $(SDC_SHIFT_tfp_top)
+# The SRAM views of the fast corner are characterized at -55 C, not -40 C.
+HANDOFF_CELL_CORNER_slow := slow_1p08V_125C
+HANDOFF_CELL_CORNER_typ := typ_1p20V_25C
+HANDOFF_CELL_CORNER_fast := fast_1p32V_m40C
+HANDOFF_SRAM_CORNER_slow := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ := typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast := fast_1p32V_m55C
+handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CELL_CORNER_$(1)).lib \
+  $(foreach macro,$(MACROS_tfp_partition),$(SRAM_VIEWS)/lib/$(macro)_$(HANDOFF_SRAM_CORNER_$(1)).lib)
+
+define handoff_model_rule
+$(HANDOFF)/tfp_top_$(1)_$(2).lib: $(HANDOFF)/tfp_top.v $(HANDOFF)/tfp_partition.v $(HANDOFF)/tfp_top_$(2).spef \
+  $(HANDOFF)/tfp_partition_$(2).spef $(HANDOFF_SDC_$(1)) $(FLOW_DIR)/handoff_model.tcl \
+  $(FLOW_DIR)/clock_port_drivers.tcl scripts/flat_timing/load.tcl
+	mkdir -p $(HANDOFF)/work
+	FLAT_LIBS="$(call handoff_libs,$(2))" FLAT_SCRIPTS=scripts/flat_timing \
+	  FLAT_TOP_NETLIST=$(HANDOFF)/tfp_top.v FLAT_PARTITION_NETLIST=$(HANDOFF)/tfp_partition.v \
+	  FLAT_TOP_SPEF=$(HANDOFF)/tfp_top_$(2).spef FLAT_PARTITION_SPEF=$(HANDOFF)/tfp_partition_$(2).spef \
+	  FLAT_SDC=$(HANDOFF_SDC_$(1)) FLAT_OUT=$(HANDOFF)/work FLAT_SESSION=model_$(1)_$(2) \
+	  FLAT_RESULT=$(HANDOFF)/work/model_$(1)_$(2).tsv MODE=$(1) CORNER=$(2) FLOW_DIR=$(FLOW_DIR) HANDOFF=$(HANDOFF) \
+	  $(STA) -no_splash -no_init -threads 4 -exit $(FLOW_DIR)/handoff_model.tcl > $(HANDOFF)/work/model_$(1)_$(2).log 2>&1
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
 .PHONY: handoff handoff-compare handoff-compare-bad-input
 handoff: $(HANDOFF_VIEWS)

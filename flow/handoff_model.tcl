@@ -1,23 +1,16 @@
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/setup.tcl
-read_db $build/$::env(VIEW_STAGE).odb
-set corner $::env(CORNER)
-set mode $::env(MODE)
-set handoff $::env(HANDOFF)
-
-# PARASITICS
-# Extracted as sign-off extracts, by eco_extract.tcl in a session of its own.
-set spef $handoff/${design}_$corner.spef
-sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-
-# CONSTRAINTS
+# FLAT DESIGN
+# Both netlists and each level's parasitics, read and checked as flat timing reads
+# them, so that the partitions' first cells see the slew of the top's wires. The
+# partitions' own timing views hold their pin checks at one slew, and the long ADC
+# wires to P2 and P3 made the model up to 0.276 ns optimistic (run own-checks-8).
 source $::env(FLOW_DIR)/clock_port_drivers.tcl
 without_clock_port_drivers {
-  read_sdc $::env(SDC)
+  source $::env(FLAT_SCRIPTS)/load.tcl
 }
-set_propagated_clock [all_clocks]
+if {[llength $problems] > 0} {
+  error "handoff model: [llength $problems] problems in the flat design, first: [lindex $problems 0]"
+}
+puts "handoff model: $leaf_total cells, [llength $missing] loaded nets without parasitics"
 
 # CLOCKS INSIDE THE BLOCK
 # A Liberty arc can only name a port of the block. clk_smp and clk_adc are made inside
@@ -27,6 +20,7 @@ set_propagated_clock [all_clocks]
 # output, so that clk_core reaches the clk_smp branches and adc_clk from the clk_core
 # port. The ADC inputs are then checked against clk_core, and the comparison with flat
 # timing (make handoff-compare) measures what the test input leaves out.
+set mode $::env(MODE)
 foreach name {clk_adc clk_smp} {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} continue
@@ -37,7 +31,7 @@ foreach name {clk_adc clk_smp} {
 }
 if {$mode eq "func"} {
   if {![info exists sample_mux]} {
-    error "handoff model: no clk_smp in $::env(SDC)"
+    error "handoff model: no clk_smp in $::env(FLAT_SDC)"
   }
   set select [get_pins -of_objects $sample_mux -filter "direction == input && lib_pin_name == S"]
   if {[llength $select] != 1} {
@@ -49,9 +43,10 @@ if {$mode eq "func"} {
 }
 
 # MODEL
-set name ${design}_${mode}_$corner
+set handoff $::env(HANDOFF)
+set name tfp_top_${mode}_$::env(CORNER)
 set raw $handoff/work/$name.lib
-write_timing_model -scene $corner -library_name $name -cell_name $design $raw
+write_timing_model -library_name $name -cell_name tfp_top $raw
 
 # FORWARDED CLOCK
 # On an output that the clock tree drives (adc_clk), write_timing_model writes both

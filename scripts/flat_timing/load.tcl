@@ -7,7 +7,10 @@ proc record {key args} {
   flush $result
 }
 
+set problems {}
 proc problem {text} {
+  global problems
+  lappend problems $text
   record problem $text
   puts "FLAT PROBLEM $text"
 }
