@@ -9,14 +9,18 @@ signed off. The partition of run partition-route-17 reads SIGNOFF PASS in
 run partition-signoff-12, and the top of run top-final-8, which holds that
 partition, reads SIGNOFF PASS in run top-signoff-11. Two of our own checks
 on these layouts do not pass. Flat clock skew and insertion delay are over
-their limits (run own-checks-6), and the block's timing model misses flat
-timing on the ADC inputs of P2 and P3 (run own-checks-7). Both are
-described in the last section, What is not signed off or not passing.
+their limits (run own-checks-6), and the block's timing model, then written
+from the partitions' timing views, misses flat timing on the ADC inputs of
+P2 and P3 (run own-checks-7). Both are described in the last section, What
+is not signed off or not passing.
 
 This note gives what chip integration needs to place, connect, clock and
 time the block. Every layout and timing figure is from the two signed-off
 layouts, as the sign-off runs and our own checks in runs own-checks-6 and
-own-checks-7 measured them, and the text names the run of each.
+own-checks-7 measured them, and the text names the run of each. The timing
+model is the exception. The flow now writes it from the flat block, and its
+figures are those of run handoff-2 (commit 113864f) on main's layouts, the
+partition of run partition-signoff-14 and the top of run top-signoff-13.
 
 Hand-off views
 --------------
@@ -60,13 +64,17 @@ by run own-checks-7 from the signed-off layouts.
    * - Timing model, by mode and corner
      - ``tfp_top_func_slow.lib``, ``_typ``, ``_fast`` and
        ``tfp_top_shift_slow.lib``, ``_typ``, ``_fast``
-     - ``flow/handoff_model.tcl``, one session each
+     - ``flow/handoff_model.tcl``, one OpenSTA session each, on the two
+       netlists and the parasitics above
 
 The target fills each level, merges the fill into the GDS, writes the
 abstract with its pin tables and the two netlists, extracts both levels,
 writes the four constraint files on the slow extraction, and then runs the
-six model sessions. Each OpenROAD and KLayout step leaves its log in
-``build/handoff/work/``. The whole target took 480 s in run own-checks-7.
+six model sessions. Each OpenROAD, OpenSTA and KLayout step leaves its log
+in ``build/handoff/work/``. The whole target took 480 s in run
+own-checks-7, with the models written from the partitions' views. Written
+from the flat block, each model session takes 128 to 182 s and 1.5 GB with
+four threads, and the whole target took 1,150 s in run handoff-2.
 ``make handoff-compare`` then holds the timing model to flat timing (see
 Model against flat timing below).
 
@@ -794,10 +802,16 @@ The partition's constraints time the partition alone from
 ``tfp_partition.v``. A chip timer reads one mode's three models as the
 block's corners. The two modes have different arcs and are read apart.
 
-Each model is written by ``write_timing_model`` in an OpenROAD session with
-one corner loaded, on the routed top extracted as sign-off extracts, with
-the partitions by their own timing views and the clocks propagated. It
-holds setup and hold checks on every input that reaches a register, and the
+Each model is written by ``write_timing_model`` in an OpenSTA session with
+one corner loaded. The session links the block flat from the two hand-off
+netlists and reads each level's parasitics of that corner, as flat timing
+does (``scripts/flat_timing/load.tcl``), and it stops if a loaded net has
+no parasitics. The clocks are propagated. OpenROAD is not used for this,
+since it links a hierarchy only with its ``-hier`` option, which it marks as
+in development. The partitions' own timing views are not read either. Their
+pin checks are scalar, so they miss the slow slew that the top's long ADC
+wires bring to P2 and P3 (see Model against flat timing). The model holds
+setup and hold checks on every input that reaches a register, and the
 latest arrival after the clock edge at every output. What it leaves out or
 changes:
 
@@ -818,19 +832,22 @@ changes:
   time. A chip timer would take that negative delay as the earliest latency
   of the forwarded clock. ``flow/handoff_model.tcl`` keeps only the rising
   output on the rising edge and the falling output on the falling edge, and
-  each of the six sessions of run own-checks-7 dropped four tables there.
+  each of the six sessions of run handoff-2 dropped four tables there.
 * The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-  ``clk_core`` (0.888 and 2.404 ns for the rising edge at the slow corner,
-  run own-checks-7) do not agree with the register arrivals above. The
-  chip's tree should take the Clocks table.
+  ``clk_core`` are 0.798 and 4.686 ns for the rising edge at the slow
+  corner (run handoff-2). We have not held them to the register arrivals.
+  The chip's tree should take the Clocks table.
+* The model has no ``VDD`` and ``VSS`` pins, since the netlists have no
+  supply ports. The models written from the top's database listed both as
+  inputs with no arcs.
 
 In functional mode the chip's constraints therefore make ``clk_adc`` a clock
 divided by two from ``clk_core`` at the block's ``adc_clk`` pin, give the
 ADC inputs their budgets against it, and time them as the sample edge
 captures them, one ``clk_smp`` period later, against the model's
-``clk_core`` checks. The models of run own-checks-7 put the rising edge of
-``adc_clk`` 4.854 ns after ``clk_core`` at the slow corner, 3.048 ns at
-typical and 2.077 ns at fast. We tried the lines below on the slow model of
+``clk_core`` checks. The models of run handoff-2 put the rising edge of
+``adc_clk`` 4.350 ns after ``clk_core`` at the slow corner, 2.736 ns at
+typical and 1.864 ns at fast, with the 30 fF load. We tried the lines below on the slow model of
 an earlier layout in a top of its own (run handoff-1), where setup was
 captured on the second ``clk_core`` edge and hold on the launching edge. They
 have not been run again on the current models.
@@ -868,10 +885,17 @@ where a session cannot run or leaves a line it cannot read. The earliest
 arrival is reported only. Unread inputs (``apb_paddr[1:0]``, ``apb_pprot``)
 have no figure on either side.
 
-Run own-checks-7, functional mode. Each cell gives the group's worst figure
-from the model, then from flat timing, then the largest difference at one
-port, model less flat, in ns. A larger setup, hold or arrival is the
-pessimistic one. The ADC group's only output is ``adc_clk``.
+The model is now written from the same netlists, parasitics and
+constraints that the flat side reads, so the comparison no longer tests how
+the block is read. It tests what the model keeps of it: input checks at the
+constraints' input driver, one latest value for each output arc, the sample
+mux's test input in place of the divider, and the forwarded clock.
+
+Run handoff-2, functional mode, on main's layouts. Each cell gives the
+group's worst figure from the model, then from flat timing, then the
+largest difference at one port, model less flat, in ns. A larger setup,
+hold or arrival is the pessimistic one. The ADC group's only output is
+``adc_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -884,151 +908,162 @@ pessimistic one. The ADC group's only output is ``adc_clk``.
      - Earliest arrival
    * - slow
      - ADC
-     - -2.043 / -1.556 / -0.498
-     - 3.562 / 3.524 / +0.455
-     - 4.854 / 4.802 / +0.052
-     - 4.336 / 4.325 / +0.011
+     - -1.311 / -1.298 / -0.013
+     - 3.270 / 3.257 / +0.013
+     - 4.350 / 4.328 / +0.022
+     - 3.903 / 3.915 / -0.012
    * - slow
      - readout
-     - 1.656 / 1.656 / +0.000
-     - 0.868 / 0.868 / +0.000
-     - 4.013 / 3.873 / +0.140
-     - 3.389 / 3.272 / +0.123
+     - 0.878 / 0.878 / +0.000
+     - 1.038 / 1.038 / +0.000
+     - 3.599 / 3.460 / +0.141
+     - 3.137 / 3.019 / +0.122
    * - slow
      - APB
-     - 10.441 / 10.441 / +0.000
-     - 2.038 / 2.038 / +0.000
-     - 4.577 / 4.438 / +0.143
-     - 4.041 / 3.924 / +0.125
+     - 9.830 / 9.830 / +0.000
+     - 2.199 / 2.199 / -0.001
+     - 4.874 / 4.738 / +0.145
+     - 4.207 / 4.085 / +0.125
    * - slow
      - sync
-     - -2.718 / -2.718 / +0.000
-     - 2.836 / 2.836 / +0.000
+     - -3.485 / -3.485 / +0.000
+     - 3.610 / 3.610 / +0.000
      -
      -
    * - slow
      - scan
-     - -1.627 / -1.627 / +0.000
-     - 2.043 / 2.043 / +0.000
-     - 6.926 / 6.891 / +0.146
-     - 5.722 / 5.596 / +0.126
+     - -1.585 / -1.585 / +0.000
+     - 2.073 / 2.073 / +0.000
+     - 6.612 / 6.594 / +0.135
+     - 5.590 / 5.471 / +0.119
    * - typical
      - ADC
-     - -1.229 / -0.877 / -0.355
-     - 2.296 / 2.276 / +0.293
-     - 3.048 / 3.018 / +0.030
-     - 2.792 / 2.774 / +0.018
+     - -0.752 / -0.746 / -0.007
+     - 2.114 / 2.108 / +0.007
+     - 2.736 / 2.724 / +0.012
+     - 2.517 / 2.509 / +0.008
    * - typical
      - readout
-     - 0.942 / 0.942 / +0.000
-     - 0.592 / 0.592 / +0.000
-     - 2.491 / 2.401 / +0.090
-     - 2.133 / 2.062 / +0.076
+     - 0.505 / 0.505 / +0.000
+     - 0.650 / 0.650 / +0.000
+     - 2.184 / 2.098 / +0.090
+     - 1.929 / 1.857 / +0.075
    * - typical
      - APB
-     - 5.918 / 5.918 / +0.000
-     - 1.244 / 1.244 / +0.000
-     - 2.794 / 2.707 / +0.092
-     - 2.482 / 2.410 / +0.077
+     - 5.589 / 5.589 / +0.000
+     - 1.350 / 1.350 / +0.000
+     - 2.966 / 2.878 / +0.092
+     - 2.564 / 2.490 / +0.078
    * - typical
      - sync
-     - -1.827 / -1.827 / +0.000
-     - 1.891 / 1.891 / +0.000
+     - -2.254 / -2.254 / +0.000
+     - 2.318 / 2.318 / +0.000
      -
      -
    * - typical
      - scan
-     - -1.037 / -1.037 / +0.000
-     - 1.282 / 1.282 / +0.000
-     - 4.498 / 4.518 / +0.092
-     - 3.653 / 3.579 / +0.074
+     - -1.014 / -1.014 / +0.000
+     - 1.314 / 1.314 / +0.000
+     - 4.320 / 4.308 / +0.087
+     - 3.546 / 3.474 / +0.073
    * - fast
      - ADC
-     - -0.795 / -0.561 / -0.240
-     - 1.603 / 1.585 / +0.192
-     - 2.077 / 2.053 / +0.024
-     - 1.883 / 1.870 / +0.013
+     - -0.469 / -0.458 / -0.011
+     - 1.473 / 1.462 / +0.011
+     - 1.864 / 1.849 / +0.015
+     - 1.698 / 1.692 / +0.006
    * - fast
      - readout
-     - 0.549 / 0.549 / +0.000
-     - 0.445 / 0.445 / +0.000
-     - 1.638 / 1.581 / +0.057
-     - 1.439 / 1.391 / +0.051
+     - 0.290 / 0.290 / +0.000
+     - 0.437 / 0.437 / +0.000
+     - 1.390 / 1.335 / +0.058
+     - 1.232 / 1.184 / +0.051
    * - fast
      - APB
-     - 3.524 / 3.524 / +0.000
-     - 0.817 / 0.817 / +0.000
-     - 1.806 / 1.750 / +0.059
-     - 1.631 / 1.582 / +0.052
+     - 3.328 / 3.328 / +0.000
+     - 0.886 / 0.886 / +0.000
+     - 1.903 / 1.847 / +0.059
+     - 1.679 / 1.629 / +0.052
    * - fast
      - sync
-     - -1.337 / -1.337 / +0.000
-     - 1.378 / 1.378 / +0.000
+     - -1.585 / -1.585 / +0.000
+     - 1.627 / 1.627 / +0.000
      -
      -
    * - fast
      - scan
-     - -0.684 / -0.684 / +0.000
-     - 0.859 / 0.859 / +0.000
-     - 3.101 / 3.113 / +0.057
-     - 2.479 / 2.430 / +0.049
+     - -0.685 / -0.685 / +0.000
+     - 0.881 / 0.881 / +0.000
+     - 2.971 / 2.963 / +0.056
+     - 2.387 / 2.338 / +0.049
 
-Every group but the ADC inputs is within the limits at every corner in both
-modes. The inputs that reach the top's own registers (readout, APB, sync,
-scan) agree to 1 ps. The readout and APB outputs are 0.047 to 0.143 ns
-pessimistic, and the scan outputs between 0.027 ns optimistic and 0.146 ns
-pessimistic. The model's ``adc_clk`` is at most 0.052 ns later than flat
-timing, so the sample mux's test input, which the model takes in place of
-the divider, follows the divider to within that.
+Every group is within the limits at every corner in both modes. The inputs
+agree within 0.013 ns. On the ADC inputs that difference is the sample
+mux's test input, through which the model reaches the ``clk_smp``
+branches. It takes 0.012 to 0.013 ns off the setup and adds as much to the
+hold at every ADC input at the slow corner, so the model is optimistic on
+setup by that much, well inside the 0.05 ns allowed. The model's
+``adc_clk`` is at most 0.022 ns later than flat timing. The outputs are up
+to 0.145 ns pessimistic (``apb_prdata[0]`` at the slow corner), as they
+were when the model was written from the partitions' views. We have not
+traced that difference.
 
-The ADC inputs of P2 and P3 fail at the slow and typical corners on setup
-and hold, and at the fast corner on setup. Those of P0 and P1 stay within
-the limits. By partition, model less flat in functional mode at the slow
-corner:
+Until handoff-2 the model was written from the top's database with the
+partitions by their timing views. On main's layouts it then missed flat
+timing on the ADC inputs of P2 and P3 (run own-checks-8), and on release
+1.0's layouts by more (run own-checks-7). By partition, model less flat in
+functional mode at the slow corner on main's layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - Partition (channels)
-     - Setup (ns)
-     - Hold (ns)
+     - Setup, views (ns)
+     - Setup, flat (ns)
+     - Hold, views (ns)
+     - Hold, flat (ns)
    * - P0 (0 to 3)
-     - -0.034 to -0.022
-     - +0.024 to +0.039
+     - -0.004 to +0.009
+     - -0.013 to -0.012
+     - -0.009 to +0.008
+     - +0.012 to +0.013
    * - P1 (4 to 7)
-     - -0.050 to -0.036
-     - +0.038 to +0.055
+     - -0.015 to -0.005
+     - -0.013 to -0.012
+     - +0.005 to +0.019
+     - +0.012 to +0.013
    * - P2 (8 to 11)
-     - -0.498 to -0.215
-     - +0.222 to +0.455
+     - -0.276 to -0.123
+     - -0.013 to -0.012
+     - +0.128 to +0.259
+     - +0.013
    * - P3 (12 to 15)
-     - -0.496 to -0.291
-     - +0.255 to +0.427
+     - -0.272 to -0.151
+     - -0.013 to -0.012
+     - +0.156 to +0.258
+     - +0.012 to +0.013
 
-Run own-checks-7 traced the cause on one path, ``adc_data[98]`` into P2 at
-the slow corner. The top's repeater drives 0.68 pF of wire from the notch's
-east edge to the partition's pin, and the partition's hold repair put a
-delay cell (``sg13g2_dlygate4sd3_1``) between that pin and the port's input
-buffer. The delay cell's delay grows with its input slew, and there it takes
-1.885 ns in flat timing, against 0.663 ns for the same cell behind a buffer.
-The partition's timing view gives its pin a scalar check that no slew
-changes, so the model misses that delay. A chip timer that reads the model
-then finds up to 0.498 ns more setup slack on these inputs than flat timing
-does, and hold slack up to 0.455 ns less.
+The ADC bits of P2 and P3 run from a repeater near the port over about
+0.6 pF of the top's wire to the partition's pin. The flat path from ``adc_data[100]`` into P2 at the slow corner, from the
+hand-off netlists and parasitics of run handoff-2:
 
-The fix needs a new build of each level. The partition is to keep its hold
-cells behind its input buffers, and the top is to give its ADC nets to P2
-and P3 a repeater near the partition's pin. Until then, a chip timer that
-reads the model must take 0.498 ns off the setup slack of
-``adc_data[191:96]`` at the slow corner, 0.355 ns at typical and 0.240 ns
-at fast, and 0.050, 0.026 and 0.021 ns off that of ``adc_data[95:0]``,
-where the model is within the comparison's limits. These are the functional
-figures, which also cover shift. The model's hold on the ADC inputs is
-pessimistic in functional mode, which costs the chip margin but hides no
-miss. The chip can also time the block from its netlists and parasitics,
-as flat timing does.
+.. code-block:: text
 
-Run own-checks-7, shift mode, in the same terms. Every input and output is
+     1    0.082    0.151    0.109   11.938 ^ adc_data[100] (in)
+                   0.152    0.000   11.938 ^ wire3507/A (sg13g2_buf_8)
+     1    0.614    0.183    0.239   12.176 ^ wire3507/X (sg13g2_buf_8)
+                   1.406    0.690   12.867 ^ u_partition_2/input7802/A (sg13g2_buf_1)
+     2    0.012    0.118    0.404   13.270 ^ u_partition_2/input7802/X (sg13g2_buf_1)
+
+The partition's input buffer sees 1.406 ns of slew and takes 0.404 ns. On
+``adc_data[12]``, which reaches P0 over a short wire, P0's input buffer
+sees 0.075 ns and takes 0.137 ns. The partition's timing view gives its pin a
+scalar check that no input slew changes, so the model written from the
+views missed that delay. On release 1.0's layouts a hold delay cell ahead
+of the input buffer made it worse (run own-checks-7). The chip no longer
+needs to derate the model's setup on these inputs.
+
+Run handoff-2, shift mode, in the same terms. Every input and output is
 timed against ``clk_scan``.
 
 .. list-table::
@@ -1042,98 +1077,97 @@ timed against ``clk_scan``.
      - Earliest arrival
    * - slow
      - ADC
-     - -2.043 / -1.598 / -0.456
-     - 3.562 / 3.567 / +0.412
-     - 4.854 / 4.845 / +0.009
-     - 4.336 / 4.312 / +0.024
+     - -1.311 / -1.311 / +0.000
+     - 3.270 / 3.270 / -0.001
+     - 4.350 / 4.341 / +0.009
+     - 3.903 / 3.882 / +0.021
    * - slow
      - readout
-     - 0.000 / 0.000 / +0.000
-     - 2.523 / 2.523 / +0.000
-     - 5.669 / 5.528 / +0.141
-     - 5.044 / 4.928 / +0.123
+     - -1.453 / -1.453 / +0.000
+     - 3.368 / 3.368 / +0.000
+     - 5.929 / 5.790 / +0.141
+     - 5.468 / 5.350 / +0.122
    * - slow
      - APB
-     - 8.747 / 8.747 / +0.001
-     - 3.732 / 3.732 / +0.000
-     - 6.271 / 6.132 / +0.143
-     - 5.735 / 5.618 / +0.125
+     - 8.273 / 8.273 / +0.000
+     - 3.756 / 3.756 / +0.000
+     - 6.431 / 6.295 / +0.145
+     - 5.764 / 5.643 / +0.125
    * - slow
      - sync
-     - -2.718 / -2.718 / +0.000
-     - 2.836 / 2.836 / +0.000
+     - -3.485 / -3.485 / +0.000
+     - 3.610 / 3.610 / +0.000
      -
      -
    * - slow
      - scan
-     - -3.321 / -3.321 / +0.000
-     - 3.738 / 3.738 / +0.000
-     - 6.926 / 6.891 / +0.146
-     - 5.722 / 5.596 / +0.126
+     - -3.142 / -3.142 / +0.000
+     - 3.630 / 3.630 / +0.000
+     - 6.612 / 6.594 / +0.136
+     - 5.590 / 5.472 / +0.119
    * - typical
      - ADC
-     - -1.229 / -0.900 / -0.332
-     - 2.296 / 2.300 / +0.270
-     - 3.048 / 3.042 / +0.006
-     - 2.792 / 2.777 / +0.015
+     - -0.752 / -0.752 / -0.001
+     - 2.114 / 2.114 / +0.000
+     - 2.736 / 2.730 / +0.006
+     - 2.517 / 2.501 / +0.016
    * - typical
      - readout
-     - -0.081 / -0.081 / +0.000
-     - 1.615 / 1.615 / +0.000
-     - 3.514 / 3.424 / +0.090
-     - 3.156 / 3.085 / +0.076
+     - -0.938 / -0.938 / +0.000
+     - 2.093 / 2.093 / +0.000
+     - 3.627 / 3.541 / +0.090
+     - 3.372 / 3.300 / +0.075
    * - typical
      - APB
-     - 4.873 / 4.873 / +0.000
-     - 2.289 / 2.289 / +0.000
-     - 3.838 / 3.752 / +0.091
-     - 3.526 / 3.455 / +0.077
+     - 4.624 / 4.624 / +0.000
+     - 2.314 / 2.314 / +0.000
+     - 3.930 / 3.843 / +0.092
+     - 3.529 / 3.455 / +0.077
    * - typical
      - sync
-     - -1.827 / -1.827 / +0.000
-     - 1.891 / 1.891 / +0.000
+     - -2.254 / -2.254 / +0.000
+     - 2.318 / 2.318 / +0.000
      -
      -
    * - typical
      - scan
-     - -2.082 / -2.082 / +0.000
-     - 2.327 / 2.327 / +0.000
-     - 4.498 / 4.518 / +0.092
-     - 3.653 / 3.579 / +0.074
+     - -1.979 / -1.979 / +0.000
+     - 2.279 / 2.279 / +0.000
+     - 4.320 / 4.308 / +0.087
+     - 3.546 / 3.474 / +0.073
    * - fast
      - ADC
-     - -0.795 / -0.582 / -0.220
-     - 1.603 / 1.606 / +0.172
-     - 2.077 / 2.073 / +0.004
-     - 1.883 / 1.872 / +0.011
+     - -0.469 / -0.469 / +0.001
+     - 1.473 / 1.473 / +0.000
+     - 1.864 / 1.860 / +0.004
+     - 1.698 / 1.687 / +0.011
    * - fast
      - readout
-     - -0.143 / -0.143 / +0.000
-     - 1.137 / 1.137 / +0.000
-     - 2.330 / 2.273 / +0.057
-     - 2.131 / 2.083 / +0.051
+     - -0.689 / -0.689 / +0.000
+     - 1.416 / 1.416 / +0.000
+     - 2.370 / 2.314 / +0.057
+     - 2.212 / 2.164 / +0.050
    * - fast
      - APB
-     - 2.817 / 2.817 / +0.000
-     - 1.524 / 1.524 / +0.000
-     - 2.513 / 2.457 / +0.059
-     - 2.338 / 2.289 / +0.052
+     - 2.674 / 2.674 / +0.000
+     - 1.541 / 1.541 / +0.000
+     - 2.557 / 2.501 / +0.059
+     - 2.334 / 2.283 / +0.052
    * - fast
      - sync
-     - -1.337 / -1.337 / +0.000
-     - 1.378 / 1.378 / +0.000
+     - -1.585 / -1.585 / +0.000
+     - 1.627 / 1.627 / +0.000
      -
      -
    * - fast
      - scan
-     - -1.391 / -1.391 / +0.001
-     - 1.566 / 1.566 / +0.000
-     - 3.101 / 3.113 / +0.057
-     - 2.479 / 2.431 / +0.048
+     - -1.339 / -1.339 / +0.000
+     - 1.536 / 1.536 / +0.000
+     - 2.971 / 2.963 / +0.056
+     - 2.387 / 2.338 / +0.049
 
-The shift misses are the same ADC inputs of P2 and P3, by a little less.
-In shift the model's hold on ``adc_data[95:0]`` is at most 0.019 ns
-optimistic, at the slow corner, within the limits.
+In shift the ADC inputs agree within 0.001 ns, since flat timing also takes
+the test clock through the sample mux's test input there.
 
 Hold buffers and hold slack
 ---------------------------
@@ -1224,10 +1258,16 @@ partition-signoff-13 and top-signoff-12). What remains open:
 * Flat clocks fail on ten figures (run own-checks-6, table below). Flat
   setup and hold pass in both modes at every corner on the same layouts
   (run own-checks-6), so the skew costs no timing check.
-* The timing model misses flat timing on the ADC inputs of P2 and P3 (run
-  own-checks-7), on ten figures. The chip must derate the model's setup
-  slack on those inputs as given in Model against flat timing, or time the
-  block from its netlists and parasitics.
+* The timing model of these layouts, written from the partitions' views,
+  misses flat timing on the ADC inputs of P2 and P3 (run own-checks-7), on
+  ten figures, by up to 0.498 ns of setup at the slow corner. The flow now
+  writes the model from the flat block, and on main's layouts that model
+  agrees with flat timing within 0.013 ns on every input (run handoff-2).
+  It has not been written on these layouts, so a chip timer that reads
+  their model must take 0.498 ns off the setup slack of
+  ``adc_data[191:96]`` at the slow corner, 0.355 ns at typical and
+  0.240 ns at fast, and 0.050, 0.026 and 0.021 ns off that of
+  ``adc_data[95:0]``, or time the block from its netlists and parasitics.
 * The timing model gives one clock-to-output value per arc, and its clock
   tree path arcs on ``clk_core`` are not the register arrivals.
 * The filled GDS has had no DRC and no density check, and the parasitics
