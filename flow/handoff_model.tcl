@@ -1,39 +1,16 @@
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/setup.tcl
-read_db $build/$::env(VIEW_STAGE).odb
-set corner $::env(CORNER)
-set mode $::env(MODE)
-set handoff $::env(HANDOFF)
-
-# PARASITICS
-# Extracted as sign-off extracts, by eco_extract.tcl in a session of its own.
-set spef $handoff/${design}_$corner.spef
-sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-
-# CLOCK PORT DRIVERS
-# write_timing_model counts the driver of a clock port into every arc (0.25 ns from
-# the sg13g2_buf_4 on clk_core at the slow corner), and the chip's own clock driver
-# comes on top of that. The SDC's drivers are kept on the data inputs only.
-rename ::set_driving_cell ::sdc_set_driving_cell
-proc ::set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      dict set clock_ports [get_full_name $source] 1
-    }
-  }
-  set data_ports [lmap port [get_ports [lindex $args end]] {
-    if {[dict exists $clock_ports [get_full_name $port]]} continue
-    set port
-  }]
-  ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+# FLAT DESIGN
+# Both netlists and each level's parasitics, read and checked as flat timing reads
+# them, so that the partitions' first cells see the slew of the top's wires. The
+# partitions' own timing views hold their pin checks at one slew, and the long ADC
+# wires to P2 and P3 made the model up to 0.276 ns optimistic (run own-checks-8).
+source $::env(FLOW_DIR)/clock_port_drivers.tcl
+without_clock_port_drivers {
+  source $::env(FLAT_SCRIPTS)/load.tcl
 }
-read_sdc $::env(SDC)
-rename ::set_driving_cell {}
-rename ::sdc_set_driving_cell ::set_driving_cell
-set_propagated_clock [all_clocks]
+if {[llength $problems] > 0} {
+  error "handoff model: [llength $problems] problems in the flat design, first: [lindex $problems 0]"
+}
+puts "handoff model: $leaf_total cells, [llength $missing] loaded nets without parasitics"
 
 # CLOCKS INSIDE THE BLOCK
 # A Liberty arc can only name a port of the block. clk_smp and clk_adc are made inside
@@ -43,6 +20,7 @@ set_propagated_clock [all_clocks]
 # output, so that clk_core reaches the clk_smp branches and adc_clk from the clk_core
 # port. The ADC inputs are then checked against clk_core, and the comparison with flat
 # timing (make handoff-compare) measures what the test input leaves out.
+set mode $::env(MODE)
 foreach name {clk_adc clk_smp} {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} continue
@@ -53,7 +31,7 @@ foreach name {clk_adc clk_smp} {
 }
 if {$mode eq "func"} {
   if {![info exists sample_mux]} {
-    error "handoff model: no clk_smp in $::env(SDC)"
+    error "handoff model: no clk_smp in $::env(FLAT_SDC)"
   }
   set select [get_pins -of_objects $sample_mux -filter "direction == input && lib_pin_name == S"]
   if {[llength $select] != 1} {
@@ -65,9 +43,10 @@ if {$mode eq "func"} {
 }
 
 # MODEL
-set name ${design}_${mode}_$corner
+set handoff $::env(HANDOFF)
+set name tfp_top_${mode}_$::env(CORNER)
 set raw $handoff/work/$name.lib
-write_timing_model -scene $corner -library_name $name -cell_name $design $raw
+write_timing_model -library_name $name -cell_name tfp_top $raw
 
 # FORWARDED CLOCK
 # On an output that the clock tree drives (adc_clk), write_timing_model writes both
