@@ -133,3 +133,4 @@ top-final-9,tfp_top,patch,9d8232c,0.495,,-0.190,0,14,725337,38400,68.2,patch sta
 top-signoff-13,tfp_top,signoff,9d8232c,0.28909,,0.058314,,0,725340,,,whole run with --record on top-final-9 holding the partition of partition-signoff-14: SIGNOFF PASS 30 passed; IR 0.486% VSS and 0.209% VDD on the feed points; release run (--release): SIGNOFF PASS 31 passed
 own-checks-8,both,own,9d8232c,0.112,,0.048,,,,,,on main layouts (partition-signoff-14 and top-signoff-13): flat timing pass; flat clocks fail only clk_scan in shift (0.994 ns skew and 5.418 ns insertion at slow; 0.621 skew at typ); hold buffers 2.24% and 3.16%; scan shift; reset; TM2 spacing; channel width pass
 own-checks-8,tfp_top,handoff,9d8232c,,,,,,,,,handoff-compare on main layouts: 7 of 84 items fail, all ADC: model setup optimistic by up to 0.276 ns at slow (0.498 on release 1.0) and hold 0.259 pessimistic at slow
+handoff-2,tfp_top,handoff,113864f,,,,,,,,,model written flat from the hand-off netlists and SPEF (sta); handoff-compare PASS on main layouts (partition-signoff-14 and top-signoff-13): ADC inputs within 0.013 ns (views: setup 0.276 optimistic and hold 0.259 pessimistic at slow); make handoff 1150 s
