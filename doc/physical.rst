@@ -860,6 +860,39 @@ top-signoff-7 on the layout of run top-final-6 found each of these:
   rounds, one endpoint missed by 0.010 ns at the fast corner and two
   antenna nets were left (run top-signoff-10); with 0.06 ns and three
   rounds the top signed off (run top-signoff-11).
+* In shift the APB and readout domains take ``clk_core`` through their
+  muxes' test inputs, behind balance buffers that the tree stage sets on
+  placement estimates. On the routed layout of run top-final-9 the readout
+  registers reached 5.418 ns at the slow corner in shift, where the top's
+  other registers end at 4.980 ns and the partitions' start at 4.424 ns, and
+  the flat clock check read 0.994 ns of skew over the block against 0.6 (run
+  own-checks-8). A session of its own (``flow/patch_window.tcl``) reads the
+  shift constraints and the extraction at the slow corner and lists the
+  window of the top's other registers, that of the partitions' registers from
+  their pins and views, each test clock's domain and the arrival ahead of
+  each balance buffer of its test input's chain. Each domain then loses the
+  balance buffers at the end of its chain, nearest the mux, that bring the
+  block's spread in shift to its least. The test inputs carry the clock in
+  shift alone, so the functional clocks keep their trees. A first version
+  also drew the readout domain together with clock buffers in front of its
+  early branches, as the partition's ECO does; one of them rerouted the root
+  net of ``clk_ro``'s tree and slowed its late branch by 0.16 ns, and the
+  block still spread over 0.635 ns (run top-patch-2, trial 1).
+
+Most of the shift-mode hold cells have one cause (run top-patch-2). Of the
+959 endpoints within the margin on run top-final-9's final database, 923 are
+the configuration bridge's ``command_data`` registers at the fast corner,
+each captured straight from an APB register. The two clocks are level in
+shift, but they share only the ``clk_core`` port and its root buffer: the APB
+clock runs through its test input's chain, its mux and the APB tree, the
+bridge's through the ``clk_core`` tree and its command gate, about 1.8 ns
+each at fast. Sign-off's 5% early and late derates on those paths put the
+launch 0.336 ns ahead of the capture, against 0.23 ns that the register's
+clock-to-output and hold time leave. A test input that left the ``clk_core``
+tree where the bridge's branch leaves it would share most of that path; the
+present tree does not, and the patch stage's delay cells stand in for it.
+The Liberty times a scan flop's D hold whatever SCE holds, so these checks
+stand in shift although the flop then takes SCD.
 
 ``make ci-flow`` fails on an unconstrained or unclocked endpoint
 (``check_setup``), an SDC name that matches nothing in either mode, a macro

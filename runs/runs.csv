@@ -134,3 +134,7 @@ top-signoff-13,tfp_top,signoff,9d8232c,0.28909,,0.058314,,0,725340,,,whole run w
 own-checks-8,both,own,9d8232c,0.112,,0.048,,,,,,on main layouts (partition-signoff-14 and top-signoff-13): flat timing pass; flat clocks fail only clk_scan in shift (0.994 ns skew and 5.418 ns insertion at slow; 0.621 skew at typ); hold buffers 2.24% and 3.16%; scan shift; reset; TM2 spacing; channel width pass
 own-checks-8,tfp_top,handoff,9d8232c,,,,,,,,,handoff-compare on main layouts: 7 of 84 items fail, all ADC: model setup optimistic by up to 0.276 ns at slow (0.498 on release 1.0) and hold 0.259 pessimistic at slow
 handoff-2,tfp_top,handoff,113864f,,,,,,,,,model written flat from the hand-off netlists and SPEF (sta); handoff-compare PASS on main layouts (partition-signoff-14 and top-signoff-13): ADC inputs within 0.013 ns (views: setup 0.276 optimistic and hold 0.259 pessimistic at slow); make handoff 1150 s
+rebuild-3,tfp_partition,eco,f7c0048,,,,,,,,,fresh clone and empty build folder: every database and view byte-identical to partition-signoff-14's; final.gds equal apart from record dates
+partition-signoff-15,tfp_partition,signoff,f7c0048,0.1772,,0.0407,,0,,,,whole run on rebuild-3's partition: SIGNOFF PASS 31 passed; figures equal to partition-signoff-14; record check passes
+rebuild-3,tfp_top,route,f7c0048,,,,,,,,,fresh clone: synth.v and floorplan to route databases byte-identical to top-final-9's; final stage not finished in the session
+top-patch-2,tfp_top,patch,6a493f8,0.280,,0.028,,,,,,trial 1 on top-final-9's final.odb: clk_ro window buffers and 4 test-input balance buffers removed; 945+43 shift hold cells; top-signoff-14 SIGNOFF PASS 30 passed; flat clocks fail only clk_scan skew 0.635 ns at slow (insertion 5.060 and typ skew 0.433 pass)

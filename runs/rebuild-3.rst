@@ -1,0 +1,37 @@
+rebuild-3
+=========
+
+A fresh build of main at commit f7c0048: a new clone with an empty build
+folder (a link to a new folder under ``/var/cache``), then ``make -j2
+final-partition views-partition synth-top`` from 11:22, and ``make
+build/tfp_top/final.odb`` from 13:50 once the partition's views were
+written. Nothing was copied into the folder.
+
+Partition
+---------
+
+Synthesis to views took from 11:22 to 13:26 (the ECO stage from 11:59 to
+13:24). Every database and view equals that of run partition-signoff-14,
+the partition that main's top holds, byte for byte: ``synth.v``,
+``floorplan.odb`` to ``final.odb``, ``eco.odb``, ``eco.v``, and the views
+``tfp_partition.lef``, ``.v`` and the three Liberty files. ``final.gds``
+differs only in the dates of its library and structure records (a
+record-by-record comparison with the dates left out found the 4,222,159
+records equal).
+
+Its whole sign-off run (run partition-signoff-15, ``signoff run
+signoff/tfp_partition.toml -j 4`` in the clone, 14:15 to 15:00) reads
+SIGNOFF PASS, 31 passed, with the figures of run partition-signoff-14:
+setup +0.177 ns, hold +0.041 ns, IR drop 0.071%, power 26.85 mW, die
+1,354,812 um2. Its ``record`` check compares them with ``runs/signoff.csv``
+and passes.
+
+Top
+---
+
+Synthesis ran beside the partition; the floorplan stage started at 13:50
+on the fresh views. ``synth.v`` and the databases from ``floorplan.odb``
+to ``route.odb`` equal those of run top-final-9 byte for byte. The final
+stage (detailed routing and the antenna rounds) was still running when
+this record was written; its comparison, the patch stage and the top's
+sign-off are not part of this run yet.
