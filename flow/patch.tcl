@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set ::env(CORNER) {slow typ fast}
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/eco_repair.tcl
+source $flow_dir/clocks.tcl
 source $flow_dir/antennas.tcl
 load_stage final
 set_propagated_clock [all_clocks]
@@ -111,6 +112,107 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 set_case_analysis 0 $held
+
+# SHIFT WINDOW
+# In shift the clock muxes pass clk_core to the APB and readout domains through the
+# balance buffers ahead of their test inputs, which the tree stage sets on placement
+# estimates (flow/tfp_top/cts.tcl). On the routed layout the readout registers spread
+# from 4.867 to 5.418 ns at the slow corner, 75 of the 368 about 0.3 ns behind the
+# rest, where the top's clk_core registers end at 4.980 ns, and the flat clock check
+# read 0.994 ns of skew over the block in shift against 0.6 (run own-checks-8). On the
+# extraction, each test clock's domain is first drawn together to a window, by the
+# partition ECO's clock buffers in front of its early branches, which the functional
+# clock sees too. Then balance buffers come off the end of its test input's chain,
+# nearest the mux, until its latest register in shift is no later than the top's
+# latest clk_core register, as long as its earliest stays within shift_early_room of
+# the earliest. The test input carries the clock in shift alone.
+set shift_test_clocks {clk_apb clk_ro}
+set shift_domain_window 0.30            ;# ns at the slow corner
+set shift_early_room 0.15               ;# ns at the slow corner
+proc test_clock_mux {clock} {
+  set block [ord::get_db_block]
+  set source [get_property [get_clocks $clock] sources]
+  set bterm [$block findBTerm [get_full_name $source]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "patch: no port net for $clock"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "patch: no clock mux on the port of $clock"
+}
+
+# The balance buffers ahead of a mux's test input, nearest the mux first
+proc test_input_chain {mux} {
+  set chain {}
+  set iterm [$mux findITerm A1]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match *_balance* [$inst getName]] || [llength [$net getITerms]] != 2} break
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+proc pin_arrival {iterm clock} {
+  sta::worst_slack_cmd max
+  return [clock_pin_arrival [sta::find_pin [sta_pin_name $iterm]] $clock]
+}
+
+foreach clock $shift_test_clocks {
+  puts "patch: buffers at early branches of $clock: [delay_early_branches $clock $shift_domain_window {sg13g2_buf_2 sg13g2_buf_4} 2]"
+}
+set core [register_clock_arrivals clk_core]
+set core_late [lmax $core]
+set core_early [lmin $core]
+set core_source [clock_source_arrival clk_core]
+foreach clock $shift_test_clocks {
+  set mux [test_clock_mux $clock]
+  set chain [test_input_chain $mux]
+  set domain [register_clock_arrivals $clock]
+  set entry [expr {[pin_arrival [$mux findITerm A0] $clock] - [clock_source_arrival $clock]}]
+  set test [expr {[pin_arrival [$mux findITerm A1] clk_core] - $core_source}]
+  set late [expr {$test + [lmax $domain] - $entry}]
+  set early [expr {$test + [lmin $domain] - $entry}]
+  set count 0
+  for {set k 1} {$k <= [llength $chain] && $late > $core_late} {incr k} {
+    set before [expr {[pin_arrival [[lindex $chain [expr {$k - 1}]] findITerm A] clk_core] - $core_source}]
+    set drop [expr {$test - $before}]
+    if {$early - $drop < $core_early - $shift_early_room} break
+    set count $k
+    if {$late - $drop <= $core_late} break
+  }
+  if {$count > 0} {
+    set before [expr {[pin_arrival [[lindex $chain [expr {$count - 1}]] findITerm A] clk_core] - $core_source}]
+    set drop [expr {$test - $before}]
+    set a1 [$mux findITerm A1]
+    set net [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
+    $a1 disconnect
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      set out [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+    }
+    $a1 connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set late [expr {$late - $drop}]
+    set early [expr {$early - $drop}]
+  }
+  puts "patch: $clock in shift: $count of [llength $chain] balance buffers removed,\
+    registers [format %.3f $early] to [format %.3f $late] ns against clk_core's\
+    [format %.3f $core_early] to [format %.3f $core_late] ns"
+}
 
 # SHIFT-MODE HOLD
 # The shift stage repairs hold on placement estimates. On the routed layout, 19
