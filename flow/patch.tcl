@@ -129,6 +129,8 @@ set_case_analysis 0 $held
 set shift_test_clocks {clk_apb clk_ro}
 set shift_domain_window 0.30            ;# ns at the slow corner
 set shift_early_room 0.15               ;# ns at the slow corner
+# The stage's cell places before its edits are kept in \$before, so this section uses
+# no such name.
 proc test_clock_mux {clock} {
   set block [ord::get_db_block]
   set source [get_property [get_clocks $clock] sources]
@@ -182,15 +184,15 @@ foreach clock $shift_test_clocks {
   set early [expr {$test + [lmin $domain] - $entry}]
   set count 0
   for {set k 1} {$k <= [llength $chain] && $late > $core_late} {incr k} {
-    set before [expr {[pin_arrival [[lindex $chain [expr {$k - 1}]] findITerm A] clk_core] - $core_source}]
-    set drop [expr {$test - $before}]
+    set tap [expr {[pin_arrival [[lindex $chain [expr {$k - 1}]] findITerm A] clk_core] - $core_source}]
+    set drop [expr {$test - $tap}]
     if {$early - $drop < $core_early - $shift_early_room} break
     set count $k
     if {$late - $drop <= $core_late} break
   }
   if {$count > 0} {
-    set before [expr {[pin_arrival [[lindex $chain [expr {$count - 1}]] findITerm A] clk_core] - $core_source}]
-    set drop [expr {$test - $before}]
+    set tap [expr {[pin_arrival [[lindex $chain [expr {$count - 1}]] findITerm A] clk_core] - $core_source}]
+    set drop [expr {$test - $tap}]
     set a1 [$mux findITerm A1]
     set net [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
     $a1 disconnect
