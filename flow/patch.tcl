@@ -116,21 +116,19 @@ set_case_analysis 0 $held
 # SHIFT WINDOW
 # In shift the clock muxes pass clk_core to the APB and readout domains through the
 # balance buffers ahead of their test inputs, which the tree stage sets on placement
-# estimates (flow/tfp_top/cts.tcl). On the routed layout the readout registers spread
-# from 4.867 to 5.418 ns at the slow corner, 75 of the 368 about 0.3 ns behind the
-# rest, where the top's clk_core registers end at 4.980 ns, and the flat clock check
-# read 0.994 ns of skew over the block in shift against 0.6 (run own-checks-8). On the
-# extraction, each test clock's domain is first drawn together to a window, by the
-# partition ECO's clock buffers in front of its early branches, which the functional
-# clock sees too. Then balance buffers come off the end of its test input's chain,
-# nearest the mux, until its latest register in shift is no later than the top's
-# latest clk_core register, as long as its earliest stays within shift_early_room of
-# the earliest. The test input carries the clock in shift alone.
+# estimates (flow/tfp_top/cts.tcl). On the routed layout of run top-final-9 the
+# readout registers reached 5.418 ns at the slow corner in shift, where the top's
+# other registers end at 4.980 ns and the partitions' start at 4.424 ns, and the flat
+# clock check read 0.994 ns of skew over the block against 0.6 (run own-checks-8).
+# A session of its own (flow/patch_window.tcl) reads the shift constraints and the
+# extraction at the slow corner and lists the window of the top's other registers,
+# that of the partitions' registers from their pins and views, each test clock's
+# domain, and the arrival ahead of each balance buffer of its test input's chain. Each
+# domain then loses the balance buffers at the end of its chain, nearest the mux, that
+# bring the block's spread in shift to its least. The test input carries the clock in
+# shift alone, so the functional clocks keep their trees. The stage's cell places
+# before its edits are kept in $before, so this section uses no such name.
 set shift_test_clocks {clk_apb clk_ro}
-set shift_domain_window 0.30            ;# ns at the slow corner
-set shift_early_room 0.15               ;# ns at the slow corner
-# The stage's cell places before its edits are kept in \$before, so this section uses
-# no such name.
 proc test_clock_mux {clock} {
   set block [ord::get_db_block]
   set source [get_property [get_clocks $clock] sources]
@@ -146,57 +144,70 @@ proc test_clock_mux {clock} {
   error "patch: no clock mux on the port of $clock"
 }
 
-# The balance buffers ahead of a mux's test input, nearest the mux first
-proc test_input_chain {mux} {
-  set chain {}
-  set iterm [$mux findITerm A1]
-  while {1} {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match *_balance* [$inst getName]] || [llength [$net getITerms]] != 2} break
-    lappend chain $inst
-    set iterm [$inst findITerm A]
-  }
-  return $chain
-}
-
-proc pin_arrival {iterm clock} {
-  sta::worst_slack_cmd max
-  return [clock_pin_arrival [sta::find_pin [sta_pin_name $iterm]] $clock]
-}
-
+set ::env(PATCH_WINDOW) $build/reports/patch.window.txt
+set stream [open $::env(PATCH_WINDOW) w]
 foreach clock $shift_test_clocks {
-  puts "patch: buffers at early branches of $clock: [delay_early_branches $clock $shift_domain_window {sg13g2_buf_2 sg13g2_buf_4} 2]"
-}
-set core [register_clock_arrivals clk_core]
-set core_late [lmax $core]
-set core_early [lmin $core]
-set core_source [clock_source_arrival clk_core]
-foreach clock $shift_test_clocks {
-  set mux [test_clock_mux $clock]
-  set chain [test_input_chain $mux]
-  set domain [register_clock_arrivals $clock]
-  set entry [expr {[pin_arrival [$mux findITerm A0] $clock] - [clock_source_arrival $clock]}]
-  set test [expr {[pin_arrival [$mux findITerm A1] clk_core] - $core_source}]
-  set late [expr {$test + [lmax $domain] - $entry}]
-  set early [expr {$test + [lmin $domain] - $entry}]
-  set count 0
-  for {set k 1} {$k <= [llength $chain] && $late > $core_late} {incr k} {
-    set tap [expr {[pin_arrival [[lindex $chain [expr {$k - 1}]] findITerm A] clk_core] - $core_source}]
-    set drop [expr {$test - $tap}]
-    if {$early - $drop < $core_early - $shift_early_room} break
-    set count $k
-    if {$late - $drop <= $core_late} break
+  puts $stream "domain $clock [[test_clock_mux $clock] getName]"
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    puts $stream [get_full_name $pin]
   }
-  if {$count > 0} {
-    set tap [expr {[pin_arrival [[lindex $chain [expr {$count - 1}]] findITerm A] clk_core] - $core_source}]
+}
+# The divider is a node of the tree, clocked at the hub, and no sink.
+foreach divider [clock_dividers] {
+  puts $stream "exclude $divider"
+}
+close $stream
+set ::env(PATCH_STAGE) patch_edit
+write_db $build/patch_edit.odb
+exec [info nameofexecutable] -no_splash -exit -log $build/patch_window.log $flow_dir/patch_window.tcl >@ stdout 2>@ stderr
+set stream [open $::env(PATCH_WINDOW).out]
+set windows [dict create]
+set chains [dict create]
+foreach line [split [string trim [read $stream]] "\n"] {
+  switch [lindex $line 0] {
+    top - partitions {dict set windows [lindex $line 0] [lrange $line 2 3]}
+    domain {dict set windows [lindex $line 1] [lrange $line 3 4]}
+    chain {dict lappend chains [lindex $line 1] [lrange $line 2 4]}
+    default {error "patch: line not understood in $::env(PATCH_WINDOW).out: $line"}
+  }
+}
+close $stream
+foreach key [concat top partitions $shift_test_clocks] {
+  if {![dict exists $windows $key]} {
+    error "patch: no window for $key in $::env(PATCH_WINDOW).out"
+  }
+}
+proc block_spread {windows} {
+  set lows [lmap {key window} $windows {lindex $window 0}]
+  set highs [lmap {key window} $windows {lindex $window 1}]
+  return [expr {[lmax $highs] - [lmin $lows]}]
+}
+foreach clock $shift_test_clocks {
+  set chain [dict get $chains $clock]
+  lassign [lindex $chain 0] - test
+  lassign [dict get $windows $clock] early late
+  set best 0
+  set best_spread [block_spread $windows]
+  foreach link [lrange $chain 1 end] {
+    lassign $link k tap
     set drop [expr {$test - $tap}]
+    set trial [dict replace $windows $clock [list [expr {$early - $drop}] [expr {$late - $drop}]]]
+    if {[block_spread $trial] < $best_spread - 0.005} {
+      set best $k
+      set best_spread [block_spread $trial]
+    }
+  }
+  if {$best > 0} {
+    lassign [lindex $chain $best] - tap kept
+    set drop [expr {$test - $tap}]
+    set block [ord::get_db_block]
+    set mux [$block findInst [[test_clock_mux $clock] getName]]
     set a1 [$mux findITerm A1]
-    set net [[[lindex $chain [expr {$count - 1}]] findITerm A] getNet]
+    set net [[[$block findInst $kept] findITerm A] getNet]
     $a1 disconnect
-    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    foreach link [lrange $chain 1 $best] {
+      set inst [$block findInst [lindex $link 2]]
       set out [[$inst findITerm X] getNet]
       odb::dbInst_destroy $inst
       if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
@@ -208,13 +219,13 @@ foreach clock $shift_test_clocks {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set late [expr {$late - $drop}]
-    set early [expr {$early - $drop}]
+    dict set windows $clock [list [expr {$early - $drop}] [expr {$late - $drop}]]
   }
-  puts "patch: $clock in shift: $count of [llength $chain] balance buffers removed,\
-    registers [format %.3f $early] to [format %.3f $late] ns against clk_core's\
-    [format %.3f $core_early] to [format %.3f $core_late] ns"
+  puts "patch: $clock in shift: $best of [expr {[llength $chain] - 1}] balance buffers removed,\
+    [format %.3f [expr {$test - [lindex [lindex $chain $best] 1]}]] ns earlier, block spread\
+    [format %.3f [block_spread $windows]] ns ([join [lmap {key window} $windows {format "%s %.3f to %.3f" $key {*}$window}] {, }])"
 }
+file delete $build/patch_edit.odb
 
 # SHIFT-MODE HOLD
 # The shift stage repairs hold on placement estimates. On the routed layout, 19
