@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set ::env(CORNER) {slow typ fast}
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/eco_repair.tcl
+source $flow_dir/clocks.tcl
 source $flow_dir/antennas.tcl
 load_stage final
 set_propagated_clock [all_clocks]
@@ -111,6 +112,120 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 set_case_analysis 0 $held
+
+# SHIFT WINDOW
+# In shift the clock muxes pass clk_core to the APB and readout domains through the
+# balance buffers ahead of their test inputs, which the tree stage sets on placement
+# estimates (flow/tfp_top/cts.tcl). On the routed layout of run top-final-9 the
+# readout registers reached 5.418 ns at the slow corner in shift, where the top's
+# other registers end at 4.980 ns and the partitions' start at 4.424 ns, and the flat
+# clock check read 0.994 ns of skew over the block against 0.6 (run own-checks-8).
+# A session of its own (flow/patch_window.tcl) reads the shift constraints and the
+# extraction at the slow corner and lists the window of the top's other registers,
+# that of the partitions' registers from their pins and views, each test clock's
+# domain, and the arrival ahead of each balance buffer of its test input's chain. Each
+# domain then loses the balance buffers at the end of its chain, nearest the mux, that
+# bring the block's spread in shift to its least. The test input carries the clock in
+# shift alone, so the functional clocks keep their trees. The stage's cell places
+# before its edits are kept in $before, so this section uses no such name.
+set shift_test_clocks {clk_apb clk_ro}
+proc test_clock_mux {clock} {
+  set block [ord::get_db_block]
+  set source [get_property [get_clocks $clock] sources]
+  set bterm [$block findBTerm [get_full_name $source]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "patch: no port net for $clock"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "patch: no clock mux on the port of $clock"
+}
+
+set ::env(PATCH_WINDOW) $build/reports/patch.window.txt
+set stream [open $::env(PATCH_WINDOW) w]
+foreach clock $shift_test_clocks {
+  puts $stream "domain $clock [[test_clock_mux $clock] getName]"
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    puts $stream [get_full_name $pin]
+  }
+}
+# The divider is a node of the tree, clocked at the hub, and no sink.
+foreach divider [clock_dividers] {
+  puts $stream "exclude $divider"
+}
+close $stream
+set ::env(PATCH_STAGE) patch_edit
+write_db $build/patch_edit.odb
+exec [info nameofexecutable] -no_splash -exit -log $build/patch_window.log $flow_dir/patch_window.tcl >@ stdout 2>@ stderr
+set stream [open $::env(PATCH_WINDOW).out]
+set windows [dict create]
+set chains [dict create]
+foreach line [split [string trim [read $stream]] "\n"] {
+  switch [lindex $line 0] {
+    top - partitions {dict set windows [lindex $line 0] [lrange $line 2 3]}
+    domain {dict set windows [lindex $line 1] [lrange $line 3 4]}
+    chain {dict lappend chains [lindex $line 1] [lrange $line 2 4]}
+    default {error "patch: line not understood in $::env(PATCH_WINDOW).out: $line"}
+  }
+}
+close $stream
+foreach key [concat top partitions $shift_test_clocks] {
+  if {![dict exists $windows $key]} {
+    error "patch: no window for $key in $::env(PATCH_WINDOW).out"
+  }
+}
+proc block_spread {windows} {
+  set lows [lmap {key window} $windows {lindex $window 0}]
+  set highs [lmap {key window} $windows {lindex $window 1}]
+  return [expr {[lmax $highs] - [lmin $lows]}]
+}
+foreach clock $shift_test_clocks {
+  set chain [dict get $chains $clock]
+  lassign [lindex $chain 0] - test
+  lassign [dict get $windows $clock] early late
+  set best 0
+  set best_spread [block_spread $windows]
+  foreach link [lrange $chain 1 end] {
+    lassign $link k tap
+    set drop [expr {$test - $tap}]
+    set trial [dict replace $windows $clock [list [expr {$early - $drop}] [expr {$late - $drop}]]]
+    if {[block_spread $trial] < $best_spread - 0.005} {
+      set best $k
+      set best_spread [block_spread $trial]
+    }
+  }
+  if {$best > 0} {
+    lassign [lindex $chain $best] - tap kept
+    set drop [expr {$test - $tap}]
+    set block [ord::get_db_block]
+    set mux [$block findInst [[test_clock_mux $clock] getName]]
+    set a1 [$mux findITerm A1]
+    set net [[[$block findInst $kept] findITerm A] getNet]
+    $a1 disconnect
+    foreach link [lrange $chain 1 $best] {
+      set inst [$block findInst [lindex $link 2]]
+      set out [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+    }
+    $a1 connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set windows $clock [list [expr {$early - $drop}] [expr {$late - $drop}]]
+  }
+  puts "patch: $clock in shift: $best of [expr {[llength $chain] - 1}] balance buffers removed,\
+    [format %.3f [expr {$test - [lindex [lindex $chain $best] 1]}]] ns earlier, block spread\
+    [format %.3f [block_spread $windows]] ns ([join [lmap {key window} $windows {format "%s %.3f to %.3f" $key {*}$window}] {, }])"
+}
+file delete $build/patch_edit.odb
 
 # SHIFT-MODE HOLD
 # The shift stage repairs hold on placement estimates. On the routed layout, 19
