@@ -159,3 +159,15 @@ layouts were not made by one ``make`` from a fresh clone (the top's final
 stage was copied between two clones whose earlier databases were equal,
 and the partition's final stage ran at the trial's commit), so they are
 not yet a release. Release 1.0 stays as stated above.
+
+A fresh clone of main with an empty build folder then rebuilt the partition
+byte for byte, and it signed off again with the same figures (runs
+rebuild-3 and partition-signoff-15); the clone's top equals run
+top-final-9's databases through its route stage. The patch stage now takes
+test-input balance buffers off the readout domain's chain, measured in
+shift on the extraction (merge 8b5efa0). On run top-final-9's final
+database that top reads SIGNOFF PASS (run top-signoff-15), and every flat
+clock limit passes, ``clk_scan`` in shift by 2 ps (run top-patch-2). The
+block's timing model is now written from the flat block and passes the
+comparison with flat timing (run handoff-2). Release 1.1 waits for the
+clone's top and one whole ``make signoff`` from it.

@@ -41,7 +41,7 @@ stage's extraction, and register clock arrivals from flat timing as
   ``clk_core`` registers 4.563 to 4.980 ns (the divider aside), the
   partitions' 4.424 to 4.867 ns, and the readout registers 4.922 to
   5.418 ns. The readout domain alone was beyond the window: its tree
-  spreads over 0.5 ns, 77 registers on its event-FIFO branch about 0.3 ns
+  spreads over 0.5 ns, about 75 registers on its event-FIFO branch 0.3 ns
   behind the rest, and its test input's 17 balance buffers put its mean
   0.3 ns after ``clk_core``'s.
 * The ``clk_ro`` mux (``sg13g2_mux2_1``) drives 185 fF of wire to its
@@ -73,7 +73,15 @@ Trials
        antenna net; 12:08 to 13:42
    * - 2
      - 4da7ada
-     - (see below)
+     - the section measured in shift, without window buffers: the session
+       of ``flow/patch_window.tcl`` read the top's other registers at
+       4.562 to 4.975 ns, the partitions' at 4.393 to 4.912 ns from their
+       pins and views, ``clk_apb`` at 4.749 to 4.975 ns and ``clk_ro`` at
+       4.922 to 5.400 ns; 4 of ``clk_ro``'s 17 balance buffers removed
+       (0.526 ns earlier, block spread estimated at 0.582 ns), ``clk_apb``
+       untouched; 997 and 44 shift-mode hold cells; 2,043 nets routed
+       again, 0 router violations at the end and no antenna net after one
+       round; 14:42 to 15:22
 
 Trial 1 signed off (run top-signoff-14, ``signoff run
 signoff/tfp_top.toml --record -j 6``): SIGNOFF PASS, 30 passed, setup
@@ -93,3 +101,36 @@ late register (``u_event_fifo.out_data[32]``) the test input arrived
 rerouted the root net of ``clk_ro``'s tree (287 to 315 fF), whose wire to
 the late branch grew. The window buffers therefore went, and the section
 now measures in shift itself (trial 2).
+
+Trial 2 signed off (run top-signoff-15, ``signoff run signoff/tfp_top.toml
+--record -j 6``, 15:22 to 15:44): SIGNOFF PASS, 30 passed, setup +0.289
+ns, hold +0.025 ns (shift, fast), IR drop 0.482%, power 131.0 mW. The
+flat clock check passes every item (``make flat-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_scan`` in shift
+     - run own-checks-8
+     - trial 1
+     - trial 2
+     - Limit
+   * - skew, slow / typical / fast
+     - 0.994 / 0.621 / 0.412
+     - 0.635 / 0.433 / 0.384
+     - 0.598 / 0.496 / 0.486
+     - 0.6
+   * - insertion from the port, slow
+     - 5.418
+     - 5.060
+     - 5.004
+     - 5.1
+
+At slow both ends of the spread are the top's: its registers run from
+4.406 ns (the readout domain's earliest) to 5.004 ns, the partitions' from
+4.431 to 4.876 ns. The skew passes by 2 ps. The readout domain's own tree
+spreads over 0.50 ns at slow, nearly the whole window that the partitions
+and the top's ``clk_core`` registers leave (4.43 to 5.00 ns), so no place
+of its test clock leaves margin; the margin needs that tree tighter. The
+functional items are unchanged (``clk_core`` skew 0.520 ns, insertion
+4.983 ns, crossing 0.481 ns at slow).

@@ -26,23 +26,28 @@ partition with the same abstract, and a fresh build of the whole top was
 not finished (run rebuild-1). The release note is `doc/release.rst`.
 
 **Main has moved on from release 1.0: both levels sign off on main's
-layouts; of the project's own checks on them, flat clocks fail in shift
-and the timing model's ADC inputs miss flat timing (run own-checks-8).**
-Since merge b0c9d8a the flow builds the partition of trial
-partition-clock-3, which reads SIGNOFF PASS in its whole, record and
-release runs (run partition-signoff-14): setup +0.177 ns, hold +0.041 ns,
-its `clk_core` registers within 0.387 ns (0.795 ns in release 1.0). The top
-built on it (run top-final-9) reads SIGNOFF PASS in its whole run
-top-signoff-13 (setup +0.289 ns, hold +0.058 ns, IR drop 0.486% on the
-feed points), and on its final database the functional clocks pass every
-flat limit at every corner for the first time (`clk_core` skew 0.536 ns,
-insertion 4.975 ns, crossing skew 0.460 ns at slow); `clk_scan` in shift
-still fails at slow (0.994 ns skew, 5.418 ns insertion on the patch
-database, run own-checks-8), and the timing model's ADC setup is up to
-0.276 ns optimistic against flat timing, while flat timing, the hold-buffer
-share, scan shift, reset, TopMetal2 spacing and channel width pass. Both levels also pass their release runs. A fresh build of both
-levels from the merge has not been run. The figures in the table
-below are release 1.0's.
+layouts, and on them flat timing, flat clocks (for the first time), the
+hold-buffer share and scan shift pass (run top-patch-2); a fresh `make
+signoff` of main has not yet been run to the end, so there is no release
+1.1 yet.** Since merge b0c9d8a the flow
+builds the partition of trial partition-clock-3, which reads SIGNOFF PASS
+in its whole, record and release runs (run partition-signoff-14): setup
++0.177 ns, hold +0.041 ns, its `clk_core` registers within 0.387 ns (0.795
+ns in release 1.0). A fresh clone with an empty build folder rebuilds it
+byte for byte and signs it off again with the same figures (runs rebuild-3
+and partition-signoff-15). The top on it, with the patch stage of merge
+8b5efa0 on the final database of run top-final-9, reads SIGNOFF PASS in
+its whole run top-signoff-15 (setup +0.289 ns, hold +0.025 ns, IR drop
+0.482% on the feed points). On that layout the flat clocks pass every
+limit at every corner for the first time, `clk_scan` in shift included
+(0.598 ns of skew at slow against 0.6, 5.004 ns of insertion against 5.1;
+0.994 and 5.418 ns before), and flat timing, the hold-buffer share and
+scan shift pass (run top-patch-2). The timing model is now written from
+the flat block and agrees with flat timing within 0.013 ns on main's
+earlier top (run handoff-2). The fresh clone's top equals run
+top-final-9's databases through routing; its final and patch stages and a
+whole `make signoff` remain to be run. The figures in the table below are
+release 1.0's; main's are in the table after it.
 
 ## Targets and results
 
@@ -77,24 +82,28 @@ Timing is at the slow corner (1.08 V, 125 C) unless a row says otherwise.
 ### Main's layouts (after release 1.0)
 
 Figures of main's partition (run partition-signoff-14 on the mended ECO of
-trial partition-clock-3, flow of merge b0c9d8a) and of the top built on it
-(run top-final-9, signed off in run top-signoff-13 at commit 9d8232c), with
-the own checks of run own-checks-8 on the same layouts. Slow corner unless
-a row says otherwise.
+trial partition-clock-3, flow of merge b0c9d8a; rebuilt from a fresh clone
+byte for byte and signed off again in run partition-signoff-15 at commit
+f7c0048) and of the top built on it (run top-final-9 through its final
+stage, and the patch stage of commit 4da7ada, merged in 8b5efa0: run
+top-patch-2, trial 2, signed off in run top-signoff-15), with the own
+checks of run top-patch-2 on the same layouts. Slow corner unless a row
+says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (whole, record and release runs) | PASS (whole run with record, and release run) | runs/partition-clock-3.rst, runs/top-signoff-13.rst |
-| Setup at 120 MHz, both modes | WNS >= 0 | +0.177 ns | +0.289 ns; flat +0.112 ns | runs/partition-clock-3.rst, runs/top-signoff-13.rst, runs/own-checks-8.rst |
-| Hold, both modes, slow, typical and fast | >= 0 | +0.041 ns | +0.058 ns; flat +0.048 ns | same |
-| Hold-buffer area | under 10% of cell area | 2.24% (778 cells) | 3.16% (1,515 cells) | runs/own-checks-8.rst |
-| Worst hold, flat, func / shift, at slow, typical, fast | >= 0 | +0.108 / +0.108, +0.099 / +0.099, +0.048 / +0.048 ns | +0.131 / +0.100, +0.121 / +0.103, +0.061 / +0.058 ns | runs/own-checks-8.rst |
-| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | flat 0.380 ns clk_core inside each partition | flat 0.543 ns clk_core, 0.480 ns crossing; clk_scan in shift 0.994 ns (fails) | runs/own-checks-8.rst |
-| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | flat 2.392 ns clk_core, 2.288 ns clk_smp | flat 4.980 ns clk_core, 4.805 ns clk_smp; clk_scan in shift 5.418 ns (fails) | runs/own-checks-8.rst |
-| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, pass | runs/partition-clock-3.rst, runs/top-signoff-13.rst |
-| Static IR drop | 1.5% a level | 0.071% | 0.486% on the feed points | same |
-| Power on the workload | | 26.85 mW | 131 mW | same |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.3% and 98.2%; 29 of 30 and 16 of 20 | 99.3% and 97.4%; 30 of 30 and 19 of 20 | same |
+| Sign-off verdict | SIGNOFF PASS | PASS (whole, record and release runs) | PASS (whole run with record) | runs/partition-clock-3.rst, runs/rebuild-3.rst, runs/top-patch-2.rst |
+| Setup at 120 MHz, both modes | WNS >= 0 | +0.177 ns | +0.289 ns; flat +0.112 ns | runs/partition-clock-3.rst, runs/top-patch-2.rst |
+| Hold, both modes, slow, typical and fast | >= 0 | +0.041 ns | +0.025 ns; flat +0.025 ns | same |
+| Hold-buffer area | under 10% of cell area | 2.24% (778 cells) | 3.29% (1,583 cells) | runs/top-patch-2.rst |
+| Worst hold, flat, func / shift, at slow, typical, fast | >= 0 | +0.108 / +0.108, +0.099 / +0.099, +0.048 / +0.048 ns | +0.129 / +0.129, +0.121 / +0.121, +0.061 / +0.025 ns | runs/top-patch-2.rst |
+| Clock skew in a domain, and clk_core to clk_smp | 0.6 ns | flat 0.381 ns clk_core inside each partition | flat 0.520 ns clk_core, 0.481 ns crossing; clk_scan in shift 0.598 / 0.496 / 0.486 ns at slow, typical, fast | runs/top-patch-2.rst |
+| Insertion delay | 3.0 ns in a partition, 5.1 ns from the block port | flat 2.392 ns clk_core | flat 4.983 ns clk_core, 4.806 ns clk_smp; clk_scan in shift 5.004 ns | runs/top-patch-2.rst |
+| Router violations, DRC, LVS, antennas | none | 0, pass, pass, pass | 0, pass, pass, pass | runs/partition-clock-3.rst, runs/top-patch-2.rst |
+| Static IR drop | 1.5% a level | 0.071% | 0.482% on the feed points | same |
+| Power on the workload | | 26.85 mW | 131.0 mW | same |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.3% and 98.2%; 29 of 30 and 16 of 20 | 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-clock-3.rst, runs/top-signoff-13.rst (same RTL and bench) |
+| Timing model against flat timing | at most 0.05 ns optimistic, 0.25 ns pessimistic | | ADC within 0.013 ns, all groups pass (on run top-signoff-13's layout) | runs/handoff-2.rst |
 
 ## Hand-off views
 
@@ -144,19 +153,30 @@ Closed:
   build folder gives its databases byte for byte (run rebuild-1). Main's
   partition since merge b0c9d8a (trial partition-clock-3) reads SIGNOFF
   PASS in its whole, record and release runs (run partition-signoff-14);
-  its final stage ran at the trial's commit b98085e, and a fresh build of
-  the merge has not yet been compared with it.
+  a fresh clone with an empty build folder rebuilds it byte for byte at
+  commit f7c0048 (its GDS differs only in record dates) and signs it off
+  again with the same figures (runs rebuild-3 and partition-signoff-15).
 - The top: SIGNOFF PASS (run top-signoff-11), and with the release bars (run top-signoff-12), with the
   patch stage on its routed database (`flow/patch.tcl`).
 - Main's top (run top-final-9, on main's partition): SIGNOFF PASS in its
   whole run top-signoff-13 and in its release run, with the partition's
-  release run passing too (run partition-signoff-14).
+  release run passing too (run partition-signoff-14). With the patch stage
+  of merge 8b5efa0 (run top-patch-2, trial 2) it reads SIGNOFF PASS in its
+  whole run top-signoff-15, and the flat clock check passes every item,
+  `clk_scan` in shift included: the patch stage measures the test clocks'
+  domains in shift on the extraction and takes balance buffers off the end
+  of the readout domain's test input until the block's spread is least.
 - Own checks on the released layouts (runs own-checks-6 and -7): flat
   timing in both modes at three corners, hold buffers (2.88% and 3.48%;
   worst flat hold +0.006 ns), scan shift through every chain, four-state
   reset, TopMetal2 spacing and channel width pass.
 - The hand-off views (`make handoff`) and the integration notes
-  (`doc/integration.rst`), with each level's hold figures.
+  (`doc/integration.rst`), with each level's hold figures. The timing model
+  is written from the flat block, both netlists with each level's
+  parasitics, in one `sta` session a mode and corner, and `make
+  handoff-compare` passes on main's layouts of run top-signoff-13 (ADC
+  inputs within 0.013 ns, where the partitions' scalar views had left them
+  0.276 ns optimistic; run handoff-2).
 - Mutant survivors: tests in the isolated, commit and resets runs catch the
   partition's mutants 29 and 102 and the top's 32, and SBY proofs (`make
   formal`, on abc pdr or smtbmc with z3) show the partition's 6, 90 and 96
@@ -170,53 +190,32 @@ Closed:
 Open (the sign-off items and own checks among them are rows of
 `signoff/pending`):
 
-- The top on main's partition (run top-final-9, SIGNOFF PASS in run
-  top-signoff-13) was built by `make` from the floorplan in one clone,
-  with its final stage run by hand in a second clone whose databases up to
-  the route stage were equal byte for byte, and copied in; a fresh build of
-  the merge from synthesis has not been run. Its patch stage's antenna
-  reroute stalled at the spine's north end (x 2,632 to 2,656 um, y 1,096 to
-  1,103 um) and its router still counted 14 violations after the mend
-  passes, which sign-off's routing check, DRC and LVS do not find in the
-  written database. That corner region is where each of the last three top
-  builds' reroutes has stalled (runs rebuild-1, rebuild-2, top-final-9).
-  The release's top was not built by one `make` from synthesis either (run
-  top-final-8); the fresh top of run rebuild-2 on release 1.0's partition
-  ends its patch stage clean but was not signed off, since main had moved
-  on.
-- Flat clocks: on release 1.0's layouts (run own-checks-6) `clk_core` skew
-  0.909 ns and crossing skew 1.003 ns against 0.6, insertion 5.194 ns
-  (`clk_core`) and 5.288 ns (`clk_smp`) against 5.1, `clk_scan` 1.048 ns
-  in shift. On main's partition (trial partition-clock-3: inner clock nets
-  on Metal4 and Metal5, an ECO balance of early branches on the
-  extraction with a 0.40 ns window, hold repair behind the input buffers)
-  the signed-off top (runs top-signoff-13 and own-checks-8) passes every
-  functional limit at every corner: `clk_core` skew 0.543 / 0.339 /
-  0.292 ns, insertion 4.980 ns, `clk_smp` insertion 4.805 ns, crossing
-  skew 0.480 ns at slow. In shift `clk_scan` fails: 0.994 ns skew and
-  5.418 ns insertion at slow, 0.621 ns skew at typical. On the final
-  database the top's own registers spread from 4.562 to 5.401 ns against
-  the partitions' 4.439 to 4.867 ns, since the APB and readout domains'
-  test clocks are set to trail `clk_core` (run top-final-9).
-- In shift, the top's shift stage took 1,040 hold cells (run top-final-7,
-  over the thousand at which the tree is the thing to fix) and the patch
-  stage 206 more after routing (run top-final-8). On main's partition the
-  shift stage takes 223 (run top-final-9), but the patch stage 941 and 32
-  on sign-off's extraction, 1,196 in all, over the thousand again; where
-  the 941 endpoints lie was not read (the stage's list keeps only its last
-  pass). On release 1.0's top the test clocks of the APB and readout
-  domains come level with the configuration image registers at the slow
-  corner but 0.1 to 0.2 ns early at the fast corner.
-- The timing model against flat timing (run own-checks-7): on the ADC
-  inputs of P2 and P3 the model's setup is up to 0.50 ns optimistic at the
-  slow corner. The top's repeater drives 0.68 pF of wire into a hold delay
-  cell that the partition put ahead of its input buffer, and the
-  partition's view does not tie that cell's delay to its input slew. In
-  main's partition (run partition-signoff-14) no input port drives a delay
-  cell (55 before), and on main's layouts the model's ADC setup is still
-  optimistic by up to 0.276 ns at slow (adc_data[100]) and its hold at slow
-  0.259 ns pessimistic, both just outside their bounds; the other port
-  groups agree within 1 ps (run own-checks-8).
+- No release 1.1 yet. The fresh clone of run rebuild-3 equals the signed-off
+  databases through the top's route stage; its top's final and patch
+  stages, and one whole `make signoff` from that clone, have not been run
+  to the end. Main's signed-off top (run top-patch-2, trial 2) ran its
+  patch stage on run top-final-9's final database, whose final stage was
+  run by hand in a second clone and copied in. Its patch stage ended with
+  no routing violation and no antenna net, where the earlier tops' reroutes
+  stalled at the spine's north end (x 2,632 to 2,656 um, y 1,096 to 1,103
+  um) with 14 to 20 violations that sign-off's routing check, DRC and LVS
+  did not find (runs rebuild-1, rebuild-2, top-final-9, top-patch-2 trial 1).
+- `clk_scan` in shift passes by 2 ps at slow (0.598 ns against 0.6, run
+  top-patch-2). The readout domain's own tree spreads over 0.50 ns at slow,
+  nearly the whole window that the partitions and the top's `clk_core`
+  registers leave (4.43 to 5.00 ns), so its test clock has no place with
+  margin; the margin needs that tree tighter.
+- Shift-mode hold takes 1,264 delay cells at the top (223 in the shift
+  stage and 997 and 44 in the patch stage), over the thousand at which the
+  tree is the thing to fix. 923 of the patch stage's endpoints are the
+  configuration bridge's `command_data` registers at the fast corner, each
+  captured straight from an APB register. The two clocks are level in
+  shift but share only the `clk_core` port and its root buffer, so
+  sign-off's 5% early and late derates on their 1.8 ns paths at fast put
+  the launch 0.336 ns ahead of the capture, against 0.23 ns of margin
+  (run top-patch-2). A test input that left the `clk_core` tree where the
+  bridge's branch leaves it would share that path; the tree stage does not
+  build one yet.
 - Partition mutant 108 (the loader's pending flag cleared after one cycle)
   survives the sign-off runs. It adds a core cycle to a loader access with
   an odd wait for the engine, inside the interface's 22 cycles. The proof
@@ -234,7 +233,7 @@ Open (the sign-off items and own checks among them are rows of
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` signs a level off. It also needs Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, jq, Python 3 with NumPy, the
+OpenROAD with OpenSTA's `sta`, Verilator, Icarus Verilog, KLayout, jq, Python 3 with NumPy, the
 IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 `$FLOW_HOME`.
 
