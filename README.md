@@ -9,7 +9,8 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed block on main (run top-final-9, signed off in run top-signoff-13):
+![Routed block on main (run top-final-9 with the patch stage of run
+top-patch-2, trial 2, signed off in run top-signoff-15):
 the four partitions, the notch at the north-west for the analog front end,
 the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
