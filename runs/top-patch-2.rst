@@ -104,7 +104,10 @@ now measures in shift itself (trial 2).
 
 Trial 2 signed off (run top-signoff-15, ``signoff run signoff/tfp_top.toml
 --record -j 6``, 15:22 to 15:44): SIGNOFF PASS, 30 passed, setup +0.289
-ns, hold +0.025 ns (shift, fast), IR drop 0.482%, power 131.0 mW. The
+ns, hold +0.025 ns (shift, fast), IR drop 0.482%, power 131.0 mW. Its
+release run (run top-signoff-16, ``--release -j 4 --out
+build/signoff-release-top``, 15:50 to 16:18) reads SIGNOFF PASS, 31
+passed. The
 flat clock check passes every item (``make flat-clocks``):
 
 .. list-table::
@@ -134,3 +137,18 @@ and the top's ``clk_core`` registers leave (4.43 to 5.00 ns), so no place
 of its test clock leaves margin; the margin needs that tree tighter. The
 functional items are unchanged (``clk_core`` skew 0.520 ns, insertion
 4.983 ns, crossing 0.481 ns at slow).
+
+The other own checks on trial 2's layout, in its build's clone at commit
+b204243 (``make`` with the same ``-o`` flags): ``make flat-timing`` passes
+(setup +0.112 ns at slow, +0.484 ns in shift; hold +0.108 / +0.099 /
++0.048 ns in the functional mode and +0.108 / +0.099 / +0.025 ns in shift
+at slow, typical and fast), ``make hold-buffers`` passes (3.29%, 1,583
+cells, at the top; 2.24% in the partition), and ``make scan-shift``,
+``reset-x-final``, ``tm2-spacing`` and ``channel-width`` pass. ``make
+handoff-compare`` first stopped in the model's session on 1,979 loaded nets
+without parasitics: the copied build's hand-off netlist predated the patch
+stage, and ``-o`` on ``patch.odb`` had kept make from writing it again
+(the removed balance buffers were still in it). With ``build/handoff``
+removed and every view written again it passes every item, the ADC inputs
+within 0.019 ns. The proofs and the soak run were not run again: they read
+the RTL, which is that of run own-checks-8.

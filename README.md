@@ -27,8 +27,8 @@ partition with the same abstract, and a fresh build of the whole top was
 not finished (run rebuild-1). The release note is `doc/release.rst`.
 
 **Main has moved on from release 1.0: both levels sign off on main's
-layouts, and on them flat timing, flat clocks (for the first time), the
-hold-buffer share and scan shift pass (run top-patch-2); a fresh `make
+layouts, with the release bars, and on them every project's own check
+passes, flat clocks for the first time (run top-patch-2); a fresh `make
 signoff` of main has not yet been run to the end, so there is no release
 1.1 yet.** Since merge b0c9d8a the flow
 builds the partition of trial partition-clock-3, which reads SIGNOFF PASS
@@ -43,9 +43,11 @@ its whole run top-signoff-15 (setup +0.289 ns, hold +0.025 ns, IR drop
 limit at every corner for the first time, `clk_scan` in shift included
 (0.598 ns of skew at slow against 0.6, 5.004 ns of insertion against 5.1;
 0.994 and 5.418 ns before), and flat timing, the hold-buffer share and
-scan shift pass (run top-patch-2). The timing model is now written from
-the flat block and agrees with flat timing within 0.013 ns on main's
-earlier top (run handoff-2). The fresh clone's top equals run
+scan shift, the four-state reset, TopMetal2 spacing and channel width
+pass (run top-patch-2). The timing model is now written from the flat
+block (run handoff-2) and agrees with flat timing on that layout within
+0.019 ns on the ADC inputs (run top-patch-2); the proofs and the soak run
+check the RTL, unchanged since run own-checks-8, where they passed. The fresh clone's top equals run
 top-final-9's databases through routing; its final and patch stages and a
 whole `make signoff` remain to be run. The figures in the table below are
 release 1.0's; main's are in the table after it.
@@ -93,7 +95,7 @@ says otherwise.
 
 | Target | Limit | `tfp_partition` | `tfp_top` | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (whole, record and release runs) | PASS (whole run with record) | runs/partition-clock-3.rst, runs/rebuild-3.rst, runs/top-patch-2.rst |
+| Sign-off verdict | SIGNOFF PASS | PASS (whole, record and release runs) | PASS (whole run with record, and release run top-signoff-16) | runs/partition-clock-3.rst, runs/rebuild-3.rst, runs/top-patch-2.rst |
 | Setup at 120 MHz, both modes | WNS >= 0 | +0.177 ns | +0.289 ns; flat +0.112 ns | runs/partition-clock-3.rst, runs/top-patch-2.rst |
 | Hold, both modes, slow, typical and fast | >= 0 | +0.041 ns | +0.025 ns; flat +0.025 ns | same |
 | Hold-buffer area | under 10% of cell area | 2.24% (778 cells) | 3.29% (1,583 cells) | runs/top-patch-2.rst |
@@ -104,7 +106,7 @@ says otherwise.
 | Static IR drop | 1.5% a level | 0.071% | 0.482% on the feed points | same |
 | Power on the workload | | 26.85 mW | 131.0 mW | same |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 in control | 99.3% and 98.2%; 29 of 30 and 16 of 20 | 99.3% and 97.4%; 30 of 30 and 19 of 20 | runs/partition-clock-3.rst, runs/top-signoff-13.rst (same RTL and bench) |
-| Timing model against flat timing | at most 0.05 ns optimistic, 0.25 ns pessimistic | | ADC within 0.013 ns, all groups pass (on run top-signoff-13's layout) | runs/handoff-2.rst |
+| Timing model against flat timing | at most 0.05 ns optimistic, 0.25 ns pessimistic | | all groups pass; ADC within 0.019 ns | runs/top-patch-2.rst, runs/handoff-2.rst |
 
 ## Hand-off views
 
