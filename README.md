@@ -190,8 +190,8 @@ Closed:
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`.
 
-Open (the sign-off items and own checks among them are rows of
-`signoff/pending`):
+Open (none of these is a sign-off item or an own check that fails, so
+`signoff/pending` has no row):
 
 - No release 1.1 yet. The fresh clone of run rebuild-3 equals the signed-off
   databases through the top's route stage; its top's final and patch
