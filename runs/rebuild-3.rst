@@ -31,7 +31,9 @@ Top
 
 Synthesis ran beside the partition; the floorplan stage started at 13:50
 on the fresh views. ``synth.v`` and the databases from ``floorplan.odb``
-to ``route.odb`` equal those of run top-final-9 byte for byte. The final
-stage (detailed routing and the antenna rounds) was still running when
-this record was written; its comparison, the patch stage and the top's
-sign-off are not part of this run yet.
+to ``route.odb``, ``final_routed.odb`` (16:07) and ``final.odb`` (16:23)
+equal those of run top-final-9 byte for byte. The clone then took main at
+commit 46dfc1e, whose patch stage is that of run top-patch-2's trial 2
+(commit 4da7ada), and ran ``make build/tfp_top/final.gds`` from 16:24,
+followed by the top's whole sign-off run; both were still running when
+this record was written.
