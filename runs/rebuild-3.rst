@@ -34,6 +34,9 @@ on the fresh views. ``synth.v`` and the databases from ``floorplan.odb``
 to ``route.odb``, ``final_routed.odb`` (16:07) and ``final.odb`` (16:23)
 equal those of run top-final-9 byte for byte. The clone then took main at
 commit 46dfc1e, whose patch stage is that of run top-patch-2's trial 2
-(commit 4da7ada), and ran ``make build/tfp_top/final.gds`` from 16:24,
-followed by the top's whole sign-off run; both were still running when
-this record was written.
+(commit 4da7ada), and ran ``make build/tfp_top/final.gds`` from 16:24 to
+16:52: ``patch.odb`` equals trial 2's byte for byte, the database signed
+off in runs top-signoff-15 and -16, and ``final.gds`` equals trial 2's
+apart from record dates. So a fresh clone rebuilds main's signed-off
+layouts of both levels. The top's whole sign-off run on the clone started
+at 16:52; one whole ``make signoff`` in the clone has not been run.

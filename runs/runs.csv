@@ -141,3 +141,4 @@ top-patch-2,tfp_top,patch,6a493f8,0.280,,0.028,,,,,,trial 1 on top-final-9's fin
 top-patch-2,tfp_top,patch,4da7ada,0.289,,0.025,,0,726272,,,trial 2 on top-final-9's final.odb: window measured in shift (flow/patch_window.tcl); 4 of clk_ro's 17 test-input balance buffers removed; 997+44 shift hold cells; 0 router violations; top-signoff-15 SIGNOFF PASS 30 passed; flat clocks pass every item (clk_scan 0.598/0.496/0.486 ns skew; 5.004 ns insertion); flat timing pass (setup +0.112 ns; hold +0.025 ns); hold buffers 3.29% (1583 cells)
 top-signoff-16,tfp_top,signoff,4da7ada,,,,,,,,,release run (--release) on top-patch-2 trial 2: SIGNOFF PASS 31 passed
 top-patch-2,tfp_top,own,b204243,0.112,,0.025,,,,,,own checks on trial 2's layout: flat timing; flat clocks; hold buffers 3.29%; scan shift; reset; TM2 spacing; channel width; handoff-compare all pass (ADC within 0.019 ns)
+rebuild-3,tfp_top,patch,46dfc1e,,,,,,,,,fresh clone: final.odb equal to top-final-9's and patch.odb equal to top-patch-2 trial 2's byte for byte; final.gds equal apart from record dates

@@ -47,9 +47,8 @@ scan shift, the four-state reset, TopMetal2 spacing and channel width
 pass (run top-patch-2). The timing model is now written from the flat
 block (run handoff-2) and agrees with flat timing on that layout within
 0.019 ns on the ADC inputs (run top-patch-2); the proofs and the soak run
-check the RTL, unchanged since run own-checks-8, where they passed. The fresh clone's top equals run
-top-final-9's databases through its final stage; its patch stage and a
-whole `make signoff` remain to be run. The figures in the table below are
+check the RTL, unchanged since run own-checks-8, where they passed. The fresh clone rebuilds this top byte for byte too
+(run rebuild-3); one whole `make signoff` in it remains to be run. The figures in the table below are
 release 1.0's; main's are in the table after it.
 
 ## Targets and results
@@ -193,13 +192,10 @@ Closed:
 Open (none of these is a sign-off item or an own check that fails, so
 `signoff/pending` has no row):
 
-- No release 1.1 yet. The fresh clone of run rebuild-3 equals the signed-off
-  databases through the top's final stage, byte for byte; its patch stage
-  (main's since merge 8b5efa0) and one whole `make signoff` from that
-  clone have not been run to the end. Main's signed-off top (run
-  top-patch-2, trial 2) ran that patch stage on run top-final-9's final
-  database, whose final stage was run by hand in a second clone and
-  copied in. Its patch stage ended with
+- No release 1.1 yet. The fresh clone of run rebuild-3 rebuilds main's
+  signed-off databases of both levels byte for byte, the top's patch stage
+  included (main's since merge 8b5efa0), but one whole `make signoff` in
+  that clone has not been run to the end. Its patch stage ended with
   no routing violation and no antenna net, where the earlier tops' reroutes
   stalled at the spine's north end (x 2,632 to 2,656 um, y 1,096 to 1,103
   um) with 14 to 20 violations that sign-off's routing check, DRC and LVS
