@@ -169,5 +169,6 @@ shift on the extraction (merge 8b5efa0). On run top-final-9's final
 database that top reads SIGNOFF PASS (run top-signoff-15), and every flat
 clock limit passes, ``clk_scan`` in shift by 2 ps (run top-patch-2). The
 block's timing model is now written from the flat block and passes the
-comparison with flat timing (run handoff-2). Release 1.1 waits for the
-clone's top and one whole ``make signoff`` from it.
+comparison with flat timing (run handoff-2). The clone rebuilds that top
+byte for byte as well (run rebuild-3). Release 1.1 waits for one whole
+``make signoff`` in the clone.
