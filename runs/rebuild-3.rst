@@ -38,5 +38,9 @@ commit 46dfc1e, whose patch stage is that of run top-patch-2's trial 2
 16:52: ``patch.odb`` equals trial 2's byte for byte, the database signed
 off in runs top-signoff-15 and -16, and ``final.gds`` equals trial 2's
 apart from record dates. So a fresh clone rebuilds main's signed-off
-layouts of both levels. The top's whole sign-off run on the clone started
-at 16:52; one whole ``make signoff`` in the clone has not been run.
+layouts of both levels. The top's whole sign-off run on the clone (run
+top-signoff-17, ``signoff run signoff/tfp_top.toml -j 8``, 16:52 to 17:12)
+reads SIGNOFF PASS, 31 passed; its ``record`` check compares its figures
+with ``runs/signoff.csv``, which holds run top-signoff-15's, and passes.
+One whole ``make signoff`` in the clone, with the own checks, has not been
+run.

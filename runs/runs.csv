@@ -142,3 +142,4 @@ top-patch-2,tfp_top,patch,4da7ada,0.289,,0.025,,0,726272,,,trial 2 on top-final-
 top-signoff-16,tfp_top,signoff,4da7ada,,,,,,,,,release run (--release) on top-patch-2 trial 2: SIGNOFF PASS 31 passed
 top-patch-2,tfp_top,own,b204243,0.112,,0.025,,,,,,own checks on trial 2's layout: flat timing; flat clocks; hold buffers 3.29%; scan shift; reset; TM2 spacing; channel width; handoff-compare all pass (ADC within 0.019 ns)
 rebuild-3,tfp_top,patch,46dfc1e,,,,,,,,,fresh clone: final.odb equal to top-final-9's and patch.odb equal to top-patch-2 trial 2's byte for byte; final.gds equal apart from record dates
+top-signoff-17,tfp_top,signoff,46dfc1e,,,,,,,,,whole run on rebuild-3 fresh clone top (byte-identical to top-patch-2 trial 2): SIGNOFF PASS 31 passed; record check passes

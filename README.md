@@ -47,8 +47,9 @@ scan shift, the four-state reset, TopMetal2 spacing and channel width
 pass (run top-patch-2). The timing model is now written from the flat
 block (run handoff-2) and agrees with flat timing on that layout within
 0.019 ns on the ADC inputs (run top-patch-2); the proofs and the soak run
-check the RTL, unchanged since run own-checks-8, where they passed. The fresh clone rebuilds this top byte for byte too
-(run rebuild-3); one whole `make signoff` in it remains to be run. The figures in the table below are
+check the RTL, unchanged since run own-checks-8, where they passed. The fresh clone rebuilds this top byte for byte too,
+and it signs off there again with the recorded figures (runs rebuild-3 and
+top-signoff-17); one whole `make signoff` in it remains to be run. The figures in the table below are
 release 1.0's; main's are in the table after it.
 
 ## Targets and results
