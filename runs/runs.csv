@@ -143,3 +143,9 @@ top-signoff-16,tfp_top,signoff,4da7ada,,,,,,,,,release run (--release) on top-pa
 top-patch-2,tfp_top,own,b204243,0.112,,0.025,,,,,,own checks on trial 2's layout: flat timing; flat clocks; hold buffers 3.29%; scan shift; reset; TM2 spacing; channel width; handoff-compare all pass (ADC within 0.019 ns)
 rebuild-3,tfp_top,patch,46dfc1e,,,,,,,,,fresh clone: final.odb equal to top-final-9's and patch.odb equal to top-patch-2 trial 2's byte for byte; final.gds equal apart from record dates
 top-signoff-17,tfp_top,signoff,46dfc1e,,,,,,,,,whole run on rebuild-3 fresh clone top (byte-identical to top-patch-2 trial 2): SIGNOFF PASS 31 passed; record check passes
+partition-signoff-16,tfp_partition,signoff,6feb69b,0.1772,,0.0407,,0,,,,whole run in make signoff (run make-signoff-1) in rebuild-3's fresh clone: SIGNOFF PASS 31 passed; record check passes
+top-signoff-18,tfp_top,signoff,6feb69b,0.289,,0.025,,0,,,,whole run in make signoff (run make-signoff-1) in rebuild-3's fresh clone: SIGNOFF PASS 31 passed; record check passes
+make-signoff-1,tfp_top,own,6feb69b,0.112,,0.025,,,,,,one whole make signoff in the fresh clone: nothing rebuilt; both levels SIGNOFF PASS; every own check passes (flat timing; flat clocks clk_scan 0.598 ns; hold buffers 3.29%; scan shift; reset; TM2 spacing; channel width; wrap run; handoff-compare ADC within 0.019 ns; seven proofs)
+partition-signoff-17,tfp_partition,signoff,6feb69b,,,,,,,,,release run (--release) of release 1.1: SIGNOFF PASS 31 passed
+top-signoff-19,tfp_top,signoff,6feb69b,,,,,,,,,release run (--release) of release 1.1: SIGNOFF PASS 31 passed
+shift-hold-1,tfp_top,probe,6feb69b,,,,,,,,,probe of shift hold on final.odb at fast: 879 image and 35 command_data endpoints within 0.06 ns; derates on 1.8-2.1 ns unshared clock paths; a shared balance chain would give about 0.06 ns
