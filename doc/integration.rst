@@ -4,23 +4,21 @@ Integration notes
 Wakarusa-TFP is delivered as one hardened block, ``tfp_top``, with four
 instances of the hardened partition ``tfp_partition`` inside it. The chip
 team places the block as an L around the analog front end and ADC array,
-which fill the notch in the block's north-west corner. Both levels are
-signed off. The partition of run partition-route-17 reads SIGNOFF PASS in
-run partition-signoff-12, and the top of run top-final-8, which holds that
-partition, reads SIGNOFF PASS in run top-signoff-11. Two of our own checks
-on these layouts do not pass. Flat clock skew and insertion delay are over
-their limits (run own-checks-6), and the block's timing model, then written
-from the partitions' timing views, misses flat timing on the ADC inputs of
-P2 and P3 (run own-checks-7). Both are described in the last section, What
-is not signed off or not passing.
+which fill the notch in the block's north-west corner. This note is for
+release 1.1 (``doc/release.rst``). Both levels are signed off, and every
+check of our own passes on the released layouts. A fresh clone with an empty
+build folder rebuilt both layouts byte for byte (run rebuild-3), and one
+``make signoff`` in it, at commit 6feb69b, read SIGNOFF PASS for the
+partition (run partition-signoff-16) and for the top (run top-signoff-18)
+and passed every own check (run make-signoff-1). The release runs read SIGNOFF PASS
+with the release bars (runs partition-signoff-17 and top-signoff-19).
 
 This note gives what chip integration needs to place, connect, clock and
-time the block. Every layout and timing figure is from the two signed-off
-layouts, as the sign-off runs and our own checks in runs own-checks-6 and
-own-checks-7 measured them, and the text names the run of each. The timing
-model is the exception. The flow now writes it from the flat block, and its
-figures are those of run handoff-2 (commit 113864f) on main's layouts, the
-partition of run partition-signoff-14 and the top of run top-signoff-13.
+time the block. Every layout and timing figure is from the released
+layouts, as those runs measured them, and the text names the run of each.
+The hand-off views are those that ``make handoff-compare`` built in run
+make-signoff-1. Release 1.0's figures stand in its runs and in the release
+note.
 
 Hand-off views
 --------------
@@ -28,7 +26,7 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the last
 database of each level, ``patch.odb`` of the top and ``eco.odb`` of the
 partition. None of them is committed. The views described here were built
-by run own-checks-7 from the signed-off layouts.
+in run make-signoff-1 from the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +69,16 @@ The target fills each level, merges the fill into the GDS, writes the
 abstract with its pin tables and the two netlists, extracts both levels,
 writes the four constraint files on the slow extraction, and then runs the
 six model sessions. Each OpenROAD, OpenSTA and KLayout step leaves its log
-in ``build/handoff/work/``. The whole target took 480 s in run
-own-checks-7, with the models written from the partitions' views. Written
-from the flat block, each model session takes 128 to 182 s and 1.5 GB with
-four threads, and the whole target took 1,150 s in run handoff-2.
+in ``build/handoff/work/``. Written from the flat block, each model
+session takes 128 to 182 s and 1.5 GB with four threads, and the whole
+target took 1,150 s in run handoff-2.
 ``make handoff-compare`` then holds the timing model to flat timing (see
 Model against flat timing below).
 
 The parasitics are extracted as sign-off extracts them, with the kit's
 OpenRCX rules, its cut resistances, and the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast one. The six files of run own-checks-7
-equal those that runs top-signoff-11 and partition-signoff-12 extracted,
+the slow corner and 0.88 at the fast one. The six files of run make-signoff-1
+equal those that runs top-signoff-18 and partition-signoff-16 extracted,
 line for line, apart from the date and, at the typical corner, the
 capacitance unit written as ``1.0 PF`` in place of ``1 PF``. The
 constraints are the committed SDC of each level and mode, read on the
@@ -117,25 +114,25 @@ GDS, so the four partition instances share one fill.
      - 8,039
      - 1.2%
    * - Metal2
-     - 3,871
-     - 2.9%
-     - 9,586
+     - 3,944
+     - 3.0%
+     - 9,684
      - 1.4%
    * - Metal3
-     - 3,374
-     - 2.5%
-     - 10,039
+     - 3,457
+     - 2.6%
+     - 9,948
      - 1.4%
    * - Metal4
-     - 13,216
-     - 9.9%
-     - 27,191
-     - 3.9%
+     - 13,098
+     - 9.8%
+     - 26,691
+     - 3.8%
    * - Metal5
-     - 12,036
-     - 9.0%
-     - 37,721
-     - 5.4%
+     - 11,869
+     - 8.9%
+     - 36,859
+     - 5.3%
    * - TopMetal1
      - 4,018
      - 15.0%
@@ -147,7 +144,7 @@ GDS, so the four partition instances share one fill.
      - 21,291
      - 15.3%
 
-The shapes and shares are those of run own-checks-7, of fill alone
+The shapes and shares are those of run make-signoff-1, of fill alone
 (1,335,036 um2 of partition core and 6,966,611 um2 of fill area at the
 top). We have not run the kit's density rules or DRC on the filled GDS,
 since sign-off's DRC reads the flow's unfilled ``final.gds``. The
@@ -157,9 +154,9 @@ Outline
 -------
 
 The block's bounding box is 4,004.16 um by 2,188.62 um (8,763,585 um2, as
-run top-signoff-11 measured the die). The notch is 1,601.76 um wide (40.0%
+run top-signoff-18 measured the die). The notch is 1,601.76 um wide (40.0%
 of the width) and 1,081.08 um high, and the L without it is 7,031,954 um2.
-The abstract of run own-checks-7 gives these corners of the L, from the
+The abstract of run make-signoff-1 gives these corners of the L, from the
 south-west corner counter-clockwise:
 
 .. list-table::
@@ -209,7 +206,7 @@ Pins
 ----
 
 The tables are written by ``make handoff`` (``flow/handoff_lef.tcl``) from
-the layout of run top-final-8, in run own-checks-7. The floorplan script
+the released top's layout, in run make-signoff-1. The floorplan script
 places the ADC pins from the partitions' pins and the notch's edges.
 Positions are pin centres, along x on the notch's south edge and on the
 south edge, and along y on the notch's east edge.
@@ -512,44 +509,45 @@ it to the ADC array on ``adc_clk``. In shift the test clock enters on
    * - ``clk_core``
      - ``clk_core``
      - 8.333
-     - 4.285 to 5.194
-     - 2.761 to 3.384
-     - 1.902 to 2.400
+     - 4.463 to 4.983
+     - 2.859 to 3.190
+     - 1.951 to 2.246
    * - ``clk_core`` (divided)
      - ``clk_smp``, made inside the block
      - 16.666
-     - 4.962 to 5.288
-     - 3.140 to 3.376
-     - 2.126 to 2.315
+     - 4.412 to 4.806
+     - 2.793 to 3.079
+     - 1.895 to 2.116
    * - ``clk_apb``
      - ``clk_apb``
      - 40.0
-     - 2.993 to 3.170
-     - 1.841 to 1.998
-     - 1.211 to 1.332
+     - 3.108 to 3.336
+     - 1.918 to 2.107
+     - 1.267 to 1.408
    * - ``clk_ro``
      - ``clk_ro``
      - 10.0
-     - 2.579 to 2.951
-     - 1.570 to 1.853
-     - 1.014 to 1.246
+     - 2.451 to 2.953
+     - 1.483 to 1.868
+     - 0.938 to 1.253
    * - ``clk_core`` in shift
      - ``clk_scan``
      - 40.0
-     - 4.285 to 5.333
-     - 2.663 to 3.401
-     - 1.752 to 2.400
+     - 4.406 to 5.004
+     - 2.694 to 3.190
+     - 1.760 to 2.246
 
 The arrivals are flat across both levels at every register clock pin (run
-own-checks-6), counted from the edge at the driver that the block's
-constraints put on each port (``sg13g2_buf_4``). The latest arrival is the
-block's insertion delay. The specification allows 5.1 ns from the block's
-clock port, and at the slow corner ``clk_core``, ``clk_smp`` and
-``clk_scan`` are over it (see the last section). The SRAM clock pins, which
-the table leaves out, see ``clk_core`` up to 5.397 ns after the port at the
-slow corner. Inside each partition the insertion delay is at most 2.580 ns
-on ``clk_core`` and 2.770 ns on ``clk_smp`` at the slow corner, against
-3.0 ns. The chip's tree should balance the ``clk_core`` port to the middle
+make-signoff-1, ``make flat-clocks``), counted from the edge at the driver
+that the block's constraints put on each port (``sg13g2_buf_4``). The
+latest arrival is the block's insertion delay. The specification allows
+5.1 ns from the block's clock port and 0.6 ns of skew in a domain, and
+every figure of the table meets both. ``clk_scan`` in shift spreads over
+0.598 ns at the slow corner, 2 ps inside its limit. The SRAM clock pins,
+which the table leaves out, see ``clk_core`` up to 4.951 ns after the port
+at the slow corner. Inside each partition the insertion delay is at most
+2.392 ns on ``clk_core`` and 2.288 ns on ``clk_smp`` at the slow corner,
+against 3.0 ns. The chip's tree should balance the ``clk_core`` port to the middle
 of its window.
 
 ``clk_apb`` and ``clk_ro`` are asynchronous to ``clk_core`` and to each
@@ -561,22 +559,23 @@ second rising edge of ``clk_core``, and the two are timed as one clock. The
 divider's output passes the sample mux (``u_smp_mux``) and leaves on
 ``adc_clk`` to the ADC array, through a branch that the top's clock tree
 balances to the middle of the partitions' ``clk_smp`` window. In flat timing
-with no driver on ``clk_core`` (run own-checks-7, ``make handoff-compare``),
-``adc_clk`` rises 4.794 to 4.802 ns after the ``clk_core`` edge at the slow
-corner, 3.012 to 3.018 ns at typical and 2.047 to 2.053 ns at fast. These
+with no driver on ``clk_core`` and no derate (run make-signoff-1, ``make
+handoff-compare``), ``adc_clk`` rises 4.320 to 4.330 ns after the
+rising ``clk_core`` edge at the slow corner, 2.722 to 2.729 ns at typical
+and 1.849 to 1.855 ns at fast. These
 figures leave out the port driver that the register arrivals above count,
 so the two sets are not compared directly. The ADC array must launch
 ``adc_data`` on the rising edge of ``adc_clk``, with the data at the block
 pins between 1.2 and 7.5 ns after that edge (the specification's).
 
 In the scan shift mode every domain carries the test clock from
-``clk_core``, and so does ``adc_clk``, which then rises 4.836 to 4.845 ns
-after the ``clk_core`` edge at the slow corner (run own-checks-7). The
-partitions' ``clk_core`` and ``clk_smp`` pins see the test clock 2.254 to
-2.588 ns after the port at the slow corner, with the driver. The two pins of
-one partition are at most 0.180 ns apart, inside the 0.25 ns that the
-partition's shift constraints allow (run own-checks-6, and Timing budgets,
-Skew between the clock pins in shift).
+``clk_core``, and so does ``adc_clk``, which then rises 4.339 to 4.349 ns
+after the ``clk_core`` edge at the slow corner (run make-signoff-1). The
+partitions' ``clk_core`` and ``clk_smp`` pins see the test clock 2.184 to
+2.538 ns after the port at the slow corner, with the driver and sign-off's
+early and late derates. The two pins of one partition are at most 0.234 ns
+apart, inside the 0.25 ns that the partition's shift constraints allow (run
+make-signoff-1, and Timing budgets, Skew between the clock pins in shift).
 
 Resets
 ------
@@ -622,7 +621,7 @@ edge, and to its TopMetal1 straps at the south edge and at the east arm's
 north edge. The notch's edges carry no supply connection. Every strap is
 4 um wide and ends on the block's edge. The feed points are the strap ends
 in the top's sign-off configuration, 90 on VDD and 92 on VSS, which run
-top-signoff-11 used:
+top-signoff-18 used:
 
 .. list-table::
    :header-rows: 1
@@ -649,9 +648,9 @@ top-signoff-11 used:
      - 22, x = 1,629.6 to 2,688.0
 
 Straps of one net are 50.4 um apart. On the workload the block draws
-133.6 mW at the typical corner in functional mode, 111 mA (run
-top-signoff-11). That figure counts each partition with the 27.39 mW of
-its own run (partition-signoff-12).
+131.0 mW at the typical corner in functional mode, 109 mA (run
+top-signoff-18). That figure counts each partition with the 26.85 mW of
+its own run (partition-signoff-16).
 
 The specification allows a static drop of 3% of the supply on each rail,
 36 mV, inside the block. A cell in a partition sees the top's drop at the
@@ -673,27 +672,27 @@ below the voltage at the feed points.
      - Run
    * - Top
      - VDD
-     - 2.81
-     - 0.234
-     - top-signoff-11
+     - 2.51
+     - 0.209
+     - top-signoff-18
    * - Top
      - VSS
-     - 6.18
-     - 0.515
-     - top-signoff-11
+     - 5.79
+     - 0.482
+     - top-signoff-18
    * - Partition
      - VDD
-     - 0.582
-     - 0.049
-     - partition-signoff-12
+     - 0.546
+     - 0.046
+     - partition-signoff-16
    * - Partition
      - VSS
-     - 0.974
-     - 0.081
-     - partition-signoff-12
+     - 0.855
+     - 0.071
+     - partition-signoff-16
 
-The worst drops of the two levels added together come to 3.39 mV (0.28%) on
-VDD and 7.15 mV (0.60%) on VSS, so the block uses about a fifth of its 3%.
+The worst drops of the two levels added together come to 3.06 mV (0.25%) on
+VDD and 6.65 mV (0.55%) on VSS, so the block uses under a fifth of its 3%.
 
 Software
 --------
@@ -726,8 +725,8 @@ crosses domains and partitions with half a test period of hold margin, and
 its own output and its scan enable from ``scan_en``, so it holds its value
 in shift.
 
-The lengths are as the scan shift check traced them on the signed-off
-netlists in run own-checks-7, where all eight chains shifted and compared.
+The lengths are as the scan shift check traced them on the released
+netlists in run make-signoff-1, where all eight chains shifted and compared.
 Each partition has two chains, of 1,611 and 1,610 flops with 2 lockup
 latches each.
 
@@ -832,10 +831,11 @@ changes:
   time. A chip timer would take that negative delay as the earliest latency
   of the forwarded clock. ``flow/handoff_model.tcl`` keeps only the rising
   output on the rising edge and the falling output on the falling edge, and
-  each of the six sessions of run handoff-2 dropped four tables there.
+  each of the six sessions of runs handoff-2 and make-signoff-1 dropped
+  four tables there.
 * The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-  ``clk_core`` are 0.798 and 4.686 ns for the rising edge at the slow
-  corner (run handoff-2). We have not held them to the register arrivals.
+  ``clk_core`` are 0.807 and 4.690 ns for the rising edge at the slow
+  corner (run make-signoff-1). We have not held them to the register arrivals.
   The chip's tree should take the Clocks table.
 * The model has no ``VDD`` and ``VSS`` pins, since the netlists have no
   supply ports. The models written from the top's database listed both as
@@ -845,9 +845,9 @@ In functional mode the chip's constraints therefore make ``clk_adc`` a clock
 divided by two from ``clk_core`` at the block's ``adc_clk`` pin, give the
 ADC inputs their budgets against it, and time them as the sample edge
 captures them, one ``clk_smp`` period later, against the model's
-``clk_core`` checks. The models of run handoff-2 put the rising edge of
-``adc_clk`` 4.350 ns after ``clk_core`` at the slow corner, 2.736 ns at
-typical and 1.864 ns at fast, with the 30 fF load. We tried the lines below on the slow model of
+``clk_core`` checks. The models of run make-signoff-1 put the rising edge of
+``adc_clk`` 4.358 ns after ``clk_core`` at the slow corner, 2.745 ns at
+typical and 1.871 ns at fast, with the 30 fF load. We tried the lines below on the slow model of
 an earlier layout in a top of its own (run handoff-1), where setup was
 captured on the second ``clk_core`` edge and hold on the launching edge. They
 have not been run again on the current models.
@@ -891,7 +891,7 @@ the block is read. It tests what the model keeps of it: input checks at the
 constraints' input driver, one latest value for each output arc, the sample
 mux's test input in place of the divider, and the forwarded clock.
 
-Run handoff-2, functional mode, on main's layouts. Each cell gives the
+Run make-signoff-1, functional mode, on the released layouts. Each cell gives the
 group's worst figure from the model, then from flat timing, then the
 largest difference at one port, model less flat, in ns. A larger setup,
 hold or arrival is the pessimistic one. The ADC group's only output is
@@ -908,105 +908,107 @@ hold or arrival is the pessimistic one. The ADC group's only output is
      - Earliest arrival
    * - slow
      - ADC
-     - -1.311 / -1.298 / -0.013
-     - 3.270 / 3.257 / +0.013
-     - 4.350 / 4.328 / +0.022
-     - 3.903 / 3.915 / -0.012
+     - -1.320 / -1.301 / -0.019
+     - 3.277 / 3.259 / +0.019
+     - 4.358 / 4.330 / +0.028
+     - 3.911 / 3.918 / -0.007
    * - slow
      - readout
-     - 0.878 / 0.878 / +0.000
-     - 1.038 / 1.038 / +0.000
-     - 3.599 / 3.460 / +0.141
-     - 3.137 / 3.019 / +0.122
+     - 0.870 / 0.870 / +0.000
+     - 1.044 / 1.044 / +0.000
+     - 3.897 / 3.766 / +0.140
+     - 3.338 / 3.221 / +0.122
    * - slow
      - APB
-     - 9.830 / 9.830 / +0.000
-     - 2.199 / 2.199 / -0.001
-     - 4.874 / 4.738 / +0.145
-     - 4.207 / 4.085 / +0.125
+     - 9.828 / 9.828 / +0.000
+     - 2.147 / 2.147 / +0.000
+     - 4.899 / 4.756 / +0.145
+     - 4.224 / 4.102 / +0.126
    * - slow
      - sync
-     - -3.485 / -3.485 / +0.000
-     - 3.610 / 3.610 / +0.000
+     - -2.903 / -2.903 / +0.000
+     - 3.042 / 3.042 / +0.000
      -
      -
    * - slow
      - scan
-     - -1.585 / -1.585 / +0.000
-     - 2.073 / 2.073 / +0.000
-     - 6.612 / 6.594 / +0.135
-     - 5.590 / 5.471 / +0.119
+     - -1.593 / -1.593 / +0.000
+     - 2.091 / 2.091 / +0.000
+     - 6.619 / 6.601 / +0.135
+     - 5.616 / 5.498 / +0.119
    * - typical
      - ADC
-     - -0.752 / -0.746 / -0.007
-     - 2.114 / 2.108 / +0.007
-     - 2.736 / 2.724 / +0.012
-     - 2.517 / 2.509 / +0.008
+     - -0.762 / -0.752 / -0.010
+     - 2.123 / 2.113 / +0.010
+     - 2.745 / 2.729 / +0.016
+     - 2.526 / 2.516 / +0.010
    * - typical
      - readout
-     - 0.505 / 0.505 / +0.000
-     - 0.650 / 0.650 / +0.000
-     - 2.184 / 2.098 / +0.090
-     - 1.929 / 1.857 / +0.075
+     - 0.502 / 0.502 / +0.000
+     - 0.653 / 0.653 / +0.000
+     - 2.349 / 2.266 / +0.089
+     - 2.051 / 1.979 / +0.075
    * - typical
      - APB
-     - 5.589 / 5.589 / +0.000
-     - 1.350 / 1.350 / +0.000
-     - 2.966 / 2.878 / +0.092
-     - 2.564 / 2.490 / +0.078
+     - 5.586 / 5.586 / -0.001
+     - 1.317 / 1.317 / -0.001
+     - 2.976 / 2.888 / +0.092
+     - 2.574 / 2.500 / +0.077
    * - typical
      - sync
-     - -2.254 / -2.254 / +0.000
-     - 2.318 / 2.318 / +0.000
+     - -1.858 / -1.858 / +0.000
+     - 1.953 / 1.953 / +0.000
      -
      -
    * - typical
      - scan
-     - -1.014 / -1.014 / +0.000
-     - 1.314 / 1.314 / +0.000
-     - 4.320 / 4.308 / +0.087
-     - 3.546 / 3.474 / +0.073
+     - -1.017 / -1.017 / +0.000
+     - 1.327 / 1.327 / +0.000
+     - 4.328 / 4.316 / +0.087
+     - 3.558 / 3.486 / +0.073
    * - fast
      - ADC
-     - -0.469 / -0.458 / -0.011
-     - 1.473 / 1.462 / +0.011
-     - 1.864 / 1.849 / +0.015
-     - 1.698 / 1.692 / +0.006
+     - -0.477 / -0.465 / -0.013
+     - 1.481 / 1.468 / +0.013
+     - 1.871 / 1.855 / +0.016
+     - 1.706 / 1.699 / +0.007
    * - fast
      - readout
-     - 0.290 / 0.290 / +0.000
-     - 0.437 / 0.437 / +0.000
-     - 1.390 / 1.335 / +0.058
-     - 1.232 / 1.184 / +0.051
+     - 0.289 / 0.289 / +0.000
+     - 0.438 / 0.438 / +0.000
+     - 1.473 / 1.419 / +0.058
+     - 1.320 / 1.270 / +0.050
    * - fast
      - APB
-     - 3.328 / 3.328 / +0.000
-     - 0.886 / 0.886 / +0.000
-     - 1.903 / 1.847 / +0.059
-     - 1.679 / 1.629 / +0.052
+     - 3.328 / 3.328 / -0.001
+     - 0.870 / 0.870 / +0.000
+     - 1.908 / 1.852 / +0.059
+     - 1.685 / 1.635 / +0.052
    * - fast
      - sync
-     - -1.585 / -1.585 / +0.000
-     - 1.627 / 1.627 / +0.000
+     - -1.320 / -1.320 / +0.000
+     - 1.378 / 1.378 / +0.000
      -
      -
    * - fast
      - scan
      - -0.685 / -0.685 / +0.000
-     - 0.881 / 0.881 / +0.000
-     - 2.971 / 2.963 / +0.056
-     - 2.387 / 2.338 / +0.049
+     - 0.891 / 0.891 / +0.000
+     - 2.977 / 2.970 / +0.056
+     - 2.394 / 2.346 / +0.049
 
 Every group is within the limits at every corner in both modes. The inputs
-agree within 0.013 ns. On the ADC inputs that difference is the sample
+agree within 0.019 ns. On the ADC inputs that difference is the sample
 mux's test input, through which the model reaches the ``clk_smp``
-branches. It takes 0.012 to 0.013 ns off the setup and adds as much to the
-hold at every ADC input at the slow corner, so the model is optimistic on
-setup by that much, well inside the 0.05 ns allowed. The model's
-``adc_clk`` is at most 0.022 ns later than flat timing. The outputs are up
-to 0.145 ns pessimistic (``apb_prdata[0]`` at the slow corner), as they
-were when the model was written from the partitions' views. We have not
-traced that difference.
+branches. It takes 0.018 to 0.019 ns off the setup and adds as much to the
+hold at every ADC input at the slow corner (0.009 to 0.010 ns at typical,
+0.012 to 0.013 ns at fast), so the model is optimistic on setup by that
+much, inside the 0.05 ns allowed. The model's ``adc_clk`` is at most
+0.028 ns later than flat timing. The outputs are up to 0.145 ns
+pessimistic (``apb_prdata[0]`` at the slow corner), as they were when the
+model was written from the partitions' views. We have not traced that
+difference. Run handoff-2 compared the same model on main's earlier top
+(run top-signoff-13), with the inputs within 0.013 ns.
 
 Until handoff-2 the model was written from the top's database with the
 partitions by their timing views. On main's layouts it then missed flat
@@ -1063,7 +1065,7 @@ views missed that delay. On release 1.0's layouts a hold delay cell ahead
 of the input buffer made it worse (run own-checks-7). The chip no longer
 needs to derate the model's setup on these inputs.
 
-Run handoff-2, shift mode, in the same terms. Every input and output is
+Run make-signoff-1, shift mode, in the same terms. Every input and output is
 timed against ``clk_scan``.
 
 .. list-table::
@@ -1077,94 +1079,94 @@ timed against ``clk_scan``.
      - Earliest arrival
    * - slow
      - ADC
-     - -1.311 / -1.311 / +0.000
-     - 3.270 / 3.270 / -0.001
-     - 4.350 / 4.341 / +0.009
-     - 3.903 / 3.882 / +0.021
+     - -1.320 / -1.320 / -0.001
+     - 3.277 / 3.277 / -0.001
+     - 4.358 / 4.349 / +0.009
+     - 3.911 / 3.891 / +0.020
    * - slow
      - readout
-     - -1.453 / -1.453 / +0.000
-     - 3.368 / 3.368 / +0.000
-     - 5.929 / 5.790 / +0.141
-     - 5.468 / 5.350 / +0.122
+     - -0.962 / -0.962 / +0.000
+     - 2.876 / 2.876 / +0.000
+     - 5.729 / 5.599 / +0.140
+     - 5.171 / 5.053 / +0.123
    * - slow
      - APB
-     - 8.273 / 8.273 / +0.000
-     - 3.756 / 3.756 / +0.000
-     - 6.431 / 6.295 / +0.145
-     - 5.764 / 5.643 / +0.125
+     - 8.268 / 8.268 / +0.000
+     - 3.707 / 3.707 / +0.000
+     - 6.459 / 6.316 / +0.145
+     - 5.785 / 5.663 / +0.126
    * - slow
      - sync
-     - -3.485 / -3.485 / +0.000
-     - 3.610 / 3.610 / +0.000
+     - -2.903 / -2.903 / +0.000
+     - 3.042 / 3.042 / +0.000
      -
      -
    * - slow
      - scan
-     - -3.142 / -3.142 / +0.000
-     - 3.630 / 3.630 / +0.000
-     - 6.612 / 6.594 / +0.136
-     - 5.590 / 5.472 / +0.119
+     - -3.153 / -3.153 / +0.000
+     - 3.651 / 3.651 / +0.000
+     - 6.619 / 6.601 / +0.135
+     - 5.616 / 5.498 / +0.119
    * - typical
      - ADC
-     - -0.752 / -0.752 / -0.001
-     - 2.114 / 2.114 / +0.000
-     - 2.736 / 2.730 / +0.006
-     - 2.517 / 2.501 / +0.016
+     - -0.762 / -0.762 / +0.000
+     - 2.123 / 2.123 / +0.000
+     - 2.745 / 2.739 / +0.006
+     - 2.526 / 2.511 / +0.015
    * - typical
      - readout
-     - -0.938 / -0.938 / +0.000
-     - 2.093 / 2.093 / +0.000
-     - 3.627 / 3.541 / +0.090
-     - 3.372 / 3.300 / +0.075
+     - -0.633 / -0.633 / +0.000
+     - 1.789 / 1.789 / +0.000
+     - 3.485 / 3.401 / +0.089
+     - 3.186 / 3.115 / +0.075
    * - typical
      - APB
-     - 4.624 / 4.624 / +0.000
-     - 2.314 / 2.314 / +0.000
-     - 3.930 / 3.843 / +0.092
-     - 3.529 / 3.455 / +0.077
+     - 4.619 / 4.619 / -0.001
+     - 2.284 / 2.284 / +0.000
+     - 3.942 / 3.855 / +0.093
+     - 3.541 / 3.467 / +0.077
    * - typical
      - sync
-     - -2.254 / -2.254 / +0.000
-     - 2.318 / 2.318 / +0.000
+     - -1.858 / -1.858 / +0.000
+     - 1.953 / 1.953 / +0.000
      -
      -
    * - typical
      - scan
-     - -1.979 / -1.979 / +0.000
-     - 2.279 / 2.279 / +0.000
-     - 4.320 / 4.308 / +0.087
-     - 3.546 / 3.474 / +0.073
+     - -1.984 / -1.984 / +0.000
+     - 2.294 / 2.294 / +0.000
+     - 4.328 / 4.316 / +0.087
+     - 3.558 / 3.486 / +0.073
    * - fast
      - ADC
-     - -0.469 / -0.469 / +0.001
-     - 1.473 / 1.473 / +0.000
-     - 1.864 / 1.860 / +0.004
-     - 1.698 / 1.687 / +0.011
+     - -0.477 / -0.477 / +0.001
+     - 1.481 / 1.481 / -0.001
+     - 1.871 / 1.867 / +0.004
+     - 1.706 / 1.696 / +0.010
    * - fast
      - readout
-     - -0.689 / -0.689 / +0.000
-     - 1.416 / 1.416 / +0.000
-     - 2.370 / 2.314 / +0.057
-     - 2.212 / 2.164 / +0.050
+     - -0.483 / -0.483 / +0.000
+     - 1.210 / 1.210 / +0.000
+     - 2.244 / 2.190 / +0.058
+     - 2.091 / 2.041 / +0.050
    * - fast
      - APB
-     - 2.674 / 2.674 / +0.000
-     - 1.541 / 1.541 / +0.000
-     - 2.557 / 2.501 / +0.059
-     - 2.334 / 2.283 / +0.052
+     - 2.672 / 2.672 / +0.000
+     - 1.526 / 1.526 / -0.001
+     - 2.564 / 2.508 / +0.059
+     - 2.341 / 2.291 / +0.052
    * - fast
      - sync
-     - -1.585 / -1.585 / +0.000
-     - 1.627 / 1.627 / +0.000
+     - -1.320 / -1.320 / +0.000
+     - 1.378 / 1.378 / +0.000
      -
      -
    * - fast
      - scan
-     - -1.339 / -1.339 / +0.000
-     - 1.536 / 1.536 / +0.000
-     - 2.971 / 2.963 / +0.056
-     - 2.387 / 2.338 / +0.049
+     - -1.341 / -1.341 / +0.000
+     - 1.547 / 1.547 / +0.000
+     - 2.977 / 2.970 / +0.056
+     - 2.394 / 2.346 / +0.049
 
 In shift the ADC inputs agree within 0.001 ns, since flat timing also takes
 the test clock through the sample mux's test input there.
@@ -1174,16 +1176,16 @@ Hold buffers and hold slack
 
 The specification's limits are hold buffers under 10% of the standard-cell
 area in each partition and in the top, and hold met in both modes at the
-slow, typical and fast corners. The shares are those of run own-checks-7.
-At the top they count the 206 ``shift_hold`` delay cells of the patch stage
-with the resizer's hold buffers. The flat figures time both levels flat
-from the sign-off netlists and parasitics (run own-checks-6), with the
-partition's endpoints counted for the partition. The sign-off figures are
-each level's own whole run, the partition alone against its port budgets
-(run partition-signoff-12) and the top with the partitions by their timing
-views (run top-signoff-11). Those views are an abstract model of the
-partition, so the top's sign-off figures are estimates, and the flat ones
-are the figures to take.
+slow, typical and fast corners. The shares and the flat figures are those
+of run make-signoff-1 (``make hold-buffers``). At the top the share counts
+the 1,041 ``shift_hold`` delay cells of the patch stage with the resizer's
+hold buffers. The flat figures time both levels flat from the sign-off
+netlists and parasitics, with the partition's endpoints counted for the
+partition. The sign-off figures are each level's own whole run, the
+partition alone against its port budgets (run partition-signoff-16) and the
+top with the partitions by their timing views (run top-signoff-18). Those
+views are an abstract model of the partition, so the top's sign-off figures
+are estimates, and the flat ones are the figures to take.
 
 .. list-table::
    :header-rows: 1
@@ -1195,142 +1197,74 @@ are the figures to take.
      - Flat, shift (ns)
      - Sign-off, func (ns)
      - Sign-off, shift (ns)
-   * - partition (run partition-route-17)
-     - 1,012 cells, 2.88%
+   * - partition
+     - 778 cells, 2.24%
      - slow
-     - +0.061
-     - +0.061
-     - +0.061
-     - +0.061
-   * -
-     -
-     - typical
-     - +0.106
-     - +0.106
-     - +0.106
-     - +0.106
-   * -
-     -
-     - fast
-     - +0.042
-     - +0.042
-     - +0.042
-     - +0.021
-   * - top (run top-final-8)
-     - 1,573 cells, 3.48%
-     - slow
-     - +0.113
-     - +0.113
-     - +0.113
-     - +0.113
-   * -
-     -
-     - typical
-     - +0.109
      - +0.108
-     - +0.109
-     - +0.109
+     - +0.108
+     - +0.108
+     - +0.108
+   * -
+     -
+     - typical
+     - +0.099
+     - +0.099
+     - +0.097
+     - +0.097
    * -
      -
      - fast
-     - +0.060
-     - +0.006
-     - +0.060
-     - +0.045
+     - +0.048
+     - +0.048
+     - +0.046
+     - +0.041
+   * - top
+     - 1,583 cells, 3.29%
+     - slow
+     - +0.129
+     - +0.129
+     - +0.129
+     - +0.129
+   * -
+     -
+     - typical
+     - +0.121
+     - +0.121
+     - +0.121
+     - +0.121
+   * -
+     -
+     - fast
+     - +0.061
+     - +0.025
+     - +0.061
+     - +0.025
 
-Every figure meets its limit. The worst flat hold is +0.006 ns at the top
-in shift at the fast corner.
+Every figure meets its limit. The worst flat hold is +0.025 ns at the top
+in shift at the fast corner. Of the top's hold cells, 1,264 serve shift
+alone (223 from the shift stage and 1,041 from the patch stage): the
+configuration image and command registers, clocked on ``clk_core``, capture
+straight from APB registers, and in shift the two clock paths share only
+the port's root buffer, so sign-off's derates on their 1.8 ns at the fast
+corner leave less than the registers' hold margin.
 
 What is not signed off or not passing
 -------------------------------------
 
 Both levels read SIGNOFF PASS in their whole runs (runs
-partition-signoff-12 and top-signoff-11) and in their release runs (runs
-partition-signoff-13 and top-signoff-12). What remains open:
+partition-signoff-16 and top-signoff-18) and in their release runs (runs
+partition-signoff-17 and top-signoff-19), and every check of our own passes
+on the same layouts (run make-signoff-1). What the chip team should know:
 
-* The top's signed-off layout was not made by one ``make`` from synthesis.
-  Its stages up to the final one were built on the views of run
-  partition-route-14, whose abstract is the same as the signed-off
-  partition's, and only its patch stage and GDS ran with the signed-off
-  partition (run top-final-8). A fresh ``make`` of the partition gives its
-  databases byte for byte, and the fresh build of the whole top on the
-  signed-off partition had not finished at release 1.0 (run rebuild-1).
-* Flat clocks fail on ten figures (run own-checks-6, table below). Flat
-  setup and hold pass in both modes at every corner on the same layouts
-  (run own-checks-6), so the skew costs no timing check.
-* The timing model of these layouts, written from the partitions' views,
-  misses flat timing on the ADC inputs of P2 and P3 (run own-checks-7), on
-  ten figures, by up to 0.498 ns of setup at the slow corner. The flow now
-  writes the model from the flat block, and on main's layouts that model
-  agrees with flat timing within 0.013 ns on every input (run handoff-2).
-  It has not been written on these layouts, so a chip timer that reads
-  their model must take 0.498 ns off the setup slack of
-  ``adc_data[191:96]`` at the slow corner, 0.355 ns at typical and
-  0.240 ns at fast, and 0.050, 0.026 and 0.021 ns off that of
-  ``adc_data[95:0]``, or time the block from its netlists and parasitics.
+* ``clk_scan`` in shift passes its 0.6 ns skew limit by 2 ps at the slow
+  corner (0.598 ns). The readout domain's tree spreads over 0.50 ns there.
+  Shift timing passes flat at every corner, so the figure costs no check,
+  but it has no margin.
 * The timing model gives one clock-to-output value per arc, and its clock
   tree path arcs on ``clk_core`` are not the register arrivals.
 * The filled GDS has had no DRC and no density check, and the parasitics
   leave the fill out.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Figure
-     - Measured (ns)
-     - Limit (ns)
-   * - func
-     - slow
-     - ``clk_core`` skew
-     - 0.909
-     - 0.6
-   * - func
-     - slow
-     - ``clk_core`` insertion from the port
-     - 5.194
-     - 5.1
-   * - func
-     - slow
-     - ``clk_smp`` insertion from the port
-     - 5.288
-     - 5.1
-   * - func
-     - slow
-     - skew between ``clk_core`` and ``clk_smp`` at their crossing registers
-     - 1.003
-     - 0.6
-   * - func
-     - typical
-     - ``clk_core`` skew
-     - 0.623
-     - 0.6
-   * - func
-     - typical
-     - skew between ``clk_core`` and ``clk_smp`` at their crossing registers
-     - 0.615
-     - 0.6
-   * - shift
-     - slow
-     - ``clk_scan`` skew
-     - 1.048
-     - 0.6
-   * - shift
-     - slow
-     - ``clk_scan`` insertion from the port
-     - 5.333
-     - 5.1
-   * - shift
-     - typical
-     - ``clk_scan`` skew
-     - 0.737
-     - 0.6
-   * - shift
-     - fast
-     - ``clk_scan`` skew
-     - 0.648
-     - 0.6
-
-Both failing own checks stand as open items, with these figures, in the
-sign-off configuration's list of pending items.
+* The kit's TopMetal2 spacing rule for wide lines (TM2.bR) does not flag two
+  wide lines 4 um apart in our test, so our own check measures that rule on
+  the final layout. No TopMetal2 line of the block is wider than 5 um (run
+  make-signoff-1).
