@@ -1,5 +1,119 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Wakarusa-TFP is the block ``tfp_top`` with its four
+``tfp_partition`` instances, as ``make`` builds them from a fresh clone
+with an empty build folder at the release's commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Sign-off runs
+   * - ``tfp_partition``
+     - the partition of trial partition-clock-3 (merge b0c9d8a), rebuilt
+       byte for byte in run rebuild-3
+     - partition-signoff-16 (whole run in ``make signoff``, record check)
+       and partition-signoff-17 (release run)
+   * - ``tfp_top``
+     - run top-final-9 with the patch stage of merge 8b5efa0 (run
+       top-patch-2, trial 2), rebuilt byte for byte in run rebuild-3,
+       holding that partition
+     - top-signoff-18 (whole run in ``make signoff``, record check) and
+       top-signoff-19 (release run)
+
+The release's commit is the one that adds this section. Its RTL,
+constraints, flow and sign-off configuration are those of commit 6feb69b,
+at which the runs below were made; the commits between change only the
+README, the records in ``runs/`` and the documents.
+
+Verdicts
+~~~~~~~~
+
+One ``make signoff`` in the clone of run rebuild-3, at commit 6feb69b, ran
+from 17:24 to 18:53 (run make-signoff-1). Every stage was up to date from
+the clone's own build, so it ran both whole sign-off runs and the own
+checks, and rebuilt nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - partition-signoff-16
+     - ``signoff run signoff/tfp_partition.toml``, in ``make signoff``
+     - SIGNOFF PASS, 31 passed
+   * - top-signoff-18
+     - ``signoff run signoff/tfp_top.toml``, in ``make signoff``
+     - SIGNOFF PASS, 31 passed
+   * - partition-signoff-17
+     - ``signoff run signoff/tfp_partition.toml --release``
+     - SIGNOFF PASS, 31 passed
+   * - top-signoff-19
+     - ``signoff run signoff/tfp_top.toml --release``
+     - SIGNOFF PASS, 31 passed
+
+Both whole runs' ``record`` checks compare their figures with
+``runs/signoff.csv`` and pass: partition setup +0.177 ns, hold +0.041 ns,
+IR drop 0.071%, power 26.85 mW, die 1,354,812 um2; top setup +0.289 ns,
+hold +0.025 ns, IR drop 0.482%, power 131.0 mW, die 8,763,585 um2.
+
+Own checks on the same layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All in run make-signoff-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, both modes, slow, typical and fast
+     - pass: setup +0.112 ns (functional, slow), hold +0.025 ns (shift,
+       fast) at worst
+   * - Flat clocks, both modes, slow, typical and fast
+     - pass: ``clk_core`` skew 0.520 ns, insertion 4.983 ns, crossing
+       0.481 ns; ``clk_scan`` in shift 0.598 ns of skew and 5.004 ns of
+       insertion, at slow
+   * - Hold buffers and worst hold per level
+     - pass: 2.24% (778 cells) and 3.29% (1,583 cells) of cell area
+   * - Scan shift through every chain
+     - pass: 2 chains in the partition, 8 in the block
+   * - Four-state reset, TopMetal2 spacing, channel width
+     - pass
+   * - Soak (wrap run)
+     - pass
+   * - Timing model against flat timing
+     - pass: every group at every corner in both modes, the ADC inputs
+       within 0.019 ns
+   * - Proofs of ``make formal``
+     - pass: the seven proofs
+
+Listed misses and weak points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` has no row. The README's open list gives these with
+their figures:
+
+* ``clk_scan`` in shift passes by 2 ps at the slow corner. The readout
+  domain's tree spreads over 0.50 ns.
+* Shift-mode hold takes 1,264 delay cells at the top (223 in the shift
+  stage, 997 and 44 in the patch stage), over the thousand at which the
+  tree is the thing to fix. The configuration bridge's image and command
+  registers capture straight from APB registers, and the two clock paths
+  share only the root buffer.
+* Partition mutant 108 survives the sign-off runs; the proof
+  ``loader_wait`` fails on it (run mutants-2).
+* The time bias of the fit's floored shifts on small pulses, and the kit's
+  TM2.bR rule, for which the project's own check stands in.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Wakarusa-TFP is the block ``tfp_top`` with its four
 ``tfp_partition`` instances, on these layouts:
@@ -30,7 +144,7 @@ from it byte for byte. The top's layout was built in two steps (see
 Reproducibility below).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +166,7 @@ Verdicts
      - SIGNOFF PASS, 31 passed
 
 Own checks on the same layouts
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +200,7 @@ Own checks on the same layouts
      - own-checks-7
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 Each stands in ``signoff/pending`` or in the README's open list with its
 figure.
@@ -124,7 +238,7 @@ figure.
   206 more after routing.
 
 Reproducibility
----------------
+~~~~~~~~~~~~~~~
 
 A ``make`` of the partition from a fresh clone with an empty build folder,
 at commit ceda249, gave databases equal byte for byte to those of run
@@ -171,4 +285,5 @@ clock limit passes, ``clk_scan`` in shift by 2 ps (run top-patch-2). The
 block's timing model is now written from the flat block and passes the
 comparison with flat timing (run handoff-2). The clone rebuilds that top
 byte for byte as well (run rebuild-3). Release 1.1 waits for one whole
-``make signoff`` in the clone.
+``make signoff`` in the clone. That run is run make-signoff-1, and release
+1.1 above stands on it.
