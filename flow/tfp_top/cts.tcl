@@ -307,9 +307,27 @@ proc ungated {net root} {
 
 # Attach a pin to the latest ungated net of the clock's register tree near it that
 # still arrives before the target and has room under the fanout limit, then balance it
-# to the target. The search widens from 100 um until such a net is found.
+# to the target. The search widens from 100 um until such a net is found. The pin hangs
+# from that net on a branch of repeaters of its own, the first beside the net's driver:
+# wired straight to the net, the two FIFO SRAMs' B_CLK pins put 0.29 pF of wire on a
+# clk_ro tree net 1,250 um away, and the 75 readout registers under it came 0.3 ns
+# behind the rest of their domain (run top-patch-2). A branch whose pin still arrives
+# after the target is taken out again, and the search asks for a net that much earlier.
+proc remove_branch {iterm nets} {
+  global block branch_nets
+  $iterm disconnect
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    set branch_nets [lsearch -all -inline -not -exact $branch_nets $net]
+    odb::dbNet_destroy $net
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+  }
+}
+
 proc attach_to_tree {iterm clock root target} {
-  global block units branch_nets
+  global block units branch_nets sram_branch_attempts
   lassign [$iterm getAvgXY] found x y
   set candidates {}
   foreach net [$block getNets] {
@@ -320,25 +338,37 @@ proc attach_to_tree {iterm clock root target} {
     lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net $driver]
   }
   set candidates [lsort -real -index 0 $candidates]
-  for {set radius [expr {100 * $units}]} {$radius < [lindex $candidates end 0] * 2} {set radius [expr {2 * $radius}]} {
+  set name [string map {/ _ . _ \[ _ \] _} [$iterm getName]]_branch
+  set branch_delay 0.0
+  for {set attempt 0} {$attempt < $sram_branch_attempts} {incr attempt} {
     set best ""
     set best_time 0
-    foreach candidate $candidates {
-      lassign $candidate distance net driver
-      if {$distance > $radius} break
-      set time [arrival $driver $clock]
-      if {$time eq "" || $time > $target - 0.05 || ($best ne "" && $time <= $best_time)} continue
-      set best $net
-      set best_time $time
+    for {set radius [expr {100 * $units}]} {$best eq "" && $radius < [lindex $candidates end 0] * 2} {set radius [expr {2 * $radius}]} {
+      foreach candidate $candidates {
+        lassign $candidate distance net driver
+        if {$distance > $radius} break
+        set time [arrival $driver $clock]
+        if {$time eq "" || $time > $target - 0.05 - $branch_delay || ($best ne "" && $time <= $best_time)} continue
+        set best $net
+        set best_time $time
+      }
     }
-    if {$best ne ""} {
-      puts "[$iterm getName]: on [$best getName], [format %.3f $best_time] ns"
-      $iterm connect $best
-      estimate_parasitics -placement
+    if {$best eq ""} {
+      error "no net of $clock arrives before [format %.3f [expr {$target - $branch_delay}]] ns near [[$iterm getInst] getName]"
+    }
+    set before [llength $branch_nets]
+    add_branch ${name}_$attempt $best [list $iterm]
+    set nets [lrange $branch_nets $before end]
+    estimate_parasitics -placement
+    set now [arrival $iterm $clock]
+    set branch_delay [expr {$now - $best_time}]
+    puts "[$iterm getName]: on [$best getName] at [format %.3f $best_time] ns, [llength $nets] repeaters, [format %.3f $now] ns"
+    if {$now <= $target + 0.02 || $attempt == $sram_branch_attempts - 1} {
       return [pad_to [list $iterm] $iterm $clock $target]
     }
+    remove_branch $iterm $nets
+    estimate_parasitics -placement
   }
-  error "no net of $clock arrives before $target ns near [[$iterm getInst] getName]"
 }
 
 # HUB BRANCH

@@ -112,5 +112,6 @@ set balance_trim_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set clock_wire_rc {0.000631 0.000166}   ;# kohm/um, pF/um
 set shift_test_lag 0.15                 ;# ns at slow, APB and readout test clocks after clk_core
 set sram_clock_lead 0.2                 ;# ns, SRAM clocks ahead of their domain's registers
+set sram_branch_attempts 4             ;# tries of an SRAM clock branch that arrives after its target
 set setup_margin 0.1                    ;# ns, for the hold buffers that follow
 set hold_margin 0.04
