@@ -578,6 +578,16 @@ tree builder and gives the other clock pins branches of their own:
   time is 0.95 ns at the slow corner, and the FIFO's write clock, balanced to
   the mean alone, came 0.4 ns after the register that drives ``A_DIN[29]``
   (hold -0.164 ns, run top-signoff-6).
+  The pin hangs from that net on a branch of repeaters of its own, a
+  ``sg13g2_buf_16`` every 700 um with the first beside the net's driver, and
+  the net is chosen early enough for the branch's delay: a branch that
+  arrives after the target is taken out and the search asks for a net
+  earlier by the branch's delay. Wired straight to the net, both FIFO SRAMs'
+  ``B_CLK`` pins put 0.29 pF of wire on a ``clk_ro`` net 1,250 um away, the
+  about 75 readout registers under it came 0.3 ns behind the rest of their domain,
+  and ``clk_scan`` in shift spread over 0.598 ns at slow against 0.6 (run
+  make-signoff-1); with the branches it spreads over 0.562 ns (run
+  sram-branch-1).
 * In shift the APB and readout trees get the ``clk_core`` mean through their
   muxes' test inputs, and the sample mux's test input matches the divider's
   output. The divider itself stays out of the scan chains (``flow/scan.tcl``)

@@ -149,3 +149,9 @@ make-signoff-1,tfp_top,own,6feb69b,0.112,,0.025,,,,,,one whole make signoff in t
 partition-signoff-17,tfp_partition,signoff,6feb69b,,,,,,,,,release run (--release) of release 1.1: SIGNOFF PASS 31 passed
 top-signoff-19,tfp_top,signoff,6feb69b,,,,,,,,,release run (--release) of release 1.1: SIGNOFF PASS 31 passed
 shift-hold-1,tfp_top,probe,6feb69b,,,,,,,,,probe of shift hold on final.odb at fast: 879 image and 35 command_data endpoints within 0.06 ns; derates on 1.8-2.1 ns unshared clock paths; a shared balance chain would give about 0.06 ns
+sram-branch-1,tfp_top,cts,aabc1c0,,,0.050,,,,,,SRAM clock pins on branches of their own: clk_ro skew 0.336 to 0.229 ns and SRAM lead -0.080 to +0.177 ns at the tree stage; hold buffers 127 to 84
+sram-branch-1,tfp_top,patch,aabc1c0,,,,,0,723708,,,0 router violations; window 0 of 11 clk_apb and 3 of 17 clk_ro buffers removed; 947+33 shift hold cells (997+44 before)
+top-signoff-20,tfp_top,signoff,aabc1c0,,,,,,,,,whole run on sram-branch-1: SIGNOFF FAIL on levels lvs drc because the copied build folder held no partition sign-off run (DRC then looked inside the partition)
+top-signoff-21,tfp_top,signoff,aabc1c0,0.303,,0.034,,0,723708,,,whole run on sram-branch-1 with the partition's sign-off folder: SIGNOFF PASS 30 passed; IR 0.484%; 131.3 mW; recorded
+sram-branch-1,tfp_top,own,aabc1c0,0.123,,0.034,,,,,,own checks all pass: clk_scan 0.562/0.375/0.402 ns skew (0.598 before); clk_ro 0.326 ns; clk_core 0.466 ns; hold buffers 2.87% (1382 cells); handoff-compare ADC within 0.011 ns
+sram-branch-1,tfp_top,patch,1a2e532,,,,,,,,,trial 2 (joint shift window; not merged): 1 of 11 clk_apb and 3 of 17 clk_ro buffers removed; estimated spread 0.533 ns; 954+656 shift hold cells; stopped during sign-off
