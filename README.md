@@ -38,7 +38,7 @@ release 1.1. That top was built in a clone from the release's databases,
 from the tree stage on, and not yet from a fresh clone; no release run was
 made on it.
 
-| Figure on main's top (run sram-branch-1) | Limit | Release 1.1 | Main |
+| Figure on main's top (run sram-branch-1, commit aabc1c0) | Limit | Release 1.1 | Main |
 |---|---|---|---|
 | Sign-off verdict, whole run | SIGNOFF PASS | PASS (top-signoff-18) | PASS (top-signoff-21) |
 | Setup; hold | >= 0 | +0.289; +0.025 ns | +0.303; +0.034 ns |
@@ -128,7 +128,9 @@ Closed:
   tree rebuilt around a root buffer and a hub repeater for each clock, and
   the patch stage on the routed database, whose shift window takes
   test-input balance buffers off the readout domain's chain
-  (`doc/physical.rst`).
+  (`doc/physical.rst`). On main since merge 62639b7, each SRAM clock pin
+  hangs from its tree on a branch of repeaters of its own (run
+  sram-branch-1).
 - Release 1.1: a fresh clone with an empty build folder rebuilds both
   levels byte for byte (run rebuild-3; the GDS files differ only in record
   dates), and one `make signoff` in it reads SIGNOFF PASS at both levels and
