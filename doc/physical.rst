@@ -889,18 +889,24 @@ top-signoff-7 on the layout of run top-final-6 found each of these:
   net of ``clk_ro``'s tree and slowed its late branch by 0.16 ns, and the
   block still spread over 0.635 ns (run top-patch-2, trial 1).
 
-Most of the shift-mode hold cells have one cause (run top-patch-2). Of the
-959 endpoints within the margin on run top-final-9's final database, 923 are
-the configuration bridge's ``command_data`` registers at the fast corner,
-each captured straight from an APB register. The two clocks are level in
-shift, but they share only the ``clk_core`` port and its root buffer: the APB
-clock runs through its test input's chain, its mux and the APB tree, the
-bridge's through the ``clk_core`` tree and its command gate, about 1.8 ns
-each at fast. Sign-off's 5% early and late derates on those paths put the
-launch 0.336 ns ahead of the capture, against 0.23 ns that the register's
-clock-to-output and hold time leave. A test input that left the ``clk_core``
-tree where the bridge's branch leaves it would share most of that path; the
-present tree does not, and the patch stage's delay cells stand in for it.
+Most of the shift-mode hold cells have one cause (runs top-patch-2 and
+shift-hold-1). Of the endpoints within the patch stage's margin at the fast
+corner on run top-final-9's final database, 879 are the configuration
+bridge's image registers, each captured straight from an APB channel
+register, and 35 its ``command_data`` registers, captured from
+``u_apb_regs.load_data`` (run top-patch-2 had named all of them
+``command_data``). The two clocks are level in shift, but they share only
+the ``clk_core`` port and its root buffer: the APB clock runs through its
+test input's chain, its mux and the APB tree with its channel gate or the
+tree builder's delay buffers, the bridge's through the ``clk_core`` tree's
+balance chain and root and its image or command gate, 1.8 to 2.1 ns each at
+fast. Sign-off's 5% early and late derates on those paths part the two clock
+pins by about 0.2 ns beyond their nominal difference, up to 0.336 ns on the
+worst command path, against 0.23 ns that the register's clock-to-output and
+hold time leave. The only path the two could share is the ``clk_core``
+register tree's balance chain ahead of the APB test input, about 0.6 ns,
+which would move these endpoints by about 0.06 ns (run shift-hold-1); the
+tree stage does not build it, and the patch stage's delay cells stand in.
 The Liberty times a scan flop's D hold whatever SCE holds, so these checks
 stand in shift although the flop then takes SCD.
 
