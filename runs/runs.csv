@@ -155,3 +155,4 @@ top-signoff-20,tfp_top,signoff,aabc1c0,,,,,,,,,whole run on sram-branch-1: SIGNO
 top-signoff-21,tfp_top,signoff,aabc1c0,0.303,,0.034,,0,723708,,,whole run on sram-branch-1 with the partition's sign-off folder: SIGNOFF PASS 30 passed; IR 0.484%; 131.3 mW; recorded
 sram-branch-1,tfp_top,own,aabc1c0,0.123,,0.034,,,,,,own checks all pass: clk_scan 0.562/0.375/0.402 ns skew (0.598 before); clk_ro 0.326 ns; clk_core 0.466 ns; hold buffers 2.87% (1382 cells); handoff-compare ADC within 0.011 ns
 sram-branch-1,tfp_top,patch,1a2e532,,,,,,,,,trial 2 (joint shift window; not merged): 1 of 11 clk_apb and 3 of 17 clk_ro buffers removed; estimated spread 0.533 ns; 954+656 shift hold cells; stopped during sign-off
+top-signoff-22,tfp_top,signoff,aabc1c0,,,,,,,,,release run (--release) on sram-branch-1's top: SIGNOFF PASS 31 passed

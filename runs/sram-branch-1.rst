@@ -167,8 +167,11 @@ partition-signoff-16 copied in, the same layout read SIGNOFF PASS, 30
 passed, in run top-signoff-21 (``signoff run signoff/tfp_top.toml
 --record -j 6 --out build/signoff-top-2``, 20:57 to 21:15): setup
 +0.303 ns, hold +0.034 ns (shift, fast), IR drop 0.484%, power 131.3 mW.
-``runs/signoff.csv`` now holds its figures. No release run was made on
-this layout, and it was not built from a fresh clone.
+``runs/signoff.csv`` now holds its figures. Its release run (run
+top-signoff-22, ``signoff run signoff/tfp_top.toml --release -j 6 --out
+build/signoff-release-top``, 21:35 to 21:54) reads SIGNOFF PASS, 31
+passed; not applicable: frozen, rebuilt, faults. This layout was not built
+from a fresh clone.
 
 Trial 2: the window chosen jointly
 ----------------------------------

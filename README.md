@@ -34,13 +34,14 @@ new top `clk_scan` in shift spreads over 0.562 ns at slow (0.598 ns in
 release 1.1, limit 0.6), `clk_ro` over 0.326 ns (0.502), and the top's hold
 cells fall to 1,382 (1,583). The top reads SIGNOFF PASS in its whole run
 top-signoff-21 (setup +0.303 ns, hold +0.034 ns), on the partition of
-release 1.1. That top was built in a clone from the release's databases,
-from the tree stage on, and not yet from a fresh clone; no release run was
-made on it.
+release 1.1. Its release run reads SIGNOFF PASS, 31 passed (run
+top-signoff-22). That top was built in a clone from the release's
+databases, from the tree stage on, and not yet from a fresh clone, so it is
+not a release.
 
 | Figure on main's top (run sram-branch-1, commit aabc1c0) | Limit | Release 1.1 | Main |
 |---|---|---|---|
-| Sign-off verdict, whole run | SIGNOFF PASS | PASS (top-signoff-18) | PASS (top-signoff-21) |
+| Sign-off verdict, whole and release runs | SIGNOFF PASS | PASS (top-signoff-18, -19) | PASS (top-signoff-21, -22) |
 | Setup; hold | >= 0 | +0.289; +0.025 ns | +0.303; +0.034 ns |
 | Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | +0.123; +0.034 ns |
 | clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.562 / 0.375 / 0.402 ns |
