@@ -119,9 +119,10 @@ Main then took up a change of the top's tree stage (merge 62639b7): each
 SRAM clock pin hangs from its tree on a branch of its own. Its top reads
 SIGNOFF PASS in its whole and release runs (runs top-signoff-21 and -22)
 with ``clk_scan`` in shift at 0.562 ns (run sram-branch-1), but it was
-built from the release's databases in a clone, not from a fresh clone, so
-``make`` on main no longer builds release 1.1's top, and that top is not a
-release.
+built from the release's databases in a clone. A fresh clone of main
+rebuilds it byte for byte through global routing (run rebuild-4); its later
+stages and a whole ``make signoff`` have not been run there. ``make`` on
+main no longer builds release 1.1's top, and main's top is not a release.
 
 Release 1.0
 -----------

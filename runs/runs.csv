@@ -156,3 +156,4 @@ top-signoff-21,tfp_top,signoff,aabc1c0,0.303,,0.034,,0,723708,,,whole run on sra
 sram-branch-1,tfp_top,own,aabc1c0,0.123,,0.034,,,,,,own checks all pass: clk_scan 0.562/0.375/0.402 ns skew (0.598 before); clk_ro 0.326 ns; clk_core 0.466 ns; hold buffers 2.87% (1382 cells); handoff-compare ADC within 0.011 ns
 sram-branch-1,tfp_top,patch,1a2e532,,,,,,,,,trial 2 (joint shift window; not merged): 1 of 11 clk_apb and 3 of 17 clk_ro buffers removed; estimated spread 0.533 ns; 954+656 shift hold cells; stopped during sign-off
 top-signoff-22,tfp_top,signoff,aabc1c0,,,,,,,,,release run (--release) on sram-branch-1's top: SIGNOFF PASS 31 passed
+rebuild-4,tfp_top,route,0cb09e5,,,,,,,,,fresh clone of main: partition databases and views equal release 1.1's; top synth to repair equal release 1.1's and cts/shift/route equal sram-branch-1's byte for byte; final stage not run

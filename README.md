@@ -36,8 +36,10 @@ cells fall to 1,382 (1,583). The top reads SIGNOFF PASS in its whole run
 top-signoff-21 (setup +0.303 ns, hold +0.034 ns), on the partition of
 release 1.1. Its release run reads SIGNOFF PASS, 31 passed (run
 top-signoff-22). That top was built in a clone from the release's
-databases, from the tree stage on, and not yet from a fresh clone, so it is
-not a release.
+databases, from the tree stage on. A fresh clone of main rebuilds the
+partition byte for byte and the top byte for byte through global routing
+(run rebuild-4), but its final and patch stages and a whole `make signoff`
+have not been run there, so main's top is not a release.
 
 | Figure on main's top (run sram-branch-1, commit aabc1c0) | Limit | Release 1.1 | Main |
 |---|---|---|---|
