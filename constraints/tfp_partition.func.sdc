@@ -46,11 +46,13 @@ set adc_inputs [get_ports adc_data*]
 set_input_delay {*}$smp_outside -max 10.5 $adc_inputs
 set_input_delay {*}$smp_outside -min 1.0 $adc_inputs
 
-# Resets, released by the top's synchronizers
+# Resets, released by the top's synchronizers. The top launches rst_smp_n
+# from a clk_core register on the clk_core edge midway between two sample
+# edges, which is the falling edge of clk_smp.
 set_input_delay {*}$core_outside -max 3.0 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$smp_outside -max 3.0 [get_ports rst_smp_n]
-set_input_delay {*}$smp_outside -min 0.0 [get_ports rst_smp_n]
+set_input_delay {*}$smp_outside -clock_fall -max 3.0 [get_ports rst_smp_n]
+set_input_delay {*}$smp_outside -clock_fall -min 0.0 [get_ports rst_smp_n]
 
 # Configuration, results, status and scan on the core side
 set core_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready scan_in*}]

@@ -368,14 +368,21 @@ Overlap subtraction
   cycle after the write. The load reads the record of its channel in the
   handover cycle, so a trigger of the same channel that waits in the queue
   always sees the record of the fit before it. The record is cleared by a
-  stale record, by ``prev_lost``, and by reset. When
-  overlap subtraction is enabled and the record is valid, the window offset
-  from the previous window is ``D = dist - a0 + b0``, where ``a0`` is bit 0 of
-  ``n_trig - pretrigger - c[0]`` and ``b0 = a0 xor dist[0]``. ``D`` is even,
-  from 2 to 64. The previous pulse's template was delayed by ``2 * w_prev``
+  stale record, by ``prev_lost``, and by reset. The record also keeps
+  ``f_prev = pretrigger + a0`` of the previous window, the samples by which
+  that window started before its trigger, with the pretrigger in force at its
+  handover. When overlap subtraction is enabled and the record is valid, the
+  window offset from the previous window is ``D = dist + f_prev - f``, where
+  ``f = pretrigger + a0`` is that of the current window and ``a0`` is bit 0 of
+  ``n_trig - pretrigger - c[0]``. ``D`` is the distance between the first
+  samples of the two windows, whatever pretrigger each had. For ``dist``
+  below 63 it is even, since both windows start on the channel's pair
+  boundary, and lies from ``dist - 16`` to ``dist + 16``, so from -14 to 78.
+  The previous pulse's template was delayed by ``2 * w_prev``
   samples in its own window, so it meets the current window at the offset
-  ``E = D - 2 * w_prev``, from -4 to 64. If ``E < 32``, then for every k from
-  ``max(0, -E)`` to ``min(31, 31 - E)``::
+  ``E = D - 2 * w_prev``, from -20 to 78. For ``dist = 63`` (63 samples or
+  more) ``E`` is at least 41, so nothing is subtracted. If ``E < 32``, then
+  for every k from ``max(0, -E)`` to ``min(31, 31 - E)``::
 
       y[k] = sat_16(y[k] - ((A_prev * t_pprev[E + k]) >>> 16))
 

@@ -186,10 +186,10 @@ target).
      -
      - 5.08, less the recovery time
    * - ``rst_smp_n``
-     - ``clk_smp``
+     - ``clk_smp``, falling edge
      - 0.0 / 3.0
      -
-     - 13.17, less the recovery time
+     - 4.83, less the recovery time
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
        ``res_ready``, ``scan_in``
      - ``clk_core``
@@ -239,9 +239,14 @@ The figures are derived as follows.
   about 1.0 ns of route from P0 and about 3 ns for the merge's age compare on
   ``res_horizon`` before its register, so it gets 4.5 ns.
 * Resets. The top's synchronizers sit in the hub and drive all four
-  partitions, which takes about 1.5 ns with the fan-out buffers. The 3.0 ns
-  budget leaves the partition's own reset tree the rest of the period less the
-  flops' recovery time.
+  partitions, which takes about 1.5 ns with the fan-out buffers, so both
+  resets get 3.0 ns. ``rst_core_n`` counts from a ``clk_core`` edge and
+  leaves 8.333 - 0.25 - 3.0 = 5.08 ns. ``rst_smp_n`` is launched by the
+  ``clk_core`` register ``smp_release`` on the ``clk_core`` edge midway
+  between two sample edges, so it counts from the falling edge of
+  ``clk_smp``, 8.333 ns before the next sample edge, and leaves
+  8.333 - 0.5 - 3.0 = 4.83 ns. Each less the flops' recovery time is what
+  the partition's own reset tree has.
 * Minimum delays. We take 0.0 ns on every core-side port. The partition
   registers its outputs, so the top's hold at its capture registers is met by
   the clock-to-output. On inputs the partition adds its own hold delay from

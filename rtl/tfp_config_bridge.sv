@@ -399,6 +399,22 @@ module tfp_config_bridge (
         end
     end
 
+    // The APB domain takes the error with the synchronized acknowledge,
+    // which outlasts a core reset by two of its cycles, so the core reset
+    // leaves the error alone. Every request clears it in VALIDATE.
+    logic load_refusal;
+
+    assign load_refusal = (state == BUS_WAIT) && bus_finished && !(operation != OP_DISABLE && abandon) &&
+                          (operation == OP_LOAD_WRITE) && !step[2] && load_refused;
+
+    always_ff @(posedge clk) begin
+        if (state == VALIDATE) begin
+            response_error <= 1'b0;
+        end else if (load_refusal) begin
+            response_error <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -410,7 +426,6 @@ module tfp_config_bridge (
             disable_pending <= 1'b0;
             applied <= 1'b0;
             acknowledge <= 1'b0;
-            response_error <= 1'b0;
             time_high_held <= 16'd0;
             cfg_valid <= 4'd0;
             cfg_write <= 1'b0;
@@ -442,7 +457,6 @@ module tfp_config_bridge (
 
                 VALIDATE: begin
                     validate_count <= validate_count - 2'd1;
-                    response_error <= 1'b0;
                     if (!apb_alive || !request_seen) begin
                         state <= IDLE;
                     end else if (validate_count == 2'd0) begin
@@ -496,8 +510,7 @@ module tfp_config_bridge (
                     if (bus_finished) begin
                         if (operation != OP_DISABLE && abandon) begin
                             state <= IDLE;
-                        end else if (operation == OP_LOAD_WRITE && !step[2] && load_refused) begin
-                            response_error <= 1'b1;
+                        end else if (load_refusal) begin
                             state <= RESPOND;
                         end else if (!step_last) begin
                             step <= step_next;

@@ -309,12 +309,33 @@ module tfp_event_fifo (
     end
 
     // READOUT LOSS COUNT
+    // The APB domain copies the held count while its synchronized toggle
+    // differs from its acknowledge, so the count changes only when the
+    // acknowledge has come back, and a readout reset leaves it alone. After
+    // the reset the acknowledge synchronizer holds its reset value for two
+    // cycles, so the handshake waits until it has taken the real one.
+    logic ro_lost_ready;
+    logic ro_lost_update;
+
+    tfp_sync u_ro_lost_ready_sync (
+        .clk      (clk_ro),
+        .rst_n    (rst_ro_n),
+        .data_in  (1'b1),
+        .data_out (ro_lost_ready)
+    );
+
+    assign ro_lost_update = ro_lost_ready && (ro_lost_acknowledge_sync == ro_lost_toggle);
+
     always_ff @(posedge clk_ro or negedge rst_ro_n) begin
         if (!rst_ro_n) begin
             ro_lost_toggle <= 1'b0;
-            ro_lost_held <= 32'd0;
-        end else if (ro_lost_acknowledge_sync == ro_lost_toggle) begin
+        end else if (ro_lost_update) begin
             ro_lost_toggle <= !ro_lost_toggle;
+        end
+    end
+
+    always_ff @(posedge clk_ro) begin
+        if (ro_lost_update) begin
             ro_lost_held <= ro_lost_count;
         end
     end

@@ -46,23 +46,29 @@ module tfp_window_loader #(
 
     // WINDOW POSITION
     // The first sample is n_trig - pretrigger - a0, on the channel's pair
-    // boundary. D is the offset from the previous window of this channel.
-    logic [15:0] window_start;
-    logic        start_parity;
-    logic        previous_parity;
-    logic [15:0] word_start;
-    logic [6:0]  previous_offset;
+    // boundary, so the window starts pretrigger + a0 samples before the
+    // trigger. D is the offset from the previous window of this channel,
+    // whose own start the overlap record keeps in the same form.
+    logic [15:0]       window_start;
+    logic              start_parity;
+    logic [4:0]        start_back;
+    logic [15:0]       word_start;
+    logic [4:0]        previous_back;
+    logic signed [7:0] previous_offset;
 
     assign window_start = trigger_count - {12'd0, pretrigger};
     assign start_parity = window_start[0] ^ trigger_channel[0];
-    assign previous_parity = start_parity ^ trigger_dist[0];
+    assign start_back = {1'b0, pretrigger} + {4'd0, start_parity};
     assign word_start = window_start - {15'd0, trigger_channel[0]};
-    assign previous_offset = {1'b0, trigger_dist} - {6'd0, start_parity} + {6'd0, previous_parity};
+    assign previous_offset = $signed({2'd0, trigger_dist}) + $signed({3'd0, previous_back}) - $signed({3'd0, start_back});
 
     // OVERLAP RECORDS
+    // A record keeps how far its window started before its trigger, which
+    // window_offset holds from the handover until the fit ends.
     logic [3:0]  record_valid;
     logic [15:0] record_amplitudes [4];
     logic [6:0]  record_positions [4];
+    logic [4:0]  record_backs [4];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -70,6 +76,7 @@ module tfp_window_loader #(
             for (int channel = 0; channel < 4; channel++) begin
                 record_amplitudes[channel] <= 16'd0;
                 record_positions[channel] <= 7'd0;
+                record_backs[channel] <= 5'd0;
             end
         end else begin
             for (int channel = 0; channel < 4; channel++) begin
@@ -80,6 +87,7 @@ module tfp_window_loader #(
                     record_valid[channel] <= 1'b1;
                     record_amplitudes[channel] <= record_amplitude;
                     record_positions[channel] <= record_position;
+                    record_backs[channel] <= window_offset;
                 end
             end
         end
@@ -87,13 +95,16 @@ module tfp_window_loader #(
 
     assign previous_amplitude = record_amplitudes[trigger_channel];
     assign previous_position = record_positions[trigger_channel];
+    assign previous_back = record_backs[trigger_channel];
 
     // OVERLAP OFFSET
     // The previous pulse's template starts tau[12:11] words into its own
-    // window, so the offset in words is D/2 less those words, from -2 to 32.
+    // window, so the offset in words is D/2 less those words, from -10 to 39.
+    // D is even below dist 63, since both windows start on the channel's
+    // pair boundary; at dist 63 it is at least 47 and nothing is subtracted.
     logic signed [6:0] previous_words;
 
-    assign previous_words = $signed({1'b0, previous_offset[6:1]}) - $signed({5'd0, previous_position[6:5]});
+    assign previous_words = $signed(previous_offset[7:1]) - $signed({5'd0, previous_position[6:5]});
 
     // FIT SETTINGS
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -106,7 +117,7 @@ module tfp_window_loader #(
             fit_channel <= trigger_channel;
             overlap_active <= overlap_enable && record_valid[trigger_channel] && !trigger_prev_lost && previous_words < 7'sd16;
             overlap_shift <= previous_words[4:0];
-            window_offset <= {1'b0, pretrigger} + {4'd0, start_parity};
+            window_offset <= start_back;
         end
     end
 
