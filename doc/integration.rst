@@ -702,7 +702,9 @@ disabled (``LOAD_ADDR``, ``LOAD_DATA0``, ``LOAD_DATA1``, ``LOAD_WRITE``),
 writes the per-channel registers, ``CONTROL`` and ``ENABLE``, and then writes
 ``APPLY``. Events are read from the readout port. The 32-bit timestamp field
 wraps every 71.6 s at 60 MS/s, so software extends it from ``TIME_HIGH`` or by
-counting wraps, since events leave in order of trigger count.
+counting wraps, since events leave in order of trigger count. A ``sync_in``
+strobe restarts the field from about 0 between two events, and that drop is
+not a wrap.
 
 Scan test
 ---------
@@ -711,8 +713,9 @@ Scan test
 scan shift, which runs the test clock on ``clk_core`` at up to 25 MHz. In
 test mode the three clock muxes pass ``clk_core``, the divider is bypassed
 and the reset synchronizers pass the raw reset pins. Every flop is a scan
-flop and every clock gate opens with ``scan_en``. Scan capture uses the
-functional clocks with ``test_mode`` high.
+flop and every clock gate opens with ``scan_en``. In scan capture
+(``test_mode`` high, ``scan_en`` low) the muxes still pass ``clk_core`` to
+every domain.
 
 Chain 2k and 2k+1 begin at ``scan_in[2k]`` and ``scan_in[2k+1]``, run through
 the top's ``clk_apb``, ``clk_ro`` and ``clk_core`` flops (the top has no

@@ -100,7 +100,8 @@ Block ports
      - in
      - 1
      - ``clk_core``
-     - time-sync strobe, rising edge sets the time origin
+     - time-sync strobe, a rising edge sets the time origin, and a level
+       high when ``rst_core_n`` is released counts as a rising edge
    * - ``test_mode``, ``scan_en``
      - in
      - 1 each
@@ -111,6 +112,10 @@ Block ports
      - 8 each
      - ``clk_scan``
      - scan chains 0 to 7; ``scan_out`` is low in the RTL
+
+The ADC launches each sample on a rising edge of ``adc_clk``. The sample that
+it launches after the *m*-th rising edge of ``adc_clk`` since ``rst_core_n``
+rose has count *m* + 1 (the sample count ``n`` of :doc:`specification`).
 
 Readout
 ~~~~~~~
@@ -128,9 +133,11 @@ APB
 
 The slave is APB4 on ``clk_apb``. Accesses to registers held in the APB
 domain end in the access phase's first cycle (``apb_pready`` high with
-``apb_penable``). Accesses marked *core* below are carried to the core domain
-by ``tfp_config_bridge`` and hold ``apb_pready`` low until the core domain
-answers: about 12 ``clk_apb`` cycles, plus up to 20 ``clk_core`` cycles for a
+``apb_penable``). One whose setup falls before the release of ``rst_apb_n``
+is complete ends in the first access cycle after the release, and a *core*
+access starts its wait there. Accesses marked *core* below are carried to the
+core domain by ``tfp_config_bridge`` and hold ``apb_pready`` low until the
+core domain answers: about 12 ``clk_apb`` cycles, plus up to 20 ``clk_core`` cycles for a
 loader access and 16 configuration-bus writes per partition for ``APPLY``.
 Writes use ``apb_pstrb``: a byte lane with its strobe low keeps its old value.
 Reads ignore it.
@@ -139,16 +146,24 @@ Reads ignore it.
 
 * the address is not in the map,
 * a read-only register is written (the write has no effect),
-* a *core* access is made while the core domain is in reset, as seen through
-  the APB domain's synchronizer, or the core domain enters reset during the
-  access,
+* a *core* access is made while the core domain is in reset, or the core
+  domain enters reset during the access, as the APB domain's synchronizer
+  sees it,
 * a loader write (``LOAD_WRITE``) targets a partition that is not idle or has
   a channel enabled, in which case nothing is written.
 
-The core domain is seen from the APB domain through a synchronizer, so a core
-access in the first 3 ``clk_apb`` cycles after ``rst_core_n`` rises can still
-end with ``apb_pslverr``. ``APPLY`` holds ``apb_pready`` low until its commit,
-so two applies never overlap. Reads of write-only registers return 0.
+The core domain's reset is seen from the APB domain through a synchronizer,
+so a core access in the first 3 ``clk_apb`` cycles after ``rst_core_n`` rises
+can still end with ``apb_pslverr``. For the same reason an access that the
+core domain has already answered ends as answered when the core reset comes
+in its last two ``clk_apb`` cycles, and no design can do otherwise. A refused
+``LOAD_WRITE`` that the core domain has answered still ends with
+``apb_pslverr``.
+
+``APPLY`` holds ``apb_pready`` low until its commit, so two applies never
+overlap. Reads of write-only registers return 0 without error. They are
+answered in the APB domain in the first access cycle, also while the core
+domain is in reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -189,8 +204,13 @@ Addresses are byte addresses. Reset values are in hexadecimal.
      - ``STATUS``
      - RO, core
      - F
-     - bits 3:0 partition idle, bits 12:4 FIFO fill (0 to 256), bit 16 core
-       image applied since reset
+     - bit k of bits 3:0 is high while partition k is idle, with no trigger
+       arriving from the captures or queued, no fit and no result held in
+       the partition (enabled channels without triggers are idle). Bits
+       12:4 are the FIFO fill, the events written to the FIFO and not yet
+       transferred on the readout port (0 to 256). Bit 16 is high once a
+       core image has been applied since ``rst_core_n``, and ``rst_apb_n``
+       leaves it.
    * - 0x014
      - ``TRIGGERS``
      - RO, core
@@ -331,13 +351,13 @@ Collisions and order
 * Only one APB transfer is in flight at a time, so bridge requests never
   overlap.
 * ``APPLY`` while fits run: the shadows of all four partitions change together
-  at one sample edge.
-  Windows already triggered are fitted with the values captured in their
-  trigger record, which carries no shadow value, so a running fit is not
-  affected. Correction values change between two events, never within one.
-* ``sync_in`` and an event of the same count: the origin takes effect at the
-  sample edge after the strobe is seen, and every event with a trigger count
-  at or after that edge uses it.
+  at one sample edge. A running fit is not affected. A record that waits in
+  the queue is fitted with the pretrigger and overlap enable in force at its
+  handover to the engine. Correction values change between two events, never
+  within one.
+* ``sync_in`` and an event of the same count: the new origin is the counter
+  value after the first sample edge that follows the strobe, and an event
+  uses it when its trigger count is equal to or later than that value.
 * Results of equal count in two partitions leave in partition order, and of
   equal count in one partition in channel order.
 * A loader access and a fit on one SRAM: the fit has priority, the loader is

@@ -157,14 +157,15 @@ The block has two modes.
   register. The reset synchronizers pass the raw reset pins, which the tester
   holds high during shift.
 
-Scan capture uses the functional clock structure with ``test_mode`` high. Every
-flop is a scan flop, and every clock gate is ``tfp_clock_gate`` (on
-``sg13g2_slgcp_1``), whose test enable is ``scan_en``. The scan ports are in the
-RTL with their outputs tied low, and the chains are stitched after placement:
-two per partition and eight at the block, chain 2k and 2k+1 starting with top
-registers and continuing through partition k's chains 0 and 1. A lockup latch
-(``sg13g2_dllrq_1``) stands at every change of clock domain in a chain and at
-every partition's ``scan_out``. No chain ends on a synchronizer's first stage.
+In scan capture (``test_mode`` high, ``scan_en`` low) the muxes still pass
+``clk_core`` to every domain. Every flop is a scan flop, and every clock gate
+is ``tfp_clock_gate`` (on ``sg13g2_slgcp_1``), whose test enable is
+``scan_en``. The scan ports are in the RTL with their outputs tied low, and
+the chains are stitched after placement: two per partition and eight at the
+block, chain 2k and 2k+1 starting with top registers and continuing through
+partition k's chains 0 and 1. A lockup latch (``sg13g2_dllrq_1``) stands at
+every change of clock domain in a chain and at every partition's
+``scan_out``. No chain ends on a synchronizer's first stage.
 
 Data formats
 ------------
@@ -562,9 +563,10 @@ cycles an iteration.
 A write that arrives while a fit runs would give that fit a mix of old and new
 words. So template and matrix writes are made with the partition's channels
 disabled and the partition idle. The partition's status word shows ``idle``
-(no capture pipeline activity, empty queue, engine idle, no result held), and
-the top's loader refuses a template or matrix write to a partition that is not
-idle with all channels disabled. Reads are always served.
+(no trigger arriving from the captures or queued, no fit, no result held in
+the partition), and the top's loader refuses a template or matrix write to a
+partition that is not idle with all channels disabled. Reads are always
+served.
 
 Top
 ---
@@ -572,10 +574,11 @@ Top
 Timestamp and time origin
   ``tfp_timestamp`` holds a free-running 48-bit sample counter, incremented on
   every sample edge. Its low 16 bits equal every partition's ``n``.
-  ``sync_in`` never clears a counter. A rising edge of ``sync_in`` latches the
-  counter value at the next sample edge as the new origin. The previous origin
-  and the count at which the new one took effect are kept, so an event whose
-  trigger count lies before that point is stamped against the previous origin.
+  ``sync_in`` never clears a counter. The new origin is the counter value
+  after the first sample edge that follows a rising edge of ``sync_in``. The
+  previous origin is kept. An event uses the new origin when its trigger
+  count is equal to or later than that value, and the previous one when it
+  is earlier.
   An event's timestamp is its trigger count, extended to 48 bits against the
   counter, less the origin in force at that count.
   Only one previous origin is kept, so strobes must be at least 32,768
@@ -600,7 +603,9 @@ Event word
   time, and 31:0 the low 32 bits of the timestamp. The upper 16 bits of the
   timestamp are readable over APB (``TIME_HIGH``), so that software can extend
   the field. Events leave in order of trigger count, so the field wraps at
-  most once between two events that are less than 2^32 samples apart.
+  most once between two events that are less than 2^32 samples apart and
+  have no ``sync_in`` strobe between them. A strobe restarts the field from
+  about 0, and that drop is not a wrap.
 
 Event FIFO
   256 words of 64 bits in two 256x32 two-port SRAMs, written on ``clk_core``
@@ -678,7 +683,8 @@ the logic behind a port is in reset, that port accepts no transfer.
      - Seen by the other domains
    * - ``rst_core_n``
      - all fitting, queues, results, merge, counters, timestamp and origin,
-       core image, FIFO write side
+       core image, FIFO write side. The template and matrix SRAMs keep their
+       contents.
      - The FIFO read side sees it through a synchronizer, drops ``ro_valid``
        on a ``clk_ro`` edge, and clears its pointer and output stage. APB
        accesses that need the core domain end with ``apb_pslverr``. The APB
@@ -687,10 +693,15 @@ the logic behind a port is in reset, that port accepts no transfer.
    * - ``rst_apb_n``
      - register file to defaults, bridge APB side
      - The core domain sees it through a synchronizer, abandons a bridge
-       transfer in flight whole, and clears the channel enables in its image
-       and in every partition's shadow registers itself.
+       transfer in flight whole (a ``LOAD_WRITE`` is written whole or not at
+       all), and clears the channel enables in its image and in every
+       partition's shadow registers itself.
    * - ``rst_ro_n``
-     - FIFO read side, readout stage
+     - FIFO read side, readout stage, and the read side's loss count.
+       ``RO_LOST`` reads 0 within about 4 ``clk_ro`` and 6 ``clk_apb``
+       cycles after ``rst_ro_n`` rises, since the copy passes a toggle
+       handshake. While ``rst_ro_n`` is low it may still read the count from
+       before the reset.
      - The FIFO write side sees it through a synchronizer, stops writing,
        counts the events it drops (``CORE_LOST``), and clears its pointer.
        The merge stalls meanwhile, so no event is duplicated or lost

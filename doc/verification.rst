@@ -583,20 +583,8 @@ Readings of the specification
 Where the documents leave a choice, we took the following reading. Each of
 these is a place to look first when a whole run fails.
 
-* The count of a sample is one more than the number of ``adc_clk`` rises
-  before its launch (see above).
-* A strobe's origin applies to triggers of a count equal to or later than the
-  origin value.
-* ``STATUS`` after a core reset reads idle in all four partitions (0xF), not 0
-  as the reset column of the register map suggests.
-* The FIFO fill counts the words in the FIFO, so it reads 256 when the FIFO
-  is full, whatever the readout stage holds.
-* ``RO_LOST`` is cleared by ``rst_ro_n``, and the events that a readout reset
-  loses, including those in the output stage, are all counted in
-  ``CORE_LOST``.
-* A core access in the first ``clk_apb`` cycle after ``rst_apb_n`` rises must
-  complete without error. After ``rst_core_n`` it may end with
-  ``apb_pslverr``.
+* The events that a readout reset loses, including those in the output
+  stage, are all counted in ``CORE_LOST``.
 
 Weaknesses
 ----------
