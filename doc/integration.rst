@@ -701,8 +701,8 @@ A typical start-up loads the template and the matrices with the channels
 disabled (``LOAD_ADDR``, ``LOAD_DATA0``, ``LOAD_DATA1``, ``LOAD_WRITE``),
 writes the per-channel registers, ``CONTROL`` and ``ENABLE``, and then writes
 ``APPLY``. Events are read from the readout port. The 32-bit timestamp field
-wraps every 71.6 s at 60 MS/s, so software extends it from ``TIME_HIGH`` or by
-counting wraps, since events leave in order of trigger count. A ``sync_in``
+wraps every 71.6 s at 60 MS/s, so software extends it from the counter less the
+origin (``TIME_LOW`` to ``ORIGIN_HIGH``) or by counting wraps, since events leave in order of trigger count. A ``sync_in``
 strobe restarts the field from about 0 between two events, and that drop is
 not a wrap.
 

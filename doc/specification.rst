@@ -600,9 +600,9 @@ Correction
 
 Event word
   Bits 63:60 hold the channel (0 to 15), 59:44 the energy, 43:32 the fine
-  time, and 31:0 the low 32 bits of the timestamp. The upper 16 bits of the
-  timestamp are readable over APB (``TIME_HIGH``), so that software can extend
-  the field. Events leave in order of trigger count, so the field wraps at
+  time, and 31:0 the low 32 bits of the timestamp. The counter and the origin
+  are readable over APB (``TIME_LOW`` to ``ORIGIN_HIGH``), so that software
+  can extend the field from their difference. Events leave in order of trigger count, so the field wraps at
   most once between two events that are less than 2^32 samples apart and
   have no ``sync_in`` strobe between them. A strobe restarts the field from
   about 0, and that drop is not a wrap.

@@ -71,9 +71,8 @@ sample of count ``m + 1`` after the *m*-th rising edge of ``adc_clk`` since
 ``rst_core_n`` was released, between 1.2 and 7.5 ns after the edge. The offset
 of one follows from the ring-margin arithmetic of the specification (a sample
 overwritten when the count reaches ``first + 256 + 2``, and the newest window
-word written 33 samples after the trigger). The interface note does not state
-it in words, and it is the first thing to check if every timestamp is off by
-one.
+word written 33 samples after the trigger). It is the first thing to check
+if every timestamp is off by one.
 
 Case files
 ~~~~~~~~~~
@@ -580,8 +579,8 @@ exact, and the 22 cycles are a bound that the mutant meets.
 Readings of the specification
 -----------------------------
 
-Where the documents leave a choice, we took the following reading. Each of
-these is a place to look first when a whole run fails.
+Where the documents leave a choice, we took the following reading. It is a
+place to look first when a whole run fails.
 
 * The events that a readout reset loses, including those in the output
   stage, are all counted in ``CORE_LOST``.
