@@ -13,7 +13,8 @@ Reference model
 ``model/tfp_model.py`` holds the arithmetic of the specification exactly:
 
 * the capture (baseline, threshold, re-arm run, enables, ``dist``),
-* the window start, the overlap offset ``D`` and the overlap subtraction,
+* the window start, the overlap offset ``D`` between the first samples of
+  the two windows, and the overlap subtraction,
 * the initial estimate, the three Gauss-Newton iterations and the final
   reciprocal, with every shift, saturation and clamp as specified,
 * the correction, the event word and the stream order (trigger count, then
@@ -25,6 +26,17 @@ that the model cannot time, so we give every trigger a list of variants:
 variant *v* is the result when the *v* triggers before it on that channel were
 fitted and the one before those was dropped (or there was none). The bench
 picks the variant from the events that it has actually seen.
+
+Each window takes the pretrigger and overlap enable in force at its
+handover, and an APPLY can change them while records wait. The generator
+places each handover from the queue rule, 40 samples after the trigger or
+when the engine's previous fit ends, with a fit taking 55 to 64 samples.
+That brackets the specification's schedule, 111 core cycles for the load,
+the estimate and three iterations and at most 128 a fit. It places each
+commit 38 samples after the APPLY's wait, within 8 samples, which covers
+the delay that the commit run measures. A case in which a handover could
+meet a commit fails to generate, so the model knows the settings of every
+window.
 
 ``model/tfp_script.py`` holds the register map and the script opcodes, and
 ``model/generate_cases.py`` writes every case. ``python3
@@ -206,8 +218,16 @@ Runs
        channel with threshold 0xFFF and baseline 0. Trains of five pulses 21
        samples apart on channel 0, each fitted after subtracting the one
        before it, put a record that needs the subtraction into each of the
-       eight queue entries of partition 0. No event may be missing.
-     - R1, order rules of the interface, ``prev_lost`` not set without a drop
+       eight queue entries of partition 0. Then six APPLYs that change only
+       the pretrigger, from 5 to 7, 4, 7, 5, 6 and 5, each committing between
+       the two handovers of a pile-up pair in every partition, on all four
+       local channels over the six. The pairs lie 11 to 29 samples apart, so
+       that the second window's ``D`` comes from two pretriggers (``E`` from
+       6 to 28). Each second event differs from its fit without the
+       subtraction and from its fit with ``D`` taken from the current
+       pretrigger alone. No event may be missing.
+     - R1, order rules of the interface (APPLY while fits run), ``prev_lost``
+       not set without a drop
    * - ``+test=sync``
      - Four ``sync_in`` strobes (1, 40, 1 and 200 cycles), 33,000 samples
        apart because strobes must be at least 32,768 samples apart. Each
@@ -381,7 +401,7 @@ its fits read, and by the bench's own waits.
   specification where one applies: the sync run's strobes are 33,000 samples
   apart because they must be at least 32,768 apart, and the wrap run needs a
   gap of over 2^16 samples on one channel and a FIFO held full for over 2^15
-  samples. The other runs place their traffic within 900 to 12,400 samples
+  samples. The other runs place their traffic within 900 to 14,200 samples
   of each case start.
 * Loading costs 13.1 us of simulated time a phase: 16 template and 2 matrix
   words of four APB writes each, 18 ``clk_apb`` cycles a word, most of them
@@ -635,6 +655,8 @@ Weaknesses
   ``scan_out`` is not checked, because the netlist drives it from the chains.
 * A trigger dropped because it is too old and one dropped for a full queue
   look the same from the ports.
+* No run changes the overlap enable between the two handovers of a pair.
+  The model takes it at the handover, as it takes the pretrigger.
 * The configuration bus holds a request until ``cfg_ready``, and the bridge
   keeps the word address through all four lanes of a loader access. A loader
   address register that followed ``cfg_addr`` in every cycle, instead of

@@ -110,10 +110,45 @@ def expected(run):
         ring, found = model.capture(adc, first, run.timeline[channel])
         rings.append(ring)
         triggers.append([t for t in found if t < run.stimulus_length - 40])
-    pretrigger, overlap = run.fit_settings
+    pretrigger, overlap = run.first_settings
+    settings = handover_settings(run, triggers) if run.fit_commits else None
     run.phases = set()
     return model.expected_stream(rings, triggers, first, pretrigger, overlap, TABLES, max_variants=24,
-                                 phases=run.phases)
+                                 phases=run.phases, handover=settings)
+
+
+# FIT SETTINGS AT THE HANDOVER
+# A window takes the pretrigger and overlap enable in force when its record is
+# handed over to the engine. A record is offered 40 samples after its trigger
+# and taken when the engine's previous fit ends, FIT_SHORTEST to FIT_SAMPLES
+# samples after that fit's handover. An APPLY commits COMMIT_DELAY samples
+# after its wait, give or take COMMIT_SPREAD. The model takes each window's
+# settings only where every handover lies clear of every commit.
+FIT_SHORTEST = 55           # 110 core cycles, under the 111 of window load, estimate and three iterations
+COMMIT_SPREAD = 8
+
+
+def handover_settings(run, trigger_lists):
+    """Pretrigger and overlap enable at the handover of every trigger, by (channel, count)."""
+    settings = {}
+    for partition in range(4):
+        records = sorted((count, channel) for channel in range(4 * partition, 4 * partition + 4)
+                         for count in trigger_lists[channel])
+        free_early = free_late = None
+        for count, channel in records:
+            early = max(count + RING_DELAY, free_early if free_early is not None else count)
+            late = max(count + RING_DELAY, free_late if free_late is not None else count)
+            free_early = early + FIT_SHORTEST
+            free_late = late + FIT_SAMPLES
+            current = run.first_settings
+            for commit, fit_settings in run.fit_commits:
+                if commit + COMMIT_SPREAD < early:
+                    current = fit_settings
+                elif commit - COMMIT_SPREAD <= late:
+                    raise ValueError("%s: handover of channel %d at %d, count %d to %d, meets the commit near %d"
+                                     % (run.name, channel, count, early, late, commit))
+            settings[(channel, count)] = current
+    return settings
 
 
 class Overload(ValueError):
@@ -230,20 +265,25 @@ def finish(run, strict=True, fit_samples=FIT_SAMPLES, until=None, margin=12):
             run.kept = {index - (index > victim) for index in run.kept}
 
 
-def new_run(name, seed, length, control):
+def new_run(name, seed, length, control, fit_changes=False):
+    """A run; with fit_changes, an APPLY at a given count may change the pretrigger and overlap enable."""
     run = Run(name, seed, length)
     run.set_register(CONTROL, control)
     original_apply = run.apply
 
     def apply(rel=None, error=False):
+        before = run.fit_settings
         original_apply(rel, error)
         if not hasattr(run, "first_image"):
             run.first_image = dict(run.registers)
-        if run.fit_settings != run.first_settings:
-            raise ValueError("%s: pretrigger and overlap must stay fixed" % name)
+        if run.fit_settings != before:
+            if not fit_changes or rel is None:
+                raise ValueError("%s: pretrigger and overlap must stay fixed" % name)
+            run.fit_commits.append((rel + COMMIT_DELAY, run.fit_settings))
 
     run.first_settings = (control & 0xF, bool(control >> 8 & 1))
     run.fit_settings = run.first_settings
+    run.fit_commits = []
     run.apply = apply
     return run
 
@@ -270,9 +310,108 @@ def run_workload():
     return run, finish(run, strict=False)
 
 
+# PRETRIGGER COMMITS
+# Pile-up pairs on one channel whose first record is handed over before an
+# APPLY's commit and the second after it, so that the two windows start with
+# different pretriggers. One pair in each partition shares each commit.
+COMMIT_PRETRIGGERS = (7, 4, 7, 5, 6, 5)     # from 5, up and down by 1 to 3 samples
+COMMIT_DISTANCES = (12, 16, 20, 24, 26, 28)
+PAIR_SPACING = 400
+PAIR_THRESHOLD = 200
+PAIR_APPLY = 30             # APPLY's wait after a pair's first trigger; its commit falls between the handovers
+
+
+def single_pretrigger_offset(trigger, pretrigger, local_channel, dist):
+    """D taken from dist and the current window alone, as if the previous window had its pretrigger."""
+    a0 = model.window_back(trigger, pretrigger, local_channel) - pretrigger
+    return dist - a0 + (a0 ^ (dist & 1))
+
+
+def commit_pair(run, rng, channel, first, distance, before, after):
+    """A pulse pair whose second event changes without the subtraction and when D ignores the pretrigger change.
+
+    Returns the channel, the second trigger, its pretrigger and its fit.
+    """
+    settings = run.capture_settings(channel)
+    image = run.registers
+    local = channel & 3
+    low = first - 40
+    for _ in range(20000):
+        start = 16 * first + rng.randrange(model.PHASE_STEPS)
+        pulses = [(start, int(250 * 16 ** rng.random())),
+                  (start + 16 * distance + rng.randrange(model.PHASE_STEPS), rng.randrange(300, 1500))]
+        adc = model.adc_samples(channel, pulses, run.pedestal[channel], run.seed, run.noise[channel], low, 200, SHAPE)
+        ring, triggers = model.capture(adc, low, [(low, settings)])
+        if len(triggers) != 2 or not first <= triggers[0] <= first + 5:
+            continue
+        dist = triggers[1] - triggers[0]
+        fits = []
+        for count, pretrigger in zip(triggers, (before, after)):
+            back = model.window_back(count, pretrigger, local)
+            window = [int(v) for v in ring[count - back - low:count - back - low + model.WINDOW]]
+            fits.append((count, back, window))
+        (_, back_first, window_first), (second, back_second, window_second) = fits
+        amplitude, tau, _ = model.fit(window_first, back_first, None, 64, TABLES)
+        record = (amplitude, tau >> 6)
+        offset = model.overlap_offset(dist, back_second, back_first)
+        if offset - 2 * (tau >> 11) >= model.WINDOW:
+            continue
+        result = model.fit(window_second, back_second, record, offset, TABLES)
+        wrong = model.fit(window_second, back_second, record,
+                          single_pretrigger_offset(second, after, local, dist), TABLES)
+        plain = model.fit(window_second, back_second, None, 64, TABLES)
+        if tau in (0, model.TAU_MAX) or result[1] in (0, model.TAU_MAX):
+            continue
+        events = set()
+        for fit_amplitude, fit_tau, reciprocal in (result, wrong, plain):
+            events.add(model.correct(fit_amplitude, reciprocal, -back_second * 1024 + fit_tau,
+                                     image[channel_register(channel, GAIN)],
+                                     image[channel_register(channel, OFFSET)],
+                                     image[channel_register(channel, TIME_OFFSET)],
+                                     image[channel_register(channel, WALK)]))
+        if len(events) < 3:
+            continue
+        for pulse_start, height in pulses:
+            run.pulse(channel, pulse_start / model.PHASE_STEPS, height)
+        return channel, second, after, result
+    raise ValueError("no pulse pair %d samples apart on channel %d" % (distance, channel))
+
+
+def pretrigger_pairs(run, rng, start):
+    """From count start, every channel set for pairs, then a pair in each partition around each commit."""
+    for channel in range(16):
+        run.set_channel(channel, baseline=run.pedestal[channel], threshold=PAIR_THRESHOLD, rearm=1)
+    run.apply(start)
+    pairs = []
+    before = run.pretrigger
+    for index, after in enumerate(COMMIT_PRETRIGGERS):
+        base = start + PAIR_SPACING * (index + 1)
+        for partition in range(4):
+            channel = 4 * partition + (partition + index) % 4
+            distance = COMMIT_DISTANCES[(index + 2 * partition) % len(COMMIT_DISTANCES)]
+            pairs.append(commit_pair(run, rng, channel, base + partition, distance, before, after))
+        run.set_register(CONTROL, (run.registers[CONTROL] & ~0xF) | after)
+        run.apply(base + PAIR_APPLY)
+        before = after
+    return pairs
+
+
+def check_pairs(run, stream, pairs):
+    """Fails unless the stream fits the second trigger of every pair as the pair's own search did."""
+    found = {(trigger.channel, trigger.count): trigger for trigger in stream}
+    for channel, second, after, (amplitude, tau, reciprocal) in pairs:
+        trigger = found[(channel, second)]
+        fitted = (amplitude, (trigger.start - second) * 1024 + tau, reciprocal)
+        if trigger.pretrigger != after or len(trigger.variants) != 2 or trigger.variants[1] != fitted:
+            raise ValueError("%s: second trigger of channel %d at %d is not fitted as its pair"
+                             % (run.name, channel, second))
+
+
 def run_order():
     rng = random.Random(102)
-    run = new_run("order", 2, 11000, 0x100 | FIT_PRETRIGGER)
+    pairs_start = 11000
+    run = new_run("order", 2, pairs_start + PAIR_SPACING * (len(COMMIT_PRETRIGGERS) + 2), 0x100 | FIT_PRETRIGGER,
+                  fit_changes=True)
     standard_channels(run, rng, time_spread=4000, walk=30000)
     for channel in range(16):
         run.set_channel(channel, baseline=run.pedestal[channel], threshold=40)
@@ -312,10 +451,12 @@ def run_order():
         base = 8400 + 600 * burst + 0.1 * burst
         for step in range(5):
             run.pulse(0, base + 21 * step, rng.randrange(350, 600))
+    pairs = pretrigger_pairs(run, rng, pairs_start)
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
     stream = finish(run)
     check_chain_entries(run, stream)
+    check_pairs(run, stream, pairs)
     return run, stream
 
 
@@ -992,11 +1133,9 @@ RUNS = [run_workload, run_order, run_sync, run_cluster, run_reset_core, run_rese
 
 def clamped_share(run, stream):
     """Share of the run's triggers whose fit, with every earlier trigger fitted, ends with tau clamped."""
-    pretrigger = run.fit_settings[0]
     clamped = 0
     for trigger in stream:
-        start = model.window_start(trigger.count, pretrigger, trigger.channel & 3)
-        tau = trigger.variants[-1][1] - (start - trigger.count) * 1024
+        tau = trigger.variants[-1][1] - (trigger.start - trigger.count) * 1024
         clamped += tau in (0, model.TAU_MAX)
     return clamped, len(stream)
 

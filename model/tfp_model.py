@@ -199,10 +199,18 @@ def window_start(trigger, pretrigger, local_channel):
     return start - ((start - (local_channel & 1)) & 1)
 
 
-def overlap_offset(trigger, pretrigger, local_channel, dist):
-    a0 = (trigger - pretrigger - (local_channel & 1)) & 1
-    b0 = a0 ^ (dist & 1)
-    return dist - a0 + b0
+def window_back(trigger, pretrigger, local_channel):
+    """pretrigger + a0, the samples by which the window starts before its trigger."""
+    return trigger - window_start(trigger, pretrigger, local_channel)
+
+
+def overlap_offset(dist, back, previous_back):
+    """D, from the previous window's first sample to this window's.
+
+    Each back is that window's pretrigger + a0, with the pretrigger in force at
+    its handover.
+    """
+    return dist + previous_back - back
 
 
 def fit(y, trigger_index, record, offset, tables, phases=None):
@@ -282,26 +290,35 @@ class Trigger:
         self.variants = []          # (A, ft, R) for each length of the fitted chain before it
 
 
-def expected_stream(rings, trigger_lists, first, pretrigger, overlap_enable, tables, max_variants=16, phases=None):
+def expected_stream(rings, trigger_lists, first, pretrigger, overlap_enable, tables, max_variants=16, phases=None,
+                    handover=None):
     """Triggers of all channels in stream order, each with its fit variants.
 
     Variant v is the result when the v triggers before it on that channel were
     fitted (v = 0: the overlap record is empty); the last variant holds for any
-    longer chain.
+    longer chain. A window takes the pretrigger and overlap enable in force at
+    its handover. handover maps (channel, count) to those two where an APPLY
+    changes them while records wait; otherwise pretrigger and overlap_enable
+    hold for every trigger.
     """
     stream = []
     for channel in range(CHANNELS):
         local = channel & 3
         previous_count = None
+        previous_back = None
         previous_variants = []
         for count in trigger_lists[channel]:
             dist = 63 if previous_count is None else min(63, count - previous_count)
             trigger = Trigger(channel, count, dist)
-            start = window_start(count, pretrigger, local)
+            settings = (pretrigger, overlap_enable) if handover is None else handover[(channel, count)]
+            trigger.pretrigger, trigger.overlap = settings
+            start = window_start(count, trigger.pretrigger, local)
+            trigger.start = start
             window = [int(v) for v in rings[channel][start - first:start - first + WINDOW]]
-            offset = overlap_offset(count, pretrigger, local, dist)
+            back = count - start
+            offset = WINDOW + 6 if previous_back is None else overlap_offset(dist, back, previous_back)
             # A previous pulse at tau[12:11] = 3 reaches 6 samples further.
-            depends = overlap_enable and offset < WINDOW + 6 and previous_variants
+            depends = trigger.overlap and offset < WINDOW + 6 and previous_variants
             results = [fit(window, count - start, None, offset, tables, phases)]
             if depends:
                 for chain in range(1, min(len(previous_variants) + 1, max_variants)):
@@ -313,6 +330,7 @@ def expected_stream(rings, trigger_lists, first, pretrigger, overlap_enable, tab
                 trigger.variants.append((amplitude, (start - count) * 1024 + tau, reciprocal))
             previous_variants = results
             previous_count = count
+            previous_back = back
             stream.append(trigger)
     stream.sort(key=lambda item: (item.count, item.channel))
     return stream
