@@ -248,8 +248,15 @@ Runs
        A core access and ``ro_ready`` in the first cycle after release. A core
        reset with 127 events waiting in the FIFO, which must all be counted
        in ``RO_LOST``. A core reset while a core read waits for its answer.
+       Thirteen ``LOAD_WRITE`` accesses to partition 1 with one channel
+       enabled, which the loader refuses, each cut by a 320 ns
+       ``rst_core_n`` from 118 ns before to 17 ns after the ``clk_apb``
+       edge that raises ``apb_pready`` in the same access without a reset.
+       The bench measures that edge first (the 7th after the setup edge).
+       Each must end with ``apb_pslverr``, and the word read back after the
+       APPLY that enables the channel again must be the one loaded.
        Each case is restarted and checked bit-exact.
-     - R6, FIFO reset rules
+     - R6, FIFO reset rules, loader rules
    * - ``+test=reset_ro``
      - ``rst_ro_n`` alone in mid-traffic and with the FIFO holding a whole
        case. Events lost must equal the rise of ``CORE_LOST``, none is
@@ -655,6 +662,10 @@ Weaknesses
   ``scan_out`` is not checked, because the netlist drives it from the chains.
 * A trigger dropped because it is too old and one dropped for a full queue
   look the same from the ports.
+* A core access that the core domain has already answered when
+  ``rst_core_n`` falls may end without ``apb_pslverr`` in the bench, as the
+  reset sweeps of core reads accept either answer. Only the refused
+  ``LOAD_WRITE`` is held to ``apb_pslverr`` in that window.
 * No run changes the overlap enable between the two handovers of a pair.
   The model takes it at the handover, as it takes the pretrigger.
 * The configuration bus holds a request until ``cfg_ready``, and the bridge

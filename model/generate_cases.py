@@ -580,11 +580,34 @@ def run_reset_core():
     run.cursor = 0
     run.wait(800)
     run.op(OP_RESET_DURING, 0 | (RESET_CORE << 8), 100000, 320000)
+    loader_cuts(run)
     run.apply()
     run.op(OP_EPOCH, EPOCH_STRICT, 400)
     run.op(OP_DRAIN, 0, 20000)
     epilogue(run)
     return run, finish(run)
+
+
+# LOADER WRITE CUT BY A CORE RESET
+# Partition 1 has one channel enabled, so its loader writes are refused. Each
+# cut starts rst_core_n at an offset from the clk_apb edge that raises
+# apb_pready without a reset, over the last four cycles of the access and the
+# half cycle after that edge in which the bench samples. The word written is
+# the complement of the one loaded.
+LOADER_CUTS = (-118000, -98000, -78000, -58000, -38000, -31000, -24000, -17000, -10000, -3000, 3000, 10000, 17000)
+LOADER_CUT_ADDRESS = 16 * 31 + 4    # phase 31, which a clamped fit reads and the bench loads
+
+
+def loader_cuts(run):
+    enables = run.registers[ENABLE]
+    run.set_register(ENABLE, 1 << 5)
+    run.apply()
+    for offset in LOADER_CUTS:
+        run.op(OP_LOAD_CUT, 1, LOADER_CUT_ADDRESS, offset)
+        # The core reset clears the core image, so APPLY enables the channel again.
+        run.apply()
+        run.op(OP_LOAD_READ, 1, LOADER_CUT_ADDRESS)
+    run.set_register(ENABLE, enables)
 
 
 def run_reset_ro():

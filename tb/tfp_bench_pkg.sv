@@ -110,6 +110,7 @@ package tfp_bench_pkg;
     localparam int OP_ADC          = 'h16;
     localparam int OP_ADC_DELAY    = 'h17;
     localparam int OP_TIMECHECK    = 'h18;
+    localparam int OP_LOAD_CUT     = 'h19;
 
     localparam int RESET_CORE = 1;
     localparam int RESET_APB  = 2;

@@ -513,6 +513,7 @@ module tfp_tb;
     // APB MASTER
     real apb_last_end = 0.0;
     real apb_setup_position = 0.0;     // sample count at the setup edge of the last transfer
+    real apb_setup_time = 0.0;         // time of that edge
     real apb_stretch = 0.0;            // added once to a low phase of clk_apb
 
     // A transfer cut off by rst_apb_n returns with aborted set.
@@ -524,8 +525,13 @@ module tfp_tb;
         waits = 0;
         error = 0;
         read_data = '0;
-        if ($realtime != apb_last_end)
+        // A transfer that follows the last one without a gap is set up 1 ns
+        // after the edge that ended it.
+        if ($realtime != apb_last_end) begin
             @(posedge clk_apb);
+            apb_setup_time = $realtime;
+        end else
+            apb_setup_time = $realtime - 1.0;
         #1;
         apb_setup_position = real'(smp_count + 1) + ($realtime - 1.0 - adc_rise_time) / (2.0 * core_period);
         if (!rst_apb_n) begin
@@ -930,6 +936,84 @@ module tfp_tb;
         #500;
     endtask
 
+    // LOADER WRITE CUT BY A CORE RESET
+    // The refused write is made once without a reset, which gives the clk_apb
+    // edge that raises apb_pready. The cut write starts a multiple of five
+    // clk_apb cycles later, where clk_core has the same phase (24 core periods
+    // are 199.99 ns), so its edge is the same, and rst_core_n falls offset_ps
+    // from that edge.
+    localparam real APB_PERIOD        = 40.0;
+    localparam int  CORE_PHASE_CYCLES = 5;
+    localparam real RESET_LENGTH      = 320.0;
+    int load_refused_edge = 0;
+
+    task automatic load_cut(input int partition, input bit matrix, input int address, input longint offset_ps);
+        logic [63:0] word;
+        logic [31:0] unused;
+        real uncut_setup;
+        real cut_time;
+        real periods;
+        bit error;
+        bit aborted;
+        int waits;
+        int cut_waits;
+        int ready_edge;
+        int gap;
+        word = ~(matrix ? matrix_image[partition][address % 64] : template_image[partition][address % 512]);
+        apb_write(REG_LOAD_ADDR, (partition << 16) | (int'(matrix) << 12) | address);
+        apb_write(REG_LOAD_DATA0, word[31:0]);
+        apb_write(REG_LOAD_DATA1, word[63:32]);
+
+        // Uncut write
+        apb_transfer(1, REG_LOAD_WRITE, 32'h1, 4'hF, unused, error, waits, aborted);
+        if (!error) begin
+            fail("LOAD_WRITE to a partition with a channel enabled ended without apb_pslverr");
+            return;
+        end
+        uncut_setup = apb_setup_time;
+        ready_edge = waits + 1;
+        if (load_refused_edge != ready_edge)
+            $display("refused LOAD_WRITE: apb_pready and apb_pslverr at clk_apb edge %0d after the setup edge",
+                     ready_edge);
+        load_refused_edge = ready_edge;
+
+        // Cut write
+        // The uncut write ended on the edge after its apb_pready edge. The cut
+        // write is set up gap edges later, on the first edge that keeps the phase.
+        gap = CORE_PHASE_CYCLES * ((ready_edge + CORE_PHASE_CYCLES) / CORE_PHASE_CYCLES) - (ready_edge + 1);
+        if (gap > 0) begin
+            apb_last_end = -1.0;    // no start on the edge that ended the last transfer
+            repeat (gap - 1) @(posedge clk_apb);
+        end
+        fork
+            apb_transfer(1, REG_LOAD_WRITE, 32'h1, 4'hF, unused, error, cut_waits, aborted);
+            begin
+                @(posedge apb_psel);
+                cut_time = apb_setup_time + APB_PERIOD * ready_edge + real'(offset_ps) / 1000.0;
+                if (cut_time < $realtime)
+                    fail($sformatf("core reset %0d ps from the apb_pready edge falls before the setup edge", offset_ps));
+                #(cut_time - $realtime);
+                assert_resets(RESET_CORE);
+                #(RESET_LENGTH);
+                release_resets(RESET_CORE);
+            end
+        join
+        periods = (apb_setup_time - uncut_setup) / (APB_PERIOD * CORE_PHASE_CYCLES);
+        if (periods - $floor(periods + 0.5) > 0.001 || periods - $floor(periods + 0.5) < -0.001)
+            fail($sformatf("cut LOAD_WRITE set up %0.3f ns after the uncut one", apb_setup_time - uncut_setup));
+        if (offset_ps > 0 && cut_waits != waits)
+            fail($sformatf("cut LOAD_WRITE took %0d wait cycles before its reset, the uncut one %0d", cut_waits, waits));
+        if (!error)
+            fail($sformatf("refused LOAD_WRITE cut by rst_core_n %0d ps from its apb_pready edge ended without apb_pslverr (%0d wait cycles)",
+                           offset_ps, cut_waits));
+        if (verbose)
+            $display("LOAD_WRITE cut %0d ps from edge %0d: %0d wait cycles, apb_pslverr %0d", offset_ps, ready_edge,
+                     cut_waits, error);
+        #200;
+        core_flush_window = 0;
+        after_core_reset();
+    endtask
+
     // DRAIN
     task automatic drain(input int flags, input int limit);
         logic [31:0] triggers;
@@ -1186,6 +1270,7 @@ module tfp_tb;
                         load_write(x & 7, x[4], int'(a), d, x[8]);
                 end
                 OP_LOAD_READ: load_read(x & 7, x[4], int'(a), x[9]);
+                OP_LOAD_CUT: load_cut(x & 7, x[4], int'(a), longint'(d));
                 OP_WAIT_IDLE: begin
                     data = '0;
                     for (int poll = 0; (data[3:0] & a[3:0]) != a[3:0]; poll++) begin
