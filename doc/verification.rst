@@ -650,9 +650,10 @@ Weaknesses
 * A trigger dropped because it is too old and one dropped for a full queue
   look the same from the ports.
 * A core access that the core domain has already answered when
-  ``rst_core_n`` falls may end without ``apb_pslverr`` in the bench, as the
-  reset sweeps of core reads accept either answer. Only the refused
-  ``LOAD_WRITE`` is held to ``apb_pslverr`` in that window.
+  ``rst_core_n`` falls in its last two ``clk_apb`` cycles ends as answered,
+  as the interface states. The reset sweeps of core reads accept either
+  answer there, and an accepted ``LOAD_WRITE`` cut in that window is not
+  checked. Only the refused ``LOAD_WRITE`` is held to its answer.
 * No run changes the overlap enable between the two handovers of a pair.
   The model takes it at the handover, as it takes the pretrigger.
 * The configuration bus holds a request until ``cfg_ready``, and the bridge
