@@ -375,5 +375,14 @@ write_db $build/patch.odb
 write_def $build/patch.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
   $build/patch.v
-estimate_parasitics -global_routing
+
+# Once detailed routing has refused the guides, the session holds no global routing
+# to estimate from, so the stage's report then estimates from placement.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  if {![string match *EST-0005* $message]} {
+    error $message $::errorInfo
+  }
+  puts "patch: no global routing left to estimate from, report estimated from placement"
+  estimate_parasitics -placement
+}
 report_stage patch
