@@ -113,6 +113,48 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 set_case_analysis 0 $held
 
+# DETOURED LEAVES
+# The tree builder can hang a leaf buffer on a net whose driver stands far from it
+# while the driver's own input net passes beside it. On the top of run rebuild-5 the
+# leaf clkbuf_leaf_45_clk_core_regs hung 190 um from its driver and 20 um from that
+# driver's driver, and its seven registers came 0.1 ns after every other clk_core
+# register of the block, so the flat clock check read 0.639 ns of skew against 0.6. A
+# leaf buffer over 150 um from its driver, and over three times as far from it as from
+# the driver's driver, moves to the driver's input net, one level up the tree.
+proc inst_distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  return [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set moved_leaves 0
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+  set input [$leaf findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set parent [$driver getInst]
+  set parent_input [$parent findITerm A]
+  if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} continue
+  set grand_driver [[$parent_input getNet] getFirstOutput]
+  if {$grand_driver eq "NULL"} continue
+  set far [inst_distance $leaf $parent]
+  set near [inst_distance $leaf [$grand_driver getInst]]
+  if {$far <= 150 || $far <= 3 * $near} continue
+  set old_net [$input getNet]
+  set new_net [$parent_input getNet]
+  $input disconnect
+  $input connect $new_net
+  foreach net [list $old_net $new_net] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "patch: [$leaf getName] moved from [$old_net getName] ([format %.0f $far] um) to [$new_net getName] ([format %.0f $near] um)"
+  incr moved_leaves
+}
+puts "patch: detoured leaves moved up: $moved_leaves"
+
 # SHIFT WINDOW
 # In shift the clock muxes pass clk_core to the APB and readout domains through the
 # balance buffers ahead of their test inputs, which the tree stage sets on placement
