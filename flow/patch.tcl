@@ -155,30 +155,6 @@ foreach leaf [$block getInsts] {
 }
 puts "patch: detoured leaves moved up: $moved_leaves"
 
-# SCAN ENTRY BUFFERS
-# Each partition's scan input is driven over the route to its pin by the lockup latch
-# that ends the top's segment before it. In functional mode the timer still checks the
-# path from that latch, which opens on the falling edge of clk_core, to the partition's
-# first scan flop on clk_smp half a cycle later. On the top of run rebuild-5 one latch
-# drove 155 fF at 0.98 ns of slew into a delay cell of the partition's hold repair, and
-# flat timing read -0.147 ns there. A buffer beside each driver now drives the route.
-set scan_entry_buffers 0
-set units [$block getDbUnitsPerMicron]
-dict for {chain entry} $scan_blocks {
-  lassign $entry inst_name in_pin
-  set iterm [[$block findInst $inst_name] findITerm $in_pin]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "patch: no driver on $inst_name/$in_pin"
-  }
-  lassign [$driver getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [sta_pin_name $driver]]] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name scan_entry -net_name scan_entry
-  incr scan_entry_buffers
-}
-puts "patch: buffers at the partitions' scan inputs: $scan_entry_buffers"
-
 # SHIFT WINDOW
 # In shift the clock muxes pass clk_core to the APB and readout domains through the
 # balance buffers ahead of their test inputs, which the tree stage sets on placement
