@@ -853,6 +853,14 @@ top-signoff-7 on the layout of run top-final-6 found each of these:
   driver, at 341.5 ps of clock-pin slew. Clock pins over 175 ps at the slow
   corner get a larger driver, or else a buffer beside them, as in the
   partition's ECO.
+* The tree builder can hang a leaf buffer on a net whose driver stands far
+  from it while the driver's own input net passes beside it. On the top of
+  run rebuild-5 one ``clk_core`` leaf stood 190 um from its driver and 20 um
+  from that driver's driver, its seven registers came 0.1 ns after the rest,
+  and the flat clock check read 0.639 ns of skew. A leaf over 150 um from
+  its driver, and over three times as far from it as from the driver's
+  driver, moves to the driver's input net (three on that top, 0.526 ns
+  after).
 * Case analysis holds ``test_mode`` and ``scan_en`` in both modes, so no
   repair saw their nets, and the clock muxes' select pins read 5.6 ns of
   slew at the slow corner. With the case analysis lifted, each driver over a

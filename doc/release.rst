@@ -116,13 +116,14 @@ After the release
 ~~~~~~~~~~~~~~~~~
 
 Main then took up a change of the top's tree stage (merge 62639b7): each
-SRAM clock pin hangs from its tree on a branch of its own. Its top reads
-SIGNOFF PASS in its whole and release runs (runs top-signoff-21 and -22)
-with ``clk_scan`` in shift at 0.562 ns (run sram-branch-1), but it was
-built from the release's databases in a clone. A fresh clone of main
-rebuilds it byte for byte through global routing (run rebuild-4); its later
-stages and a whole ``make signoff`` have not been run there. ``make`` on
-main no longer builds release 1.1's top, and main's top is not a release.
+SRAM clock pin hangs from its tree on a branch of its own (run
+sram-branch-1). It then mended three faults of this release: the overlap
+offset after an ``APPLY`` that changes the pretrigger, the loader error
+and the held readout loss count across the other domain's reset, and the
+partition's ``rst_smp_n`` budget. Both levels were laid out again from a
+fresh clone (run rebuild-5). Both whole sign-off runs pass on them, but flat
+timing misses by 0.147 ns on two scan entry paths (run make-signoff-2), so
+main is not a release.
 
 Release 1.0
 -----------

@@ -157,3 +157,10 @@ sram-branch-1,tfp_top,own,aabc1c0,0.123,,0.034,,,,,,own checks all pass: clk_sca
 sram-branch-1,tfp_top,patch,1a2e532,,,,,,,,,trial 2 (joint shift window; not merged): 1 of 11 clk_apb and 3 of 17 clk_ro buffers removed; estimated spread 0.533 ns; 954+656 shift hold cells; stopped during sign-off
 top-signoff-22,tfp_top,signoff,aabc1c0,,,,,,,,,release run (--release) on sram-branch-1's top: SIGNOFF PASS 31 passed
 rebuild-4,tfp_top,route,0cb09e5,,,,,,,,,fresh clone of main: partition databases and views equal release 1.1's; top synth to repair equal release 1.1's and cts/shift/route equal sram-branch-1's byte for byte; final stage not run
+rebuild-5,tfp_partition,eco,e72c424,0.149,,0.037,,0,563741,37565,,fresh clone with the loader offset and crossing mends and the rst_smp_n budget from the falling edge; ECO 0 router violations
+partition-signoff-18,tfp_partition,signoff,e72c424,0.149,,0.037,,0,563741,,,whole run with --record on rebuild-5: SIGNOFF PASS 30 passed; rst_smp_n recovery +1.426 ns; IR 0.056%; 26.19 mW
+rebuild-5,tfp_top,patch,fced8be,,,,,,,,,patch stage stopped on DRT-0352 in the antenna round and then on EST-0005 after writing patch.odb; both handled in the stage (commits fced8be and 59d68ce)
+rebuild-5,tfp_top,patch,59d68ce,0.224,,0.059,,0,726110,,,first top: SIGNOFF PASS 30 passed with --record; flat clocks fail clk_core 0.639 ns (a leaf 190 um from its driver)
+top-signoff-23,tfp_top,signoff,97cf2d2,0.224,,0.056,,0,726132,,,detoured leaves moved up (3): SIGNOFF PASS 30 passed with --record; flat clocks pass clk_core 0.526 ns; IR 0.584%; 129.2 mW
+make-signoff-2,both,signoff,0470253,-0.147,-0.220,0.037,,0,,,,partition-signoff-19 and top-signoff-24 SIGNOFF PASS 31 passed with record; every own check passes but flat timing (setup -0.147 ns on two scan entry paths in func)
+rebuild-5,tfp_top,patch,ed44416,-0.730,,0.057,,0,726330,,,trial scan entry buffers (branch trial/scan-entry-buffer): SIGNOFF FAIL on slack -0.730 ns at u_partition_1/scan_in[0]; taken out again (f9ea3fa)

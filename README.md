@@ -9,55 +9,46 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed block of release 1.1 (run top-final-9 with the patch stage of run
-top-patch-2, trial 2, rebuilt in run rebuild-3 and signed off in run
-top-signoff-18): the four partitions, the notch at the north-west for the
-analog front end, the FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
+![Routed block on main (run rebuild-5, commit 97cf2d2's patch stage): the
+four partitions, the notch at the north-west for the analog front end, the
+FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
-**Release 1.1. Both levels are signed off by the `signoff` command, with
-the release bars, and every one of the project's own checks passes.** A
-fresh clone with an empty build folder rebuilt both levels byte for byte
-(run rebuild-3), and one `make signoff` in it, at commit 6feb69b, read
-SIGNOFF PASS for the partition (run partition-signoff-16) and for the top
-(run top-signoff-18), each with its record check, and passed every own
-check (run make-signoff-1). The release runs read SIGNOFF PASS too (runs
-partition-signoff-17 and top-signoff-19). The release note is
-`doc/release.rst`; release 1.0 stands there as it was.
+**Main (commit f9ea3fa; its RTL, constraints and flow are those of commit
+0470253) is not signed off: one own check, flat timing, misses by
+0.147 ns.** Main mends three faults of release 1.1: the overlap offset
+after an `APPLY` that changes the pretrigger, the loader error and the
+held readout loss count across the other domain's reset, and the
+partition's `rst_smp_n` budget, which now counts from the falling edge of
+`clk_smp`. Both levels were laid out again from a fresh clone (run
+rebuild-5). In one whole `make signoff` on those layouts both levels read
+SIGNOFF PASS, 31 passed, with their record checks (runs partition-signoff-19
+and top-signoff-24), and every own check passes but flat timing (run
+make-signoff-2). Flat timing reads setup -0.147 ns in functional mode on the
+paths from the top's lockup latches into the first scan flops of
+`u_partition_0` and `u_partition_1` (`signoff/pending`). No release runs
+were made on main, so the last release is still release 1.1
+(`doc/release.rst`), and the integration notes give its figures.
 
-**Main has moved on from release 1.1 (merge 62639b7): the top's tree stage
-hangs each SRAM clock on a branch of its own, and on the top that it builds
-the sign-off and every own check of the layouts pass with more margin (run
-sram-branch-1; the proofs and the wrap run check the RTL, which is
-unchanged, and were not run again).** The FIFO SRAMs' clock pins had loaded a readout tree net
-1,250 um away, and the 75 or so registers under it came 0.3 ns late. On the
-new top `clk_scan` in shift spreads over 0.562 ns at slow (0.598 ns in
-release 1.1, limit 0.6), `clk_ro` over 0.326 ns (0.502), and the top's hold
-cells fall to 1,382 (1,583). The top reads SIGNOFF PASS in its whole run
-top-signoff-21 (setup +0.303 ns, hold +0.034 ns), on the partition of
-release 1.1. Its release run reads SIGNOFF PASS, 31 passed (run
-top-signoff-22). That top was built in a clone from the release's
-databases, from the tree stage on. A fresh clone of main rebuilds the
-partition byte for byte and the top byte for byte through global routing
-(run rebuild-4), but its final and patch stages and a whole `make signoff`
-have not been run there, so main's top is not a release.
-
-| Figure on main's top (run sram-branch-1, commit aabc1c0) | Limit | Release 1.1 | Main |
+| Figure on main (runs rebuild-5 and make-signoff-2, commit 0470253) | Limit | Release 1.1 | Main |
 |---|---|---|---|
-| Sign-off verdict, whole and release runs | SIGNOFF PASS | PASS (top-signoff-18, -19) | PASS (top-signoff-21, -22) |
-| Setup; hold | >= 0 | +0.289; +0.025 ns | +0.303; +0.034 ns |
-| Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | +0.123; +0.034 ns |
-| clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.562 / 0.375 / 0.402 ns |
-| clk_scan insertion in shift | 5.1 ns | 5.004 ns | 4.979 ns |
-| clk_core skew, insertion; crossing | 0.6, 5.1; 0.6 ns | 0.520, 4.983; 0.481 ns | 0.466, 4.914; 0.485 ns |
-| clk_ro skew | 0.6 ns | 0.502 ns | 0.326 ns |
-| Hold buffers at the top | under 10% | 3.29% (1,583 cells) | 2.87% (1,382 cells) |
-| Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,202 (222 + 947 + 33) |
-| IR drop; power | 1.5% | 0.482%; 131.0 mW | 0.484%; 131.3 mW |
-| Timing model, ADC inputs against flat | 0.05 ns optimistic | within 0.019 ns | within 0.011 ns |
+| Sign-off verdict, whole runs | SIGNOFF PASS | PASS (partition-signoff-16, top-signoff-18) | PASS (partition-signoff-19, top-signoff-24) |
+| Partition setup; hold | >= 0 | +0.177; +0.041 ns | +0.149; +0.037 ns |
+| Top setup; hold | >= 0 | +0.289; +0.025 ns | +0.224; +0.056 ns |
+| Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | **-0.147**; +0.037 ns |
+| clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.526 / 0.409 / 0.417 ns |
+| clk_scan insertion in shift | 5.1 ns | 5.004 ns | 4.724 ns |
+| clk_core skew, insertion; crossing | 0.6, 5.1; 0.6 ns | 0.520, 4.983; 0.481 ns | 0.526, 4.724; 0.450 ns |
+| clk_ro skew | 0.6 ns | 0.502 ns | 0.301 ns |
+| Hold buffers, partition; top | under 10% | 2.24% (778); 3.29% (1,583) | 1.97% (681); 3.26% (1,516) |
+| Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,213 (631 + 558 + 24) |
+| IR drop, partition; top | 1.5% | 0.071%; 0.482% | 0.056%; 0.584% |
+| Power, partition; top | | 26.85; 131.0 mW | 26.19; 129.2 mW |
+| Timing model, ADC inputs against flat | 0.05 ns optimistic | within 0.019 ns | within 0.020 ns |
 
 ## Targets and results
 
-Release 1.1, commit 6feb69b. Sign-off figures are from the whole runs of
+The table gives release 1.1's figures, at commit 6feb69b. Main's figures
+are in the table above. Sign-off figures are from the whole runs of
 `make signoff` in run make-signoff-1 (partition-signoff-16 and
 top-signoff-18), and the flat figures from its own checks, on the layouts
 that run rebuild-3 built, unless a row names another run. Timing is at the
@@ -133,7 +124,17 @@ Closed:
   test-input balance buffers off the readout domain's chain
   (`doc/physical.rst`). On main since merge 62639b7, each SRAM clock pin
   hangs from its tree on a branch of repeaters of its own (run
-  sram-branch-1).
+  sram-branch-1), and the patch stage moves a leaf buffer that the tree
+  hung far from its driver one level up, clears the congestion marks when
+  detailed routing refuses the antenna round's guides, and reports from
+  placement estimates when no global routing is left (run rebuild-5).
+- On main, the mends of the overlap offset, the loader error and the held
+  readout loss count across a reset, and the `rst_smp_n` budget, with the
+  documents. The `order` run's 24 pile-up pairs around pretrigger commits
+  and the `reset_core` run's 13 refused `LOAD_WRITE` accesses cut by
+  `rst_core_n` fail on the RTL before the mends and pass after them. The
+  partition's sign-off reads the `rst_smp_n` recovery check at +1.426 ns
+  against the budget from the falling edge (run rebuild-5).
 - Release 1.1: a fresh clone with an empty build folder rebuilds both
   levels byte for byte (run rebuild-3; the GDS files differ only in record
   dates), and one `make signoff` in it reads SIGNOFF PASS at both levels and
@@ -142,7 +143,7 @@ Closed:
   shift through every chain, four-state reset, TopMetal2 spacing, channel
   width, the wrap run, the hand-off comparison and the proofs (run
   make-signoff-1). The release runs pass (runs partition-signoff-17 and
-  top-signoff-19). `signoff/pending` has no row.
+  top-signoff-19). At that commit `signoff/pending` had no row.
 - Release 1.0 (runs partition-signoff-12 and -13, top-signoff-11 and -12),
   with its listed misses in `doc/release.rst`.
 - The hand-off views (`make handoff`) and the integration notes
@@ -162,19 +163,30 @@ Closed:
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`.
 
-Open (none of these is a sign-off item or an own check that fails, so
-`signoff/pending` has no row):
+Open:
 
-- `clk_scan` in shift passes by 2 ps at slow (0.598 ns against 0.6, run
-  make-signoff-1). The readout domain's own tree spreads over 0.50 ns at
-  slow, nearly the whole window that the partitions and the top's
-  `clk_core` registers leave (4.43 to 5.00 ns), so its test clock has no
-  place with margin; the margin needs that tree tighter. On main the SRAM
-  clock branches of run sram-branch-1 bring it to 0.562 ns, but main's top
-  is not yet a release.
+- Flat timing on main's layouts, the one row of `signoff/pending`: setup
+  -0.147 ns in functional mode at slow, TNS -0.220 ns over two endpoints,
+  the first scan flops of `u_partition_0` and `u_partition_1` (run
+  make-signoff-2). The timer checks the scan input of a flop in functional
+  mode too. The path runs from the top's lockup latch, open on the falling
+  edge of `clk_core`, to a `clk_smp` flop half a cycle later, and the new
+  partition's hold repair put a 1.39 ns delay cell on its `scan_in[0]` net.
+  Sign-off, which times the partition by its Liberty view, passes these
+  paths. A buffer beside each scan input's driver made `u_partition_1`'s
+  path fail sign-off by 0.730 ns and was taken out again (branch
+  `trial/scan-entry-buffer`, run rebuild-5).
+- Main is not a release: no release runs were made on it, and the
+  integration notes give release 1.1's figures.
+- `clk_scan` in shift passes by 2 ps at slow in release 1.1 (0.598 ns
+  against 0.6, run make-signoff-1), where the readout domain's own tree
+  spreads over 0.50 ns. On main it reads 0.526 ns (run make-signoff-2).
+- The held readout loss count's mend has no test that fails on the RTL
+  before it: in zero-delay simulation the asynchronous clear never showed a
+  wrong `RO_LOST`.
 - Shift-mode hold takes 1,264 delay cells at the top in release 1.1 (223 in
-  the shift stage and 997 and 44 in the patch stage) and 1,202 on main (run
-  sram-branch-1), over the thousand at which the
+  the shift stage and 997 and 44 in the patch stage) and 1,213 on main (run
+  rebuild-5), over the thousand at which the
   tree is the thing to fix. At the fast corner 879 of the patch stage's
   endpoints are the configuration bridge's image registers, each captured
   straight from an APB channel register, and 35 its `command_data`
