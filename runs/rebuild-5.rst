@@ -203,4 +203,7 @@ flat timing, and so a ``make signoff`` that passes whole, the release runs
 and a release. The flat miss stands in ``signoff/pending``. In release 1.1
 the same paths passed flat timing; the new partition's hold repair put a
 1.39 ns delay cell on its ``scan_in[0]`` net, which drives a long route to
-the chain's first flop.
+the chain's first flop. The partition's shift constraints give ``scan_in``
+a minimum of 0.0 ns from the rising edge of ``clk_scan``, while the top
+launches it from a lockup latch on the falling edge; whether that minimum
+is what makes the repair add so much was not read in this session.
