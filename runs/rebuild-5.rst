@@ -203,7 +203,13 @@ flat timing, and so a ``make signoff`` that passes whole, the release runs
 and a release. The flat miss stands in ``signoff/pending``. In release 1.1
 the same paths passed flat timing; the new partition's hold repair put a
 1.39 ns delay cell on its ``scan_in[0]`` net, which drives a long route to
-the chain's first flop. The partition's shift constraints give ``scan_in``
-a minimum of 0.0 ns from the rising edge of ``clk_scan``, while the top
-launches it from a lockup latch on the falling edge; whether that minimum
-is what makes the repair add so much was not read in this session.
+the chain's first flop. In the partition's own sign-off (run partition-signoff-18) the same path
+from ``scan_in[0]`` reads setup +1.448 ns and hold +1.545 ns at slow in
+functional mode, and hold +0.37 ns at fast in both modes, so the delay cell
+is far more than its hold needs. The partition's functional constraints
+count ``scan_in`` from a rising edge of ``clk_core`` with a full cycle to a
+``clk_smp`` flop, while the top launches it from a lockup latch on the
+falling edge, half a cycle before the ``clk_smp`` edge: the same kind of
+fault as the ``rst_smp_n`` budget. A budget that counts from the falling
+edge would make the partition's own timing hold the path. It needs the
+partition laid out again and was not done in this session.

@@ -173,7 +173,11 @@ Open:
   edge of `clk_core`, to a `clk_smp` flop half a cycle later, and the new
   partition's hold repair put a 1.39 ns delay cell on its `scan_in[0]` net.
   Sign-off, which times the partition by its Liberty view, passes these
-  paths. A buffer beside each scan input's driver made `u_partition_1`'s
+  paths, and the partition's own sign-off reads the path from `scan_in[0]`
+  at +1.448 ns, since its functional budget counts `scan_in` from a rising
+  edge of `clk_core` where the top launches it on the falling edge. A
+  budget from the falling edge, as `rst_smp_n` now has, needs the partition
+  laid out again. A buffer beside each scan input's driver made `u_partition_1`'s
   path fail sign-off by 0.730 ns and was taken out again (branch
   `trial/scan-entry-buffer`, run rebuild-5).
 - Main is not a release: no release runs were made on it, and the
