@@ -356,7 +356,8 @@ Collisions and order
   handover to the engine. Correction values change between two events, never
   within one.
 * ``sync_in`` and an event of the same count: the new origin is the counter
-  value after the first sample edge that follows the strobe, and an event
+  value after the first sample edge that follows the ``clk_core`` edge at
+  which ``sync_in`` is first sampled high, and an event
   uses it when its trigger count is equal to or later than that value.
 * Results of equal count in two partitions leave in partition order, and of
   equal count in one partition in channel order.

@@ -370,11 +370,11 @@ Overlap subtraction
   handover cycle, so a trigger of the same channel that waits in the queue
   always sees the record of the fit before it. The record is cleared by a
   stale record, by ``prev_lost``, and by reset. The record also keeps
-  ``f_prev = pretrigger + a0`` of the previous window, the samples by which
+  ``b_prev = pretrigger + a0`` of the previous window, the samples by which
   that window started before its trigger, with the pretrigger in force at its
   handover. When overlap subtraction is enabled and the record is valid, the
-  window offset from the previous window is ``D = dist + f_prev - f``, where
-  ``f = pretrigger + a0`` is that of the current window and ``a0`` is bit 0 of
+  window offset from the previous window is ``D = dist + b_prev - b``, where
+  ``b = pretrigger + a0`` is that of the current window and ``a0`` is bit 0 of
   ``n_trig - pretrigger - c[0]``. ``D`` is the distance between the first
   samples of the two windows, whatever pretrigger each had. For ``dist``
   below 63 it is even, since both windows start on the channel's pair
@@ -575,8 +575,8 @@ Timestamp and time origin
   ``tfp_timestamp`` holds a free-running 48-bit sample counter, incremented on
   every sample edge. Its low 16 bits equal every partition's ``n``.
   ``sync_in`` never clears a counter. The new origin is the counter value
-  after the first sample edge that follows a rising edge of ``sync_in``. The
-  previous origin is kept. An event uses the new origin when its trigger
+  after the first sample edge that follows the ``clk_core`` edge at which
+  ``sync_in`` is first sampled high. The previous origin is kept. An event uses the new origin when its trigger
   count is equal to or later than that value, and the previous one when it
   is earlier.
   An event's timestamp is its trigger count, extended to 48 bits against the
