@@ -54,14 +54,20 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$smp_outside -clock_fall -max 3.0 [get_ports rst_smp_n]
 set_input_delay {*}$smp_outside -clock_fall -min 0.0 [get_ports rst_smp_n]
 
-# Configuration, results, status and scan on the core side
-set core_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready scan_in*}]
+# Configuration, results and status on the core side
+set core_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready}]
 set_input_delay {*}$core_outside -max 3.5 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 
 set core_outputs [get_ports {cfg_ready cfg_rdata* res_valid res_last res_data* res_horizon* sts_drop sts_trigger}]
 set_output_delay {*}$core_outside -max 4.5 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# Scan inputs come from the top's lockup latches, which open on the falling edge of
+# clk_core, so they count from that edge: 1.5 ns for the latch and the route to this pin.
+# The rising edge before it then leaves half a period for hold.
+set_input_delay {*}$core_outside -clock_fall -max 1.5 [get_ports scan_in*]
+set_input_delay {*}$core_outside -clock_fall -min 0.0 [get_ports scan_in*]
 
 
 # Scan outputs leave through a lockup latch that opens on the falling edge, and the

@@ -41,9 +41,15 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 set shift_outside [at_mean_arrival clk_scan]
 
-set shift_inputs [get_ports {adc_data* cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready scan_in*}]
+set shift_inputs [get_ports {adc_data* cfg_valid cfg_write cfg_addr* cfg_wdata* res_ready}]
 set_input_delay {*}$shift_outside -max 16.0 $shift_inputs
 set_input_delay {*}$shift_outside -min 0.0 $shift_inputs
+
+# Scan inputs come from the top's lockup latches, which open on the falling edge of the
+# test clock, so they count from that edge: 1.5 ns for the latch and the route to this
+# pin. The rising edge before it then leaves half a period for hold.
+set_input_delay {*}$shift_outside -clock_fall -max 1.5 [get_ports scan_in*]
+set_input_delay {*}$shift_outside -clock_fall -min 0.0 [get_ports scan_in*]
 
 set_output_delay {*}$shift_outside -max 16.0 [all_outputs]
 set_output_delay {*}$shift_outside -min 0.0 [all_outputs]

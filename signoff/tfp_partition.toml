@@ -45,10 +45,15 @@ modes = ["func"]
 output_ns = [0.0, 1.0]          # captured only in shift mode; the lockup latch opens on the falling edge
 
 [[timing.port]]
-name = ["cfg_*", "res_*", "sts_*", "scan_in*"]
+name = ["cfg_*", "res_*", "sts_*"]
 modes = ["func"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.5]           # from the falling edge: the top's lockup latches open on it
 
 [[timing.port]]
 name = "*"
