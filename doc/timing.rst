@@ -191,11 +191,17 @@ target).
      -
      - 4.83, less the recovery time
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
-       ``res_ready``, ``scan_in``
+       ``res_ready``
      - ``clk_core``
      - 0.0 / 3.5
      -
      - 4.58
+   * - ``scan_in``
+     - ``clk_core``, falling edge (``clk_scan`` in shift)
+     - 0.0 / 1.5
+     -
+     - 2.17 to a ``clk_smp`` flop, 2.42 to a ``clk_core`` flop, 17.3 in
+       shift
    * - ``cfg_ready``, ``cfg_rdata``, ``res_valid``, ``res_last``,
        ``res_data``, ``res_horizon``, ``sts_drop``, ``sts_trigger``
      - ``clk_core``
@@ -207,7 +213,7 @@ target).
      -
      - 0.0 / 1.0
      - 7.08
-   * - every data port, in shift
+   * - every other data port, in shift
      - ``clk_scan``
      - 0.0 / 16.0
      - 0.0 / 16.0
@@ -247,7 +253,18 @@ The figures are derived as follows.
   ``clk_smp``, 8.333 ns before the next sample edge, and leaves
   8.333 - 0.5 - 3.0 = 4.83 ns. Each less the flops' recovery time is what
   the partition's own reset tree has.
-* Minimum delays. We take 0.0 ns on every core-side port. The partition
+* Scan inputs. Every top scan segment ends on a lockup latch that opens on
+  the falling edge of ``clk_core`` (of ``clk_scan`` in shift), and the
+  partition's ``scan_in`` is taken from it, in both modes. So ``scan_in``
+  counts from the falling edge. The latch's gate-to-output delay and its
+  route took 1.04 ns at the slow corner in the flat timing of run
+  rebuild-5, and with the 0.3 ns clock spread that is 1.34 ns, so the top
+  gets 1.5 ns. The partition keeps 4.167 - 0.5 - 1.5 = 2.17 ns to a first
+  flop on ``clk_smp``, 4.167 - 0.25 - 1.5 = 2.42 ns to one on ``clk_core``,
+  and 20.0 - 1.2 - 1.5 = 17.3 ns in shift. The minimum of 0.0 ns, also from
+  the falling edge, leaves half a period of hold margin against the rising
+  edge before it, so the partition needs no hold delay at the pin.
+* Minimum delays. We take 0.0 ns on every other core-side port. The partition
   registers its outputs, so the top's hold at its capture registers is met by
   the clock-to-output. On inputs the partition adds its own hold delay from
   the mean clock arrival, and the top must keep its launching registers' clocks
