@@ -371,21 +371,26 @@ puts "patch: [dict size $nets] nets to route again"
 # ROUTING
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
-detailed_route -output_drc $build/reports/patch.route_drc.rpt -droute_end_iter 20 -verbose 1
-# Capped reroutes with mend passes, as in the final stage (flow/final.tcl). The
-# antenna repair saves every net's guides again with the congestion marks of the
+set patch_route_iter 20
+detailed_route -output_drc $build/reports/patch.route_drc.rpt -droute_end_iter $patch_route_iter -verbose 1
+# Reroutes with mend passes, as in the final stage (flow/final.tcl). The antenna
+# repair saves every net's guides again with the congestion marks of the
 # incremental global routing above, which detailed routing can then refuse
 # (DRT-0352), as in the partition's ECO. On that error the marks are cleared, the
 # round's routing and mend passes run again, and the remaining rounds follow.
-if {[catch {repair_routed_antennas patch 1 3 5 3} message]} {
+# The reroutes get as many iterations as the first routing: with 5, the rounds
+# left 14 shorts at the corner of u_partition_1 where the result nets turn into the
+# strip, after diodes on the nets there, while 20 iterations had routed the final
+# stage's 12 violations at the same corner clean (run rebuild-6).
+if {[catch {repair_routed_antennas patch 1 3 $patch_route_iter 3} message]} {
   if {![string match *DRT-0352* $message]} {
     error $message $::errorInfo
   }
   puts "patch: congested guides cleared after the antenna repair: [clear_guide_congestion]"
   set report $build/reports/patch.route_drc_cleared.rpt
-  detailed_route -output_drc $report -droute_end_iter 5 -verbose 1
-  mend_routed_violations $report 5 3
-  repair_routed_antennas patch 2 2 5 3
+  detailed_route -output_drc $report -droute_end_iter $patch_route_iter -verbose 1
+  mend_routed_violations $report $patch_route_iter 3
+  repair_routed_antennas patch 2 2 $patch_route_iter 3
 }
 check_antennas -report_file $build/reports/patch.antennas.txt
 global_connect
