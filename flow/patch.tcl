@@ -199,11 +199,14 @@ foreach clock $shift_test_clocks {
 foreach divider [clock_dividers] {
   puts $stream "exclude $divider"
 }
+set smp_mux [get_full_name [[get_property [get_clocks clk_smp] sources] instance]]
+puts $stream "pair $smp_mux"
 close $stream
 set ::env(PATCH_STAGE) patch_edit
 write_db $build/patch_edit.odb
 exec [info nameofexecutable] -no_splash -exit -log $build/patch_window.log $flow_dir/patch_window.tcl >@ stdout 2>@ stderr
 set stream [open $::env(PATCH_WINDOW).out]
+set pin_arrivals [dict create]
 set windows [dict create]
 set chains [dict create]
 foreach line [split [string trim [read $stream]] "\n"] {
@@ -211,6 +214,7 @@ foreach line [split [string trim [read $stream]] "\n"] {
     top - partitions {dict set windows [lindex $line 0] [lrange $line 2 3]}
     domain {dict set windows [lindex $line 1] [lrange $line 3 4]}
     chain {dict lappend chains [lindex $line 1] [lrange $line 2 4]}
+    pin {dict set pin_arrivals [lindex $line 1] [lindex $line 2]}
     default {error "patch: line not understood in $::env(PATCH_WINDOW).out: $line"}
   }
 }
@@ -267,6 +271,68 @@ foreach clock $shift_test_clocks {
     [format %.3f [expr {$test - [lindex [lindex $chain $best] 1]}]] ns earlier, block spread\
     [format %.3f [block_spread $windows]] ns ([join [lmap {key window} $windows {format "%s %.3f to %.3f" $key {*}$window}] {, }])"
 }
+
+# The sample mux's test input passes clk_core to the partitions' clk_smp pins in
+# shift, and the partitions' shift constraints allow those pins 0.25 ns either way
+# of their clk_core pins. The tree stage matches the test input to the divider's
+# output on placement estimates. On the routed layout of run rebuild-6 every
+# partition's clk_smp pin came 0.12 to 0.24 ns after its clk_core pin at the slow
+# corner in shift, and the flat clock check read 0.270 to 0.390 ns against 0.25. The
+# chain loses the balance buffers nearest the mux that bring the four partitions'
+# differences, clk_smp pin less clk_core pin, closest to zero.
+proc cut_chain {mux_name chain best} {
+  set block [ord::get_db_block]
+  lassign [lindex $chain $best] - tap kept
+  set mux [$block findInst $mux_name]
+  set a1 [$mux findITerm A1]
+  set net [[[$block findInst $kept] findITerm A] getNet]
+  $a1 disconnect
+  foreach link [lrange $chain 1 $best] {
+    set inst [$block findInst [lindex $link 2]]
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  $a1 connect $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set differences {}
+dict for {name time} $pin_arrivals {
+  if {[regexp {^(.*)/clk_smp$} $name -> inst]} {
+    if {![dict exists $pin_arrivals $inst/clk_core]} {
+      error "patch: no clk_core pin arrival for $inst in $::env(PATCH_WINDOW).out"
+    }
+    lappend differences [expr {$time - [dict get $pin_arrivals $inst/clk_core]}]
+  }
+}
+if {[llength $differences] == 0 || ![dict exists $chains pair]} {
+  error "patch: no partition clk_smp pins or sample mux chain in $::env(PATCH_WINDOW).out"
+}
+set chain [dict get $chains pair]
+lassign [lindex $chain 0] - test
+set best 0
+set best_offset [lmax [lmap difference $differences {expr {abs($difference)}}]]
+foreach link [lrange $chain 1 end] {
+  lassign $link k tap
+  set drop [expr {$test - $tap}]
+  set offset [lmax [lmap difference $differences {expr {abs($difference - $drop)}}]]
+  if {$offset < $best_offset - 0.005} {
+    set best $k
+    set best_offset $offset
+  }
+}
+if {$best > 0} {
+  cut_chain $smp_mux $chain $best
+}
+puts "patch: clk_smp in shift: $best of [expr {[llength $chain] - 1}] balance buffers removed,\
+  [format %.3f [expr {$test - [lindex [lindex $chain $best] 1]}]] ns earlier, partition pins\
+  clk_smp less clk_core [join [lmap difference $differences {format %.3f $difference}] {, }] ns before,\
+  at most [format %.3f $best_offset] ns apart after"
 file delete $build/patch_edit.odb
 
 # SHIFT-MODE HOLD

@@ -6,7 +6,9 @@
 # which are nodes of the tree and no sinks. Writes
 # PATCH_WINDOW.out: the window of the top's other registers and of the partitions'
 # registers, each domain's earliest and latest register, and the arrival ahead of each
-# balance buffer of its test input's chain, all in ns from the clk_core port.
+# balance buffer of its test input's chain, all in ns from the clk_core port. A line
+# "pair MUX" names the sample clock's mux, whose chain is listed too, with the top's
+# arrival at each partition clock pin ("pin NAME TIME").
 set ::clock_tree_built 1
 set ::env(CORNER) slow
 source $::env(FLOW_DIR)/setup.tcl
@@ -38,6 +40,8 @@ set excluded [dict create]
 foreach line [split [string trim [read $stream]] "\n"] {
   if {[regexp {^exclude (\S+)$} $line -> inst]} {
     dict set excluded $inst 1
+  } elseif {[regexp {^pair (\S+)$} $line -> mux]} {
+    dict set muxes pair $mux
   } elseif {[regexp {^domain (\S+) (\S+)$} $line -> name mux]} {
     lappend domains $name
     dict set muxes $name $mux
@@ -70,6 +74,7 @@ foreach pin [block_clock_pins $clock] {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [block_latency [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]] low high
   set time [shift_arrival [get_full_name $pin]]
+  puts $out "pin [get_full_name $pin] $time"
   lappend early [expr {$time + $low}]
   lappend late [expr {$time + $high}]
 }
@@ -77,10 +82,15 @@ if {[llength $early] == 0} {
   error "patch window: $clock reaches no partition pin"
 }
 puts $out "partitions [llength $early] [lmin $early] [lmax $late]"
-foreach name $domains {
-  set times [lmap pin [dict get $pins $name] {shift_arrival $pin}]
-  puts $out "domain $name [llength $times] [lmin $times] [lmax $times]"
+foreach name [concat $domains [expr {[dict exists $muxes pair] ? "pair" : ""}]] {
+  if {$name ne "pair"} {
+    set times [lmap pin [dict get $pins $name] {shift_arrival $pin}]
+    puts $out "domain $name [llength $times] [lmin $times] [lmax $times]"
+  }
   set mux [[ord::get_db_block] findInst [dict get $muxes $name]]
+  if {$mux eq "NULL"} {
+    error "patch window: no mux [dict get $muxes $name]"
+  }
   set iterm [$mux findITerm A1]
   puts $out "chain $name 0 [shift_arrival [sta_pin_name $iterm]]"
   set k 0
