@@ -896,6 +896,22 @@ top-signoff-7 on the layout of run top-final-6 found each of these:
   early branches, as the partition's ECO does; one of them rerouted the root
   net of ``clk_ro``'s tree and slowed its late branch by 0.16 ns, and the
   block still spread over 0.635 ns (run top-patch-2, trial 1).
+* The sample mux's test input passes ``clk_core`` to the partitions'
+  ``clk_smp`` pins in shift, and the partitions' shift constraints allow
+  those pins 0.25 ns either way of their ``clk_core`` pins. The tree stage
+  matches the test input to the divider's output on placement estimates. On
+  the routed layout of run rebuild-6 each partition's ``clk_smp`` pin came
+  0.12 to 0.24 ns after its ``clk_core`` pin at the slow corner in shift,
+  and the flat clock check read 0.270 to 0.390 ns against 0.25. The same
+  session lists the top's arrival at each partition pin and ahead of each
+  balance buffer of the sample mux's chain, and the chain loses the buffers
+  nearest the mux that bring the four differences closest to zero: one
+  buffer, 0.156 ns, on that layout, and the check read at most 0.190 ns
+  after and 0.234 ns before.
+* Detailed routing after the antenna repair, and its mend passes, get the
+  20 iterations of the stage's first routing. With 5, the rounds left 14
+  shorts at ``u_partition_1``'s north-east corner, where the result nets
+  turn into the strip, after diodes on nets there (run rebuild-6).
 
 Most of the shift-mode hold cells have one cause (runs top-patch-2 and
 shift-hold-1). Of the endpoints within the patch stage's margin at the fast

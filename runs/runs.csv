@@ -164,3 +164,6 @@ rebuild-5,tfp_top,patch,59d68ce,0.224,,0.059,,0,726110,,,first top: SIGNOFF PASS
 top-signoff-23,tfp_top,signoff,97cf2d2,0.224,,0.056,,0,726132,,,detoured leaves moved up (3): SIGNOFF PASS 30 passed with --record; flat clocks pass clk_core 0.526 ns; IR 0.584%; 129.2 mW
 make-signoff-2,both,signoff,0470253,-0.147,-0.220,0.037,,0,,,,partition-signoff-19 and top-signoff-24 SIGNOFF PASS 31 passed with record; every own check passes but flat timing (setup -0.147 ns on two scan entry paths in func)
 rebuild-5,tfp_top,patch,ed44416,-0.730,,0.057,,0,726330,,,trial scan entry buffers (branch trial/scan-entry-buffer): SIGNOFF FAIL on slack -0.730 ns at u_partition_1/scan_in[0]; taken out again (f9ea3fa)
+partition-signoff-20,tfp_partition,signoff,8ee7e3b,0.161,,0.045,,0,563152,,,scan_in counted from the falling edge (no delay cell at the pin): SIGNOFF PASS 30 passed with --record; a first run before the GDS was written again failed drc and lvs on the previous GDS
+top-signoff-25,tfp_top,signoff,8ee7e3b,0.184,,0.051,,0,725410,,,patch with 5 reroute iterations (14 shorts in the stage's last report): SIGNOFF PASS 31 passed; flat timing +0.167 ns; flat clocks fail clk_smp after clk_core 0.270 to 0.390 ns in shift at slow
+top-signoff-26,tfp_top,signoff,38a614a,0.194,,0.043,,0,725408,,,sample mux chain cut by one buffer and 20 reroute iterations: SIGNOFF PASS 30 passed with --record; flat timing +0.177 ns; flat clocks pass
