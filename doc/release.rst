@@ -121,9 +121,12 @@ sram-branch-1). It then mended three faults of this release: the overlap
 offset after an ``APPLY`` that changes the pretrigger, the loader error
 and the held readout loss count across the other domain's reset, and the
 partition's ``rst_smp_n`` budget. Both levels were laid out again from a
-fresh clone (run rebuild-5). Both whole sign-off runs pass on them, but flat
-timing misses by 0.147 ns on two scan entry paths (run make-signoff-2), so
-main is not a release.
+fresh clone (run rebuild-5), and flat timing missed by 0.147 ns on two scan
+entry paths (run make-signoff-2). The partition's ``scan_in`` budget now
+counts from the falling edge on which the top's lockup latches launch it,
+and both levels were laid out again (run rebuild-6). On those layouts one
+``make signoff`` passes whole (run make-signoff-3). No release runs were
+made on main, so it is not a release.
 
 Release 1.0
 -----------

@@ -9,41 +9,43 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed block on main (run rebuild-5, commit 97cf2d2's patch stage): the
+![Routed block on main (run rebuild-6, commit 38a614a's patch stage): the
 four partitions, the notch at the north-west for the analog front end, the
 FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
-**Main (commit f9ea3fa; its RTL, constraints and flow are those of commit
-0470253) is not signed off: one own check, flat timing, misses by
-0.147 ns.** Main mends three faults of release 1.1: the overlap offset
-after an `APPLY` that changes the pretrigger, the loader error and the
-held readout loss count across the other domain's reset, and the
-partition's `rst_smp_n` budget, which now counts from the falling edge of
-`clk_smp`. Both levels were laid out again from a fresh clone (run
-rebuild-5). In one whole `make signoff` on those layouts both levels read
-SIGNOFF PASS, 31 passed, with their record checks (runs partition-signoff-19
-and top-signoff-24), and every own check passes but flat timing (run
-make-signoff-2). Flat timing reads setup -0.147 ns in functional mode on the
-paths from the top's lockup latches into the first scan flops of
-`u_partition_0` and `u_partition_1` (`signoff/pending`). No release runs
-were made on main, so the last release is still release 1.1
-(`doc/release.rst`), and the integration notes give its figures.
+**Main (its RTL, constraints and flow are those of commit 38a614a, and the
+commits after it change only documents and records) is signed off at both levels in whole runs, and every own check
+passes (run make-signoff-3). It is not a release: no release runs were made
+on it, so the last release is still release 1.1 (`doc/release.rst`), and
+the integration notes give release 1.1's figures.** Main mends four faults
+of release 1.1: the overlap offset after an `APPLY` that changes the
+pretrigger, the loader error and the held readout loss count across the
+other domain's reset, and the partition's `rst_smp_n` and `scan_in`
+budgets, which now count from the falling edge on which the top launches
+them. Both levels were laid out again (runs rebuild-5 and rebuild-6). In
+one whole `make signoff` on the layouts of run rebuild-6 both levels read
+SIGNOFF PASS, 31 passed, with their record checks (runs
+partition-signoff-21 and top-signoff-27), and flat timing, flat clocks,
+hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel
+width, the wrap run, the hand-off comparison and the proofs pass.
+`signoff/pending` has no row.
 
-| Figure on main (runs rebuild-5 and make-signoff-2, commit 0470253) | Limit | Release 1.1 | Main |
+| Figure on main (runs rebuild-6 and make-signoff-3, commit 38a614a) | Limit | Release 1.1 | Main |
 |---|---|---|---|
-| Sign-off verdict, whole runs | SIGNOFF PASS | PASS (partition-signoff-16, top-signoff-18) | PASS (partition-signoff-19, top-signoff-24) |
-| Partition setup; hold | >= 0 | +0.177; +0.041 ns | +0.149; +0.037 ns |
-| Top setup; hold | >= 0 | +0.289; +0.025 ns | +0.224; +0.056 ns |
-| Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | **-0.147**; +0.037 ns |
-| clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.526 / 0.409 / 0.417 ns |
-| clk_scan insertion in shift | 5.1 ns | 5.004 ns | 4.724 ns |
-| clk_core skew, insertion; crossing | 0.6, 5.1; 0.6 ns | 0.520, 4.983; 0.481 ns | 0.526, 4.724; 0.450 ns |
-| clk_ro skew | 0.6 ns | 0.502 ns | 0.301 ns |
-| Hold buffers, partition; top | under 10% | 2.24% (778); 3.29% (1,583) | 1.97% (681); 3.26% (1,516) |
-| Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,213 (631 + 558 + 24) |
-| IR drop, partition; top | 1.5% | 0.071%; 0.482% | 0.056%; 0.584% |
-| Power, partition; top | | 26.85; 131.0 mW | 26.19; 129.2 mW |
-| Timing model, ADC inputs against flat | 0.05 ns optimistic | within 0.019 ns | within 0.020 ns |
+| Sign-off verdict, whole runs | SIGNOFF PASS | PASS (partition-signoff-16, top-signoff-18) | PASS (partition-signoff-21, top-signoff-27) |
+| Partition setup; hold | >= 0 | +0.177; +0.041 ns | +0.161; +0.045 ns |
+| Top setup; hold | >= 0 | +0.289; +0.025 ns | +0.194; +0.043 ns |
+| Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | +0.177; +0.043 ns |
+| clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.569 / 0.457 / 0.448 ns |
+| clk_scan insertion in shift | 5.1 ns | 5.004 ns | 4.765 ns |
+| Partition pins in shift, clk_smp after / before clk_core | 0.25 ns | | 0.190 / 0.234 ns |
+| clk_core skew, insertion; crossing | 0.6, 5.1; 0.6 ns | 0.520, 4.983; 0.481 ns | 0.519, 4.765; 0.506 ns |
+| clk_ro skew | 0.6 ns | 0.502 ns | 0.337 ns |
+| Hold buffers, partition; top | under 10% | 2.24% (778); 3.29% (1,583) | 1.88% (651); 3.13% (1,409) |
+| Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,199 (1,032 + 158 + 9) |
+| IR drop, partition; top | 1.5% | 0.071%; 0.482% | 0.052%; 0.584% |
+| Power, partition; top | | 26.85; 131.0 mW | 26.24; 129.6 mW |
+| Timing model, ADC inputs against flat | 0.05 ns optimistic | within 0.019 ns | within 0.022 ns |
 
 ## Targets and results
 
@@ -127,14 +129,26 @@ Closed:
   sram-branch-1), and the patch stage moves a leaf buffer that the tree
   hung far from its driver one level up, clears the congestion marks when
   detailed routing refuses the antenna round's guides, and reports from
-  placement estimates when no global routing is left (run rebuild-5).
+  placement estimates when no global routing is left (run rebuild-5). It
+  also cuts the sample mux's test chain so that each partition's `clk_smp`
+  pin stays within the partition's 0.25 ns shift allowance of its
+  `clk_core` pin, and reroutes after the antenna repair with 20 iterations
+  (run rebuild-6).
 - On main, the mends of the overlap offset, the loader error and the held
-  readout loss count across a reset, and the `rst_smp_n` budget, with the
-  documents. The `order` run's 24 pile-up pairs around pretrigger commits
+  readout loss count across a reset, and the `rst_smp_n` and `scan_in`
+  budgets, with the documents. The `order` run's 24 pile-up pairs around pretrigger commits
   and the `reset_core` run's 13 refused `LOAD_WRITE` accesses cut by
   `rst_core_n` fail on the RTL before the mends and pass after them. The
   partition's sign-off reads the `rst_smp_n` recovery check at +1.426 ns
-  against the budget from the falling edge (run rebuild-5).
+  against the budget from the falling edge (run rebuild-5). With `scan_in`
+  counted from the falling edge, the partition puts no delay cell at the
+  pin, and the flat paths from the top's lockup latches into the
+  partitions' first scan flops read setup +1.047 ns at worst, where they
+  missed by 0.147 ns (run rebuild-6). The trial that buffered each scan
+  input's driver in the patch stage instead, which these layouts do not
+  need, is kept as `runs/scan-entry-buffer.patch`, out of the build and
+  CI; it is the patch stage of commit ed44416 and runs there (run
+  rebuild-5).
 - Release 1.1: a fresh clone with an empty build folder rebuilds both
   levels byte for byte (run rebuild-3; the GDS files differ only in record
   dates), and one `make signoff` in it reads SIGNOFF PASS at both levels and
@@ -165,33 +179,20 @@ Closed:
 
 Open:
 
-- Flat timing on main's layouts, the one row of `signoff/pending`: setup
-  -0.147 ns in functional mode at slow, TNS -0.220 ns over two endpoints,
-  the first scan flops of `u_partition_0` and `u_partition_1` (run
-  make-signoff-2). The timer checks the scan input of a flop in functional
-  mode too. The path runs from the top's lockup latch, open on the falling
-  edge of `clk_core`, to a `clk_smp` flop half a cycle later, and the new
-  partition's hold repair put a 1.39 ns delay cell on its `scan_in[0]` net.
-  Sign-off, which times the partition by its Liberty view, passes these
-  paths, and the partition's own sign-off reads the path from `scan_in[0]`
-  at +1.448 ns, since its functional budget counts `scan_in` from a rising
-  edge of `clk_core` where the top launches it on the falling edge. A
-  budget from the falling edge, as `rst_smp_n` now has, needs the partition
-  laid out again. A buffer beside each scan input's driver made `u_partition_1`'s
-  path fail sign-off by 0.730 ns and was taken out again (branch
-  `trial/scan-entry-buffer`, run rebuild-5).
 - Main is not a release: no release runs were made on it, and the
   integration notes give release 1.1's figures.
 - `clk_scan` in shift passes by 2 ps at slow in release 1.1 (0.598 ns
   against 0.6, run make-signoff-1), where the readout domain's own tree
-  spreads over 0.50 ns. On main it reads 0.526 ns (run make-signoff-2).
+  spreads over 0.50 ns. On main it reads 0.569 ns (run make-signoff-3).
+  In shift at slow the partitions' `clk_smp` pins come within 0.234 ns of
+  their `clk_core` pins against 0.25 (run make-signoff-3).
 - The held readout loss count's mend has no test that fails on the RTL
   before it: in zero-delay simulation the asynchronous clear never showed a
   wrong `RO_LOST`.
 - Shift-mode hold takes 1,264 delay cells at the top in release 1.1 (223 in
-  the shift stage and 997 and 44 in the patch stage) and 1,213 on main (run
-  rebuild-5), over the thousand at which the
-  tree is the thing to fix. At the fast corner 879 of the patch stage's
+  the shift stage and 997 and 44 in the patch stage) and 1,199 on main
+  (1,032, 158 and 9, run rebuild-6), over the thousand at which the tree is
+  the thing to fix. At the fast corner 879 of the patch stage's
   endpoints are the configuration bridge's image registers, each captured
   straight from an APB channel register, and 35 its `command_data`
   registers, captured from `u_apb_regs.load_data` (run shift-hold-1; run
