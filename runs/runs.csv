@@ -29,7 +29,7 @@ partition-cts-2,tfp_partition,cts,uncommitted,0.000,0.000,0.023,,,508934,31666,6
 partition-route-1,tfp_partition,route,uncommitted,-5.317,-388.233,-0.208,3185,,510911,31787,60.2,global route on partition-cts-1; vertical overflow beside the SRAM column; stopped in antenna repair
 partition-route-2,tfp_partition,route,uncommitted,-2.726,-334.394,-0.360,2718,,510911,31787,60.2,global route only; adjustments 0.3 0.3 0.1 from a copy of the flow; not kept
 partition-cts-3,tfp_partition,cts,uncommitted,0.000,0.000,0.038,,,537082,35603,63.3,own tie cell per tie load and scan_en buffer tree; hold share 0.79%
-partition-route-3,tfp_partition,route,uncommitted,-4.697,-360.267,-0.227,3176,,537082,35603,63.3,make route-partition on partition-cts-3; overflow unchanged; stopped after 22 min in antenna repair, no route.odb
+partition-route-3,tfp_partition,route,uncommitted,-4.697,-360.267,-0.227,3176,,537082,35603,63.3,"make route-partition on partition-cts-3; overflow unchanged; stopped after 22 min in antenna repair, no route.odb"
 partition-floorplan-a,tfp_partition,route,uncommitted,-4.990,-624.899,-1.021,3082,,,,63.3,915 um core; placement blockage stripes (19.2 um of every 38.4) east of the SRAMs; routability-driven placement; global route only
 partition-floorplan-b,tfp_partition,route,uncommitted,-1.753,-71.706,-0.305,1822,,,,63.2,1060 x 1251 um core at the same area; routability-driven placement; global route only
 partition-floorplan-c,tfp_partition,route,uncommitted,-4.738,-268.301,-0.311,1550,,,,63.6,1060 um core with the blockage stripes; global route only
@@ -67,7 +67,7 @@ top-eco-1,tfp_top,eco,uncommitted,,,,,348,,,,ECO trials on final.odb of top-fina
 partition-eco-2,tfp_partition,eco,79a43d1,-2.6888,-70.76,-0.043472,,0,,,,ECO trial on final.odb of partition-route-6: antennas pass; setup -3.222 to -2.689; new slew at SRAM address pins (2.227 ns); not taken
 partition-cfg-1,tfp_partition,final,uncommitted,-3.0072,-52.96,-0.10218,0,0,551086,36415,65.0,configuration bus registered at the partition's port (RTL in a copy): setup -3.007 ns from the register through the read multiplexer; recovery and hold misses added; not taken
 partition-rc-3,tfp_partition,final,uncommitted,-0.59071,-1.439,-0.13645,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan: setup -3.222 to -0.591 ns (5 endpoints); slew 20 to 3 pins; hold worse (-0.136 slow); a clock buffer at fanout 16; a max_wire_length 250 trial overflowed and was stopped
-partition-rc-4,tfp_partition,final,uncommitted,-0.96425,,-0.096625,0,0,,38043,,capacitance x1.6 and hold margin 0.15 ns: setup -0.964 ns, hold still -0.097 ns at fast; not taken
+partition-rc-4,tfp_partition,final,uncommitted,-0.96425,,-0.096625,0,0,,38043,,"capacitance x1.6 and hold margin 0.15 ns: setup -0.964 ns, hold still -0.097 ns at fast; not taken"
 partition-route-7,tfp_partition,final,1cf28dd,-0.695,,0.037,0,0,,36975,65.5,capacitance x1.5 in the estimates after the floorplan (as partition-rc-3); repair at global route; detailed routing clean
 partition-signoff-4,tfp_partition,signoff,0f29151,-0.59071,-1.439,-0.13645,,0,555756,,,whole run with --record: SIGNOFF OPEN 26 passed; open antenna (4) slack (setup -0.591; hold -0.136 slow -0.066 fast) electrical (3 slew; clock buffer fanout 16; 111 ports) clocks (1 pin 151 ps)
 partition-eco-3,tfp_partition,eco,6ddcec5,-0.36311,-1.028,,,0,,,,ECO trial on partition-route-7: hold and antennas pass; setup -0.591 to -0.363 ns; 1 slew and 2 capacitance pins from its own buffers; taken as the partition's last stage
@@ -97,23 +97,23 @@ top-final-5,tfp_top,route,8c41c54,-10.987,-1548.425,,yes,,738878,38793,69.5,tria
 partition-route-12,tfp_partition,eco,b3117ca,-0.985,-115.047,,0,,568067,37867,67.0,fit's time range; leaf trim at 0.35 ns raised clk_core's mean 0.16 ns; ECO stopped on STA-1670 (escaped trim net names in SPEF)
 partition-route-13,tfp_partition,eco,e1afc4b,-0.056,,0.011,0,0,571964,38122,67.4,trim window 0.40 ns with escape-free names; shift stage 155 cells; sign-off setup -0.056 ns (res_ready through a shift hold cell) and port skew 0.573 ns
 partition-signoff-8,tfp_partition,signoff,e49a5f3,-0.055772,,0.011413,,0,571964,,,whole run with --record on partition-route-13: SIGNOFF FAIL 28 passed; slack and clocks fail
-mutants-1,both,bench,4f5bfca,,,,,,,,,mutant survivors answered: partition 28 to 29 of 30 and 15 to 16 of 20 (29 by the isolated run, 102 by the commit run; 6, 90 and 96 proved equal; 99 and 108 remain), top 29 to 30 of 30 and 19 of 20 (32 by the resets run; 91 proved equal); make formal 6 of 6 proofs; bench 14.2 s
-top-final-6,tfp_top,final,e49a5f3,-0.125,-0.273,-0.154,0,,725330,38239,68.2,40% notch with FIFO pair at the north edge and entry rows; no global-routing overflow; detailed routing 0 violations; final stage run again in the next session, antenna rounds left 14 then 4 nets; 986 shift hold cells; sign-off in run top-signoff-7
+mutants-1,both,bench,4f5bfca,,,,,,,,,"mutant survivors answered: partition 28 to 29 of 30 and 15 to 16 of 20 (29 by the isolated run, 102 by the commit run; 6, 90 and 96 proved equal; 99 and 108 remain), top 29 to 30 of 30 and 19 of 20 (32 by the resets run; 91 proved equal); make formal 6 of 6 proofs; bench 14.2 s"
+top-final-6,tfp_top,final,e49a5f3,-0.125,-0.273,-0.154,0,,725330,38239,68.2,"40% notch with FIFO pair at the north edge and entry rows; no global-routing overflow; detailed routing 0 violations; final stage run again in the next session, antenna rounds left 14 then 4 nets; 986 shift hold cells; sign-off in run top-signoff-7"
 mutants-2,tfp_partition,bench,633dafa,,,,,,,,,mutants 99 and 108: 99 proved equal at all four partitions' ports (partition_99_top one task per lane); 108 still survives (29 of 30 and 16 of 20) and fails the new proof loader_wait of the loader's wait rule; make formal 7 of 7 files in 16 min 8 s; bench 16.0 s
 partition-route-14,tfp_partition,eco,102fe71,-0.073,,-0.100,0,0,572062,38120,67.4,trim buffers at their registers' centre and sized for slew; ECO sizes slow clock drivers and keeps 0.1 ns setup margin; port skew 0.479 ns
-partition-signoff-9,tfp_partition,signoff,95353cd,-0.072656,,-0.100089,,0,572062,,,whole run with --record on partition-route-14: SIGNOFF FAIL 28 passed; clocks pass (port skew 0.479 ns); slack (setup -0.073 func slow, hold -0.100 shift fast) and electrical (386 fF) fail
-top-signoff-7,tfp_top,signoff,e49a5f3,0.4819,,-0.58612,,,725330,,,whole run without --record on top-final-6: SIGNOFF FAIL 23 passed; drc lvs setup pass; grid (notch cut the strip rail), clocks (lockup latch slew), shift hold, test_mode slew, 4 antenna nets
+partition-signoff-9,tfp_partition,signoff,95353cd,-0.072656,,-0.100089,,0,572062,,,"whole run with --record on partition-route-14: SIGNOFF FAIL 28 passed; clocks pass (port skew 0.479 ns); slack (setup -0.073 func slow, hold -0.100 shift fast) and electrical (386 fF) fail"
+top-signoff-7,tfp_top,signoff,e49a5f3,0.4819,,-0.58612,,,725330,,,"whole run without --record on top-final-6: SIGNOFF FAIL 23 passed; drc lvs setup pass; grid (notch cut the strip rail), clocks (lockup latch slew), shift hold, test_mode slew, 4 antenna nets"
 partition-route-15,tfp_partition,eco,ac25858,0.095,,0.024,0,0,,38311,67.7,ECO in four rounds with 0.15 ns setup margin and the shift pin spread in hold repair; setup +0.095 hold +0.024 port skew 0.499 ns at sign-off; one 386 fF net left
 partition-signoff-10,tfp_partition,signoff,2c3bb7c,0.095455,,0.024248,,0,,,,whole run with --record on partition-route-15: SIGNOFF FAIL 29 passed; only electrical fails (one net 386 fF that repair_design never saw)
 partition-route-16,tfp_partition,eco,5a02c0e,0.1055,,0.025182,0,0,574590,,,ECO buffers drivers over their limit on the extraction (the 386 fF net); electrical and slack pass; port skew 0.502 ns on a lockup latch
-partition-signoff-11,tfp_partition,signoff,13d770e,0.1055,,0.025182,,0,574590,,,whole run with --record on partition-route-16: SIGNOFF FAIL 29 passed; only clocks fails (port skew 0.50242 ns on scan_lockup_1_3, 2 ps over)
-top-patch-1,tfp_top,patch,13d770e,0.383,,0.026,0,,,38470,68.5,patch stage trials on top-final-6: rail where the notch cut the strip, lockup latch clock buffer, test_mode buffer, clk_ro mux sized, shift hold cells in two passes; partial sign-offs top-signoff-8 and -9: grid clocks electrical antenna slack ir clear on trial 3
+partition-signoff-11,tfp_partition,signoff,13d770e,0.1055,,0.025182,,0,574590,,,"whole run with --record on partition-route-16: SIGNOFF FAIL 29 passed; only clocks fails (port skew 0.50242 ns on scan_lockup_1_3, 2 ps over)"
+top-patch-1,tfp_top,patch,13d770e,0.383,,0.026,0,,,38470,68.5,"patch stage trials on top-final-6: rail where the notch cut the strip, lockup latch clock buffer, test_mode buffer, clk_ro mux sized, shift hold cells in two passes; partial sign-offs top-signoff-8 and -9: grid clocks electrical antenna slack ir clear on trial 3"
 top-final-7,tfp_top,final,95353cd,-0.188,,-0.421,0,,,38143,68.1,this floorplan on the views of partition-route-14; no GR overflow; detailed routing 0 violations; antenna rounds 78 to 7 to 3 nets; 1040 shift hold cells; patch stage at ae13fe8 with 155 shift hold cells
 top-signoff-10,tfp_top,signoff,2274265,0.390976,,-0.0098,,0,725980,,,whole run with --record on top-final-7 with the patch stage and partition-route-16: SIGNOFF FAIL 27 passed; DRC LVS IR electrical clocks pass; 2 antenna nets and shift hold -0.0098 ns at fast fail; levels open
 partition-route-17,tfp_partition,eco,ae13fe8,0.054991,,0.021397,0,0,574602,,,ECO gives the early lockup latch scan_lockup_1_3 a clock buffer; port skew 0.450 ns; SIGNOFF PASS in partition-signoff-12
 partition-signoff-12,tfp_partition,signoff,2274265,0.054991,,0.021397,,0,574602,,,whole run with --record on partition-route-17: SIGNOFF PASS 30 passed
-top-final-8,tfp_top,patch,e0e89c6,,,,0,,,38361,68.4,top-final-7's final database with the patch stage at 0.06 ns hold margin and three antenna rounds, holding partition-route-17; 206 shift hold cells; 0 routing violations; 0 antenna nets
-own-checks-5,both,own checks,2274265,0.339,,-0.010,,,,,,own checks on top-final-7 with patch and partition-route-16: flat timing fails only shift hold at fast -0.010; flat clocks fail (clk_core skew 0.871 insertion 5.194 clk_scan 0.978); hold shares 2.89%/3.07%; scan chains shift (divider off-chain flagged); reset, TM2, channels pass; handoff-compare ADC group off by 0.50 ns
+top-final-8,tfp_top,patch,e0e89c6,,,,0,,,38361,68.4,"top-final-7's final database with the patch stage at 0.06 ns hold margin and three antenna rounds, holding partition-route-17; 206 shift hold cells; 0 routing violations; 0 antenna nets"
+own-checks-5,both,own checks,2274265,0.339,,-0.010,,,,,,"own checks on top-final-7 with patch and partition-route-16: flat timing fails only shift hold at fast -0.010; flat clocks fail (clk_core skew 0.871 insertion 5.194 clk_scan 0.978); hold shares 2.89%/3.07%; scan chains shift (divider off-chain flagged); reset, TM2, channels pass; handoff-compare ADC group off by 0.50 ns"
 top-signoff-11,tfp_top,signoff,dce4cdb,0.408447,,0.044913,,0,726718,,,whole run with --record on top-final-8 holding partition-route-17: SIGNOFF PASS 30 passed
 own-checks-6,both,own checks,dce4cdb,0.336,,0.006,,,,,,flat checks on the signed-off layouts: flat timing and hold buffers pass (worst hold +0.006 ns shift fast); flat clocks fail (clk_core skew 0.909 insertion 5.194 crossing 1.003 clk_scan 1.048)
 own-checks-7,both,own checks,370aaf8,,,0.006,,,,,,own checks on the signed-off layouts: hold buffers (shift_hold now counted) 2.88%/3.48%; scan shift passes with the divider held in shift; reset TM2 channels pass; handoff-compare fails on ADC (setup model 0.50 ns optimistic at adc_data[98])
@@ -127,12 +127,12 @@ rebuild-2,tfp_top,final,0fdd726,,,,,,,,,antenna rounds in a session of their own
 partition-clock-3,tfp_partition,eco,b98085e,0.1772,,0.0407,0,12,,,,balance window 0.40 ns and hold behind the input buffers: sign-off setup +0.177 ns and hold +0.041 ns; clk_core spread 0.387 ns slow; GRT-0183 with jumpers at global route (diodes only passed); first ECO left net6197 shorted to an SRAM VDD pin (LVS fails)
 partition-clock-3,tfp_partition,eco,13e38ca,0.1772,,0.0407,0,0,567080,,,ECO run again with the mend passes: the router's last report still counts 14 shorts of net6197 against VDD but the written route keeps the net on Metal5 above the SRAM's edge; SIGNOFF PASS in partition-signoff-14
 partition-signoff-14,tfp_partition,signoff,13e38ca,0.17723,,0.040747,,0,567080,,,whole run on the mended ECO of trial partition-clock-3: SIGNOFF PASS 31 passed; timing equals the first ECO's; the trial is merged into main (b0c9d8a); --record and --release runs at b0c9d8a: SIGNOFF PASS both
-rebuild-2,tfp_top,patch,aeabdf0,0.814,,-0.080,0,0,725424,84971,68.2,patch stage with the port case: 179 + 41 shift hold cells; reroute 1719 to 0 violations took the corner short; antenna round clean; flow estimates, not sign-off
+rebuild-2,tfp_top,patch,aeabdf0,0.814,,-0.080,0,0,725424,84971,68.2,"patch stage with the port case: 179 + 41 shift hold cells; reroute 1719 to 0 violations took the corner short; antenna round clean; flow estimates, not sign-off"
 top-final-9,tfp_top,final,9d8232c,-0.778,-2.754,-0.332,0,0,711111,37418,66.9,top on the partition of partition-signoff-14: shift stage 223 hold cells (1040 before); first detailed route 28809 to 0 in 13 iterations; antenna rounds clean; flat clocks on final.odb pass every functional limit (clk_core skew 0.536 insertion 4.975 crossing 0.460 at slow); clk_scan shift 0.962 and 5.401 at slow fail
 top-final-9,tfp_top,patch,9d8232c,0.495,,-0.190,0,14,725337,38400,68.2,patch stage: 941 + 32 shift hold cells; reroute clean; antenna round's reroute and mend passes end with 14 counted violations at the spine's north end that sign-off's routing check does not find; flow estimates
 top-signoff-13,tfp_top,signoff,9d8232c,0.28909,,0.058314,,0,725340,,,whole run with --record on top-final-9 holding the partition of partition-signoff-14: SIGNOFF PASS 30 passed; IR 0.486% VSS and 0.209% VDD on the feed points; release run (--release): SIGNOFF PASS 31 passed
 own-checks-8,both,own,9d8232c,0.112,,0.048,,,,,,on main layouts (partition-signoff-14 and top-signoff-13): flat timing pass; flat clocks fail only clk_scan in shift (0.994 ns skew and 5.418 ns insertion at slow; 0.621 skew at typ); hold buffers 2.24% and 3.16%; scan shift; reset; TM2 spacing; channel width pass
-own-checks-8,tfp_top,handoff,9d8232c,,,,,,,,,handoff-compare on main layouts: 7 of 84 items fail, all ADC: model setup optimistic by up to 0.276 ns at slow (0.498 on release 1.0) and hold 0.259 pessimistic at slow
+own-checks-8,tfp_top,handoff,9d8232c,,,,,,,,,"handoff-compare on main layouts: 7 of 84 items fail, all ADC: model setup optimistic by up to 0.276 ns at slow (0.498 on release 1.0) and hold 0.259 pessimistic at slow"
 handoff-2,tfp_top,handoff,113864f,,,,,,,,,model written flat from the hand-off netlists and SPEF (sta); handoff-compare PASS on main layouts (partition-signoff-14 and top-signoff-13): ADC inputs within 0.013 ns (views: setup 0.276 optimistic and hold 0.259 pessimistic at slow); make handoff 1150 s
 rebuild-3,tfp_partition,eco,f7c0048,,,,,,,,,fresh clone and empty build folder: every database and view byte-identical to partition-signoff-14's; final.gds equal apart from record dates
 partition-signoff-15,tfp_partition,signoff,f7c0048,0.1772,,0.0407,,0,,,,whole run on rebuild-3's partition: SIGNOFF PASS 31 passed; figures equal to partition-signoff-14; record check passes
