@@ -125,8 +125,9 @@ fresh clone (run rebuild-5), and flat timing missed by 0.147 ns on two scan
 entry paths (run make-signoff-2). The partition's ``scan_in`` budget now
 counts from the falling edge on which the top's lockup latches launch it,
 and both levels were laid out again (run rebuild-6). On those layouts one
-``make signoff`` passes whole (run make-signoff-3). No release runs were
-made on main, so it is not a release.
+``make signoff`` passes whole (run make-signoff-3), and the release runs
+pass (runs partition-signoff-22 and top-signoff-28). The integration notes
+still give this release's figures, so main is not a release.
 
 Release 1.0
 -----------

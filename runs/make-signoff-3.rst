@@ -52,3 +52,19 @@ top-signoff-27.
 
 The figures were read from the tables under ``build/`` of the clone, which
 is not committed.
+
+Release runs
+------------
+
+On the same layouts and record, in the same clone, from 20:00 to 20:13,
+side by side (``signoff run signoff/tfp_partition.toml --release --out
+build/signoff-release-partition -j 4`` and ``signoff run
+signoff/tfp_top.toml --release --out build/signoff-release-top -j 6``):
+
+.. code-block:: text
+
+   SIGNOFF PASS tfp_partition: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS tfp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+These are runs partition-signoff-22 and top-signoff-28. No release was cut
+on them: the integration notes give release 1.1's figures.

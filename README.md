@@ -15,9 +15,11 @@ FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
 **Main (its RTL, constraints and flow are those of commit 38a614a, and the
 commits after it change only documents and records) is signed off at both levels in whole runs, and every own check
-passes (run make-signoff-3). It is not a release: no release runs were made
-on it, so the last release is still release 1.1 (`doc/release.rst`), and
-the integration notes give release 1.1's figures.** Main mends four faults
+passes (run make-signoff-3). The release runs pass on the same layouts
+(runs partition-signoff-22 and top-signoff-28), but no release was cut:
+the integration notes have not been brought to these layouts, so the last
+release is still release 1.1 (`doc/release.rst`), and the integration
+notes give its figures.** Main mends four faults
 of release 1.1: the overlap offset after an `APPLY` that changes the
 pretrigger, the loader error and the held readout loss count across the
 other domain's reset, and the partition's `rst_smp_n` and `scan_in`
@@ -179,8 +181,9 @@ Closed:
 
 Open:
 
-- Main is not a release: no release runs were made on it, and the
-  integration notes give release 1.1's figures.
+- Main is not a release: its release runs pass (runs partition-signoff-22
+  and top-signoff-28), but the integration notes give release 1.1's figures
+  and have not been brought to main's layouts.
 - `clk_scan` in shift passes by 2 ps at slow in release 1.1 (0.598 ns
   against 0.6, run make-signoff-1), where the readout domain's own tree
   spreads over 0.50 ns. On main it reads 0.569 ns (run make-signoff-3).
