@@ -168,4 +168,5 @@ partition-signoff-20,tfp_partition,signoff,8ee7e3b,0.161,,0.045,,0,563152,,,scan
 top-signoff-25,tfp_top,signoff,8ee7e3b,0.184,,0.051,,0,725410,,,patch with 5 reroute iterations (14 shorts in the stage's last report): SIGNOFF PASS 31 passed; flat timing +0.167 ns; flat clocks fail clk_smp after clk_core 0.270 to 0.390 ns in shift at slow
 top-signoff-26,tfp_top,signoff,38a614a,0.194,,0.043,,0,725408,,,sample mux chain cut by one buffer and 20 reroute iterations: SIGNOFF PASS 30 passed with --record; flat timing +0.177 ns; flat clocks pass
 make-signoff-3,both,signoff,0c3f1bb,0.177,0.000,0.043,,0,,,,partition-signoff-21 and top-signoff-27 SIGNOFF PASS 31 passed with record; every own check passes (flat clocks partition pins 0.190 / 0.234 ns; hold buffers 1.88% and 3.13%)
-release-runs-3,both,signoff,0c3f1bb,,,,,,,,,partition-signoff-22 and top-signoff-28 with --release: SIGNOFF PASS 31 passed each; no release cut
+partition-signoff-22,tfp_partition,signoff,0c3f1bb,,,,,,,,,release run (--release) on the layouts of run rebuild-6: SIGNOFF PASS 31 passed; no release cut
+top-signoff-28,tfp_top,signoff,0c3f1bb,,,,,,,,,release run (--release) on the layouts of run rebuild-6: SIGNOFF PASS 31 passed; no release cut
