@@ -14,19 +14,19 @@ four partitions, the notch at the north-west for the analog front end, the
 FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
 
 **Main (its RTL, constraints and flow are those of commit 38a614a, and the
-commits after it change only documents and records) is signed off at both levels in whole runs, and every own check
-passes (run make-signoff-3). The release runs pass on the same layouts
-(runs partition-signoff-22 and top-signoff-28), but no release was cut:
-the integration notes have not been brought to these layouts, so the last
-release is still release 1.1 (`doc/release.rst`), and the integration
-notes give its figures.** Main mends four faults
-of release 1.1: the overlap offset after an `APPLY` that changes the
-pretrigger, the loader error and the held readout loss count across the
-other domain's reset, and the partition's `rst_smp_n` and `scan_in`
-budgets, which now count from the falling edge on which the top launches
-them. Both levels were laid out again (runs rebuild-5 and rebuild-6). In
-one whole `make signoff` on the layouts of run rebuild-6 both levels read
-SIGNOFF PASS, 31 passed, with their record checks (runs
+commits after it change only documents and records) is signed off at both
+levels in whole runs, and every own check passes (run make-signoff-3). The
+release runs pass on the same layouts (runs partition-signoff-22 and
+top-signoff-28), but no release was cut: the integration notes have not
+been brought to these layouts, so the last release is still release 1.1
+(`doc/release.rst`), and the integration notes give its figures.** Main
+mends four faults of release 1.1: the overlap offset after an `APPLY` that
+changes the pretrigger, the loader error and the held readout loss count
+across the other domain's reset, and the partition's `rst_smp_n` and
+`scan_in` budgets, which now count from the falling edge on which the top
+launches them. Both levels were laid out again (runs rebuild-5 and
+rebuild-6). In one whole `make signoff` on the layouts of run rebuild-6
+both levels read SIGNOFF PASS, 31 passed, with their record checks (runs
 partition-signoff-21 and top-signoff-27), and flat timing, flat clocks,
 hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel
 width, the wrap run, the hand-off comparison and the proofs pass.
@@ -181,6 +181,12 @@ Closed:
 
 Open:
 
+- Main's layouts were built in steps, not from an empty build folder: run
+  rebuild-6 began from a copy of run rebuild-5's build, whose synthesis
+  keys held, and the top's patch stage ran again at commit 38a614a on the
+  final database of commit 8ee7e3b, whose stage keys up to the final stage
+  are those of commit 38a614a. No `make` from an empty build folder at main
+  has shown that it gives the same layouts byte for byte.
 - Main is not a release: its release runs pass (runs partition-signoff-22
   and top-signoff-28), but the integration notes give release 1.1's figures
   and have not been brought to main's layouts.
