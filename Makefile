@@ -214,7 +214,7 @@ signoff-function:
 
 # The landing gate. Each step runs even when an earlier one failed, and the
 # summary line counts them.
-CI_STEPS := signoff-function ci-flow check-floorplan early reset-x
+CI_STEPS := signoff-function ci-flow check-floorplan early reset-x antenna-gds-bad-input
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -267,6 +267,31 @@ tm2-spacing-bad-input:
 	done
 	for case in wide_apart narrow_close wide_short; do \
 	  $(KLAYOUT) -b -r scripts/tm2_spacing/check.py -rd gds=$(BUILD)/tm2-spacing-cases/$$case.gds -rd top=$$case; \
+	done
+
+# ANTENNAS ON THE GDS
+# The kit's antenna rules on each level's GDS, with the metal and gates inside the SRAMs
+# and the partitions, where a diode or driver counts only from the layer that joins it.
+# The top takes about half an hour.
+.PHONY: antenna-gds antenna-gds-bad-input
+antenna-gds: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
+	@status=0; \
+	scripts/antenna_gds/run.sh $(BUILD)/tfp_partition/final.gds tfp_partition $(BUILD)/antenna-gds/tfp_partition || status=1; \
+	scripts/antenna_gds/run.sh $(BUILD)/tfp_top/final.gds tfp_top $(BUILD)/antenna-gds/tfp_top || status=1; \
+	exit $$status
+
+# An inverter on a 500 um Metal2 line must fail bare and with a diode that only Metal3
+# joins, and so must a 280 um line. A diode on the line, a 20 um line and a 250 um
+# line inside the allowance pass.
+antenna-gds-bad-input:
+	rm -rf $(BUILD)/antenna-gds-cases
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(BUILD)/antenna-gds-cases
+	for case in bare_line diode_on_metal3 line_over_allowance; do \
+	  ! scripts/antenna_gds/run.sh $(BUILD)/antenna-gds-cases/$$case.gds $$case $(BUILD)/antenna-gds-cases/$$case || exit 1; \
+	  grep -q "^FAIL antenna_gds $$case: 2 gates on 1 nets over" $(BUILD)/antenna-gds-cases/$$case/antenna.rpt; \
+	done
+	for case in diode_on_metal2 short_line line_in_allowance; do \
+	  scripts/antenna_gds/run.sh $(BUILD)/antenna-gds-cases/$$case.gds $$case $(BUILD)/antenna-gds-cases/$$case; \
 	done
 
 channel-width: $(BUILD)/tfp_top/patch.odb
@@ -395,6 +420,7 @@ signoff: $(BUILD)/tfp_partition/final.gds $(BUILD)/tfp_top/final.gds
 	$(MAKE) --no-print-directory flat-clocks || status=1; \
 	$(MAKE) --no-print-directory hold-buffers || status=1; \
 	$(MAKE) --no-print-directory scan-shift reset-x-final tm2-spacing channel-width || status=1; \
+	$(MAKE) --no-print-directory antenna-gds || status=1; \
 	$(MAKE) --no-print-directory soak || status=1; \
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \

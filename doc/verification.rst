@@ -461,6 +461,16 @@ failed there.
        flush, a single one and a 512-bit pattern through its traced length
      - ``tests/cases/scan_lockup_in_reset.sh``, which holds one lockup latch
        in reset (``make scan-shift-bad-input``)
+   * - ``scripts/antenna_gds/run.sh`` (``make antenna-gds``)
+     - the kit's antenna deck on each level's GDS, with the metal and gates
+       inside the SRAMs and partitions, and a diode or driver counted only
+       from the layer that joins it. A net over the kit's ratio of 200 fails
+       above 220 and is listed up to it, since the kit's own deck, which
+       counts a driver on every layer, passes such nets
+     - ``tests/cases/antenna_cases.py``: an inverter on a 500 um Metal2 line,
+       bare and with a diode that only Metal3 joins, and on a 280 um line
+       (ratio 232). ``make antenna-gds-bad-input`` also passes the 500 um line
+       with a diode on Metal2, a 20 um line and a 250 um line (ratio 207)
    * - ``formal/*.sby`` (``make formal``)
      - SBY proofs that five mutant survivors change nothing, and a proof of
        the loader's wait rule (see Mutants)

@@ -239,7 +239,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks at both levels, the partition through global placement with its checks, the floorplan and scan check, the early constraint runs, and the four-state reset check. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's function checks at both levels, the partition through global placement with its checks, the floorplan and scan check, the early constraint runs, the four-state reset check, and the GDS antenna check on its bad inputs. `.ci/run` calls it. |
 | `make bench` | The bench runs of the sign-off list in Verilator. |
 | `make handoff` | The hand-off views in `build/handoff/`: the filled block GDS, the block's LEF with the notch left free, its timing model per mode and corner, both netlists, each level's SPEF per corner and the constraints of both modes. |
 | `make handoff-compare` | Holds the block's timing model to flat timing at its ports (part of `make signoff`). |
@@ -253,8 +253,9 @@ IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD platform files in
 | `make views-partition` | The partition's LEF, Liberty (one session per corner), netlist and SPEF from its ECO database (eco.odb). |
 | `make scan-shift` | Shifts through every chain of the final netlists (`make scan-shift-bad-input` shows it failing). |
 | `make pictures` | The placement and layout pictures in `runs/`. |
-| `make signoff` | Both whole sign-off runs, then the own checks on the final layouts (flat timing and clocks, hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel width, the wrap run, the hand-off comparison and the proofs). |
-| `make tm2-spacing-bad-input`, `make channel-width-bad-input`, `make flat-timing-bad-input`, `make flat-clocks-bad-input`, `make hold-buffers-bad-input` | Each own check on its bad input, which must fail. |
+| `make signoff` | Both whole sign-off runs, then the own checks on the final layouts (flat timing and clocks, hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel width, antennas on the GDS, the wrap run, the hand-off comparison and the proofs). |
+| `make antenna-gds` | The kit's antenna deck on both levels' GDS, with the metal and gates inside the SRAMs and partitions, and each diode or driver counted only from the layer that joins it (part of `make signoff`; about half an hour at the top). |
+| `make antenna-gds-bad-input`, `make tm2-spacing-bad-input`, `make channel-width-bad-input`, `make flat-timing-bad-input`, `make flat-clocks-bad-input`, `make hold-buffers-bad-input` | Each own check on its bad input, which must fail. |
 
 Stages are redone when the content of their inputs changes. Build results go
 to `build/`.
