@@ -69,10 +69,10 @@ SCRIPTS_place := $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/clocks.t
 SCRIPTS_repair := $(FLOW_DIR)/repair.tcl
 SCRIPTS_cts := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl
 SCRIPTS_shift := $(FLOW_DIR)/shift.tcl
-SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/channels.tcl
+SCRIPTS_route := $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/diodes.tcl
 SCRIPTS_final := $(FLOW_DIR)/final.tcl $(FLOW_DIR)/antennas.tcl
-SCRIPTS_eco := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
-SCRIPTS_patch := $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/patch_window.tcl $(FLOW_DIR)/patch_shift.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
+SCRIPTS_eco := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/diodes.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
+SCRIPTS_patch := $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/patch_window.tcl $(FLOW_DIR)/patch_shift.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/eco_repair.tcl $(FLOW_DIR)/diodes.tcl $(FLOW_DIR)/antennas.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/channels.tcl
 COMMON_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/report.tcl
 
 define level_rules

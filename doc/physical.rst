@@ -145,7 +145,8 @@ Pins
 * Each signal input but the clocks has an antenna diode
   (``sg13g2_antennanp``) fixed in the row at its pin before placement (85
   diodes). The partition's abstract gives its pins no gate area, so the top's
-  antenna check cannot see a long top wire into one of them.
+  antenna check cannot see a long top wire into one of them (see Diodes at
+  macro pins).
 * The core-side pins (clocks, resets, configuration, results, status, test)
   are on the north part of the east edge, in the 220 um below a point 20 um
   from the north-east corner, on Metal3.
@@ -676,9 +677,9 @@ views leaves the top as it is.
    * - Hold repair under the shift constraints
      - ``shift.tcl``
      - ``shift.odb``
-   * - Global routing, repair (setup by sizing only at the top) and antenna
-       repair on its estimates
-     - ``route.tcl``, ``channels.tcl``
+   * - Diodes at macro pins, global routing, repair (setup by sizing only at
+       the top) and antenna repair on its estimates
+     - ``route.tcl``, ``channels.tcl``, ``diodes.tcl``
      - ``route.odb``
    * - Fill, detailed routing (up to 10 iterations, 30 at the top),
        antenna repair on the routed wires (two rounds at the top, in a
@@ -714,6 +715,39 @@ views leaves the top as it is.
      - the partition through global placement, then the checks below
    * - ``make pictures``
      - ``runs/tfp_partition_place.png`` and ``runs/tfp_top_place.png``
+
+Diodes at macro pins
+~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's antenna check sees a macro only as its LEF states it. The SRAMs'
+LEFs give each input pin its own gate and wire, and the partition's abstract
+gives its pins nothing, so a long wire into either can break the kit's ratio
+in the GDS, where the metal and gates inside the macro count, while
+``check_antennas`` passes. A diode protects only the metal that joins it, so
+such a pin needs a diode of its own close by. ``flow/diodes.tcl`` gives one to
+
+* every signal input of an SRAM or a partition, apart from clock pins and
+  pins tied to a constant cell,
+* every gate that a partition's output drives (the top),
+* every gate behind a signal input of the level, mostly the port buffers.
+
+A pin whose net has a diode within 30 um, or the diode placed for it, is
+left as it is. The new diodes go to the nearest free sites while every other
+cell is locked, so no cell moves. The route stage places them before global
+routing and again after its repairs, and the partition's ECO rounds and the
+top's patch stage place them after their new buffers, since a buffer
+inserted in front of a pin parts the pin from its diode.
+
+The same hazard had taken the partition's own input diodes. The floorplan
+fixes a diode at each signal input, but ``buffer_ports`` moves every load of
+the port's net behind the new buffer, the diode included, and in run
+antenna-gds-1 84 of the 85 diodes stood behind their port buffers. The
+repair stage now returns each one to the port's net.
+
+``make antenna-gds`` runs the kit's antenna deck on each level's GDS with a
+diode or driver counted only from the layer that joins it
+(``scripts/antenna_gds``). Sign-off's own antenna check reads the views and
+cannot see these faults.
 
 ECO stage
 ~~~~~~~~~

@@ -3,6 +3,8 @@
 # wires off every net of a cell that is new, moved or changed, so that the ECO's
 # detailed routing routes those nets again.
 
+source $flow_dir/diodes.tcl
+
 # PARASITICS
 # Sign-off's extraction of a database (flow/eco_extract.tcl, in a session of its own),
 # read for each corner of this session. Nets without wires get no parasitics here.
@@ -555,6 +557,7 @@ proc repair_on_routes {first last} {
     unset_clock_latency -source [get_clocks clk_core]
   }
   detailed_placement
+  place_pin_diodes
   check_placement -verbose
   global_route -end_incremental -allow_congestion
   puts "eco: guides marked congested after incremental global routing: [llength [congested_guides]]"

@@ -413,6 +413,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The new buffers may part a pin from its diode.
+place_pin_diodes
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 

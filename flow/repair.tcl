@@ -10,10 +10,11 @@ estimate_parasitics -placement
 # partition, the ports' fanout buffers went in with no wire load and missed setup by
 # 1.9 ns once routed (trial of run partition-eco-4). The top's ADC buffers land on the
 # entry rows under the notch's south edge and beside its east edge.
-# An unread input (test_mode at the partition) then drives only its antenna diode
-# through the new buffer, and sign-off took it for a switching input with no input
-# delay (run partition-signoff-6). Such a buffer goes, and the diode returns to the
-# port's net.
+# buffer_ports moves each input's antenna diode behind the new buffer, where it no
+# longer guards the wire into the pin, so the diode returns to the port's net. An
+# unread input (test_mode at the partition) then leaves its buffer with no load, and
+# sign-off took such a buffer for a switching input with no input delay (run
+# partition-signoff-6), so it goes too.
 if {$port_buffers} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -61,15 +62,14 @@ if {$port_buffers} {
     if {[llength $loads] == 0 || [llength [$out_net getBTerms]] > 0} continue
     set logic 0
     foreach iterm $loads {
-      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      } else {
         set logic 1
       }
     }
     if {$logic} continue
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
     puts "port buffer [$inst getName] drives no logic and is removed"
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net

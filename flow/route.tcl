@@ -23,6 +23,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 source $flow_dir/channels.tcl
+source $flow_dir/diodes.tcl
+place_pin_diodes
 # global_route writes the congestion report only where overflow is left.
 file delete -force $build/reports/route.congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion \
@@ -61,6 +63,8 @@ if {!$overflow} {
   repair_hold_behind_ports -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
+  # The repairs' buffers may part a pin from its diode.
+  place_pin_diodes
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/route_repaired.congestion.rpt
   estimate_parasitics -global_routing
 
