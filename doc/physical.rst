@@ -736,7 +736,11 @@ left as it is. The new diodes go to the nearest free sites while every other
 cell is locked, so no cell moves. The route stage places them before global
 routing and again after its repairs, and the partition's ECO rounds and the
 top's patch stage place them after their new buffers, since a buffer
-inserted in front of a pin parts the pin from its diode.
+inserted in front of a pin parts the pin from its diode. At the top, 133
+partition pins face the plain channels or the strip, where no row lies
+within reach, and their diodes stand 170 to 1,290 um away at the channels'
+mouths (run rebuild-7); the partition's own diode at each of those pins
+joins the wire into it.
 
 The same hazard had taken the partition's own input diodes. The floorplan
 fixes a diode at each signal input, but ``buffer_ports`` moves every load of

@@ -9,45 +9,47 @@ count. The block is an L around the analog front end: four identical
 hardened partitions (`tfp_partition`, four channels each) and a top level
 (`tfp_top`), with 18 SRAMs.
 
-![Routed block on main (run rebuild-6, commit 38a614a's patch stage): the
-four partitions, the notch at the north-west for the analog front end, the
-FIFO SRAM pair at the top region's north edge](runs/tfp_top_final.png)
+![Routed block on main (run rebuild-7, commit 3714370): the four partitions,
+the notch at the north-west for the analog front end, the FIFO SRAM pair at
+the top region's north edge](runs/tfp_top_final.png)
 
-**Main (its RTL, constraints and flow are those of commit 38a614a, and the
-commits after it change only documents and records) is signed off at both
-levels in whole runs, and every own check passes (run make-signoff-3). The
-release runs pass on the same layouts (runs partition-signoff-22 and
-top-signoff-28), but no release was cut: the integration notes have not
-been brought to these layouts, so the last release is still release 1.1
+**Main (its RTL and constraints are those of commit 38a614a, its flow that of
+commit 3714370) was laid out again with antenna diodes at the macros' pins,
+the top from an empty build folder (run rebuild-7). Both levels read
+SIGNOFF PASS, 30 passed, with their records written (runs
+partition-signoff-23 and top-signoff-29), and flat timing, flat clocks, hold
+buffers and the own checks listed in run rebuild-7 pass. The kit's antenna
+rules on each level's GDS, with the metal and gates inside the SRAMs and
+partitions, which sign-off's antenna check cannot see, are held by `make
+antenna-gds`: no net at either level is over the allowance of 220, and two
+standard-cell nets read 200.2 and 200.3, where commit cc8fe71's layouts
+failed SRAM and partition inputs (runs antenna-gds-1 and rebuild-7).
+`signoff/pending` names that gap in sign-off with a 'tool:' row at each
+level. No release was cut: the last release is still release 1.1
 (`doc/release.rst`), and the integration notes give its figures.** Main
 mends four faults of release 1.1: the overlap offset after an `APPLY` that
 changes the pretrigger, the loader error and the held readout loss count
 across the other domain's reset, and the partition's `rst_smp_n` and
 `scan_in` budgets, which now count from the falling edge on which the top
-launches them. Both levels were laid out again (runs rebuild-5 and
-rebuild-6). In one whole `make signoff` on the layouts of run rebuild-6
-both levels read SIGNOFF PASS, 31 passed, with their record checks (runs
-partition-signoff-21 and top-signoff-27), and flat timing, flat clocks,
-hold buffers, scan shift, four-state reset, TopMetal2 spacing, channel
-width, the wrap run, the hand-off comparison and the proofs pass.
-`signoff/pending` has no row.
+launches them. Both levels were laid out again for those mends (runs
+rebuild-5 and rebuild-6) and for the diodes (run rebuild-7).
 
-| Figure on main (runs rebuild-6 and make-signoff-3, commit 38a614a) | Limit | Release 1.1 | Main |
+| Figure on main (run rebuild-7, commit 3714370) | Limit | Release 1.1 | Main |
 |---|---|---|---|
-| Sign-off verdict, whole runs | SIGNOFF PASS | PASS (partition-signoff-16, top-signoff-18) | PASS (partition-signoff-21, top-signoff-27) |
-| Partition setup; hold | >= 0 | +0.177; +0.041 ns | +0.161; +0.045 ns |
-| Top setup; hold | >= 0 | +0.289; +0.025 ns | +0.194; +0.043 ns |
-| Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | +0.177; +0.043 ns |
-| clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.569 / 0.457 / 0.448 ns |
-| clk_scan insertion in shift | 5.1 ns | 5.004 ns | 4.765 ns |
-| Partition pins in shift, clk_smp after / before clk_core | 0.25 ns | | 0.190 / 0.234 ns |
-| clk_core skew, insertion; crossing | 0.6, 5.1; 0.6 ns | 0.520, 4.983; 0.481 ns | 0.519, 4.765; 0.506 ns |
-| clk_ro skew | 0.6 ns | 0.502 ns | 0.337 ns |
-| Hold buffers, partition; top | under 10% | 2.24% (778); 3.29% (1,583) | 1.88% (651); 3.13% (1,409) |
-| Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,199 (1,032 + 158 + 9) |
-| IR drop, partition; top | 1.5% | 0.071%; 0.482% | 0.052%; 0.584% |
-| Power, partition; top | | 26.85; 131.0 mW | 26.24; 129.6 mW |
-| Timing model, ADC inputs against flat | 0.05 ns optimistic | within 0.019 ns | within 0.022 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS (partition-signoff-16, top-signoff-18) | PASS (partition-signoff-23, top-signoff-29) |
+| Partition setup; hold | >= 0 | +0.177; +0.041 ns | +0.048; +0.029 ns |
+| Top setup; hold | >= 0 | +0.289; +0.025 ns | +0.596; +0.053 ns |
+| Flat setup; flat hold | >= 0 | +0.112; +0.025 ns | +0.231; +0.029 ns |
+| GDS antenna ratio, nets over 220; nets from 200 to 220 | none over 220 | not run | 0; 1 in the partition (200.2), 1 at the top (200.3) |
+| clk_scan skew in shift, slow / typical / fast | 0.6 ns | 0.598 / 0.496 / 0.486 ns | 0.565 / 0.509 / 0.489 ns |
+| clk_scan insertion in shift | 5.1 ns | 5.004 ns | 4.774 ns |
+| Partition pins in shift, clk_smp after / before clk_core | 0.25 ns | | 0.174 / 0.231 ns |
+| clk_core skew, insertion; crossing | 0.6, 5.1; 0.6 ns | 0.520, 4.983; 0.481 ns | 0.490, 4.774; 0.495 ns |
+| clk_ro skew | 0.6 ns | 0.502 ns | 0.426 ns |
+| Hold buffers, partition; top | under 10% | 2.24% (778); 3.29% (1,583) | 1.98% (689); 3.10% (1,409) |
+| Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,219 (994 + 212 + 13) |
+| IR drop, partition; top | 1.5% | 0.071%; 0.482% | 0.056%; 0.672% |
+| Power, partition; top | | 26.85; 131.0 mW | 26.22; 128.9 mW |
 
 ## Targets and results
 
@@ -176,31 +178,47 @@ Closed:
   partition's 99 equal at each of the four partitions' ports as the top
   connects them. The interface promises one commit edge for all four
   partitions, and the commit run tests it (runs mutants-1 and mutants-2).
+- Antennas on the GDS: each signal input of an SRAM or a partition, each
+  gate that a partition drives and each gate behind a level input has an
+  antenna diode beside it, and the partition's input diodes stay on their
+  port nets after the port buffers go in (`doc/physical.rst`, Diodes at
+  macro pins). `make antenna-gds` finds no net over the allowance at either
+  level (run rebuild-7), where commit cc8fe71's partition failed an SRAM
+  input at 270 (run antenna-gds-1).
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`.
 
 Open:
 
-- Main's layouts were built in steps, not from an empty build folder: run
-  rebuild-6 began from a copy of run rebuild-5's build, whose synthesis
-  keys held, and the top's patch stage ran again at commit 38a614a on the
-  final database of commit 8ee7e3b, whose stage keys up to the final stage
-  are those of commit 38a614a. No `make` from an empty build folder at main
-  has shown that it gives the same layouts byte for byte.
-- Main is not a release: its release runs pass (runs partition-signoff-22
-  and top-signoff-28), but the integration notes give release 1.1's figures
-  and have not been brought to main's layouts.
+- Antennas inside the macros are outside sign-off: its antenna check reads
+  the SRAMs and the partition from their LEF views, so `signoff/pending`
+  holds a 'tool:' row at each level, and `make antenna-gds` stands in. Two
+  standard-cell nets read 200.2 (the partition) and 200.3 (the top) against
+  the kit's 200, inside the allowance of 220; their drivers join them only
+  on Metal4, and `check_antennas`, which counts a driver on every layer,
+  passes them, so the flow does not repair them. The top's 133 partition
+  pins that face the plain channels and the strip, where no row lies within
+  30 um, have their top-side diodes 170 to 1,290 um away at the channels'
+  mouths; the partition's own diode at each pin joins those wires. Clock
+  pins of the SRAMs and partitions get no diode, and the top's GDS of commit
+  cc8fe71 was measured but not analysed net by net (run antenna-gds-1).
+- Main's layouts of run rebuild-7 come from empty build folders (the
+  partition's synthesis to placement in a first clone, at the same stage
+  keys), but no second build has been compared with them byte for byte.
+- Main is not a release: the integration notes give release 1.1's figures
+  and have not been brought to main's layouts, and no release run was made
+  on the layouts of run rebuild-7.
 - `clk_scan` in shift passes by 2 ps at slow in release 1.1 (0.598 ns
   against 0.6, run make-signoff-1), where the readout domain's own tree
-  spreads over 0.50 ns. On main it reads 0.569 ns (run make-signoff-3).
-  In shift at slow the partitions' `clk_smp` pins come within 0.234 ns of
-  their `clk_core` pins against 0.25 (run make-signoff-3).
+  spreads over 0.50 ns. On main it reads 0.565 ns (run rebuild-7). In
+  shift at slow the partitions' `clk_smp` pins come within 0.231 ns of
+  their `clk_core` pins against 0.25 (run rebuild-7).
 - The held readout loss count's mend has no test that fails on the RTL
   before it: in zero-delay simulation the asynchronous clear never showed a
   wrong `RO_LOST`.
 - Shift-mode hold takes 1,264 delay cells at the top in release 1.1 (223 in
-  the shift stage and 997 and 44 in the patch stage) and 1,199 on main
-  (1,032, 158 and 9, run rebuild-6), over the thousand at which the tree is
+  the shift stage and 997 and 44 in the patch stage) and 1,219 on main
+  (994, 212 and 13, run rebuild-7), over the thousand at which the tree is
   the thing to fix. At the fast corner 879 of the patch stage's
   endpoints are the configuration bridge's image registers, each captured
   straight from an APB channel register, and 35 its `command_data`
