@@ -1,11 +1,11 @@
 antenna-gds-1
 =============
 
-The kit's antenna deck on the partition's GDS of commit cc8fe71, rebuilt in a
-fresh clone with an empty build folder, with each diode or driver counted
-only from the layer that joins it (``scripts/antenna_gds/run.sh``, 7 min 44 s
-on 4 threads). Sign-off's antenna check and the kit's own deck pass this
-layout.
+The kit's antenna deck on the GDS of commit cc8fe71, both levels rebuilt in
+a fresh clone with an empty build folder, with each diode or driver counted
+only from the layer that joins it (``scripts/antenna_gds/run.sh`` on 4
+threads; the partition took 7 min 44 s). Sign-off's antenna check passes
+both layouts.
 
 .. code-block:: text
 
@@ -17,7 +17,29 @@ layout.
 Both gate pairs lie inside SRAMs: the first in ``u_ring_sram_0``, the second
 in ``u_template_sram``. ``check_antennas`` counts an SRAM input only by the
 gate area and wire that its LEF states, and had no diode to place there.
-The top's GDS of that commit was not run through the deck here.
+
+The top's GDS of the same commit, built in the same clone from an empty top
+build folder, took 23 min 49 s::
+
+   FAIL antenna_gds tfp_top: 75 gates on 37 nets over the allowance of 220, 10 nets between the kit's ratio and the allowance
+   ratio  layer      gates  x um       y um       rules
+   1949.1 Metal4         2    3992.03   1036.76  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1571.8 Metal4         2    3936.84   1006.51  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1552.0 Metal4         2    3993.95   1040.52  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1507.6 Metal4         2    3971.39   1172.82  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1490.2 Metal4         2    3992.03   1138.82  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1469.4 Metal4         2    3993.48   1136.74  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1461.2 Metal4         2    3993.95   1148.10  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1460.2 Metal4         2    3936.84   1182.11  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1437.7 Metal4         2    3993.95   1197.22  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   1421.3 Metal4         2    3992.03   1150.14  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+   ... 37 nets over 220 and 10 between 200 and 220 in all
+
+The worst gates lie inside ``u_partition_2`` and ``u_partition_3`` at the
+east end of the channel between them, where their ADC pins are, and read
+1,400 to 1,950 on Metal4: the top's ADC wires run through that channel on
+Metal4 from buffers about 2,400 um west, and nothing at or inside the pin
+joined a diode. The nets were not all named one by one.
 
 Cause
 -----

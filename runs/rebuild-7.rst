@@ -93,7 +93,11 @@ ratio on Metal4, and the second is the partition's net above, reported once
 for the partition cell. Both drivers join their nets only on Metal4.
 
 Own checks on these layouts, run one by one rather than in a whole ``make
-signoff``: flat timing, flat clocks and hold buffers pass (figures below).
+signoff`` (06:25 to 06:56): flat timing, flat clocks, hold buffers, scan
+shift, four-state reset on the final netlists, TopMetal2 spacing, channel
+width and the hand-off comparison pass (ADC inputs within 0.008 ns). The
+proofs and the wrap run, which read only the RTL, passed in the same clone
+at 04:47. ``make antenna-gds`` was run as its two halves, one a level.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +129,9 @@ signoff``: flat timing, flat clocks and hold buffers pass (figures below).
    * - Power; IR drop
      - 129.6 mW; 0.584%
      - 128.9 mW; 0.672%
+   * - Timing model, ADC inputs against flat
+     - within 0.022 ns
+     - within 0.008 ns
    * - GDS antenna check, nets over 220; listed
      - not run
      - 0; 2

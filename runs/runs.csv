@@ -170,7 +170,7 @@ top-signoff-26,tfp_top,signoff,38a614a,0.194,,0.043,,0,725408,,,sample mux chain
 make-signoff-3,both,signoff,0c3f1bb,0.177,0.000,0.043,,0,,,,partition-signoff-21 and top-signoff-27 SIGNOFF PASS 31 passed with record; every own check passes (flat clocks partition pins 0.190 / 0.234 ns; hold buffers 1.88% and 3.13%)
 partition-signoff-22,tfp_partition,signoff,0c3f1bb,,,,,,,,,release run (--release) on the layouts of run rebuild-6: SIGNOFF PASS 31 passed; no release cut
 top-signoff-28,tfp_top,signoff,0c3f1bb,,,,,,,,,release run (--release) on the layouts of run rebuild-6: SIGNOFF PASS 31 passed; no release cut
-antenna-gds-1,tfp_partition,signoff,cc8fe71,,,,,,,,,"GDS antenna check on commit cc8fe71's partition: an SRAM input net at 270 on Metal3 over the allowance of 220, one at 200.1 listed; 84 of 85 input diodes behind their port buffers"
+antenna-gds-1,both,signoff,cc8fe71,,,,,,,,,"GDS antenna check on commit cc8fe71: top 37 nets over the allowance of 220 (worst 1949 on Metal4 at the ADC pins of P2 and P3); partition an SRAM input net at 270 on Metal3 over the allowance of 220, one at 200.1 listed; 84 of 85 input diodes behind their port buffers"
 rebuild-7,both,final,3714370,0.048,0.000,0.029,no,0,565873,37894,,"diodes at macro pins; partition from repair, top from an empty build folder; top detailed routing clean, patch stage 0 routing violations and 0 antenna nets"
 partition-signoff-23,tfp_partition,signoff,3714370,0.048,0.000,0.029,,0,565873,37894,,"SIGNOFF PASS 30 passed with record; GDS antenna check 0 nets over 220, 1 at 200.2"
 top-signoff-29,tfp_top,signoff,3714370,0.596,0.000,0.053,,0,728788,38773,,"SIGNOFF PASS 30 passed with record; GDS antenna check 0 nets over 220, 1 at 200.3; flat setup +0.231 and hold +0.029 ns"

@@ -18,7 +18,9 @@ commit 3714370) was laid out again with antenna diodes at the macros' pins,
 the top from an empty build folder (run rebuild-7). Both levels read
 SIGNOFF PASS, 30 passed, with their records written (runs
 partition-signoff-23 and top-signoff-29), and flat timing, flat clocks, hold
-buffers and the own checks listed in run rebuild-7 pass. The kit's antenna
+buffers, scan shift, four-state reset, TopMetal2 spacing, channel width, the
+hand-off comparison, the wrap run and the proofs pass, each run on its own
+rather than in one `make signoff` (run rebuild-7). The kit's antenna
 rules on each level's GDS, with the metal and gates inside the SRAMs and
 partitions, which sign-off's antenna check cannot see, are held by `make
 antenna-gds`: no net at either level is over the allowance of 220, and two
@@ -50,6 +52,7 @@ rebuild-5 and rebuild-6) and for the diodes (run rebuild-7).
 | Shift-mode hold cells at the top | | 1,264 (223 + 997 + 44) | 1,219 (994 + 212 + 13) |
 | IR drop, partition; top | 1.5% | 0.071%; 0.482% | 0.056%; 0.672% |
 | Power, partition; top | | 26.85; 131.0 mW | 26.22; 128.9 mW |
+| Timing model, ADC inputs against flat | 0.05 ns optimistic | within 0.019 ns | within 0.008 ns |
 
 ## Targets and results
 
@@ -183,8 +186,9 @@ Closed:
   antenna diode beside it, and the partition's input diodes stay on their
   port nets after the port buffers go in (`doc/physical.rst`, Diodes at
   macro pins). `make antenna-gds` finds no net over the allowance at either
-  level (run rebuild-7), where commit cc8fe71's partition failed an SRAM
-  input at 270 (run antenna-gds-1).
+  level (run rebuild-7), where commit cc8fe71's layouts failed an SRAM input
+  of the partition at 270 and 37 nets at the top, up to 1,949 on the
+  partitions' ADC inputs (run antenna-gds-1).
 - The project's own checks, each seen to fail on a bad input under
   `tests/cases/`.
 
@@ -200,8 +204,7 @@ Open:
   pins that face the plain channels and the strip, where no row lies within
   30 um, have their top-side diodes 170 to 1,290 um away at the channels'
   mouths; the partition's own diode at each pin joins those wires. Clock
-  pins of the SRAMs and partitions get no diode, and the top's GDS of commit
-  cc8fe71 was measured but not analysed net by net (run antenna-gds-1).
+  pins of the SRAMs and partitions get no diode.
 - Main's layouts of run rebuild-7 come from empty build folders (the
   partition's synthesis to placement in a first clone, at the same stage
   keys), but no second build has been compared with them byte for byte.
