@@ -26,8 +26,8 @@ partitions, which sign-off's antenna check cannot see, are held by `make
 antenna-gds`: no net at either level is over the allowance of 220, and two
 standard-cell nets read 200.2 and 200.3, where commit cc8fe71's layouts
 failed SRAM and partition inputs (runs antenna-gds-1 and rebuild-7).
-`signoff/pending` names that gap in sign-off with a 'tool:' row at each
-level. No release was cut: the last release is still release 1.1
+`signoff/pending` names that gap in sign-off with the 'tool:' row
+`antenna-gds`. No release was cut: the last release is still release 1.1
 (`doc/release.rst`), and the integration notes give its figures.** Main
 mends four faults of release 1.1: the overlap offset after an `APPLY` that
 changes the pretrigger, the loader error and the held readout loss count
@@ -196,7 +196,8 @@ Open:
 
 - Antennas inside the macros are outside sign-off: its antenna check reads
   the SRAMs and the partition from their LEF views, so `signoff/pending`
-  holds a 'tool:' row at each level, and `make antenna-gds` stands in. Two
+  holds the 'tool:' row `antenna-gds` (a key of the project's own, since
+  sign-off's antenna check itself passes), and `make antenna-gds` stands in. Two
   standard-cell nets read 200.2 (the partition) and 200.3 (the top) against
   the kit's 200, inside the allowance of 220; their drivers join them only
   on Metal4, and `check_antennas`, which counts a driver on every layer,
