@@ -174,3 +174,4 @@ antenna-gds-1,both,signoff,cc8fe71,,,,,,,,,"GDS antenna check on commit cc8fe71:
 rebuild-7,both,final,3714370,0.048,0.000,0.029,no,0,565873,37894,,"diodes at macro pins; partition from repair, top from an empty build folder; top detailed routing clean, patch stage 0 routing violations and 0 antenna nets"
 partition-signoff-23,tfp_partition,signoff,3714370,0.048,0.000,0.029,,0,565873,37894,,"SIGNOFF PASS 30 passed with record; GDS antenna check 0 nets over 220, 1 at 200.2"
 top-signoff-29,tfp_top,signoff,3714370,0.596,0.000,0.053,,0,728788,38773,,"SIGNOFF PASS 30 passed with record; GDS antenna check 0 nets over 220, 1 at 200.3; flat setup +0.231 and hold +0.029 ns"
+rebuild-8,tfp_partition,signoff,f13c513,0.048,0.000,0.029,,0,565873,37894,,"partition from an empty build folder on a new machine, flow of 3714370: SIGNOFF PASS 31 passed (record check against partition-signoff-23 passes); GDS antenna check 0 nets over 220, 1 at 200.2; top not finished when recorded"

@@ -26,6 +26,10 @@ partitions, which sign-off's antenna check cannot see, are held by `make
 antenna-gds`: no net at either level is over the allowance of 220, and two
 standard-cell nets read 200.2 and 200.3, where commit cc8fe71's layouts
 failed SRAM and partition inputs (runs antenna-gds-1 and rebuild-7).
+The partition, built again from an empty build folder with the same flow,
+read the same figures and SIGNOFF PASS, 31 passed, under the present
+`signoff` (run rebuild-8, commit f13c513); that run's top had not finished
+when this README was written.
 `signoff/pending` names that gap in sign-off with the 'tool:' row
 `antenna-gds`. No release was cut: the last release is still release 1.1
 (`doc/release.rst`), and the integration notes give its figures.** Main
